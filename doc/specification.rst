@@ -1,0 +1,410 @@
+Steatite-PCL specification
+==========================
+
+Steatite-PCL is the packet classifier of the SmartNIC's receive path. It
+takes one 128-bit key in every cycle of a 1.2 GHz core clock, searches it in
+a flop-based ternary array and in a four-level decision tree held in SRAM at
+the same time, and returns the higher-priority hit of the two with the key's
+tag after exactly 13 cycles. An update engine applies commands that arrive
+over a control ring through a two-clock FIFO and makes every table write in a
+cycle that carries no key. The transmit path uses a second copy of the same
+block.
+
+The block is one flat level, ``steatite_pcl``, in ASAP7. Ports, registers and
+the outcome of colliding requests are given in the interface description
+(``doc/interface.rst``). The floorplan and power grid are derived in
+``doc/floorplan.rst``.
+
+Sizes
+-----
+
+============================== ===========================================
+item                           value
+============================== ===========================================
+key                            128 bits, one per core_clk cycle
+tag                            16 bits, returned with the result
+ternary entries                ``TERNARY_ENTRIES``, 16 (accepted range 8 to 24)
+tree                           root register and four node levels of 256 nodes
+buckets                        256, four rules each
+rule IDs                       1,024 (10 bits)
+priority                       12 bits, larger wins
+action                         16 bits
+latency                        13 core_clk cycles, for every key
+command FIFO                   128 words of 64 bits
+============================== ===========================================
+
+Key format
+----------
+
+============ ======= ==========================
+bits         width   field
+============ ======= ==========================
+127:96       32      source IPv4 address
+95:64        32      destination IPv4 address
+63:48        16      source port
+47:32        16      destination port
+31:24        8       protocol
+23:12        12      VLAN ID
+11:8         4       virtual port
+7:0          8       TCP flags
+============ ======= ==========================
+
+Lookup
+------
+
+A key is accepted when ``key_valid`` is high at a rising edge of core_clk and
+the block is ready (see `Resets and initialization`_ and `BIST`_). Every
+accepted key gives exactly one result, with ``res_valid`` high for one cycle,
+13 cycles later: a key sampled at edge *n* is answered by the result register
+that is loaded at edge *n* + 13. Results leave in key order. A key that is
+not accepted gives no result.
+
+The result carries ``res_hit``, ``res_rule_id``, ``res_action`` and
+``res_tag``. On a miss ``res_hit``, ``res_rule_id`` and ``res_action`` are
+zero. ``res_tag`` is the key's tag in both cases.
+
+Priority
+~~~~~~~~
+
+One order is used in the ternary select, in the bucket select and in the
+merge of the two engines: a rule beats another when its priority is larger,
+or when the priorities are equal and its rule ID is lower. Two copies of one
+rule tie, and either may be reported, since they carry the same fields.
+
+Ternary entry
+~~~~~~~~~~~~~
+
+============ ======= =====================================================
+field        width   meaning
+============ ======= =====================================================
+value        128     key bits to compare
+mask         128     1 where the key bit must equal the value bit
+valid        1       the entry takes part in lookups
+rule ID      10
+priority     12
+action       16
+============ ======= =====================================================
+
+An entry matches a key when it is valid and ``((key ^ value) & mask) == 0``.
+The ternary winner is the best matching entry by the priority order.
+
+Tree node
+~~~~~~~~~
+
+A node is 64 bits: eight 7-bit key-bit selectors in bits 55:0 (selector *i*
+in bits 7\ *i*\ +6 to 7\ *i*) and an 8-bit child base in bits 63:56. Selector
+0 is always used. Selector *i* is used when it is greater than selector
+*i* - 1 and selectors 1 to *i* - 1 are used, so the used selectors form the
+longest strictly ascending run from selector 0, of 1 to 8 entries. With *n*
+used selectors, the child index is
+
+    (base + sum over i < n of key[selector i] * 2^i) mod 256.
+
+A node that needs no split uses one selector and stores equal children at
+both indexes.
+
+The root is a 64-bit register. The root gives the level-0 index, each level-*k*
+node gives the level-*k*\ +1 index, and the level-3 node gives the bucket
+index. Every key visits exactly one node at each level and one bucket,
+whatever the tree's shape, so the latency does not depend on the tables.
+
+Leaf rule
+~~~~~~~~~
+
+A bucket is the four words at one index of the four rule SRAMs (slots 0 to
+3). A rule fills one 256-bit word:
+
+============ ======= ==================================================
+bits         width   field
+============ ======= ==================================================
+0            1       valid
+10:1         10      rule ID
+22:11        12      priority
+38:23        16      action
+70:39        32      source prefix
+76:71        6       source prefix length
+108:77       32      destination prefix
+114:109      6       destination prefix length
+130:115      16      source port, low
+146:131      16      source port, high
+162:147      16      destination port, low
+178:163      16      destination port, high
+186:179      8       protocol
+187          1       any protocol
+255:188      68      reserved, written as zero
+============ ======= ==================================================
+
+A rule matches a key when it is valid, the top *len* bits of each address
+equal those of its prefix (a length of 0 matches every address, a length of
+32 or more compares all 32 bits), each port lies within its range with both
+bounds included, and the protocol is equal or the any-protocol bit is set.
+VLAN, virtual port and TCP flags are not compared in the tree; rules on those
+fields are held in the ternary array. The tree winner is the best matching
+rule of the bucket by the priority order.
+
+Stage list
+~~~~~~~~~~
+
+Cycle *k* is the cycle that ends at edge *n* + *k* for a key sampled at edge
+*n*. The input register at the west pins is loaded at edge *n*.
+
+======= ================================== =================================
+cycle   ternary engine                     tree engine
+======= ================================== =================================
+0       input register                     input register
+1       every entry compared               root selects key bits; level-0 index
+2       priority select                    level-0 node read
+3       winner held                        level-1 index
+4       winner held                        level-1 node read
+5       winner held                        level-2 index
+6       winner held                        level-2 node read
+7       winner held                        level-3 index
+8       winner held                        level-3 node read
+9       winner held                        bucket index
+10      winner held                        four rule SRAMs read, rules compared
+11      winner held                        bucket select
+12      merge                              merge
+13      result register at the west pins   result register at the west pins
+======= ================================== =================================
+
+A node SRAM samples its index at the edge that ends the index cycle, and the
+node it returns is registered at the end of the read cycle. The key and tag
+travel with the lookup through registers that are clock-gated by the stage's
+valid bit from cycle 1 on. The input register is not gated.
+
+Updates
+-------
+
+Commands
+~~~~~~~~
+
+A command is one to five 64-bit words. Its first word, the header, gives the
+opcode and the length:
+
+=========== ========================================================
+bits        header field
+=========== ========================================================
+63:60       opcode
+59:57       length in words, header included (1 to 5)
+56:47       rule ID
+46:42       ternary entry (ternary commands)
+41:34       node index or bucket (tree commands)
+33:32       level (node write) or slot (rule commands)
+31:20       priority (ternary write)
+19:4        action (ternary write)
+3:0         reserved, zero
+=========== ========================================================
+
+=========== ====== ========= =============================================
+opcode      value  length    words after the header
+=========== ====== ========= =============================================
+TERN_WRITE  1      5         value 127:64, value 63:0, mask 127:64, mask 63:0
+TERN_CLEAR  2      1         none
+RULE_WRITE  3      5         rule word bits 255:192, 191:128, 127:64, 63:0
+RULE_CLEAR  4      1         none
+NODE_WRITE  5      2         the node
+ROOT_WRITE  6      2         the node
+=========== ====== ========= =============================================
+
+A command whose length field does not equal its opcode's length, or whose
+opcode is not in the table, is refused at the push of its first word (see
+`Command FIFO`_).
+
+Each command writes exactly one location and takes one idle slot.
+
+- TERN_WRITE writes every field of the entry and sets its valid bit. If the
+  entry was valid, the rule that it held loses one ternary copy.
+- TERN_CLEAR clears the entry's valid bit. The entry must be valid and hold
+  the named rule ID.
+- RULE_WRITE writes the rule word into the bucket's slot. The word's valid
+  bit must be set and its rule ID must equal the header's. The slot must be
+  free, since the engine does not read the rule SRAMs. A rule written over
+  another leaves the location map one tree copy too high for the old rule.
+- RULE_CLEAR writes zero into the bucket's slot. The named rule must have at
+  least one tree copy.
+- NODE_WRITE writes a node of level 0 to 3. ROOT_WRITE writes the root.
+
+A command that breaks one of these conditions, or that would take a count
+below zero or above its largest value, is flagged (``cmd_error`` and the
+flagged count) and makes no write. Commands take effect in FIFO order.
+
+Location map
+~~~~~~~~~~~~
+
+The map holds a 16-bit record for each rule ID, four records to a 64-bit
+word of the map SRAM (rule ID *r* in word *r* / 4, bits 16 (*r* mod 4) + 15
+to 16 (*r* mod 4)).
+
+======= ======= =====================================================
+bits    width   field
+======= ======= =====================================================
+4:0     5       ternary copies
+14:5    10      tree copies
+15      1       installed: either count is not zero
+======= ======= =====================================================
+
+The engine reads, changes and writes the record for every ternary or rule
+command. One command at a time is in the engine, so no two read-modify-writes
+overlap.
+
+Idle slots and the write rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is a cycle in which the input register holds no accepted key. The
+engine claims the first slot after it has a command ready, and the slot then
+travels down the pipeline like a key. Each write is made as the slot passes
+the stage that reads the written field, so every lookup sees either all or
+none of one slot's write:
+
+=================================== ============================================
+written field                       written at edge (slot in input register at *s*)
+=================================== ============================================
+root                                *s* + 1
+ternary value, mask and valid       *s* + 1
+ternary rule ID, priority, action   *s* + 2
+node of level *k*                   *s* + 1 + 2\ *k* (sampled by the node SRAM)
+rule word                           *s* + 9 (sampled by the rule SRAM)
+=================================== ============================================
+
+A lookup sampled before the slot sees the old contents in every field, and a
+lookup sampled after it sees the new. The engine starts its next command only
+after the last write of the current one, so every slot reaches each stage
+after every lookup that entered ahead of it, and a node freed by one command
+can be reused by the next.
+
+The host orders its commands so that no lookup misses a rule or sees a
+lower-priority rule win:
+
+- A rule that moves between engines, or to new buckets, is written in every
+  new location first and cleared from the old ones after. A lookup then finds
+  it in one engine or in both, where the copies tie.
+- A change to several nodes of one level is built in unused nodes and made
+  visible by one write of their parent.
+- The host gives each rule in the form of the engine that receives it. A
+  tree rule may be stored in several buckets, and a ternary rule may take
+  several entries where a port range expands to prefixes. The engine never
+  converts between forms.
+
+The update model (``make model``) checks this ordering cycle by cycle.
+
+Command FIFO
+~~~~~~~~~~~~
+
+The ring side pushes 64-bit words through three registers: ``PUSH_LOW`` holds
+the low half, and a write of the high half to ``PUSH_FIRST`` or
+``PUSH_NEXT`` pushes the word as the first or a following word of a command.
+
+- A first word whose opcode or length is invalid, or whose command does not
+  fit in the free space, is dropped, and the rest of the command with it.
+- A following word with no open command is dropped.
+- A first word while a command is open drops the open command, which is
+  rewound to the committed pointer, and starts the new one.
+- When the last word of a command is written, the command is committed.
+- Every dropped word sets ``push_dropped``; a command that did not fit also
+  sets ``cmd_overflow``.
+
+The ring side writes words past the committed pointer. A Gray-coded count of
+committed commands crosses to the core, which never sees part of a command.
+The core's read pointer crosses back as a Gray code, one word at a time, and
+gives the free count. Pointers are eight bits wide over 128 words.
+
+Resets and initialization
+-------------------------
+
+Both resets are synchronous and active low. Each passes a two-flop
+synchronizer in its own domain, and its clock must run while it is asserted.
+
+Core reset
+~~~~~~~~~~
+
+A core reset discards every rule and every command in the FIFO. Results of
+keys in the pipeline are not given. When the reset ends, an initialization
+sweep of 256 cycles writes zero into every word of the four node SRAMs, the
+four rule SRAMs and the map SRAM, and the ternary valid bits and the root are
+cleared. Let edge 0 be the first core_clk edge that samples core_rst_n high.
+Keys sampled up to edge 259 are dropped, and keys from edge 260 on are
+accepted. STATUS.ready shows the same state on the ring.
+
+The core side's FIFO pointers are cleared, and a request to the ring side
+clears its pointers and drops an open command. Pushes are refused until both
+sides have cleared (STATUS.fifo_clearing). After the clear, pushes are dropped
+until a first word arrives.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset clears the ring node, every ring register and sticky flag, and
+the ring side's FIFO pointers. Frames in flight are lost. Frames that start
+during the reset, or within two ring_clk cycles after ring_rst_n is first
+sampled high, are not forwarded. The core finishes reading the command whose
+header it has read, executes it, then clears its read pointer, discarding
+every other command in the FIFO, and acknowledges. Pushes are refused until
+the acknowledge (STATUS.fifo_clearing). Lookups and the tables are not
+touched.
+
+BIST
+----
+
+A march test (March C-) covers all ten macros: the four node SRAMs, the four
+rule SRAMs, the map SRAM and the FIFO. It runs on core_clk. For the FIFO a
+glitch-free clock switch moves the macro's write clock from ring_clk to
+core_clk for the test.
+
+A start is written to CONTROL. The ring side refuses it, and sets
+``bist_refused``, while a command is open; otherwise it refuses pushes from
+then until the test ends. The core refuses the start (``bist_refused``)
+unless the FIFO holds no command and the engine is idle. Once accepted, keys
+are dropped, the pipeline drains, and every macro runs the test at once with
+solid backgrounds: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0).
+BIST_RESULT gives a fail bit for each macro. The test ends with the same
+initialization as a core reset, so the tables restart empty and ready returns.
+
+Control ring
+------------
+
+The ring carries frames of 32-bit words with valid and last. Every node
+passes every word on one ring_clk cycle later. The first word of a frame is a
+header: a hop count in bits 31:24, an operation in bits 23:20 (1 read, 2
+write, others none) and a register address in bits 7:0. The node that
+receives a hop count of zero acts on the frame: a read replaces the frame's
+second word with the register's value, and a write writes the second word
+into the register. Every node forwards the header with the hop count less
+one, so one frame reaches exactly one node and the two copies of the block
+need no strap pins. A frame of one word does nothing.
+
+Core values that the ring reads (status, BIST result, counters) are mirrored
+in the ring domain by a handshake that repeats continuously, so a read is
+answered within its frame. A mirrored value is at most 64 ring_clk cycles
+old.
+
+Clocking and test
+-----------------
+
+============== ========== ============================ =================
+clock          period     source                       used in
+============== ========== ============================ =================
+core_clk       833.3 ps   port                         func, bist
+ring_clk       4.0 ns     port, asynchronous           func, bist
+test_clk       1.25 ns    port                         shift, capture
+shift_clk0..3  5.0 ns     test_clk divided by four     shift, capture
+============== ========== ============================ =================
+
+A two-flop Johnson counter on test_clk gives four 200 MHz clocks with rising
+edges at 0, 1.25, 2.5 and 3.75 ns after the counter leaves its reset state.
+The counter is cleared asynchronously while test_mode is low, so it needs no
+test_clk edge to start. Its two flops drive ``test_phase[1:0]`` (shift_clk1
+and shift_clk0), so the tester sees each group's clock at the boundary.
+
+Every register clock passes one of five clock muxes, which select core_clk,
+or ring_clk for the ring registers, while test_mode is low and the group's
+shift clock while it is high. The four scan groups are vertical bands of the
+core with a quarter of the flops each, group 0 at the west edge with the key
+and result registers. Each group's scan enable, which is also the test enable
+of its clock gates, is a flop on the group's shift clock that samples
+test_scan_en, ANDed with test_mode after the flop, so it is low whenever
+test_mode is low. test_mode and test_scan_en change only while test_clk is
+stopped. The divider and these four flops are not in the chains.
+
+There are 16 scan chains, four in each group, balanced to one flop.
+test_scan_in[4\ *g* + *c*] and test_scan_out[4\ *g* + *c*] belong to chain *c*
+of group *g*. test_scan_out is low while test_mode is low.

@@ -1,0 +1,51 @@
+module steatite_sram_256x256 (
+    input  logic        clk,
+
+    input  logic        read_en,
+    input  logic [7:0]  read_addr,
+    output logic [255:0] read_data,
+
+    input  logic        write_en,
+    input  logic [7:0]  write_addr,
+    input  logic [255:0] write_data,
+
+    input  logic        bist_en,
+    input  logic        bist_write,
+    input  logic [7:0]  bist_addr,
+    input  logic        bist_data,
+    input  logic        bist_compare,
+    input  logic        bist_expect,
+    input  logic        bist_clear,
+    output logic        bist_fail
+);
+
+    logic        chip_enable;
+    logic        write_enable;
+    logic [7:0]  address;
+    logic [255:0] data_in;
+
+    // access select: BIST, then writes, then lookups
+    assign chip_enable  = bist_en | write_en | read_en;
+    assign write_enable = bist_en ? bist_write : write_en;
+    assign address      = bist_en ? bist_addr : (write_en ? write_addr : read_addr);
+    assign data_in      = bist_en ? {256{bist_data}} : write_data;
+
+    fakeram7_256x256 u_macro (
+        .clk     (clk),
+        .ce_in   (chip_enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (data_in),
+        .rd_out  (read_data)
+    );
+
+    // march compare
+    always_ff @(posedge clk) begin
+        if (bist_clear) begin
+            bist_fail <= 1'b0;
+        end else if (bist_compare && (read_data != {256{bist_expect}})) begin
+            bist_fail <= 1'b1;
+        end
+    end
+
+endmodule
