@@ -130,6 +130,6 @@ key during BIST or before ready                     dropped, no result
 command cut by a core reset                         its words are discarded; pushes are dropped until a first word
 command cut by a ring reset                         the open command is discarded; a command the core has started completes
 first key after a core reset                        dropped up to edge 259 after core_rst_n is sampled high, accepted from edge 260
-first frame after a ring reset                      not forwarded if it starts within two ring_clk cycles of the release
+first frame after a ring reset                      words in the first two ring_clk cycles after the release are dropped
 first push after either reset                       refused while fifo_clearing is set, then taken only as a first word
 =================================================== =====================================================================

@@ -334,9 +334,10 @@ Ring reset
 ~~~~~~~~~~
 
 A ring reset clears the ring node, every ring register and sticky flag, and
-the ring side's FIFO pointers. Frames in flight are lost. Frames that start
-during the reset, or within two ring_clk cycles after ring_rst_n is first
-sampled high, are not forwarded. The core finishes reading the command whose
+the ring side's FIFO pointers. Words that arrive while the node is in reset,
+or in the first two ring_clk cycles after ring_rst_n is first sampled high, are
+dropped, and the next word is taken as a header. The ring master resets with
+the ring and does not resume a frame that the reset cut. The core finishes reading the command whose
 header it has read, executes it, then clears its read pointer, discarding
 every other command in the FIFO, and acknowledges. Pushes are refused until
 the acknowledge (STATUS.fifo_clearing). Lookups and the tables are not
