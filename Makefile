@@ -1,0 +1,133 @@
+TOP := steatite_pcl
+TERNARY_ENTRIES ?= 16
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.ONESHELL:
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+
+.PHONY: all synth eqcheck early check bench ci signoff slvt selftest versions clean FORCE
+
+all: synth
+
+# slow-corner libraries, first Vt first
+VTS := LVT RVT SLVT
+LIB_DIR := $(BUILD)/synth/lib
+LIB_GROUPS = AO_$(1)_SS_nldm_211120 INVBUF_$(1)_SS_nldm_220122 OA_$(1)_SS_nldm_211120 SIMPLE_$(1)_SS_nldm_211120
+SYNTH_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(foreach group,$(call LIB_GROUPS,$(vt)),$(LIB_DIR)/asap7sc7p5t_$(group).lib))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+$(LIB_DIR)/%.lib:
+	mkdir -p $(@D)
+	if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@; else cp $(KIT_LIB_DIR)/$*.lib $@; fi
+
+# A stamp is rewritten only when the hash of its inputs changes, so content decides what is rebuilt.
+define STAMP
+	mkdir -p $(@D)
+	{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_OUTPUT_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_SDC := sdc/flow.sdc
+SDC_FILES := $(wildcard sdc/*.sdc sdc/*.tcl)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call STAMP,design.json $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\
+		TERNARY_ENTRIES=$(TERNARY_ENTRIES) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
+	$(SYNTHESIZE)
+	tclsh scripts/slvt_share.tcl $@ | tee $(SYNTH_DIR)/vt_share.txt
+
+# the flow reads the committed constraints in place, so that they can find their neighbours
+$(SYNTH_OUTPUT_SDC): $(SYNTH_NETLIST)
+	echo 'source $(abspath $(SYNTH_SDC))' > $@
+
+synth: $(SYNTH_NETLIST) $(SYNTH_OUTPUT_SDC)
+
+# placed design, written by the flow
+PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+$(PLACED_NETLIST) $(PLACED_DEF): $(FLOW_PLACE_STAMP)
+
+# equivalence of the placed netlist and the RTL
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_CLOCKS := core_clk ring_clk test_clk
+EQUIV_CONSTANTS := test_mode=0 test_scan_en=0
+SCAN_OUTPUTS := test_scan_out
+
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	$(call STAMP,$(PLACED_NETLIST) design.json $(RTL) tools/equiv.sh tools/tools.mk,TERNARY_ENTRIES=$(TERNARY_ENTRIES))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(PLACED_NETLIST) $(SYNTH_LIBS)
+	rm -f $@
+	$(call EQUIVALENCE,$(PLACED_NETLIST),$(EQUIV_DIR))
+	touch $@
+
+eqcheck: $(EQUIV_DIR)/passed
+
+# sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+FLOW_FINAL_TARGET ?= final
+
+signoff:
+	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D ircase=shift --only power,ir
+
+# own checks
+slvt: $(PLACED_DEF)
+	tclsh scripts/slvt_share.tcl $(PLACED_DEF)
+
+check: $(PLACED_DEF) flow-check slvt
+
+# each own check must fail on a bad input
+selftest:
+	if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "slvt_share passed a netlist with too much SLVT"; exit 1; fi
+
+# continuous integration
+CI_STEPS := bench place eqcheck early check selftest
+
+ci:
+	passed=0; failed=0
+	for step in $(CI_STEPS); do
+		echo "== $$step"
+		if $(MAKE) --no-print-directory $$step; then
+			passed=$$((passed + 1))
+		else
+			failed=$$((failed + 1))
+			echo "== $$step failed"
+		fi
+	done
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
