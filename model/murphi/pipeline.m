@@ -73,14 +73,14 @@ type
     tree: 0..2;
   end;
 
-  -- cycle 0: key in the input register
+  -- input register
   InputT: record
     valid: boolean;
     key: KeyT;
     slots: CountT;
   end;
 
-  -- cycle 1 done: ternary match vector and bucket index
+  -- after cycle 1
   MatchT: record
     valid: boolean;
     key: KeyT;
@@ -89,7 +89,7 @@ type
     bucket: BucketT;
   end;
 
-  -- cycle 2 done: ternary winner
+  -- after cycle 2
   SelectT: record
     valid: boolean;
     key: KeyT;
@@ -117,7 +117,7 @@ var
   slots: CountT;
   cmd_error: boolean;
 
--- rule catalogue: priority and the keys that each rule matches
+-- rule catalogue
 
 function Priority(r: RuleIdT): 1..2;
 begin
@@ -197,7 +197,7 @@ begin
       c.op := RULE_CLEAR; c.bucket := 1; c.slot := 0; c.rule_id := 1;
     end;
 
-  -- new root, then the freed rule slot and node reused at once
+  -- new root, the freed node and rule slot reused at once, then a node changed in place
   case 3:
     switch i
     case 1:
@@ -206,6 +206,8 @@ begin
       c.op := NODE_WRITE; c.node := 0; c.select := 1; c.base := 1;
     case 3:
       c.op := RULE_CLEAR; c.bucket := 0; c.slot := 1; c.rule_id := 2;
+    case 4:
+      c.op := NODE_WRITE; c.node := 2; c.select := 1; c.base := 1;
     end;
 
   -- overwrite a valid ternary entry with another rule
@@ -538,7 +540,7 @@ begin
   stage1.bucket := (node[level0].base + Bit(k, node[level0].select)) % 2;
 end;
 
--- one core_clk edge; k = 4 loads no key
+-- one core_clk edge, in which k = 4 loads no key
 
 ruleset k: 0..4 do
   rule "edge"
