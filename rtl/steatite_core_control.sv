@@ -52,7 +52,7 @@ module steatite_core_control (
         .sync_out (bist_request_seen)
     );
 
-    assign bist_pending    = bist_request_seen != bist_reply;
+    assign bist_pending    = bist_request_seen & ~bist_reply;
     assign init_index      = step[7:0];
     assign fifo_clear_hold = (state == DRAIN) || (state == SWITCH) || (state == MARCH) || (state == RESTORE);
 
@@ -79,8 +79,11 @@ module steatite_core_control (
             init_clear       <= 1'b0;
             march_start      <= 1'b0;
             fifo_clear_start <= 1'b0;
+            if (bist_reply && !bist_request_seen) begin
+                bist_reply <= 1'b0;
+            end
 
-            unique case (state)
+            case (state)
                 INIT: begin
                     step <= step + 9'd1;
                     if (step == 9'd255) begin
@@ -107,7 +110,7 @@ module steatite_core_control (
                             bist_refused     <= 1'b0;
                             fifo_clear_start <= 1'b1;
                         end else begin
-                            bist_reply   <= bist_request_seen;
+                            bist_reply   <= 1'b1;
                             bist_refused <= 1'b1;
                         end
                     end
@@ -145,6 +148,10 @@ module steatite_core_control (
                         init_clear <= 1'b1;
                         init_write <= 1'b1;
                     end
+                end
+
+                default: begin
+                    state <= INIT;
                 end
             endcase
         end

@@ -15,6 +15,7 @@ module steatite_ring_regs (
     input  logic        push_overflow,
     input  logic        fifo_clearing,
     input  logic        command_open,
+    input  logic        fifo_drained,
     input  logic [7:0]  free_words,
 
     output logic        bist_request,
@@ -51,7 +52,6 @@ module steatite_ring_regs (
     logic        bist_start_refused;
     logic        flags_clear;
     logic        bist_reply_seen;
-    logic        bist_pending_before;
     logic        core_refusal;
     logic        push_dropped_flag;
     logic        cmd_overflow_flag;
@@ -75,32 +75,29 @@ module steatite_ring_regs (
     assign control_write      = write_strobe && (write_address == ADDRESS_CONTROL);
     assign bist_start         = control_write & write_data[0];
     assign flags_clear        = control_write & write_data[1];
-    assign bist_start_refused = bist_start & (command_open | bist_pending | fifo_clearing);
+    // a command whose count is still crossing is invisible to the core, so the
+    // ring side also waits until the core has read every committed word
+    assign bist_start_refused = bist_start & (command_open | ~fifo_drained | bist_pending | fifo_clearing);
 
-    // BIST request toggle
+    // BIST request and reply, four phases
     steatite_sync u_bist_reply_sync (
         .clk      (clk),
         .async_in (bist_reply),
         .sync_out (bist_reply_seen)
     );
 
-    assign bist_pending = bist_request != bist_reply_seen;
+    assign bist_pending = bist_request | bist_reply_seen;
+    assign core_refusal = bist_request & bist_reply_seen & bist_refused_by_core;
 
-    // a ring reset takes the reply as the request, so a run that the core has
-    // started finishes and no new one is asked for
     always_ff @(posedge clk) begin
         if (reset) begin
-            bist_request        <= bist_reply_seen;
-            bist_pending_before <= 1'b0;
-        end else begin
-            bist_pending_before <= bist_pending;
-            if (bist_start && !bist_start_refused) begin
-                bist_request <= ~bist_request;
-            end
+            bist_request <= 1'b0;
+        end else if (bist_start && !bist_start_refused) begin
+            bist_request <= 1'b1;
+        end else if (bist_reply_seen) begin
+            bist_request <= 1'b0;
         end
     end
-
-    assign core_refusal = bist_pending_before & ~bist_pending & bist_refused_by_core;
 
     // sticky flags
     always_ff @(posedge clk) begin
