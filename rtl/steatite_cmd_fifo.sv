@@ -7,6 +7,7 @@ module steatite_cmd_fifo (
     input  logic        bist_pending,
     output logic        fifo_clearing,
     output logic        command_open,
+    output logic        fifo_drained,
     output logic [7:0]  free_words,
     output logic        push_dropped,
     output logic        push_overflow,
@@ -186,6 +187,7 @@ module steatite_cmd_fifo (
     end
 
     assign command_open = words_remaining != 3'd0;
+    assign fifo_drained = read_pointer_seen == commit_pointer;
     assign free_words   = fifo_clearing ? 8'd0 : DEPTH - (write_pointer - read_pointer_seen);
 
     // core side: crossings in
@@ -270,7 +272,7 @@ module steatite_cmd_fifo (
     end
 
     // command count steps by one at most
-    assert property (@(posedge core_clk) disable iff (core_reset || clear_masked)
+    assert property (@(posedge core_clk) disable iff ((core_reset !== 1'b0) || (clear_masked !== 1'b0))
                      (commit_count_now - commit_count_seen) <= 8'd1);
 
     steatite_fifo_ram u_ram (
