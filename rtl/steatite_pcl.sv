@@ -71,7 +71,6 @@ module steatite_pcl #(
     logic [11:0]  slot_priority;
     logic [15:0]  slot_action;
     logic [255:0] slot_data;
-    logic         slot_taken;
     logic         slot_done;
     logic [4:0]   query_entry;
     logic         query_valid;
@@ -96,6 +95,7 @@ module steatite_pcl #(
     logic        push_overflow;
     logic        fifo_clearing;
     logic        command_open;
+    logic        fifo_drained;
     logic [7:0]  free_words;
     logic        fifo_clear_start;
     logic        fifo_clear_hold;
@@ -227,7 +227,7 @@ module steatite_pcl #(
         .slot_priority (slot_priority),
         .slot_action   (slot_action),
         .slot_data     (slot_data),
-        .slot_taken    (slot_taken),
+        .slot_taken    (),
         .slot_done     (slot_done),
         .query_entry   (query_entry),
         .query_valid   (query_valid),
@@ -313,25 +313,39 @@ module steatite_pcl #(
     );
 
     // update engine
-    assign engine_idle           = 1'b1;
-    assign executed_count        = 16'd0;
-    assign flagged_count         = 16'd0;
-    assign fifo_read_request     = 1'b0;
-    assign map_read_en           = 1'b0;
-    assign map_read_addr         = 8'd0;
-    assign engine_map_write_en   = 1'b0;
-    assign engine_map_write_addr = 8'd0;
-    assign engine_map_write_data = 64'd0;
-    assign slot_request          = 1'b0;
-    assign slot_kind             = 3'd0;
-    assign slot_entry            = 5'd0;
-    assign slot_select           = 2'd0;
-    assign slot_index            = 8'd0;
-    assign slot_rule_id          = 10'd0;
-    assign slot_priority         = 12'd0;
-    assign slot_action           = 16'd0;
-    assign slot_data             = 256'd0;
-    assign query_entry           = 5'd0;
+    steatite_update_engine #(
+        .TERNARY_ENTRIES (TERNARY_ENTRIES)
+    ) u_update_engine (
+        .clk            (group_clk[3]),
+        .reset          (core_reset),
+        .enable         (accept),
+        .command_ready  (command_ready),
+        .read_request   (fifo_read_request),
+        .read_valid     (fifo_read_valid),
+        .read_data      (fifo_read_data),
+        .map_read_en    (map_read_en),
+        .map_read_addr  (map_read_addr),
+        .map_read_data  (map_read_data),
+        .map_write_en   (engine_map_write_en),
+        .map_write_addr (engine_map_write_addr),
+        .map_write_data (engine_map_write_data),
+        .slot_request   (slot_request),
+        .slot_kind      (slot_kind),
+        .slot_entry     (slot_entry),
+        .slot_select    (slot_select),
+        .slot_index     (slot_index),
+        .slot_rule_id   (slot_rule_id),
+        .slot_priority  (slot_priority),
+        .slot_action    (slot_action),
+        .slot_data      (slot_data),
+        .slot_done      (slot_done),
+        .query_entry    (query_entry),
+        .query_valid    (query_valid),
+        .query_rule_id  (query_rule_id),
+        .idle           (engine_idle),
+        .executed_count (executed_count),
+        .flagged_count  (flagged_count)
+    );
 
     // command FIFO
     steatite_cmd_fifo u_cmd_fifo (
@@ -343,6 +357,7 @@ module steatite_pcl #(
         .bist_pending  (bist_pending),
         .fifo_clearing (fifo_clearing),
         .command_open  (command_open),
+        .fifo_drained  (fifo_drained),
         .free_words    (free_words),
         .push_dropped  (push_dropped),
         .push_overflow (push_overflow),
@@ -425,6 +440,7 @@ module steatite_pcl #(
         .push_overflow        (push_overflow),
         .fifo_clearing        (fifo_clearing),
         .command_open         (command_open),
+        .fifo_drained         (fifo_drained),
         .free_words           (free_words),
         .bist_request         (bist_request),
         .bist_pending         (bist_pending),
