@@ -62,7 +62,14 @@ module steatite_test_clocks (
     end
 
     // the flop can still hold 1 from a scan unload when test_mode falls with
-    // test_clk stopped, so the mode is applied after it
-    assign scan_enable = scan_enable_flop & {4{test_mode}};
+    // test_clk stopped, so the mode is applied after it, in a kit cell that
+    // synthesis keeps as the named driver of the group's enable tree
+    for (genvar group = 0; group < 4; group++) begin : g_scan_enable_gate
+        AND2x4_ASAP7_75t_R u_gate (
+            .A (scan_enable_flop[group]),
+            .B (test_mode),
+            .Y (scan_enable[group])
+        );
+    end
 
 endmodule
