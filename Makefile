@@ -57,9 +57,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
 	$(SYNTHESIZE)
 	tclsh scripts/slvt_share.tcl $@ | tee $(SYNTH_DIR)/vt_share.txt
 
-# the flow reads the committed constraints in place, so that they can find their neighbours
-$(SYNTH_OUTPUT_SDC): $(SYNTH_NETLIST)
-	echo 'source $(abspath $(SYNTH_SDC))' > $@
+# The flow reads the committed constraints in place, so that they find their neighbours. The hash line
+# makes the flow's stage keys follow the constraints' content.
+$(SYNTH_OUTPUT_SDC): $(SYNTH_NETLIST) $(SDC_FILES)
+	{ echo "# sdc $$(cat $(SDC_FILES) | sha256sum | cut -c1-16)"; echo 'source $(abspath $(SYNTH_SDC))'; } > $@
 
 synth: $(SYNTH_NETLIST) $(SYNTH_OUTPUT_SDC)
 
@@ -103,14 +104,16 @@ signoff:
 slvt: $(PLACED_DEF)
 	tclsh scripts/slvt_share.tcl $(PLACED_DEF)
 
-check: $(PLACED_DEF) flow-check slvt
+FLOW_CHECK ?= flow-check
+
+check: slvt $(FLOW_CHECK)
 
 # each own check must fail on a bad input
 selftest:
 	if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "slvt_share passed a netlist with too much SLVT"; exit 1; fi
 
 # continuous integration
-CI_STEPS := bench place eqcheck early check selftest
+CI_STEPS := bench synth place eqcheck early check selftest
 
 ci:
 	passed=0; failed=0

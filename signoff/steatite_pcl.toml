@@ -1,0 +1,79 @@
+include = ["signoff/steatite_pcl.limits.toml", "signoff/ir_$ircase.limits.toml"]
+design = "design.json"
+
+[vars]
+ircase = "func"
+
+[files]
+synth = "build/synth/steatite_pcl.v"
+def = "build/flow/results/asap7/steatite_pcl/base/6_final.def"
+gds = "build/flow/results/asap7/steatite_pcl/base/6_final.gds"
+
+# modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+# macros, with the project's own models: the kit's fakeram models OR a write into the old word, and its
+# fakeregfile model has another macro's ports
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { test_mode = 0, test_scan_en = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement, so the RTL ties test_scan_out low and leaves test_scan_in unread"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.commit_gray", "u_cmd_fifo.read_gray"]
+reason = "Gray-coded command count and read pointer of the command FIFO, which change by one step at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.clear_request", "u_cmd_fifo.clear_ack", "u_cmd_fifo.core_needs_clear",
+        "u_status_mirror.request", "u_status_mirror.acknowledge",
+        "u_ring_regs.bist_request", "u_core_control.bist_reply",
+        "u_cmd_fifo.u_ram.u_write_clock_switch.ring_release",
+        "u_cmd_fifo.u_ram.u_write_clock_switch.u_release_sync.sync_out"]
+reason = "single-bit handshake levels of the FIFO clear, the status mirror, the BIST start and the FIFO write-clock switch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_mirror.snapshot", "u_core_control.bist_refused"]
+reason = "held by the core until the acknowledge or reply that announces them has passed a synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset port enters a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
