@@ -4,8 +4,7 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 # the layout flow runs OpenROAD's scripts on the router
-OPENROAD_EXE ?= $(shell command -v $(PNR_TOOL))
-export OPENROAD_EXE
+FLOW_OPENROAD ?= $(shell command -v $(PNR_TOOL))
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
