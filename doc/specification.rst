@@ -224,9 +224,12 @@ Each command writes exactly one location and takes one idle slot.
   least one tree copy.
 - NODE_WRITE writes a node of level 0 to 3. ROOT_WRITE writes the root.
 
-A command that breaks one of these conditions, or that would take a count
-below zero or above its largest value, is flagged (``cmd_error`` and the
-flagged count) and makes no write. Commands take effect in FIFO order.
+A command that breaks one of these conditions, names an entry at or above
+``TERNARY_ENTRIES``, or would take a count below zero or above its largest
+value, is flagged (``cmd_error`` and the flagged count), takes no slot and
+makes no write. Commands take effect in FIFO order. The engine starts a
+command only while keys are accepted, so no command runs during the
+initialization sweep or BIST.
 
 Location map
 ~~~~~~~~~~~~
@@ -244,8 +247,10 @@ bits    width   field
 ======= ======= =====================================================
 
 The engine reads, changes and writes the record for every ternary or rule
-command. One command at a time is in the engine, so no two read-modify-writes
-overlap.
+command. A TERN_WRITE over a valid entry of another rule changes two records,
+which may lie in two map words. Every record is checked before any is
+written, and the map is written before the command's slot is claimed. One
+command at a time is in the engine, so no two read-modify-writes overlap.
 
 Idle slots and the write rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +272,9 @@ rule word                           *s* + 9 (sampled by the rule SRAM)
 =================================== ============================================
 
 A lookup sampled before the slot sees the old contents in every field, and a
-lookup sampled after it sees the new. The engine starts its next command only
+lookup sampled after it sees the new. Each edge in the table is the latest at
+which the write is correct. Because the slot carries no key, a write one edge
+earlier would also be correct, and the update model shows both. The engine starts its next command only
 after the last write of the current one, so every slot reaches each stage
 after every lookup that entered ahead of it, and a node freed by one command
 can be reused by the next.
@@ -307,6 +314,19 @@ The ring side writes words past the committed pointer. A Gray-coded count of
 committed commands crosses to the core, which never sees part of a command.
 The core's read pointer crosses back as a Gray code, one word at a time, and
 gives the free count. Pointers are eight bits wide over 128 words.
+FIFO_FREE reads zero while the pointers are being cleared.
+
+Both sides' pointers are cleared by one four-phase handshake that the ring
+side leads. A ring reset, a core reset and an accepted BIST start each call
+for a clear. The ring side raises its request once the previous acknowledge
+has fallen. The core finishes reading the command whose header it has read,
+then clears its read pointer and command count and acknowledges. The ring
+side zeroes its pointers and count while it sees the acknowledge, then drops
+its request, and the core drops its acknowledge. Pushes are refused from the
+call until the handshake ends (STATUS.fifo_clearing). Because the handshake
+is led from one side and returns to rest before it can start again, a reset
+of either domain during a clear only delays it. A BIST run holds the clear
+open until the initialization after the march.
 
 Resets and initialization
 -------------------------
@@ -325,18 +345,26 @@ cleared. Let edge 0 be the first core_clk edge that samples core_rst_n high.
 Keys sampled up to edge 259 are dropped, and keys from edge 260 on are
 accepted. STATUS.ready shows the same state on the ring.
 
-The core side's FIFO pointers are cleared, and a request to the ring side
-clears its pointers and drops an open command. Pushes are refused until both
-sides have cleared (STATUS.fifo_clearing). After the clear, pushes are dropped
-until a first word arrives.
+The core discards its FIFO state and calls for a clear of the pointers,
+which also drops an open command on the ring side. Pushes are refused until
+the clear ends (STATUS.fifo_clearing). Words pushed in the two ring_clk
+cycles before the ring side sees the core reset are taken and then discarded
+by the clear. After the clear, pushes are dropped until a first word
+arrives.
+
+Inside the block, init_clear is held through edge 2, the sweep presents
+index 0 at edge 2 and index 255 at edge 257, and keys are accepted from the
+cycle that ends at edge 260.
 
 Ring reset
 ~~~~~~~~~~
 
 A ring reset clears the ring node, every ring register and sticky flag, and
-the ring side's FIFO pointers. Words that arrive while the node is in reset,
-or in the first two ring_clk cycles after ring_rst_n is first sampled high, are
-dropped, and the next word is taken as a header. The ring master resets with
+calls for a clear of the FIFO pointers. Let edge 0 be the first ring_clk edge
+that samples ring_rst_n high. Words sampled while the node is in reset and at
+edges 0 and 1 are dropped, and the word sampled at edge 2 is taken as a
+header. Mirrored core values read as zero for about eight ring_clk cycles
+after the release. The ring master resets with
 the ring and does not resume a frame that the reset cut. The core finishes reading the command whose
 header it has read, executes it, then clears its read pointer, discarding
 every other command in the FIFO, and acknowledges. Pushes are refused until
@@ -352,13 +380,22 @@ glitch-free clock switch moves the macro's write clock from ring_clk to
 core_clk for the test.
 
 A start is written to CONTROL. The ring side refuses it, and sets
-``bist_refused``, while a command is open; otherwise it refuses pushes from
-then until the test ends. The core refuses the start (``bist_refused``)
-unless the FIFO holds no command and the engine is idle. Once accepted, keys
+``bist_refused``, while a command is open, while the core has not read every
+committed word, while an earlier start is pending or while the pointers are
+being cleared. Otherwise it passes the start to the core by a four-phase
+handshake and refuses pushes until the test ends. A start that reaches the
+core during the initialization sweep waits for ready. The core refuses the
+start (``bist_refused``) unless its side of the FIFO holds no command and the
+engine is idle. A ring reset drops a start that is still crossing. Once accepted, keys
 are dropped, the pipeline drains, and every macro runs the test at once with
 solid backgrounds: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0).
-BIST_RESULT gives a fail bit for each macro. The test ends with the same
-initialization as a core reset, so the tables restart empty and ready returns.
+The FIFO has 128 words and skips the march's addresses from 128 up.
+BIST_RESULT and STATUS.bist_pass are updated when the march ends.
+STATUS.bist_busy covers the drain, the march and the initialization after
+it, and STATUS.bist_done rises with ready. The test ends with the same
+initialization as a core reset, so the tables restart empty and ready
+returns. A core reset during BIST ends it with no result. From the start
+being accepted to ready the test takes 2,798 core_clk cycles.
 
 Control ring
 ------------
@@ -376,7 +413,9 @@ need no strap pins. A frame of one word does nothing.
 Core values that the ring reads (status, BIST result, counters) are mirrored
 in the ring domain by a handshake that repeats continuously, so a read is
 answered within its frame. A mirrored value is at most 64 ring_clk cycles
-old.
+old. STATUS.cmd_error is set when the mirrored flagged count changes to a
+value other than zero, but not at the first mirror load after a ring reset.
+Write-only registers read as zero.
 
 Clocking and test
 -----------------
