@@ -395,7 +395,7 @@ STATUS.bist_busy covers the drain, the march and the initialization after
 it, and STATUS.bist_done rises with ready. The test ends with the same
 initialization as a core reset, so the tables restart empty and ready
 returns. A core reset during BIST ends it with no result. From the start
-being accepted to ready the test takes 2,798 core_clk cycles.
+being accepted to ready the test takes about 2,800 core_clk cycles.
 
 Control ring
 ------------
