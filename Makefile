@@ -32,7 +32,7 @@ SYNTH_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_22012
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 
 $(LIB_DIR)/%.lib:
-	mkdir -p $(@D)
+	@mkdir -p $(@D)
 	if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@; else cp $(KIT_LIB_DIR)/$*.lib $@; fi
 
 # A stamp is rewritten only when the hash of its inputs changes, so content decides what is rebuilt.
@@ -50,17 +50,17 @@ SYNTH_SDC := sdc/flow.sdc
 SDC_FILES := $(wildcard sdc/*.sdc sdc/*.tcl)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call STAMP,design.json $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\
+	@$(call STAMP,design.json $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\
 		TERNARY_ENTRIES=$(TERNARY_ENTRIES) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
-	$(SYNTHESIZE)
+	@$(SYNTHESIZE)
 	tclsh scripts/slvt_share.tcl $@ | tee $(SYNTH_DIR)/vt_share.txt
 
 # The flow reads the committed constraints in place, so that they find their neighbours. The hash line
 # makes the flow's stage keys follow the constraints' content.
 $(SYNTH_OUTPUT_SDC): $(SYNTH_NETLIST) $(SDC_FILES)
-	{ echo "# sdc $$(cat $(SDC_FILES) | sha256sum | cut -c1-16)"; echo 'source $(abspath $(SYNTH_SDC))'; } > $@
+	@{ echo "# sdc $$(cat $(SDC_FILES) | sha256sum | cut -c1-16)"; echo 'source $(abspath $(SYNTH_SDC))'; } > $@
 
 synth: $(SYNTH_NETLIST) $(SYNTH_OUTPUT_SDC)
 
@@ -77,10 +77,10 @@ EQUIV_CONSTANTS := test_mode=0 test_scan_en=0
 SCAN_OUTPUTS := test_scan_out
 
 $(EQUIV_DIR)/inputs.sha256: FORCE
-	$(call STAMP,$(PLACED_NETLIST) design.json $(RTL) tools/equiv.sh tools/tools.mk,TERNARY_ENTRIES=$(TERNARY_ENTRIES))
+	@$(call STAMP,$(PLACED_NETLIST) design.json $(RTL) tools/equiv.sh tools/tools.mk,TERNARY_ENTRIES=$(TERNARY_ENTRIES))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(PLACED_NETLIST) $(SYNTH_LIBS)
-	rm -f $@
+	@rm -f $@
 	$(call EQUIVALENCE,$(PLACED_NETLIST),$(EQUIV_DIR))
 	touch $@
 
@@ -88,21 +88,21 @@ eqcheck: $(EQUIV_DIR)/passed
 
 # sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 FLOW_FINAL_TARGET ?= final
 
 signoff:
-	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	@$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -D ircase=shift --only power,ir
 
 # own checks
 slvt: $(PLACED_DEF)
-	tclsh scripts/slvt_share.tcl $(PLACED_DEF)
+	@tclsh scripts/slvt_share.tcl $(PLACED_DEF)
 
 FLOW_CHECK ?= flow-check
 
@@ -110,13 +110,13 @@ check: slvt $(FLOW_CHECK)
 
 # each own check must fail on a bad input
 selftest:
-	if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "slvt_share passed a netlist with too much SLVT"; exit 1; fi
+	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "slvt_share passed a netlist with too much SLVT"; exit 1; fi
 
 # continuous integration
 CI_STEPS := bench synth place eqcheck early check selftest
 
 ci:
-	passed=0; failed=0
+	@passed=0; failed=0
 	for step in $(CI_STEPS); do
 		echo "== $$step"
 		if $(MAKE) --no-print-directory $$step; then
@@ -130,7 +130,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 versions:
-	$(TOOL_VERSIONS)
+	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
+	@rm -rf $(SYNTH_DIR) $(EQUIV_DIR)

@@ -7,29 +7,38 @@ if {$path eq "" || ![file readable $path]} {
     exit 2
 }
 
-set channel [open $path]
-set text [read $channel]
-close $channel
-
 # instance masters
+set masters {}
+set channel [open $path]
 if {[string match *.def $path]} {
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared body]} {
-        puts stderr "slvt_share: no COMPONENTS section in $path"
-        exit 2
+    set declared -1
+    set inside 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS\s+(\d+)} $line -> declared]} {
+            set inside 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+            lappend masters $master
+        }
     }
-    set masters [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $body]
-    if {[llength $masters] / 2 != $declared} {
-        puts stderr "slvt_share: read [expr {[llength $masters] / 2}] of $declared components in $path"
+    if {$declared < 0 || [llength $masters] != $declared} {
+        puts stderr "slvt_share: read [llength $masters] of $declared components in $path"
         exit 2
     }
 } else {
-    set masters [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\S} $text]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\S} $line -> master]} {
+            lappend masters $master
+        }
+    }
 }
+close $channel
 
 # physical-only cells carry no logic and are left out
 array set count {L 0 R 0 SL 0 SRAM 0}
 set total 0
-foreach {match master} $masters {
+foreach master $masters {
     if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt]} continue
     if {[regexp {^(TAPCELL|FILLER|FILLERxp5|DECAP)} $master]} continue
     if {![info exists count($vt)]} {
