@@ -110,7 +110,8 @@ check: slvt $(FLOW_CHECK)
 
 # each own check must fail on a bad input
 selftest:
-	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "slvt_share passed a netlist with too much SLVT"; exit 1; fi
+	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "selftest: slvt_share passed a netlist with too much SLVT"; exit 1; fi
+	echo "selftest: slvt_share refused tests/cases/slvt_heavy.v, as it must"
 
 # continuous integration
 CI_STEPS := bench synth place eqcheck early check selftest

@@ -77,3 +77,14 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
+
+# supply: each rail is fed at its own bumps, at the centre of its M9 strap beside the bump
+[power.sources]
+VDD = [
+    ["M9", 22.0, 25.0], ["M9", 22.0, 125.0], ["M9", 22.0, 225.0], ["M9", 72.0, 75.0],
+    ["M9", 72.0, 175.0], ["M9", 122.0, 25.0], ["M9", 122.0, 125.0], ["M9", 122.0, 225.0],
+]
+VSS = [
+    ["M9", 26.0, 75.0], ["M9", 26.0, 175.0], ["M9", 76.0, 25.0], ["M9", 76.0, 125.0],
+    ["M9", 76.0, 225.0], ["M9", 126.0, 75.0], ["M9", 126.0, 175.0],
+]
