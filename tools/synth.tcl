@@ -9,8 +9,7 @@ foreach lib $env(SYNTH_MACRO_LIBS) {
     read_liberty $lib
 }
 
-# DFFHQx4 has no scan twin, and flops other than the first Vt's would leave the flow's scan swap a mix of thresholds.
-# The kit cells that the wrappers instantiate stay as placed whatever this list says.
+# cells
 set_dont_use $env(SYNTH_DONT_USE)
 
 set_thread_count $env(SYNTH_THREADS)

@@ -11,6 +11,8 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --ver
 # synthesis
 SYNTH_THREADS ?= 4
 SYNTH_LEAK_PRICE ?= 0.04
+# Flops come from the first Vt (LVT), and DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
+# The kit cells that the wrappers instantiate stay as written whatever this list says.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
 	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
@@ -25,7 +27,7 @@ define SYNTHESIZE
 endef
 
 # equivalence of a netlist against the RTL
-EQUIV_BUDGET_S ?= 1800
+EQUIV_BUDGET_S ?= 900
 EQUIV_THREADS ?= $(SYNTH_THREADS)
 
 define EQUIVALENCE
