@@ -5,11 +5,15 @@ The update protocol is checked by two Murphi models in ``model/murphi``. The
 cycle model (``pipeline.m``) follows the lookup pipeline and its tables edge
 by edge while the update engine writes them in idle slots. The message model
 (``commands.m``) follows a command from the ring registers through the
-two-clock FIFO to the engine, with resets of either domain and a BIST start.
+two-clock FIFO to the engine, with resets of either domain, the clear
+handshake of the FIFO pointers and a BIST start, as the RTL implements them.
 ``make model`` translates both with rumur, compiles each verifier with
 ``cc -O2 -mcx16`` and runs it on four threads with a limit of five minutes.
 The target fails when a model reports an error or runs out of time, or when
 its log has no ``No error found`` line. It runs outside CI.
+
+The message model fails on the RTL's clear handshake (case C13), so
+``make model`` fails until the RTL changes.
 
 Cycle model
 -----------
@@ -106,75 +110,177 @@ The model checks these properties:
 Message model
 -------------
 
-The message model has a ring master, the ring side of the FIFO, a FIFO of
-four words with pointers of three bits, the core side, and the update engine
-with its map, slot and write units. The master pushes three commands of
-two, one and two words, which together do not fit, so a command can be
-dropped on overflow. It can abandon a command, restart one command once, and
-write one BIST start. One reset of either domain can occur at any point.
+The message model follows the RTL of the command FIFO, the core control, the
+ring registers and the update engine event by event. Each rule is one change
+of registers in one domain, and the rules of the two domains interleave
+freely.
 
-Every value that crosses between the domains is copied by a synchronizer at
-any later time, and each crossing is independent of the others. The
-command count steps by one at each commit, so the core sees a count that
-the ring side held, never a mix. Each engine unit returns a message (map
-data, slot granted, last write landed), and a message that the engine does
-not expect in its state is an error.
+The ring master pushes three commands of two, one and two words, which
+together do not fit, so a command can be dropped on overflow. It can
+abandon a command, restart one command once and write one BIST start, and it
+abandons its open command at a ring reset. Up to two resets occur in a run,
+of either domain, in any order and at any point. A run starts with both
+domains idle and the FIFO empty.
+
+============================ ========================== ==========================
+item                         block                      model
+============================ ========================== ==========================
+FIFO                         128 words, 8-bit pointers  4 words, 3-bit pointers
+command length               1, 2 or 5 words            1 or 2 words
+commands in one run          any                        3
+resets in one run            any                        2, of either domain
+BIST starts in one run       any                        1
+============================ ========================== ==========================
+
+Crossings
+~~~~~~~~~
+
+Every value that crosses between the domains passes a synchronizer, which
+copies the current value of its source at any later time. The delays are not
+bounded, and the crossings are independent of each other. The command count
+and the read pointer step by one in Gray code, so a copy always shows a value
+that its source held. Resets leave the synchronizers alone, as in the RTL.
+
+======================== ========================== ==================
+source                   copy                       direction
+======================== ========================== ==================
+``commit_gray``          ``commit_count_seen``      ring to core
+``clear_request``        ``clear_request_seen``     ring to core
+``bist_request``         ``bist_request_seen``      ring to core
+``read_gray``            ``read_pointer_seen``      core to ring
+``clear_ack``            ``clear_ack_seen``         core to ring
+``core_needs_clear``     ``core_needs_seen``        core to ring
+``bist_reply``           ``bist_reply_seen``        core to ring
+``select_core``          ``ring_selected``          core to ring
+======================== ========================== ==================
+
+The last row stands for the write clock switch of the FIFO macro, whose
+release and select crossings are taken as one.
+
+FIFO clear
+~~~~~~~~~~
+
+The model uses the RTL's conditions for the clear handshake and for the
+refusal of pushes.
+
+======================= ============================================================
+event or signal         condition
+======================= ============================================================
+call for a clear        a ring reset sets ``ring_needs_clear``, and a core reset or
+                        an accepted BIST start sets ``core_needs_clear``
+request rises           ``!clear_request & (ring_needs_clear | core_needs_seen)
+                        & !clear_ack_seen``
+``clear_now``           ``!clear_hold & !clear_ack & clear_request_seen
+                        & !reading``
+ring side zeroes        ``clear_request & !clear_zeroed & clear_ack_seen``
+request falls           at the next ring_clk edge after the zeroing
+acknowledge falls       ``clear_ack & !clear_request_seen``
+``clear_masked``        ``core_needs_clear | clear_request_seen | clear_ack``
+``command_ready``       ``!clear_masked & !reading
+                        & commit_count_seen != started_count``
+``fifo_clearing``       ``ring_needs_clear | clear_request | core_needs_seen
+                        | clear_ack_seen``
+``push_refused``        ``fifo_clearing | bist_pending | !ring_selected``
+======================= ============================================================
+
+``clear_now`` zeroes the read pointer and the started count, clears
+``core_needs_clear`` and raises ``clear_ack``. The ring side zeroes its write
+and commit pointers, the open command and ``commit_gray``. A ring reset zeroes
+the pointers and the open command at once but keeps ``commit_gray``, clears
+``clear_request`` and ``clear_zeroed`` and drops a BIST start. A core reset
+clears ``clear_ack``, ``reading`` and the engine, and leaves the read pointer
+and the started count to ``clear_now``. ``clear_hold`` covers a BIST from its
+acceptance to the initialization after the march.
+
+BIST
+~~~~
+
+The ring side refuses a start while a command is open, while
+``read_pointer_seen`` differs from the commit pointer, while a start is
+pending or while ``fifo_clearing`` is set. The core takes a start in READY.
+It accepts when ``fifo_empty`` is set and the engine is idle, and otherwise
+replies at once with a refusal. An accepted start calls for a clear, and the
+core replies at the end of the initialization after the march. A core reset
+answers a start that it sees with no test and no refusal. The core control
+has three states in the model (INIT, READY and BIST). The march is one step,
+taken once the ring side has given up the FIFO write clock, and it overwrites
+every word.
+
+Engine
+~~~~~~
+
+The engine reads a header in READY when ``command_ready`` is set, then the
+following word of a two-word command, and ``reading`` is set between the two
+reads. It then reads the map, waits for an idle slot and waits for its last
+write. Each of these units answers with a message, and a message that the
+engine does not expect in its state is an error.
+
+Properties
+~~~~~~~~~~
+
+Each FIFO word holds the number of its command, its index and whether it is
+committed, and it carries two marks for the checks. A word leaves the model
+when the core reads it. A core reset removes every word, because no word
+written before it may be read after it. A ring reset, a ``clear_now`` and a
+ring side zeroing each mark the words present as stale, and the next of these
+events removes the stale words. A committed word may be removed only if it
+was written before a reset, or while a core reset waited for its clear.
 
 The model asserts that:
 
-- the core reads only words that were written and committed, a header where
-  it expects one, and the following word of the same command;
-- the engine executes commands in FIFO order, and only commands that the
-  master pushed whole without a reset in between;
-- the ring side never overwrites a word that the core has not read;
-- no push reaches the FIFO during BIST, and BIST never starts while a
-  committed command is in the FIFO;
-- from every state the FIFO can drain, with both sides out of their clear
-  and the engine idle.
-
-Clears after a reset
-~~~~~~~~~~~~~~~~~~~~
-
-The model implements the two clears with request and acknowledge, in this
-order.
-
-After a ring reset the ring side drops the open command, rewinds its write
-pointer to the committed pointer, refuses pushes and raises its request. The
-core finishes the command whose header it has read, decides any BIST start
-that is still crossing, clears its read pointer and command count and
-acknowledges. The ring side then clears its pointers and count and drops the
-request. The core drops its acknowledge once the request has fallen and the
-crossed count reads zero, and the ring side ends the clear once the
-acknowledge has fallen and the crossed read pointer reads zero.
-
-After a core reset the core clears its pointers and raises its request. The
-ring side drops the open command, clears its pointers and count, refuses
-pushes and acknowledges. The core drops its request once the acknowledge has
-arrived and the crossed count reads zero, and the ring side ends the clear
-once the request has fallen and the crossed read pointer reads zero.
-
-A reset also clears the synchronizers of its own domain, which then sample
-the current values again.
+- the core reads only committed words that are still in the model, a header
+  where it expects one and then the following word of the same command;
+- the engine executes commands in push order, each once, and only commands
+  that the master pushed whole;
+- the ring side never overwrites a committed word that the core has not read;
+- no push reaches the FIFO while the core is in BIST, and neither the BIST
+  acceptance nor the march finds a committed word in the FIFO;
+- a clear removes a committed word only as stated above;
+- from every state the FIFO can drain, with no clear in progress, the core
+  ready, the engine idle and every committed command started.
 
 Results
 -------
 
-Both models were run with ``make model`` on four threads.
+The models were run on four threads with ``make model``, on one thread for
+the shortest counterexample, and on four threads with every error recorded
+(rumur's ``--max-errors``), where the verifier goes on after an error but does
+not expand a failing state.
 
-=============== ========== =========== ============== =============
-model           states     rules fired verifier time  peak memory
-=============== ========== =========== ============== =============
-``pipeline.m``  6,024      30,120      0.9 s          96 MB
-``commands.m``  279,904    1,229,537   0.7 s          113 MB
-=============== ========== =========== ============== =============
+================================== ======= ============ ============= ======== ============================
+run                                threads states       rules fired   time     result
+================================== ======= ============ ============= ======== ============================
+``pipeline.m``, ``make model``     4       6,024        30,120        1.1 s    no error
+``commands.m``, ``make model``     4       3,600 to     10,000 to     0.1 s    one error, which varies
+                                           31,000       114,000
+``commands.m``                     1       33,299       119,481       0.2 s    C13
+``commands.m``, every error        4       9,500,043    65,349,202    24 s     417,321 failing states
+``commands.m`` with three resets,  4       22,291,993   168,397,066   61 s     896,386 failing states
+every error
+================================== ======= ============ ============= ======== ============================
 
-Translation and compilation add about 5 s to each. Both report no error.
+With four threads the verifier reports the counterexample that a thread
+reaches first, which changes from run to run. The runs with every error
+recorded took 0.5 GB and 1.1 GB. Translation and compilation add about 7 s
+to each run. In the run with two resets the failing states fall under these
+assertions:
+
+=========================================================== ==============
+assertion                                                   failing states
+=========================================================== ==============
+core read a word that is not a committed command word       339,409
+clear discarded a command with no reset                     69,624
+core read a following word as a header                      4,892
+BIST accepted with a committed command in the FIFO          2,094
+push reached the FIFO during BIST                           822
+command words mixed                                         480
+=========================================================== ==============
 
 Decisions
 ---------
 
-The specification left these points open, and the models take the choices
-below.
+The specification and the RTL leave these points open, and the models take
+the choices below.
 
 - A TERN_WRITE over a valid entry changes two map records, the old rule's
   and the new rule's. The model reads and writes both in one
@@ -185,26 +291,21 @@ below.
   or a write two edges early, breaks the slot order. The ternary rule ID,
   priority and action therefore need *s* + 2 only if one of them is read
   after cycle 2.
-- A ring reset keeps the committed pointer and the command count until the
-  core acknowledges. If the ring reset cleared them at once, the core could
-  see the count fall before it sees the request and would read unwritten
-  words as commands (case C6).
-- The ring side refuses a BIST start unless its crossed read pointer equals
-  its committed pointer. The core cannot see a command whose count is still
-  crossing, so its own check alone lets BIST overwrite that command (case C4).
-- A BIST start that is still crossing when a ring reset arrives is refused
-  by the core before it clears. Otherwise BIST can start after the ring side
-  has reopened for pushes.
-- The ring side refuses a BIST start during a clear.
-- BIST ends without clearing the FIFO pointers. The FIFO holds no command
-  when BIST starts.
+- A decision that the RTL takes in the first cycle in which it sees a
+  crossed value, such as ``clear_now`` or the core's BIST decision, can come
+  later in the model. This is the same as a slower synchronizer.
+- The sweep, the BIST and every crossing take any time. Where the RTL relies
+  on one of them being shorter than another, the model reports a failure
+  (cases C8 and C15 to C18).
+- A command written after the ring side zeroed its pointers and before the
+  core's ``clear_now`` is kept, because the RTL reads it at address 0 like
+  any later command.
 
 What the models leave out
 -------------------------
 
-- Overlapping resets. A core reset while the clear of a ring reset is in
-  progress leads to a FIFO that never drains (case C8), so the committed
-  message model allows one reset per run.
+- The message model allows two resets in a run. A run with three was
+  explored with every error recorded, as listed under Results.
 - The cycle model has one node level. Reuse of a node below another node,
   with its parent read two edges earlier, is not modelled. The argument is
   the same as for the bucket below a level-0 node, which is modelled.
@@ -214,40 +315,42 @@ What the models leave out
 - Commands of more than two words, invalid opcodes and lengths, and the
   ring node's frame handling are not modelled. The FIFO has four words, so
   pointer wrap is covered only at that size.
+- The zeroing of ``commit_gray`` and of ``read_gray`` changes several bits at
+  once. The model copies the new value whole, so a copy that mixes old and
+  new bits is not modelled.
+- The sticky flags, STATUS and the mirror of core values are not modelled,
+  nor the power-up clear. The drain, switch and restore states of the BIST
+  are merged into one state.
 - Key values and table contents are reduced to the catalogue above. A
   result is checked against the keys of its rule ID, not against its fields.
-- The time that a synchronizer takes is not bounded. A property that
-  holds only because a crossing is faster than a ring_clk cycle is reported
-  as a failure.
+- The time that a synchronizer takes is not bounded. A property that holds
+  only because one crossing is faster than another, or faster than the BIST
+  or the sweep, is reported as a failure.
 
 Counterexamples and testbench cases
 -----------------------------------
 
-Each counterexample comes from a scratch copy of a model under
-``build/model`` with one fault planted, or from the model as the
-specification first described it. Each one is also a testbench case. Keys
-are listed by the edge at which they enter, and "slot" is an edge with
-key_valid low.
+Each counterexample is also a testbench case. Keys are listed by the edge at
+which they enter, and "slot" is an edge with key_valid low.
 
 ==== =============================== ======================================= ============================================
 case fault                           sequence that fails                     testbench case
 ==== =============================== ======================================= ============================================
 C1   every ternary field written at  entry 0 holds rule 2 (value 1, mask 1). keys every cycle, one slot that overwrites a
-     *s* + 2                         Keys 0, 0, 0, slot for TERN_WRITE       valid entry, key 3 right behind the slot
-                                     entry 0 with rule 1 (value 0, mask 2),  must miss entry 0
-                                     key 3. Key 3 matches the old pattern
-                                     and returns rule 1, which does not
-                                     match it
+     *s* + 2                         Keys 0, 0, 0, slot for TERN_WRITE entry valid entry, key 3 right behind the slot
+                                     0 with rule 1 (value 0, mask 2), key 3. must miss entry 0
+                                     Key 3 matches the old pattern and
+                                     returns rule 1, which does not match it
 C2   old copies cleared before the   rule 1 in both buckets. Slot for        migrate a two-bucket tree rule into two
      new ones are written            RULE_CLEAR bucket 0 slot 0, then key 0  ternary entries with keys 0, 1 and 2 on
                                      misses rule 1                           every cycle, and check no miss
 C3   merge prefers the ternary       rule 1 in the tree and rule 3 in the    equal priorities across the engines, key
      winner on equal priority        array, both priority 1. Key 1 returns   matching both, lower rule ID returned
                                      rule 3
-C4   BIST start checked only as the  push a two-word command, write the      commit a command and write the BIST start in
-     specification states            BIST start before the command count     the next frame. The start must be refused
-                                     has crossed. The core starts BIST and   and the command executed
-                                     the command is lost
+C4   BIST start checked only as the  push a two-word command, write the BIST commit a command and write the BIST start in
+     specification states            start before the command count has      the next frame. The start must be refused
+                                     crossed. The core starts BIST and the   and the command executed
+                                     command is lost
 C5   command count stepped at the    push the header of a two-word command.  push a header, hold the following word for
      header instead of the commit    The core reads past the committed       several core cycles, and check that the
                                      pointer                                 engine waits
@@ -255,30 +358,186 @@ C6   ring reset clears the count at  two commands committed, then a ring     rin
      once                            reset. The core sees the count fall     core has not started. No command runs after
                                      from 2 to 0 with 2 started and reads    the current one, and the next push after the
                                      unwritten words                         clear is executed
-C7   core clears for a ring reset    ring reset after the core has read the  ring reset between the header and the
-     in the middle of a command      header of a two-word command. The core  following word of a command as the core
+C7   core clears for a ring reset in ring reset after the core has read the  ring reset between the header and the
+     the middle of a command         header of a two-word command. The core  following word of a command as the core
                                      reads its following word at address 0   reads it. The command completes
 C8   core reset during the clear of  ring reset, core acknowledges, core     core reset in the first cycles of a ring
-     a ring reset (open)             reset. The core answers the old request reset clear, then a command. It must
-                                     again after the ring side has reopened, execute
-                                     clears its read pointer and never ends
-                                     its clear
-C9   open command kept across a      restart a command, core reset, then the push the header of a command, reset the
-     core reset                      following word of the cut command is    core, then push the following word. It is
+     a ring reset (RTL, needs        reset once the ring side has seen the   reset clear, then a command. It must execute
+     crossing delays)                acknowledge. The ring side sees         once
+                                     clear_ack fall before core_needs_clear
+                                     rise, reopens and takes a push, and
+                                     then takes the acknowledge that the
+                                     core gave the old request as the answer
+                                     to a new one. The core misses the new
+                                     request and reads with a stale count
+C9   open command kept across a core restart a command, core reset, then the push the header of a command, reset the
+     reset                           following word of the cut command is    core, then push the following word. It is
                                      taken and later read as a header        dropped with push_dropped set
-C10  node written at *s* + 2         NODE_WRITE node 2 while the root        change a reachable node in place under
-                                     points at it, key 0 right behind the    keys on every cycle, key right behind the
-                                     slot reads the old node                 slot uses the new node
+C10  node written at *s* + 2         NODE_WRITE node 2 while the root points change a reachable node in place under keys
+                                     at it, key 0 right behind the slot      on every cycle, key right behind the slot
+                                     reads the old node                      uses the new node
 C11  root written at *s* + 2         ROOT_WRITE, key right behind the slot   root write under keys on every cycle, key
                                      reads the old root                      right behind the slot uses the new root
-C12  rule word written at *s* + 1    RULE_CLEAR bucket 0 slot 0, key 0 just  rule clear under keys on every cycle, key 0
-     or *s* + 4 (scaled)             ahead of the slot misses rule 1, or     just ahead of the slot must still hit
-                                     the key just behind still sees it
+C12  rule word written at *s* + 1 or RULE_CLEAR bucket 0 slot 0, key 0 just  rule clear under keys on every cycle, key 0
+     *s* + 4 (scaled)                ahead of the slot misses rule 1, or the just ahead of the slot must still hit
+                                     key just behind still sees it
+C13  RTL: second ring reset during a trace under C13 below. The core         push a command, ring reset, and a second
+     ring-led clear                  executes a command that the first ring  ring reset while clear_request is high and
+                                     reset discarded                         clear_ack_seen low. executed_count must not
+                                                                             change
+C14  RTL: ring reset during the      trace under C14 below. After ready the  commit two commands, core reset, then a ring
+     clear of a core reset, longer   core executes a command that the core   reset of 100 ring_clk cycles while
+     than the sweep                  reset discarded                         clear_request is high. No command executes
+                                                                             after ready
+C15  RTL, needs crossing delays:     command 1 committed, ring reset,        ring reset with a committed command that the
+     zeroed count seen after the     commit_count_seen 1, clear_now. The     core has not started, then a new command.
+     request falls                   ring side zeroes and drops its request, Only the new command executes
+                                     the core sees the fall before the
+                                     zeroed count, unmasks and reads address
+                                     0
+C16  RTL, needs crossing delays:     BIST start, bist_request_seen 1, ring   BIST start and a ring reset within two
+     BIST start seen after the clear reset drops the start, the clear runs   ring_clk cycles, then a command. It must
+     of a ring reset                 to its end. The core accepts the old    execute
+                                     start while the ring side takes a push
+C17  RTL, needs crossing delays:     BIST start accepted, march, reply at    push a command as soon as bist_done rises.
+     BIST clear call slower than the ready. The ring side drops its start    It must execute
+     BIST                            and takes command 1, only then sees
+                                     core_needs_clear, and the clear
+                                     discards command 1 with no reset
+C18  RTL, needs crossing delays:     core reads the header of command 1,     after the clear of a core reset, push a
+     stale read pointer after a      core reset, clear with                  one-word command and write a BIST start in
+     clear                           read_pointer_seen still 1. Command 2    the next frame. The start must be refused or
+                                     (one word) at address 0 brings the      the command executed first
+                                     commit pointer to 1, the start passes,
+                                     and the core, whose count has not
+                                     crossed, accepts BIST. Command 2 is
+                                     lost
 ==== =============================== ======================================= ============================================
 
-C4 was found in the model as first written from the specification, C6 in a
-copy whose ring reset clears the ring side's pointers and count at once, as
-the specification words it, and C8 in a run that allowed both resets. C8 is
-open. The other cases come from planted faults. A planted fault
-that writes every ternary field at *s* + 1, or the rule word at *s* + 2,
-gave no counterexample, as explained under Decisions.
+C1 to C3, C5, C7 and C9 to C12 come from planted faults in copies of a model
+under ``build/model``. C4 and C6 come from the former message model as first
+written from the specification, and C13 to C18 from the present message model
+on the RTL as it is. A planted fault that writes every ternary field at
+*s* + 1, or the rule word at *s* + 2, gave no counterexample, as explained
+under Decisions.
+
+
+C8 and C15 to C18 need a synchronizer that is slower than the RTL's timing
+allows. Each was found in a copy of the model under ``build/model/hunt`` that
+adds orders which the RTL's timing gives, one at a time, so that the next
+counterexample shows:
+
+======= ==================================================================
+order   reason in the RTL
+======= ==================================================================
+A       the core sees the zeroed count before the request falls, because
+        ``commit_gray`` is zeroed one ring_clk cycle earlier and core_clk
+        is 4.8 times faster
+B       the core decides on a BIST start while the ring side still holds
+        it, because a drop crosses in two or three core_clk cycles
+C       the clear call of a BIST reaches the ring side before the BIST
+        reply, which comes about 2,800 core_clk cycles later
+D       the zeroed read pointer reaches the ring side before the
+        acknowledge falls, because ``read_gray`` is zeroed at the edge that
+        raises ``clear_ack``, a round trip earlier
+E       the ring side sees ``clear_ack`` and ``core_needs_clear`` change
+        together when a core reset changes both, because they share one
+        two-bit synchronizer
+======= ==================================================================
+
+C15 comes from the model with one reset, C16 from it with order A, C17 with
+orders A and B, C18 with orders A to C, and C8 from a run with a ring reset and
+then a core reset and orders A to D. The copies for C17 and C18 also let a
+ring reset leave ``clear_request`` and ``clear_zeroed`` alone, which plays no
+part in them because C17 has no reset and C18 has one core reset. In the RTL,
+C8 needs order E to be broken by one cycle of metastability, and the core to
+miss a request pulse of two ring_clk cycles.
+
+With one reset, that change to the ring reset and orders A to E, the copy
+passes, liveness included (530,138 states, 9 s on one thread). With two
+resets it still fails, on a sequence of a BIST, two core resets and stale
+crossings that was not analysed further.
+
+The planted fault that lets the core clear while it reads a command finds C7
+again. In the passing copy it fails in 9 steps (4,508 states), and in the
+message model itself in 10 steps on one thread (10,550 states, scratch copy
+``build/model/bug_clear_while_reading.m``). In both the core reads the header
+of command 1, sees the request of a ring reset, clears, and reads the
+following word at address 0, which the clear discarded. The failing assertion
+is the one in the read of the following word, so the fault shows apart from
+C13.
+
+C13
+~~~
+
+The core clears for a ring request that a second ring reset has already
+withdrawn, then unmasks with a command count that the ring side never zeroed.
+The trace comes from the run on one thread.
+
+==== ======================================= ===========================================
+step event                                   state after the step
+==== ======================================= ===========================================
+1    PUSH_FIRST, PUSH_NEXT of command 1      addresses 0 and 1, ``commit_gray`` 1
+2    ring reset                              pointers 0, ``commit_gray`` 1,
+                                             ``ring_needs_clear``
+3    ``commit_gray`` crosses                 ``commit_count_seen`` 1, ``started_count`` 0
+4    ring side raises ``clear_request``
+5    ``clear_request`` crosses               core masked
+6    ring reset                              ``clear_request`` 0, ``clear_zeroed`` 0,
+                                             ``commit_gray`` still 1
+7    ``clear_now``                           ``read_pointer`` 0, ``started_count`` 0,
+                                             ``clear_ack`` 1, command 1 discarded
+8    fall of ``clear_request`` crosses       ``clear_request_seen`` 0
+9    core drops ``clear_ack``                ``clear_masked`` 0, ``command_ready``
+10   engine reads address 0                  header of command 1
+==== ======================================= ===========================================
+
+In ``steatite_cmd_fifo`` a ring reset clears ``clear_request`` and
+``clear_zeroed`` whatever the state of the handshake. ``clear_zeroing``
+(``~ring_reset & clear_request & ~clear_zeroed & clear_ack_seen``) therefore
+never fires for the request that the core answered, and ``commit_gray`` keeps
+its count. The core drops ``clear_ack`` on ``clear_ack & !clear_request_seen``,
+and ``clear_masked`` falls with it, although the ring side has not zeroed.
+``command_ready`` then compares the old ``commit_count_seen`` with the
+``started_count`` that ``clear_now`` zeroed, and the engine reads from
+address 0. Had the core executed command 1 before step 2, it would execute it
+again. The ring side raises its request again only after its reset has ended
+and it sees the acknowledge low, and until then the core reads as many old
+commands as the stale count gives.
+
+In hardware the second ring reset must take effect after ``clear_request``
+rises and before ``clear_ack_seen`` rises, a window of about three to four
+ring_clk cycles, while the core is ready. The specification (Command FIFO)
+states that a reset of either domain during a clear only delays it, which
+does not hold for the RTL.
+
+C14
+~~~
+
+The same RTL conditions give this trace with a core reset first.
+
+==== ======================================= ===========================================
+step event                                   state after the step
+==== ======================================= ===========================================
+1    PUSH_FIRST, PUSH_NEXT of command 1      addresses 0 and 1, ``commit_gray`` 1
+2    core reset                              ``core_needs_clear``, sweep starts
+3    ``commit_gray`` crosses                 ``commit_count_seen`` 1
+4    ``core_needs_clear`` crosses            ``core_needs_seen``
+5    ring side raises ``clear_request``
+6    ``clear_request`` crosses               core masked
+7    ring reset                              ``clear_request`` 0, ``commit_gray`` still 1
+8    ``clear_now``                           ``read_pointer`` 0, ``started_count`` 0,
+                                             ``clear_ack`` 1, ``core_needs_clear`` 0
+9    fall of ``clear_request`` crosses       ``clear_request_seen`` 0
+10   core drops ``clear_ack``                ``clear_masked`` 0
+11   sweep ends                              ready
+12   engine reads address 0                  header of command 1
+==== ======================================= ===========================================
+
+The sweep of 260 core_clk cycles hides this unless the ring reset lasts
+longer than the sweep (about 55 ring_clk cycles), because the ring side cannot
+raise its request while it is in reset. A ring reset during the clear that a
+BIST holds open gives the same failure if it arrives in the two or three
+core_clk cycles before the march ends. The core then clears for the withdrawn
+request and, once ready, executes again the commands that it read before the
+BIST. This was found with one reset and orders A to D.

@@ -1,6 +1,8 @@
 const
   DEPTH: 4;
   COMMANDS: 3;
+  RESETS: 2;
+  BIST_STARTS: 1;
 
 type
   PointerT: 0..2 * DEPTH - 1;
@@ -11,74 +13,73 @@ type
   IndexT: 0..1;
   LengthT: 1..2;
 
+  -- stale and doomed are checker marks, not hardware state
+  -- a stale word was in the FIFO at the last clear, zeroing or ring reset,
+  -- and the next one discards it
+  -- a doomed word came before a reset, so it may be discarded
   WordT: record
     command: CommandIdT;
     index: IndexT;
-    length: LengthT;
+    committed: boolean;
+    stale: boolean;
+    doomed: boolean;
   end;
 
-  CoreT: enum { HEADER, BODY };
-  EngineT: enum { IDLE, MAP_READ, SLOT, WRITES };
+  ControlT: enum { INIT, READY, BIST };
+  EngineT: enum { IDLE, BODY, MAP_READ, SLOT, WRITES };
   MessageT: enum { NONE, MAP_DATA, SLOT_GRANT, WRITE_DONE };
-  RingBistT: enum { NO_BIST, ASKED, OVER };
-  CoreBistT: enum { WAITING, REFUSED, RUNNING, DONE };
 
 var
   -- ring side
   write_pointer: PointerT;
-  committed: PointerT;
-  command_count: PointerT;
-  open: boolean;
-  open_length: LengthT;
-  open_words: IndexT;
-  clearing: boolean;
-  ring_request: boolean;
-  ring_ack: boolean;
-  ring_bist: RingBistT;
-  push_dropped: boolean;
-  cmd_overflow: boolean;
-  bist_refused: boolean;
+  commit_pointer: PointerT;
+  words_remaining: IndexT;
+  commit_count: PointerT;
+  ring_needs_clear: boolean;
+  clear_request: boolean;
+  clear_zeroed: boolean;
+  bist_request: boolean;
 
-  -- synchronized copies in the ring domain
+  -- synchronizer outputs in the ring domain
   read_pointer_seen: PointerT;
-  core_request_seen: boolean;
-  core_ack_seen: boolean;
-  core_bist_seen: CoreBistT;
+  clear_ack_seen: boolean;
+  core_needs_seen: boolean;
+  bist_reply_seen: boolean;
+  ring_selected: boolean;
 
   fifo: array [AddressT] of WordT;
 
   -- core side
   read_pointer: PointerT;
-  started: PointerT;
-  core: CoreT;
-  reading: CommandIdT;
-  reading_length: LengthT;
-  core_request: boolean;
-  core_ack: boolean;
-  core_bist: CoreBistT;
+  started_count: PointerT;
+  core_needs_clear: boolean;
+  clear_ack: boolean;
+  control: ControlT;
+  bist_busy: boolean;
+  bist_reply: boolean;
   engine: EngineT;
-  executing: CommandIdT;
+  command: CommandIdT;
   message: MessageT;
   map_busy: boolean;
   slot_wanted: boolean;
   writes_busy: boolean;
 
-  -- synchronized copies in the core domain
-  count_seen: PointerT;
-  ring_request_seen: boolean;
-  ring_ack_seen: boolean;
-  bist_seen: boolean;
+  -- synchronizer outputs in the core domain
+  commit_count_seen: PointerT;
+  clear_request_seen: boolean;
+  bist_request_seen: boolean;
 
   -- ring master
   host_command: HostCommandT;
   host_words: IndexT;
   host_clean: boolean;
   whole: array [CommandIdT] of boolean;
-  resets: 0..1;
+  resets: 0..RESETS;
   restarts: 0..1;
-  bist_starts: 0..1;
+  bist_starts: 0..BIST_STARTS;
 
   last_done: DoneT;
+  core_reset_pending: boolean;
 
 function Length(c: CommandIdT): LengthT;
 begin
@@ -88,80 +89,143 @@ begin
   return 2;
 end;
 
-function Used(a: PointerT; b: PointerT): PointerT;
+function Next(p: PointerT): PointerT;
 begin
-  return (a + 2 * DEPTH - b) % (2 * DEPTH);
+  return (p + 1) % (2 * DEPTH);
 end;
 
-function CoreBusy(): boolean;
+function Committed(p: PointerT): boolean;
 begin
-  return core = BODY | engine != IDLE;
+  return !isundefined(fifo[p % DEPTH].command) & fifo[p % DEPTH].committed;
 end;
 
--- ring side push handling
+procedure Discard();
+begin
+  for a: AddressT do
+    if !isundefined(fifo[a].command) then
+      if fifo[a].stale then
+        assert fifo[a].doomed | !fifo[a].committed "clear discarded a command with no reset";
+        undefine fifo[a];
+      else
+        fifo[a].stale := true;
+      end;
+    end;
+  end;
+end;
+
+function AnyCommitted(): boolean;
+begin
+  for a: AddressT do
+    if Committed(a) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- ring side conditions
+
+function FifoClearing(): boolean;
+begin
+  return ring_needs_clear | clear_request | core_needs_seen | clear_ack_seen;
+end;
+
+function BistPending(): boolean;
+begin
+  return bist_request | bist_reply_seen;
+end;
+
+function PushRefused(): boolean;
+begin
+  return FifoClearing() | BistPending() | !ring_selected;
+end;
+
+-- free words in eight-bit arithmetic, as the ring side computes them
+function Free(): PointerT;
+var used: PointerT;
+begin
+  used := (commit_pointer + 2 * DEPTH - read_pointer_seen) % (2 * DEPTH);
+  return (DEPTH + 2 * DEPTH - used) % (2 * DEPTH);
+end;
+
+-- core side conditions
+
+function Reading(): boolean;
+begin
+  return engine = BODY;
+end;
+
+function ClearMasked(): boolean;
+begin
+  return core_needs_clear | clear_request_seen | clear_ack;
+end;
+
+function CommandReady(): boolean;
+begin
+  return !ClearMasked() & !Reading() & commit_count_seen != started_count;
+end;
+
+function FifoEmpty(): boolean;
+begin
+  return !ClearMasked() & !Reading() & commit_count_seen = started_count;
+end;
+
+-- ring side pushes
+
+procedure DropOpen();
+var p: PointerT;
+begin
+  p := commit_pointer;
+  while p != write_pointer do
+    undefine fifo[p % DEPTH];
+    p := Next(p);
+  end;
+end;
+
+procedure Write(p: PointerT; c: CommandIdT; i: IndexT);
+begin
+  assert control != BIST "push reached the FIFO during BIST";
+  assert !Committed(p) "ring side overwrote a word that the core has not read";
+  fifo[p % DEPTH].command := c;
+  fifo[p % DEPTH].index := i;
+  fifo[p % DEPTH].committed := false;
+  fifo[p % DEPTH].stale := false;
+  fifo[p % DEPTH].doomed := core_reset_pending;
+end;
 
 procedure Commit();
 begin
-  committed := write_pointer;
-  command_count := (command_count + 1) % (2 * DEPTH);
-  open := false;
-  undefine open_length;
-  undefine open_words;
+  while commit_pointer != write_pointer do
+    if !isundefined(fifo[commit_pointer % DEPTH].command) then
+      fifo[commit_pointer % DEPTH].committed := true;
+    end;
+    commit_pointer := Next(commit_pointer);
+  end;
+  commit_count := Next(commit_count);
 end;
 
-procedure Write(w: WordT);
+procedure PushFirst(c: CommandIdT);
 begin
-  -- a core reset discards the FIFO, so words written before the ring side clears are never read
-  assert core_request | Used(write_pointer, read_pointer) < DEPTH "ring side overwrites an unread word";
-  assert core_bist != RUNNING "push reached the FIFO during BIST";
-  fifo[write_pointer % DEPTH] := w;
-  write_pointer := (write_pointer + 1) % (2 * DEPTH);
+  DropOpen();
+  write_pointer := commit_pointer;
+  words_remaining := 0;
+  if !PushRefused() & Length(c) <= Free() then
+    Write(commit_pointer, c, 0);
+    write_pointer := Next(commit_pointer);
+    words_remaining := Length(c) - 1;
+    if Length(c) = 1 then
+      Commit();
+    end;
+  end;
 end;
 
-procedure Drop();
+procedure PushNext(c: CommandIdT);
 begin
-  push_dropped := true;
-end;
-
-procedure PushFirst(w: WordT);
-begin
-  if clearing | ring_bist = ASKED then
-    Drop();
-    return;
-  end;
-
-  if open then
-    write_pointer := committed;
-    open := false;
-    Drop();
-  end;
-
-  if w.length > DEPTH - Used(committed, read_pointer_seen) then
-    cmd_overflow := true;
-    Drop();
-    return;
-  end;
-
-  Write(w);
-  open := true;
-  open_length := w.length;
-  open_words := 0;
-  if w.length = 1 then
+  if !PushRefused() & words_remaining != 0 then
+    Write(write_pointer, c, 1);
+    write_pointer := Next(write_pointer);
+    words_remaining := 0;
     Commit();
-  end;
-end;
-
-procedure PushNext(w: WordT);
-begin
-  if clearing | ring_bist = ASKED | !open then
-    Drop();
-    return;
-  end;
-  Write(w);
-  if open_words + 2 = open_length then
-    Commit();
-  else
-    open_words := open_words + 1;
   end;
 end;
 
@@ -169,20 +233,17 @@ end;
 
 ruleset first: boolean do
   rule "push"
-    host_command <= COMMANDS & (first = (host_words = 0))
+    host_command <= COMMANDS & first = (host_words = 0)
   ==>
-  var w: WordT;
   begin
-    w.command := host_command;
-    w.index := host_words;
-    w.length := Length(host_command);
     if first then
       host_clean := true;
-      PushFirst(w);
+      PushFirst(host_command);
     else
-      PushNext(w);
+      PushNext(host_command);
     end;
-    if host_words + 1 = w.length then
+
+    if host_words + 1 = Length(host_command) then
       if host_clean then
         whole[host_command] := true;
       end;
@@ -211,87 +272,92 @@ begin
 end;
 
 rule "BIST start"
-  bist_starts = 0
+  bist_starts < BIST_STARTS
 ==>
 begin
-  bist_starts := 1;
-  -- the core cannot see a command whose count is still crossing, so the ring side
-  -- also refuses a start until its crossed read pointer reaches the committed one
-  if open | clearing | read_pointer_seen != committed then
-    bist_refused := true;
-    ring_bist := OVER;
-  else
-    ring_bist := ASKED;
+  bist_starts := bist_starts + 1;
+  if !(words_remaining != 0 | read_pointer_seen != commit_pointer
+       | BistPending() | FifoClearing()) then
+    bist_request := true;
   end;
 end;
 
 -- resets
 
--- one reset of either domain per run, since a core reset during the clear of a
--- ring reset is not handled by the two handshakes
 rule "ring reset"
-  resets = 0
+  resets < RESETS
 ==>
 begin
-  resets := 1;
+  resets := resets + 1;
   host_clean := false;
-  if open then
-    write_pointer := committed;
+  if host_words != 0 then
+    host_command := host_command + 1;
+    host_words := 0;
   end;
-  open := false;
-  undefine open_length;
-  undefine open_words;
-  push_dropped := false;
-  cmd_overflow := false;
-  bist_refused := false;
-  if ring_bist = ASKED then
-    ring_bist := OVER;
+
+  DropOpen();
+  for a: AddressT do
+    if !isundefined(fifo[a].command) then
+      fifo[a].stale := true;
+      fifo[a].doomed := true;
+    end;
   end;
-  ring_ack := false;
-  clearing := true;
-  ring_request := true;
-  read_pointer_seen := 0;
-  core_request_seen := false;
-  core_ack_seen := false;
-  core_bist_seen := WAITING;
+  write_pointer := 0;
+  commit_pointer := 0;
+  words_remaining := 0;
+  ring_needs_clear := true;
+  clear_request := false;
+  clear_zeroed := false;
+  bist_request := false;
 end;
 
 rule "core reset"
-  resets = 0
+  resets < RESETS
 ==>
 begin
-  resets := 1;
+  resets := resets + 1;
   host_clean := false;
-  read_pointer := 0;
-  started := 0;
-  core := HEADER;
-  undefine reading;
-  undefine reading_length;
+
+  -- no word written before a core reset may be read after it
+  undefine fifo;
+  core_reset_pending := true;
+  -- a start seen during the reset is answered with no test and no refusal
+  control := INIT;
+  bist_busy := false;
+  bist_reply := bist_request_seen;
+  core_needs_clear := true;
+  clear_ack := false;
+
   engine := IDLE;
-  undefine executing;
+  undefine command;
   message := NONE;
   map_busy := false;
   slot_wanted := false;
   writes_busy := false;
-  core_ack := false;
-  core_request := true;
-  if core_bist = RUNNING then
-    core_bist := DONE;
-  end;
-  count_seen := 0;
-  ring_request_seen := false;
-  ring_ack_seen := false;
-  bist_seen := false;
-  last_done := 0;
 end;
 
--- crossings, each a synchronizer that may lag
+-- synchronizers, each of any delay and independent of the others
+-- the write clock switch is taken as one crossing
 
-rule "count crosses"
-  count_seen != command_count
+rule "commit count crosses"
+  commit_count_seen != commit_count
 ==>
 begin
-  count_seen := command_count;
+  commit_count_seen := commit_count;
+end;
+
+rule "clear request crosses"
+  clear_request_seen != clear_request
+==>
+begin
+  clear_request_seen := clear_request;
+end;
+
+rule "BIST request crosses"
+  bist_request_seen != bist_request
+==>
+begin
+  bist_request_seen := bist_request;
 end;
 
 rule "read pointer crosses"
@@ -301,186 +367,170 @@ begin
   read_pointer_seen := read_pointer;
 end;
 
-rule "ring request crosses"
-  ring_request_seen != ring_request
+rule "clear acknowledge crosses"
+  clear_ack_seen != clear_ack
 ==>
 begin
-  ring_request_seen := ring_request;
+  clear_ack_seen := clear_ack;
 end;
 
-rule "ring ack crosses"
-  ring_ack_seen != ring_ack
+rule "core clear call crosses"
+  core_needs_seen != core_needs_clear
 ==>
 begin
-  ring_ack_seen := ring_ack;
+  core_needs_seen := core_needs_clear;
 end;
 
-rule "core request crosses"
-  core_request_seen != core_request
+rule "BIST reply crosses"
+  bist_reply_seen != bist_reply
 ==>
 begin
-  core_request_seen := core_request;
+  bist_reply_seen := bist_reply;
 end;
 
-rule "core ack crosses"
-  core_ack_seen != core_ack
+rule "write clock switch crosses"
+  ring_selected = (control = BIST)
 ==>
 begin
-  core_ack_seen := core_ack;
+  ring_selected := control != BIST;
 end;
 
-rule "BIST start crosses"
-  bist_seen != (ring_bist = ASKED)
+-- ring side clear handshake
+
+rule "ring raises the clear request"
+  !clear_request & (ring_needs_clear | core_needs_seen) & !clear_ack_seen
 ==>
 begin
-  bist_seen := ring_bist = ASKED;
+  ring_needs_clear := false;
+  clear_request := true;
 end;
 
-rule "BIST state crosses"
-  core_bist_seen != core_bist
+rule "ring zeroes its pointers"
+  clear_request & !clear_zeroed & clear_ack_seen
 ==>
 begin
-  core_bist_seen := core_bist;
-end;
-
--- ring side handshakes
-
-rule "ring clears for the core"
-  core_request_seen & !ring_ack
-==>
-begin
-  open := false;
-  undefine open_length;
-  undefine open_words;
+  DropOpen();
+  Discard();
   write_pointer := 0;
-  committed := 0;
-  command_count := 0;
-  clearing := true;
-  ring_ack := true;
+  commit_pointer := 0;
+  words_remaining := 0;
+  commit_count := 0;
+  clear_zeroed := true;
 end;
 
-rule "ring takes the core ack"
-  ring_request & core_ack_seen
+rule "ring drops the clear request"
+  clear_request & clear_zeroed
 ==>
 begin
-  write_pointer := 0;
-  committed := 0;
-  command_count := 0;
-  ring_request := false;
+  clear_request := false;
+  clear_zeroed := false;
 end;
 
-rule "ring ends the clear"
-  clearing & !ring_request & !core_ack_seen & !core_request_seen & read_pointer_seen = 0
+rule "ring takes the BIST reply"
+  bist_request & bist_reply_seen
 ==>
 begin
-  ring_ack := false;
-  clearing := false;
+  bist_request := false;
 end;
 
-rule "ring sees BIST end"
-  ring_bist = ASKED & (core_bist_seen = REFUSED | core_bist_seen = DONE)
+-- core side clear handshake
+
+rule "core clears"
+  control != BIST & !clear_ack & clear_request_seen & !Reading()
 ==>
 begin
-  if core_bist_seen = REFUSED then
-    bist_refused := true;
-  end;
-  ring_bist := OVER;
-end;
-
--- core side
-
-rule "core reads a header"
-  core = HEADER & engine = IDLE & count_seen != started
-  & !core_request & !core_ack & !ring_request_seen & core_bist != RUNNING
-==>
-var w: WordT;
-begin
-  assert !isundefined(fifo[read_pointer % DEPTH].command) "core read an unwritten word";
-  w := fifo[read_pointer % DEPTH];
-  assert w.index = 0 "core read a following word as a header";
-  assert Used(committed, read_pointer) != 0 "core read past the committed pointer";
-  started := (started + 1) % (2 * DEPTH);
-  read_pointer := (read_pointer + 1) % (2 * DEPTH);
-  reading := w.command;
-  reading_length := w.length;
-  if w.length = 1 then
-    engine := MAP_READ;
-    executing := w.command;
-    map_busy := true;
-    undefine reading;
-    undefine reading_length;
-  else
-    core := BODY;
-  end;
-end;
-
-rule "core reads a following word"
-  core = BODY
-==>
-var w: WordT;
-begin
-  assert !isundefined(fifo[read_pointer % DEPTH].command) "core read an unwritten word";
-  w := fifo[read_pointer % DEPTH];
-  assert w.command = reading & w.index = 1 "command words mixed";
-  assert Used(committed, read_pointer) != 0 "core read past the committed pointer";
-  read_pointer := (read_pointer + 1) % (2 * DEPTH);
-  core := HEADER;
-  engine := MAP_READ;
-  executing := reading;
-  map_busy := true;
-  undefine reading;
-  undefine reading_length;
-end;
-
--- a BIST start still crossing is refused before the clear, or it could start
--- after the ring side has reopened for pushes
-rule "core clears for the ring"
-  ring_request_seen & !core_ack & !CoreBusy() & core_bist != RUNNING & !core_request
-  & !(bist_seen & core_bist = WAITING)
-==>
-begin
+  Discard();
+  core_reset_pending := false;
   read_pointer := 0;
-  started := 0;
-  core_ack := true;
+  started_count := 0;
+  core_needs_clear := false;
+  clear_ack := true;
 end;
 
-rule "core ends the ring clear"
-  core_ack & !ring_request_seen & count_seen = 0
+rule "core drops the acknowledge"
+  clear_ack & !clear_request_seen
 ==>
 begin
-  core_ack := false;
+  clear_ack := false;
 end;
 
-rule "core ends its own clear"
-  core_request & ring_ack_seen & count_seen = 0
-==>
-begin
-  core_request := false;
-end;
+-- core control and BIST
 
-rule "core takes the BIST start"
-  bist_seen & core_bist = WAITING
+rule "initialization ends"
+  control = INIT
 ==>
 begin
-  if count_seen = started & !CoreBusy() & !core_request & !core_ack & !ring_request_seen then
-    assert committed = read_pointer "BIST start with a committed command in the FIFO";
-    core_bist := RUNNING;
-    for a: AddressT do
-      undefine fifo[a];
-    end;
-  else
-    core_bist := REFUSED;
+  control := READY;
+  if bist_busy then
+    bist_busy := false;
+    bist_reply := bist_request_seen;
   end;
 end;
 
-rule "BIST ends"
-  core_bist = RUNNING
+rule "core decides the BIST start"
+  control = READY & bist_request_seen & !bist_reply
 ==>
 begin
-  core_bist := DONE;
+  if FifoEmpty() & engine = IDLE then
+    assert !AnyCommitted() "BIST accepted with a committed command in the FIFO";
+    control := BIST;
+    bist_busy := true;
+    core_needs_clear := true;
+  else
+    bist_reply := true;
+  end;
 end;
 
--- update engine and its units
+rule "march"
+  control = BIST & !ring_selected
+==>
+begin
+  assert !AnyCommitted() "march overwrote a committed command";
+  undefine fifo;
+  control := INIT;
+end;
+
+rule "core drops the BIST reply"
+  bist_reply & !bist_request_seen
+==>
+begin
+  bist_reply := false;
+end;
+
+-- engine reads
+
+rule "engine reads a header"
+  control = READY & engine = IDLE & CommandReady()
+==>
+begin
+  assert Committed(read_pointer) "core read a word that is not a committed command word";
+  assert fifo[read_pointer % DEPTH].index = 0 "core read a following word as a header";
+  command := fifo[read_pointer % DEPTH].command;
+  undefine fifo[read_pointer % DEPTH];
+  read_pointer := Next(read_pointer);
+  started_count := Next(started_count);
+  if Length(command) = 1 then
+    engine := MAP_READ;
+    map_busy := true;
+  else
+    engine := BODY;
+  end;
+end;
+
+rule "engine reads the following word"
+  engine = BODY
+==>
+begin
+  assert Committed(read_pointer) "core read a word that is not a committed command word";
+  assert fifo[read_pointer % DEPTH].command = command & fifo[read_pointer % DEPTH].index = 1
+    "command words mixed";
+  undefine fifo[read_pointer % DEPTH];
+  read_pointer := Next(read_pointer);
+  engine := MAP_READ;
+  map_busy := true;
+end;
+
+-- engine units
 
 rule "map answers"
   map_busy
@@ -524,13 +574,13 @@ begin
     writes_busy := true;
   case WRITES:
     assert message = WRITE_DONE "engine expected its last write";
-    assert executing > last_done "command executed out of FIFO order";
-    assert whole[executing] "engine executed a command that was not pushed whole";
-    last_done := executing;
-    undefine executing;
+    assert command > last_done "command executed out of FIFO order";
+    assert whole[command] "engine executed a command that was not pushed whole";
+    last_done := command;
+    undefine command;
     engine := IDLE;
   else
-    error "message to an idle engine";
+    error "message to an engine that expects none";
   end;
   message := NONE;
 end;
@@ -538,42 +588,36 @@ end;
 startstate
 begin
   write_pointer := 0;
-  committed := 0;
-  command_count := 0;
-  open := false;
-  undefine open_length;
-  undefine open_words;
-  clearing := false;
-  ring_request := false;
-  ring_ack := false;
-  ring_bist := NO_BIST;
-  push_dropped := false;
-  cmd_overflow := false;
-  bist_refused := false;
+  commit_pointer := 0;
+  words_remaining := 0;
+  commit_count := 0;
+  ring_needs_clear := false;
+  clear_request := false;
+  clear_zeroed := false;
+  bist_request := false;
   read_pointer_seen := 0;
-  core_request_seen := false;
-  core_ack_seen := false;
-  core_bist_seen := WAITING;
+  clear_ack_seen := false;
+  core_needs_seen := false;
+  bist_reply_seen := false;
+  ring_selected := true;
   undefine fifo;
 
   read_pointer := 0;
-  started := 0;
-  core := HEADER;
-  undefine reading;
-  undefine reading_length;
-  core_request := false;
-  core_ack := false;
-  core_bist := WAITING;
+  started_count := 0;
+  core_needs_clear := false;
+  clear_ack := false;
+  control := READY;
+  bist_busy := false;
+  bist_reply := false;
   engine := IDLE;
-  undefine executing;
+  undefine command;
   message := NONE;
   map_busy := false;
   slot_wanted := false;
   writes_busy := false;
-  count_seen := 0;
-  ring_request_seen := false;
-  ring_ack_seen := false;
-  bist_seen := false;
+  commit_count_seen := 0;
+  clear_request_seen := false;
+  bist_request_seen := false;
 
   host_command := 1;
   host_words := 0;
@@ -585,8 +629,10 @@ begin
   restarts := 0;
   bist_starts := 0;
   last_done := 0;
+  core_reset_pending := false;
 end;
 
+-- keeps the finished run from counting as a deadlock
 rule "quiet"
   true
 ==>
@@ -594,4 +640,6 @@ begin
 end;
 
 liveness "FIFO drains"
-  !clearing & !core_request & !core_ack & engine = IDLE & core = HEADER & count_seen = started;
+  !ring_needs_clear & !clear_request & !core_needs_clear & !clear_ack
+  & control = READY & engine = IDLE
+  & commit_count_seen = started_count & commit_count = started_count;

@@ -18,5 +18,5 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 $(addprefix model-,$(MODEL_NAMES)): model-%: $(MODEL_BUILD)/%.verifier
 	status=0; \
 	timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	grep -E "No error found|error\(s\) found|states," $(MODEL_BUILD)/$*.log; \
+	grep -E "No error found|error\(s\) found|failed|states," $(MODEL_BUILD)/$*.log; \
 	test $$status -eq 0 && grep -q "No error found" $(MODEL_BUILD)/$*.log
