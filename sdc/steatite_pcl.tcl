@@ -92,60 +92,62 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# key and result interface
+# Each port budget counts from the mean arrival of its clock at the registers, which takes a pass over
+# every register to find once the tree is built, so it is found once for each clock.
+foreach clock {core_clk ring_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+    set outside($clock) [at_mean_arrival $clock]
+}
+
+# key and result interface, in group 0
 if {$functional} {
-    set outside [at_mean_arrival core_clk]
+    set clock core_clk
     set budget 540
 } else {
-    set outside [at_mean_arrival shift_clk0]
+    set clock shift_clk0
     set budget 2500
 }
 set key_ports [get_ports {key_valid key_data[*] key_tag[*]}]
 set result_ports [get_ports {res_valid res_hit res_rule_id[*] res_action[*] res_tag[*]}]
-set_input_delay {*}$outside -max $budget $key_ports
-set_input_delay {*}$outside -min 0 $key_ports
-set_output_delay {*}$outside -max $budget $result_ports
-set_output_delay {*}$outside -min 0 $result_ports
+set_input_delay {*}$outside($clock) -max $budget $key_ports
+set_input_delay {*}$outside($clock) -min 0 $key_ports
+set_output_delay {*}$outside($clock) -max $budget $result_ports
+set_output_delay {*}$outside($clock) -min 0 $result_ports
 
 # core reset, synchronized in group 3
 if {$functional} {
-    set outside [at_mean_arrival core_clk]
+    set clock core_clk
     set budget 540
 } else {
-    set outside [at_mean_arrival shift_clk3]
+    set clock shift_clk3
     set budget 2500
 }
-set_input_delay {*}$outside -max $budget [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$outside($clock) -max $budget [get_ports core_rst_n]
+set_input_delay {*}$outside($clock) -min 0 [get_ports core_rst_n]
 
 # ring interface, in group 2
 if {$functional} {
-    set outside [at_mean_arrival ring_clk]
+    set clock ring_clk
     set budget 1800
 } else {
-    set outside [at_mean_arrival shift_clk2]
+    set clock shift_clk2
     set budget 2500
 }
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_last ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_last ring_out_data[*]}]
-set_input_delay {*}$outside -max $budget $ring_inputs
-set_input_delay {*}$outside -min 0 $ring_inputs
-set_output_delay {*}$outside -max $budget $ring_outputs
-set_output_delay {*}$outside -min 0 $ring_outputs
+set_input_delay {*}$outside($clock) -max $budget $ring_inputs
+set_input_delay {*}$outside($clock) -min 0 $ring_inputs
+set_output_delay {*}$outside($clock) -max $budget $ring_outputs
+set_output_delay {*}$outside($clock) -min 0 $ring_outputs
 
 # scan ports, bit 4g + c in group g
 foreach group {0 1 2 3} {
-    set outside [at_mean_arrival shift_clk$group]
-    set bits {}
-    foreach chain {0 1 2 3} {
-        lappend bits [expr {4 * $group + $chain}]
-    }
+    set bits [lmap chain {0 1 2 3} { expr {4 * $group + $chain} }]
     set scan_inputs [get_ports [lmap bit $bits { string cat test_scan_in\[$bit\] }]]
     set scan_outputs [get_ports [lmap bit $bits { string cat test_scan_out\[$bit\] }]]
-    set_input_delay {*}$outside -max 2500 $scan_inputs
-    set_input_delay {*}$outside -min 0 $scan_inputs
-    set_output_delay {*}$outside -max 2500 $scan_outputs
-    set_output_delay {*}$outside -min 0 $scan_outputs
+    set_input_delay {*}$outside(shift_clk$group) -max 2500 $scan_inputs
+    set_input_delay {*}$outside(shift_clk$group) -min 0 $scan_inputs
+    set_output_delay {*}$outside(shift_clk$group) -max 2500 $scan_outputs
+    set_output_delay {*}$outside(shift_clk$group) -min 0 $scan_outputs
 }
 
 # static test controls
@@ -156,8 +158,8 @@ if {$sdc_mode eq "flow"} {
     set_input_delay -clock test_clk -max 0 $static_ports
     set_input_delay -clock test_clk -min 0 $static_ports
 } else {
-    set_input_delay {*}[at_mean_arrival shift_clk0] -max 2500 $static_ports
-    set_input_delay {*}[at_mean_arrival shift_clk0] -min 0 $static_ports
+    set_input_delay {*}$outside(shift_clk0) -max 2500 $static_ports
+    set_input_delay {*}$outside(shift_clk0) -min 0 $static_ports
 }
 
 # crossings between ring_clk and core_clk
