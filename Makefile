@@ -1,5 +1,5 @@
 TOP := steatite_pcl
-TERNARY_ENTRIES ?= 16
+TERNARY_ENTRIES ?= 24
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec

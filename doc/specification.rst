@@ -23,7 +23,7 @@ item                           value
 ============================== ===========================================
 key                            128 bits, one per core_clk cycle
 tag                            16 bits, returned with the result
-ternary entries                ``TERNARY_ENTRIES``, 16 (accepted range 8 to 24)
+ternary entries                ``TERNARY_ENTRIES``, 24 (accepted range 8 to 24)
 tree                           root register and four node levels of 256 nodes
 buckets                        256, four rules each
 rule IDs                       1,024 (10 bits)
@@ -32,6 +32,11 @@ action                         16 bits
 latency                        13 core_clk cycles, for every key
 command FIFO                   128 words of 64 bits
 ============================== ===========================================
+
+The entry count was set at the first full synthesis, at the SS corner. Each
+entry costs about 520 cells, so the block came to 23,045 cells at 8 entries,
+27,638 at 16 and 31,361 at 24. No count in the accepted range reaches the
+planned 50,000 cells, and 24 comes nearest.
 
 Key format
 ----------

@@ -1,5 +1,5 @@
 module steatite_pcl #(
-    parameter int TERNARY_ENTRIES = 16
+    parameter int TERNARY_ENTRIES = 24
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
