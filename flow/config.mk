@@ -1,0 +1,58 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR      = $(FLOW_HOME)/platforms/asap7
+
+# design
+export PLATFORM            = asap7
+export DESIGN_NAME         = steatite_pcl
+export DESIGN_NICKNAME     = steatite_pcl
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/steatite_pcl.v
+export SDC_FILE            ?= $(PROJECT_DIR)/build/synth/steatite_pcl.sdc
+
+# libraries: SS for the netlist, SS and FF for repair
+export ASAP7_USE_VT   ?= LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export MACRO_LEFS      = $(KIT_DIR)/lef/fakeram_256x64.lef \
+                         $(KIT_DIR)/lef/fakeram7_256x256.lef \
+                         $(KIT_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS      = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: outline and pins
+export DIE_AREA    = 0 0 169.938 271.89
+export CORE_AREA   = 2.16 3.51 167.778 268.38
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/protect.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan: macros, taps and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 3
+export MACRO_ROWS_HALO_Y   = 2
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/preplace.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# routing layers: signals on M2 to M7, power on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY      = 0.55
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# repair
+export HOLD_SLACK_MARGIN  = 20
+export TNS_END_PERCENT    = 100
+
+# reports: the stock metrics time every path before repair, which takes minutes here
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
