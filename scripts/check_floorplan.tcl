@@ -1,0 +1,372 @@
+set utilization_target 46.0
+set utilization_tolerance 3.0
+set aspect_target 1.6
+set aspect_tolerance 0.01
+set port_register_reach 20.0
+set clock_mux_reach 15.0
+set top_signal_layer M7
+
+set passed 0
+set failed 0
+
+proc result {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# flow settings
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {![dict exists $settings $name]} {
+    result 0 settings "$name is not set in $::env(CHECK_CONFIG)"
+    dict set settings $name {}
+  }
+}
+result [expr {[dict get $settings MAX_ROUTING_LAYER] == $top_signal_layer}] routing_layer \
+  "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], signals stay on M1 to $top_signal_layer"
+
+# placed design
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc same_box {a b} {
+  foreach x $a y $b {
+    if {abs($x - $y) > 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# outline
+set die [box_microns [$block getDieArea]]
+set core [box_microns [$block getCoreArea]]
+result [same_box $die [dict get $settings DIE_AREA]] die_area "die $die, setting [dict get $settings DIE_AREA]"
+result [same_box $core [dict get $settings CORE_AREA]] core_area "core $core, setting [dict get $settings CORE_AREA]"
+lassign $die die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_height / $die_width}]
+result [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}] aspect \
+  [format "height %.3f over width %.3f is %.4f, target %.2f within %.0f%%, long edge west" \
+    $die_height $die_width $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
+
+# utilization: cells, taps and macros over the core, fill and decap left out
+set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+set used 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+  [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.0f points" \
+    $utilization $used $core_area $utilization_target $utilization_tolerance]
+result [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
+
+# pins: each interface on its edge, all on signal layers
+set misplaced {}
+set high_pins {}
+set layer_limit [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] != "SIGNAL"} {
+    continue
+  }
+  if {[regexp {^(key_|res_|core_)} $name]} {
+    set edge west
+  } elseif {[regexp {^ring_} $name]} {
+    set edge north
+  } elseif {[regexp {^test_} $name]} {
+    set edge south
+  } else {
+    lappend misplaced "$name (no edge planned)"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name (not placed)"
+    continue
+  }
+  foreach pin $pins {
+    foreach shape [$pin getBoxes] {
+      lassign [box_microns $shape] left bottom right top
+      switch $edge {
+        west  { set on_edge [expr {abs($left - $die_left) < 0.001}] }
+        north { set on_edge [expr {abs($top - $die_top) < 0.001}] }
+        south { set on_edge [expr {abs($bottom - $die_bottom) < 0.001}] }
+      }
+      if {!$on_edge} {
+        lappend misplaced "$name (not on the $edge edge)"
+      }
+      if {[[$shape getTechLayer] getRoutingLevel] > $layer_limit} {
+        lappend high_pins $name
+      }
+    }
+  }
+}
+result [expr {[llength $misplaced] == 0}] pin_edges "[llength $misplaced] misplaced [lrange $misplaced 0 9]"
+result [expr {[llength $high_pins] == 0}] pin_layers "[llength $high_pins] pins above $top_signal_layer [lrange $high_pins 0 9]"
+
+# macros: planned orientation, inside the core and clear of cells and rows within the keep-out
+set plan {
+  fakeram_256x64     {u_lookup\.u_tree_engine\.g_level\[\d\]\.}  R0 4
+  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[[01]\]\.}  MY 2
+  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[[23]\]\.}  R0 2
+  fakeram_256x64     {^u_location_map\.}                         MY 1
+  fakeregfile_128x64 {^u_cmd_fifo\.}                             R0 1
+}
+set halo_x [dict get $settings MACRO_ROWS_HALO_X]
+set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set matched 0
+foreach {master pattern orient count} $plan {
+  set found 0
+  foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] != $master || ![regexp $pattern $name]} {
+      continue
+    }
+    incr found
+    result [expr {[$inst getOrient] == $orient}] macro_orientation "$name is [$inst getOrient], planned $orient"
+  }
+  result [expr {$found == $count}] macro_count "$found $master matching $pattern, planned $count"
+  incr matched $found
+}
+result [expr {$matched == [llength $macros]}] macro_plan "$matched of [llength $macros] macros are in the plan"
+
+set keepout_cells {}
+set keepout_rows 0
+set outside {}
+foreach inst $macros {
+  lassign [box_microns [$inst getBBox]] left bottom right top
+  if {$left < [lindex $core 0] - 0.001 || $bottom < [lindex $core 1] - 0.001
+      || $right > [lindex $core 2] + 0.001 || $top > [lindex $core 3] + 0.001} {
+    lappend outside [$inst getName]
+  }
+  set keep [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] [expr {$right + $halo_x}] [expr {$top + $halo_y}]]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_microns [$other getBBox]] other_left other_bottom other_right other_top
+    if {$other_left < [lindex $keep 2] - 0.001 && $other_right > [lindex $keep 0] + 0.001
+        && $other_bottom < [lindex $keep 3] - 0.001 && $other_top > [lindex $keep 1] + 0.001} {
+      lappend keepout_cells [$other getName]
+    }
+  }
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] row_left row_bottom row_right row_top
+    if {$row_left < [lindex $keep 2] - 0.001 && $row_right > [lindex $keep 0] + 0.001
+        && $row_bottom < [lindex $keep 3] - 0.001 && $row_top > [lindex $keep 1] + 0.001} {
+      incr keepout_rows
+    }
+  }
+}
+result [expr {[llength $outside] == 0}] macro_inside "[llength $outside] macros outside the core $outside"
+result [expr {[llength $keepout_cells] == 0 && $keepout_rows == 0}] macro_keepout \
+  "keep-out $halo_x um across, $halo_y um along: [llength $keepout_cells] cells and $keepout_rows rows inside [lrange $keepout_cells 0 4]"
+
+# port registers beside their pins
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# registers reached from a port through at most two cells
+proc port_registers {bterm} {
+  set registers {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_register $inst]} {
+          if {($pin == "D" && [$bterm getIoType] == "INPUT") || ($pin == "QN" && [$bterm getIoType] == "OUTPUT")} {
+            lappend registers $inst
+          }
+          continue
+        }
+        if {[$iterm isOutputSignal] == ([$bterm getIoType] == "INPUT")} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] == "SIGNAL" && [$other getNet] != "NULL" && [$other getNet] != $net
+              && [$other isOutputSignal] == ([$bterm getIoType] == "INPUT")} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $registers]
+}
+
+set far {}
+set without {}
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(key_|res_)} [$bterm getName]]} {
+    continue
+  }
+  set registers [port_registers $bterm]
+  if {[llength $registers] == 0} {
+    lappend without [$bterm getName]
+    continue
+  }
+  lassign [pin_centre $bterm] pin_x pin_y
+  foreach register $registers {
+    lassign [inst_centre $register] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $port_register_reach} {
+      lappend far "[$bterm getName] [format %.1f $distance]"
+    }
+  }
+}
+result [expr {[llength $far] == 0 && [llength $without] == 0}] port_registers \
+  [format "farthest %.1f um, limit %.0f um; %d beyond %s; %d ports without a register %s" \
+    $farthest $port_register_reach [llength $far] [lrange $far 0 4] [llength $without] [lrange $without 0 4]]
+
+# clock muxes at the clock entry
+set clock_pin [$block findBTerm core_clk]
+set muxes {}
+set far_muxes {}
+if {$clock_pin != "NULL"} {
+  lassign [pin_centre $clock_pin] clock_x clock_y
+  foreach inst [$block getInsts] {
+    if {[regexp {u_(core|ring)_mux\d*[./]u_cell$} [$inst getName]]} {
+      lappend muxes $inst
+      lassign [inst_centre $inst] x y
+      if {abs($x - $clock_x) + abs($y - $clock_y) > $clock_mux_reach} {
+        lappend far_muxes [$inst getName]
+      }
+    }
+  }
+}
+result [expr {[llength $muxes] == 5 && [llength $far_muxes] == 0}] clock_muxes \
+  "[llength $muxes] of 5 muxes found, [llength $far_muxes] farther than $clock_mux_reach um from core_clk $far_muxes"
+
+# scan: every flop below a clock mux is a scan flop; only the divider and scan enable flops are not
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+  } elseif {[string match DFF* $master] && ![regexp {^u_test_clocks\.} [string map {\\ {}} [$inst getName]]]} {
+    lappend plain [$inst getName]
+  }
+}
+result [expr {[llength $plain] == 0}] scan_flops \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops outside the divider [lrange $plain 0 4]"
+
+# scan chains, once stitched: sixteen chains from test_scan_in to test_scan_out, balanced to one flop
+set stitched 0
+foreach inst $scan_flops {
+  if {[[$inst findITerm SI] getNet] != "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched == 0} {
+  puts "NOTE scan_chains: no scan input is connected, the chains are not stitched yet"
+} else {
+  set lengths {}
+  set broken {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "test_scan_in\[$chain\]"]
+    set net [expr {$bterm == "NULL" ? "NULL" : [$bterm getNet]}]
+    set length 0
+    set seen [dict create]
+    while {$net != "NULL" && $length <= [llength $scan_flops]} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] == "SI"} {
+          set flop [$iterm getInst]
+          if {[dict exists $seen $flop]} {
+            break
+          }
+          dict set seen $flop 1
+          incr length
+          set next [[$flop findITerm QN] getNet]
+        } elseif {![$iterm isOutputSignal] && ![is_register [$iterm getInst]]} {
+          foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal]} {
+              set next [$other getNet]
+            }
+          }
+        }
+      }
+      if {$next == "NULL"} {
+        set ends [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] == "test_scan_out\[$chain\]"}]
+        if {!$ends} {
+          lappend broken $chain
+        }
+      }
+      set net $next
+    }
+    lappend lengths $length
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  result [expr {[llength $broken] == 0 && $longest - $shortest <= 1}] scan_chains \
+    "lengths $lengths, spread [expr {$longest - $shortest}], chains not reaching their output: $broken"
+}
+
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,5 @@
+export DIE_AREA    = 0 0 120 120
+export CORE_AREA   = 2.16 3.51 117.84 116.37
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export MAX_ROUTING_LAYER = M9
