@@ -37,6 +37,7 @@ module steatite_ternary_array #(
     logic [ENTRIES-1:0][11:0]  entry_priority;
     logic [ENTRIES-1:0][15:0]  entry_action;
     logic [ENTRIES-1:0]        match_stage;
+    logic [ENTRIES-1:0][ENTRIES-1:0] beats;
     logic                      best_hit;
     logic [9:0]                best_rule_id;
     logic [11:0]               best_priority;
@@ -89,11 +90,27 @@ module steatite_ternary_array #(
         match_stage <= match;
     end
 
+    // pairwise order, kept with the fields so the select needs no compare
+    steatite_ternary_order #(
+        .ENTRIES (ENTRIES)
+    ) u_order (
+        .clk            (clk),
+        .test_enable    (test_enable),
+        .fields_write   (fields_write),
+        .write_entry    (write_entry),
+        .write_rule_id  (write_rule_id),
+        .write_priority (write_priority),
+        .rule_id        (entry_rule_id),
+        .rule_priority  (entry_priority),
+        .beats          (beats)
+    );
+
     // priority select, cycle 2
     steatite_ternary_select #(
         .ENTRIES (ENTRIES)
     ) u_select (
         .hit           (match_stage),
+        .beats         (beats),
         .rule_id       (entry_rule_id),
         .rule_priority (entry_priority),
         .action        (entry_action),

@@ -1,0 +1,60 @@
+module steatite_ternary_order #(
+    parameter int ENTRIES = 16
+) (
+    input  logic                             clk,
+    input  logic                             test_enable,
+
+    input  logic                             fields_write,
+    input  logic [4:0]                       write_entry,
+    input  logic [9:0]                       write_rule_id,
+    input  logic [11:0]                      write_priority,
+    input  logic [ENTRIES-1:0][9:0]          rule_id,
+    input  logic [ENTRIES-1:0][11:0]         rule_priority,
+
+    output logic [ENTRIES-1:0][ENTRIES-1:0]  beats
+);
+
+    logic [21:0]              write_rank;
+    logic [ENTRIES-1:0]       write_at_least;
+    logic [ENTRIES-1:0]       write_above;
+    logic                     order_clk;
+
+    // rank against the write bus, one compare per entry
+    assign write_rank = {write_priority, ~write_rule_id};
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+        logic [21:0] rank;
+
+        assign rank              = {rule_priority[i], ~rule_id[i]};
+        assign write_at_least[i] = write_rank >= rank;
+        assign write_above[i]    = write_rank > rank;
+    end
+
+    steatite_clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (fields_write),
+        .test_enable (test_enable),
+        .gated_clk   (order_clk)
+    );
+
+    // one bit per pair, set when the lower entry wins; equal ranks go to the lower entry
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_row
+        assign beats[i][i] = 1'b1;
+
+        for (genvar j = i + 1; j < ENTRIES; j++) begin : g_pair
+            logic lower_wins;
+
+            always_ff @(posedge order_clk) begin
+                if (write_entry == 5'(i)) begin
+                    lower_wins <= write_at_least[j];
+                end else if (write_entry == 5'(j)) begin
+                    lower_wins <= ~write_above[i];
+                end
+            end
+
+            assign beats[i][j] = lower_wins;
+            assign beats[j][i] = ~lower_wins;
+        end
+    end
+
+endmodule
