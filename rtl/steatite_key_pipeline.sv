@@ -27,7 +27,7 @@ module steatite_key_pipeline (
     logic [12:0][15:0]  tag_stage;
     logic [11:2][38:0]  winner_stage;
 
-    // input register: not gated, since key_valid arrives too late for a gate enable
+    // the input register is not gated, because key_valid arrives too late for a gate enable
     always_ff @(posedge clk) begin
         key       <= key_data;
         input_tag <= key_tag;

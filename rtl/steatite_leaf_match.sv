@@ -60,7 +60,7 @@ module steatite_leaf_match (
         key <= bucket_key;
     end
 
-    // rule writes share one port bus; the sweep writes zero
+    // the initialization sweep writes zero through the rule write port
     assign memory_index = init_write ? init_index : write_index;
     assign memory_rule  = write_rule & {256{~init_write}};
 

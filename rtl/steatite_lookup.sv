@@ -69,7 +69,7 @@ module steatite_lookup #(
     logic [11:0]  tree_priority;
     logic [15:0]  tree_action;
 
-    // group 0: input register, valid bits, tag and ternary winner
+    // input register, valid bits, tag and ternary winner (group 0)
     steatite_key_pipeline u_key_pipeline (
         .clk              (group_clk[0]),
         .test_enable      (test_enable[0]),
@@ -108,7 +108,7 @@ module steatite_lookup #(
         .rule_write    (rule_write)
     );
 
-    // group 1: ternary array
+    // ternary array (group 1)
     steatite_ternary_array #(
         .ENTRIES (TERNARY_ENTRIES)
     ) u_ternary_array (
@@ -135,7 +135,7 @@ module steatite_lookup #(
         .winner_action   (ternary_action)
     );
 
-    // group 2: tree engine
+    // tree engine (group 2)
     steatite_tree_engine u_tree_engine (
         .clk          (group_clk[2]),
         .test_enable  (test_enable[2]),
@@ -161,7 +161,7 @@ module steatite_lookup #(
         .bucket_key   (bucket_key)
     );
 
-    // group 3: leaf match
+    // leaf match (group 3)
     steatite_leaf_match u_leaf_match (
         .clk             (group_clk[3]),
         .test_enable     (test_enable[3]),
@@ -189,7 +189,7 @@ module steatite_lookup #(
         .winner_action   (tree_action)
     );
 
-    // group 0: merge and result register
+    // merge and result register (group 0)
     steatite_merge u_merge (
         .clk              (group_clk[0]),
         .test_enable      (test_enable[0]),

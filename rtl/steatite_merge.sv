@@ -32,7 +32,7 @@ module steatite_merge (
     logic [9:0]  merged_rule_id;
     logic [15:0] merged_action;
 
-    // merge, cycle 12: copies of one rule tie and either is taken
+    // merge, cycle 12
     assign ternary_wins = {ternary_hit, ternary_priority, ~ternary_rule_id}
                        >= {tree_hit, tree_priority, ~tree_rule_id};
     assign use_ternary  = ternary_hit & ternary_wins;

@@ -13,7 +13,7 @@ module steatite_node_select (
         assign key_bit[i]  = key[selector[i]] & used[i];
     end
 
-    // used selectors: the ascending run from selector 0
+    // the used selectors form the ascending run from selector 0
     assign used[0] = 1'b1;
     for (genvar i = 1; i < 8; i++) begin : g_run
         assign used[i] = used[i-1] & (selector[i] > selector[i-1]);

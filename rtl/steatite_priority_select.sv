@@ -18,7 +18,7 @@ module steatite_priority_select (
         assign rank[i] = {hit[i], rule_priority[i], ~rule_id[i]};
     end
 
-    // six compares in parallel; an exact tie goes to the lower candidate
+    // six compares in parallel, with an exact tie going to the lower candidate
     for (genvar i = 0; i < 4; i++) begin : g_row
         for (genvar j = 0; j < 4; j++) begin : g_column
             if (i == j) begin : g_self

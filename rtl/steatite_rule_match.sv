@@ -55,7 +55,7 @@ module steatite_rule_match (
     assign rule_protocol         = rule[186:179];
     assign any_protocol          = rule[187];
 
-    // prefix masks: address bit b is compared when the length exceeds 31 - b
+    // address bit b is compared when the length exceeds 31 - b
     for (genvar b = 0; b < 32; b++) begin : g_mask
         assign source_mask[b]      = source_length > 6'(31 - b);
         assign destination_mask[b] = destination_length > 6'(31 - b);

@@ -38,7 +38,7 @@ module steatite_slot_control (
 
     assign slot_done = slot_stage[9];
 
-    // writes, by the edge that samples them
+    // write strobes
     assign root_write    = slot_taken & (slot_kind == KIND_ROOT);
     assign pattern_write = slot_taken & ((slot_kind == KIND_TERNARY_WRITE) | (slot_kind == KIND_TERNARY_CLEAR));
     assign set_valid     = slot_kind == KIND_TERNARY_WRITE;

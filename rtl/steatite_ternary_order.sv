@@ -37,7 +37,7 @@ module steatite_ternary_order #(
         .gated_clk   (order_clk)
     );
 
-    // one bit per pair, set when the lower entry wins; equal ranks go to the lower entry
+    // each pair keeps one bit, set when the lower entry wins or the ranks are equal
     for (genvar i = 0; i < ENTRIES; i++) begin : g_row
         assign beats[i][i] = 1'b1;
 

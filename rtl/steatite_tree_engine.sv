@@ -67,11 +67,11 @@ module steatite_tree_engine (
         assign key_stage[j] = key_copy;
     end
 
-    // node writes share one port bus; the sweep writes zero
+    // the initialization sweep writes zero through the node write port
     assign memory_index = init_write ? init_index : write_index;
     assign memory_node  = write_node & {64{~init_write}};
 
-    // level k: index in cycle 2k+1, read in cycle 2k+2
+    // level k, index in cycle 2k+1 and read in cycle 2k+2
     for (genvar k = 0; k < 4; k++) begin : g_level
         logic [63:0] parent;
         logic [7:0]  child_index;
