@@ -48,13 +48,13 @@ set west_pins [concat \
   [bus key_data 63 0]]
 place_row [lreverse $west_pins] west M4 $core_bottom $core_top 0
 
-# north edge: ring input to the west of the ring clock, output to the east
+# north edge, over the update channel east of the tree column: ring input west of the ring clock, output east
 set north_pins [concat \
   [bus ring_in_data 31 0] ring_in_last ring_in_valid \
   ring_rst_n ring_clk \
   ring_out_valid ring_out_last [bus ring_out_data 31 0]]
 set ring_span 72.0
-set ring_centre [expr {$die_width / 2.0}]
+set ring_centre [expr {0.65 * $die_width}]
 place_row $north_pins north M5 [expr {$ring_centre - $ring_span / 2.0}] [expr {$ring_centre + $ring_span / 2.0}] $die_height
 
 # south edge: each scan group's chain ports under its quarter, test clock and controls at the west end

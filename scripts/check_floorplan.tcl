@@ -149,8 +149,10 @@ result [expr {[llength $high_pins] == 0}] pin_layers "[llength $high_pins] pins 
 # macros: planned orientation, inside the core and clear of cells and rows within the keep-out
 set plan {
   fakeram_256x64     {u_lookup\.u_tree_engine\.g_level\[\d\]\.}  R0 4
-  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[[01]\]\.}  MY 2
-  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[[23]\]\.}  R0 2
+  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[0\]\.}     R180 1
+  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[1\]\.}     MY 1
+  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[2\]\.}     MX 1
+  fakeram7_256x256   {u_lookup\.u_leaf_match\.g_slot\[3\]\.}     R0 1
   fakeram_256x64     {^u_location_map\.}                         MY 1
   fakeregfile_128x64 {^u_cmd_fifo\.}                             R0 1
 }
