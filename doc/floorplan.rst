@@ -1,0 +1,213 @@
+Steatite-PCL floorplan
+======================
+
+The block is a rectangle of 169.938 by 271.890 um with its long edge on the
+west, where the key and result pins face the parser and the action stage.
+Standard cells, taps and the ten SRAM macros fill 46% of the core. The
+macros form a tree column in the middle of the core, two columns of rule
+SRAMs in the south-east and two blocks against the north edge, so that the
+west third is left to the key registers and the ternary array, which the
+broadcast key makes wire-bound.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. The scan flop (SDFHx1) is
+0.0729 um2 larger than the flop it replaces (DFFHQNx1), and repair and the
+clock tree are allowed 20% of the cell area, the middle of the 8 to 24% seen
+on ASAP7 blocks between the scan netlist and routing.
+
+=============================================== ==============
+item                                            area (um2)
+=============================================== ==============
+standard cells, synthesized (27,638 cells)      4,144
+scan flops, 8,234 swapped at 0.0729 um2         600
+repair and clock tree, 20% of the above         949
+taps and end caps (about 4,800)                 140
+SRAM macros                                     14,964
+total                                           20,797
+core at 46%                                     45,211
+=============================================== ==============
+
+The core is 165.618 um wide (3,067 sites of 0.054 um) and 264.870 um high
+(981 rows of 0.27 um), 43,867 um2, which holds the total at 47.4%. Its
+aspect ratio is 1.599. The die adds 2.16 um at the west and east and
+3.51 um at the south and north, which keeps the core's corner on a multiple
+of 2.16 um, where the M4 tracks (0.048 um) and the rows meet, and gives the
+die an aspect ratio of 1.600. The outline is recomputed whenever the
+synthesized cell count changes by more than 5%.
+
+Macros
+------
+
+All macro pins lie on the macro's left edge in M4, and the macros block M1
+to M4. Each macro is turned so that its pin edge faces the logic that reads
+it. Every macro's pin edge sits on an M5 track and its M4 pins on M4
+tracks.
+
+=================== ================================================ ====== =============== ======================
+macro               instance                                         orient origin (um)     pins face
+=================== ================================================ ====== =============== ======================
+fakeram_256x64      u_lookup.u_tree_engine.g_level[0].u_memory       R0     59.472 207.360  west, level 0 select
+fakeram_256x64      u_lookup.u_tree_engine.g_level[1].u_memory       R0     59.472 164.160  west, level 1 select
+fakeram_256x64      u_lookup.u_tree_engine.g_level[2].u_memory       R0     59.472 120.960  west, level 2 select
+fakeram_256x64      u_lookup.u_tree_engine.g_level[3].u_memory       R0     59.472 77.760   west, level 3 select
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[0].u_memory         R180   77.270 88.584   east, compare channel
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[1].u_memory         MY     77.270 4.320    east, compare channel
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[2].u_memory         MX     134.496 88.584  west, compare channel
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[3].u_memory         R0     134.496 4.320   west, compare channel
+fakeram_256x64      u_location_map                                   MY     82.280 224.640  east, update channel
+fakeregfile_128x64  u_cmd_fifo.u_ram                                 R0     122.976 233.280 west, update channel
+=================== ================================================ ====== =============== ======================
+
+Each macro's pin edge holds, from bottom to top, its read data, its write
+data and then its address, enables and clock in the top 5 um. The
+arrangement follows from where these meet the next stage.
+
+The rule SRAMs stand in two columns of two against the south half of the
+east edge. The east column is flush with the core's east edge, and the
+compare channel between the columns is 24 um wide. Its rows, 18 um wide
+after the keep-outs, hold the four rule matchers, the bucket select and the
+SRAM wrappers' BIST compares, and every one of the 2,056 pins of the four
+macros faces it. The upper pair is flipped (R180 and MX), so the address
+pins of all four macros meet in the stack's middle row, 84 to 94 um above
+the core's bottom edge, and each matcher sits at its own macro's read data,
+at the top and bottom of the channel.
+
+The node SRAMs form one column, level 0 at the top, directly west of the
+rule SRAMs. Their pins face west, where each level's select logic sits
+beside its macro and the key pipeline runs alongside. Each level's read
+pins, in the lowest 18 um of the macro, lie within 20 um of the next
+level's address pins, and the column's height is set so that level 3's
+read pins lie level with the rule SRAMs' address row. The tree winner
+returns west across the column on M5 to M7.
+
+The location map and the command FIFO stand against the north edge above
+the rule SRAMs, with their pins facing a 24 um channel that holds the
+update engine and the ring node, under the ring pins.
+
+A vertical flip moves the M4 pins half a track, so a flipped macro's lower
+edge sits 0.024 um above a multiple of 2.16 um.
+
+Macros in one column are 1.08 um apart or more. Rows are cut 3 um from a
+macro's sides and 2 um from its top and bottom (MACRO_ROWS_HALO_X and
+MACRO_ROWS_HALO_Y), so no cell sits in these keep-outs, and no row segment
+beside a macro is shorter than the 14 um that a tap needs.
+
+Pins
+----
+
+================================================ ====== ===== =========================================
+ports                                            edge   layer order
+================================================ ====== ===== =========================================
+key_data[127:64]                                 west   M4    bit 127 at the top
+key_valid, key_tag, res_valid, res_hit,          west   M4    middle of the edge, core_clk at its centre
+res_rule_id, core_clk, core_rst_n, res_action,
+res_tag
+key_data[63:0]                                   west   M4    bit 0 at the bottom
+ring_in_*, ring_rst_n, ring_clk, ring_out_*      north  M5    72 um centred at 65% of the width, inputs west
+test_clk, test_mode, test_scan_en, test_phase    south  M5    west quarter
+test_scan_in[4g+c], test_scan_out[4g+c]          south  M5    quarter g, under scan group g
+================================================ ====== ===== =========================================
+
+The 191 west pins are spread evenly over the core's height, 1.39 um apart,
+so that each key bit enters at the height of its slice of the ternary
+array. All pins lie on routing tracks.
+
+Fixed cells
+-----------
+
+Before global placement the port registers, the clock muxes and the test
+clock divider are fixed in the rows next to the pins that they serve:
+
+- every register that a key_ or res_ port reaches through at most two cells
+  stands 1.5 um inside the core at its pin's height, so the 268 ps that the
+  port budget leaves covers only the pin wire and the register;
+- the five clock muxes (u_core_mux0 to u_core_mux3 and u_ring_mux, an AO22
+  and an inverter each) stand together 6 um east of the core_clk pin, so
+  that only the short wire from the pin is common to the five subtrees;
+- the Johnson counter and the shift and phase clock buffers stand beside
+  the test_clk pin at the south-west corner.
+
+The rest of the logic is placed by the timing-driven placer. The ternary
+array settles between the key registers and the tree column, and the
+leaf match in the compare channel, without region constraints.
+
+Power grid
+----------
+
+The supplies are VDD and VSS. Bumps lie on a 50 um grid: bump (i, j) is at
+(25 + 50i, 25 + 50j) um from the die's lower-left corner and is VDD where
+i + j is even. The die holds 15 bumps, i from 0 to 2 and j from 0 to 4.
+
+===== ========= ========= =========== ==============================================
+layer direction width (um) pitch (um) role
+===== ========= ========= =========== ==============================================
+M1    horizontal 0.018    0.54        rails on the rows
+M2    horizontal 0.018    0.54        rails on the rows, over M1
+M5    vertical   0.12     5.4         straps, VDD and VSS 0.192 um apart
+M6    horizontal 0.288    5.4         straps, VDD and VSS 0.384 um apart
+M7    vertical   0.544    10.8        straps, VDD and VSS 5.4 um apart
+M8    horizontal 2.0      25          mesh, VDD 2 um below and VSS 2 um above each bump row
+M9    vertical   2.0      25          mesh, VDD 2 um west and VSS 2 um east of each bump column
+===== ========= ========= =========== ==============================================
+
+Every bump line carries one VDD and one VSS strap on M8 and M9, so each bump
+lands on a strap of its own net within 2 um of its centre, and a second
+pair runs midway between bump lines. 2 um is the widest strap that M8 and
+M9 allow. M7 joins the M6 straps to the M8 mesh and takes 10% of the M7
+tracks from signal routing. The M6 to M7 vias are placed at a cut pitch of
+0.078 um and the M8 to M9 vias at 0.114 um, since the default arrays break
+the cut spacing rules. The grid's pins are on M9. Sign-off feeds each rail
+at its own bumps.
+
+Each macro has a grid of its own that joins its M4 supply stripes to the
+M5 straps that cross it.
+
+The platform gives M8 and M9 no resistance, which stops the flow's power
+analysis. The final report stage sets them to the extraction rules'
+8.4e-3 and 8.9e-3 ohm/um.
+
+Clocks
+------
+
+core_clk enters at the middle of the west edge and drives the four core
+muxes, which stand beside the pin with the ring mux. ring_clk comes from
+the north edge to the ring mux. Each mux feeds the subtree of one scan
+group, and the tree builder balances the five subtrees to one insertion
+delay. The clock gates sit below the muxes.
+
+Scan
+----
+
+After the floorplan every DFFHQNx\ *n* whose clock comes from one of the
+five muxes, through buffers, inverters and clock gates, is replaced by
+SDFHx\ *n* of the same threshold voltage. D, CLK and QN keep their nets and
+the instance keeps its name. SE is tied to the scan enable of the mux's
+group, the net that drives the test enables of that group's clock gates.
+SI stays open until the chains are stitched after the first global
+placement. The divider flops and the four scan enable flops are clocked
+directly by test_clk and the shift clocks, so they stay plain flops.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's
+settings to the floorplan:
+
+- utilization (cells, taps and macros over the core, fill and decap left
+  out) of 46% within 3 points;
+- aspect ratio 1.6 within 1%, long edge west;
+- every pin on the edge of its interface and on M7 or below;
+- every macro in the plan above, in its orientation, inside the core, and
+  with no cell or row in its keep-out;
+- every key and result register within 20 um of its pin, and the five
+  clock muxes within 15 um of core_clk;
+- MAX_ROUTING_LAYER set to M7;
+- only the divider and scan enable flops left as plain flops, and, once
+  the chains are stitched, 16 chains from test_scan_in to test_scan_out
+  that differ in length by at most one flop.
+
+``make flow-check`` runs it on the placed design, and
+``make flow-check-bad`` shows it failing on a bad floorplan
+(``tests/cases/floorplan_bad.def`` with ``tests/cases/floorplan_bad.mk``).
