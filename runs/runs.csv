@@ -1,0 +1,10 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+r01,global placement (stopped),,,,,,
+r02,detailed placement,-412.1,-25643.0,10.1,0.099,,5647
+r03,detailed placement,-95.5,-4324.7,16.6,0.100,,5388
+r04,detailed placement,-140.9,-3916.0,16.6,0.099,,5405
+r04.2,detailed placement,-127.7,-3172.8,16.6,0.099,,5407
+r04.3,detailed placement,-86.2,-3430.3,16.6,0.099,,5395
+r05,detailed placement,-164.8,-4839.9,16.6,0.100,,5406
+r05.2,detailed placement,-120.3,-3492.8,16.6,0.099,,5409
+r05.3,detailed placement,-78.2,-2876.9,16.6,0.099,,5397
