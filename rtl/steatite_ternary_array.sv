@@ -96,6 +96,7 @@ module steatite_ternary_array #(
     ) u_order (
         .clk            (clk),
         .test_enable    (test_enable),
+        .compare_write  (pattern_write & set_valid),
         .fields_write   (fields_write),
         .write_entry    (write_entry),
         .write_rule_id  (write_rule_id),

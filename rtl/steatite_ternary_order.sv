@@ -4,6 +4,7 @@ module steatite_ternary_order #(
     input  logic                             clk,
     input  logic                             test_enable,
 
+    input  logic                             compare_write,
     input  logic                             fields_write,
     input  logic [4:0]                       write_entry,
     input  logic [9:0]                       write_rule_id,
@@ -15,19 +16,33 @@ module steatite_ternary_order #(
 );
 
     logic [21:0]              write_rank;
+    logic [ENTRIES-1:0]       written;
     logic [ENTRIES-1:0]       write_at_least;
     logic [ENTRIES-1:0]       write_above;
+    logic                     compare_clk;
     logic                     order_clk;
 
-    // rank against the write bus, one compare per entry
+    // the write bus is ranked against every entry at s+1 and the order bits load at s+2 with the
+    // fields, which is exact because no other entry is written while one slot is in flight
     assign write_rank = {write_priority, ~write_rule_id};
+
+    steatite_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (compare_write),
+        .test_enable (test_enable),
+        .gated_clk   (compare_clk)
+    );
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
         logic [21:0] rank;
 
-        assign rank              = {rule_priority[i], ~rule_id[i]};
-        assign write_at_least[i] = write_rank >= rank;
-        assign write_above[i]    = write_rank > rank;
+        assign rank = {rule_priority[i], ~rule_id[i]};
+
+        always_ff @(posedge compare_clk) begin
+            written[i]        <= write_entry == 5'(i);
+            write_at_least[i] <= write_rank >= rank;
+            write_above[i]    <= write_rank > rank;
+        end
     end
 
     steatite_clock_gate u_order_gate (
@@ -45,9 +60,9 @@ module steatite_ternary_order #(
             logic lower_wins;
 
             always_ff @(posedge order_clk) begin
-                if (write_entry == 5'(i)) begin
+                if (written[i]) begin
                     lower_wins <= write_at_least[j];
-                end else if (write_entry == 5'(j)) begin
+                end else if (written[j]) begin
                     lower_wins <= ~write_above[i];
                 end
             end
