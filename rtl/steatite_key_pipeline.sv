@@ -45,14 +45,14 @@ module steatite_key_pipeline (
     end
 
     for (genvar j = 1; j <= 12; j++) begin : g_stage
+        logic [15:0] tag_copy;
+
         steatite_clock_gate u_gate (
             .clk         (clk),
             .enable      (stage_valid[j-1]),
             .test_enable (test_enable),
             .gated_clk   (stage_clk[j])
         );
-
-        logic [15:0] tag_copy;
 
         always_ff @(posedge stage_clk[j]) begin
             tag_copy <= tag_stage[j-1];

@@ -51,14 +51,14 @@ module steatite_tree_engine (
     assign key_stage[0] = key;
 
     for (genvar j = 1; j <= 8; j++) begin : g_stage
+        logic [127:0] key_copy;
+
         steatite_clock_gate u_gate (
             .clk         (clk),
             .enable      (stage_valid[j-1]),
             .test_enable (test_enable),
             .gated_clk   (stage_clk[j])
         );
-
-        logic [127:0] key_copy;
 
         always_ff @(posedge stage_clk[j]) begin
             key_copy <= key_stage[j-1];
@@ -76,6 +76,7 @@ module steatite_tree_engine (
         logic [63:0] parent;
         logic [7:0]  child_index;
         logic [63:0] read_node;
+        logic [63:0] node_copy;
 
         if (k == 0) begin : g_root
             assign parent = root;
@@ -106,8 +107,6 @@ module steatite_tree_engine (
             .bist_clear   (bist_clear),
             .bist_fail    (bist_fail[k])
         );
-
-        logic [63:0] node_copy;
 
         always_ff @(posedge stage_clk[2*k+2]) begin
             node_copy <= read_node;
