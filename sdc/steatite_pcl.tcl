@@ -81,9 +81,14 @@ set_timing_derate -cell_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
 # The SRAMs have a typical view only, so their cell delays get twice the derate of the kit's cells.
+# The layout flow plans their reads at 320 ps, the typical 218 ps slowed as the kit's cells slow at SS.
+set sram_late_derate 1.10
+if {$sdc_mode eq "flow"} {
+    set sram_late_derate 1.47
+}
 foreach macro {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late $sram_late_derate [get_lib_cells */$macro]
 }
 
 # drivers and loads
