@@ -1,7 +1,7 @@
 Steatite-PCL floorplan
 ======================
 
-The block is a rectangle of 169.938 by 271.890 um with its long edge on the
+The block is a rectangle of 178.686 by 285.930 um with its long edge on the
 west, where the key and result pins face the parser and the action stage.
 Standard cells, taps and the ten SRAM macros fill 46% of the core. The
 macros form a tree column in the middle of the core, two columns of rule
@@ -12,30 +12,30 @@ broadcast key makes wire-bound.
 Outline
 -------
 
-The core is sized from the synthesized netlist. The scan flop (SDFHx1) is
-0.0729 um2 larger than the flop it replaces (DFFHQNx1), and repair and the
-clock tree are allowed 20% of the cell area, the middle of the 8 to 24% seen
-on ASAP7 blocks between the scan netlist and routing.
+The core is sized from the synthesized netlist at 24 ternary entries. The
+scan flop (SDFHx1) is 0.0729 um2 larger than the flop it replaces
+(DFFHQNx1), and repair and the clock tree are allowed 20% of the cell area,
+the middle of the 8 to 24% seen on ASAP7 blocks between the scan netlist and
+routing. Placement alone added 11% at 16 entries.
 
 =============================================== ==============
 item                                            area (um2)
 =============================================== ==============
-standard cells, synthesized (27,638 cells)      4,144
-scan flops, 8,234 swapped at 0.0729 um2         600
-repair and clock tree, 20% of the above         949
-taps and end caps (about 4,800)                 140
+standard cells, synthesized (32,905 cells)      5,234
+scan flops, 10,944 swapped at 0.0729 um2        798
+repair and clock tree, 20% of the above         1,206
+taps and end caps (6,074 of 0.029 um2)          177
 SRAM macros                                     14,964
-total                                           20,797
-core at 46%                                     45,211
+total                                           22,379
+core at 46%                                     48,650
 =============================================== ==============
 
-The core is 165.618 um wide (3,067 sites of 0.054 um) and 264.870 um high
-(981 rows of 0.27 um), 43,867 um2, which holds the total at 47.4%. Its
-aspect ratio is 1.599. The die adds 2.16 um at the west and east and
-3.51 um at the south and north, which keeps the core's corner on a multiple
-of 2.16 um, where the M4 tracks (0.048 um) and the rows meet, and gives the
-die an aspect ratio of 1.600. The outline is recomputed whenever the
-synthesized cell count changes by more than 5%.
+The core is 174.366 um wide (3,229 sites of 0.054 um) and 278.910 um high
+(1,033 rows of 0.27 um), 48,632 um2. Its aspect ratio is 1.600. The die adds
+2.16 um at the west and east and 3.51 um at the south and north, which keeps
+the core's corner on a multiple of 2.16 um, where the M4 tracks (0.048 um)
+and the rows meet, and gives the die an aspect ratio of 1.600. The outline
+is recomputed whenever the synthesized cell area changes by more than 5%.
 
 Macros
 ------
@@ -48,16 +48,16 @@ tracks.
 =================== ================================================ ====== =============== ======================
 macro               instance                                         orient origin (um)     pins face
 =================== ================================================ ====== =============== ======================
-fakeram_256x64      u_lookup.u_tree_engine.g_level[0].u_memory       R0     59.472 207.360  west, level 0 select
-fakeram_256x64      u_lookup.u_tree_engine.g_level[1].u_memory       R0     59.472 164.160  west, level 1 select
-fakeram_256x64      u_lookup.u_tree_engine.g_level[2].u_memory       R0     59.472 120.960  west, level 2 select
-fakeram_256x64      u_lookup.u_tree_engine.g_level[3].u_memory       R0     59.472 77.760   west, level 3 select
-fakeram7_256x256    u_lookup.u_leaf_match.g_slot[0].u_memory         R180   77.270 88.584   east, compare channel
-fakeram7_256x256    u_lookup.u_leaf_match.g_slot[1].u_memory         MY     77.270 4.320    east, compare channel
-fakeram7_256x256    u_lookup.u_leaf_match.g_slot[2].u_memory         MX     134.496 88.584  west, compare channel
-fakeram7_256x256    u_lookup.u_leaf_match.g_slot[3].u_memory         R0     134.496 4.320   west, compare channel
-fakeram_256x64      u_location_map                                   MY     82.280 224.640  east, update channel
-fakeregfile_128x64  u_cmd_fifo.u_ram                                 R0     122.976 233.280 west, update channel
+fakeram_256x64      u_lookup.u_tree_engine.g_level[0].u_memory       R0     68.208 207.360  west, level 0 select
+fakeram_256x64      u_lookup.u_tree_engine.g_level[1].u_memory       R0     68.208 164.160  west, level 1 select
+fakeram_256x64      u_lookup.u_tree_engine.g_level[2].u_memory       R0     68.208 120.960  west, level 2 select
+fakeram_256x64      u_lookup.u_tree_engine.g_level[3].u_memory       R0     68.208 77.760   west, level 3 select
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[0].u_memory         R180   86.006 88.584   east, compare channel
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[1].u_memory         MY     86.006 4.320    east, compare channel
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[2].u_memory         MX     143.232 88.584  west, compare channel
+fakeram7_256x256    u_lookup.u_leaf_match.g_slot[3].u_memory         R0     143.232 4.320   west, compare channel
+fakeram_256x64      u_location_map                                   MY     87.944 239.760  east, update channel
+fakeregfile_128x64  u_cmd_fifo.u_ram                                 R0     128.640 248.400 west, update channel
 =================== ================================================ ====== =============== ======================
 
 Each macro's pin edge holds, from bottom to top, its read data, its write
@@ -110,7 +110,7 @@ test_clk, test_mode, test_scan_en, test_phase    south  M5    west quarter
 test_scan_in[4g+c], test_scan_out[4g+c]          south  M5    quarter g, under scan group g
 ================================================ ====== ===== =========================================
 
-The 191 west pins are spread evenly over the core's height, 1.39 um apart,
+The 191 west pins are spread evenly over the core's height, 1.46 um apart,
 so that each key bit enters at the height of its slice of the ternary
 array. All pins lie on routing tracks.
 
@@ -138,7 +138,7 @@ Power grid
 
 The supplies are VDD and VSS. Bumps lie on a 50 um grid: bump (i, j) is at
 (25 + 50i, 25 + 50j) um from the die's lower-left corner and is VDD where
-i + j is even. The die holds 15 bumps, i from 0 to 2 and j from 0 to 4.
+i + j is even. The die holds 24 bumps, i from 0 to 3 and j from 0 to 5.
 
 ===== ========= ========= =========== ==============================================
 layer direction width (um) pitch (um) role
@@ -155,7 +155,8 @@ M9    vertical   2.0      25          mesh, VDD 2 um west and VSS 2 um east of e
 Every bump line carries one VDD and one VSS strap on M8 and M9, so each bump
 lands on a strap of its own net within 2 um of its centre, and a second
 pair runs midway between bump lines. 2 um is the widest strap that M8 and
-M9 allow. M7 joins the M6 straps to the M8 mesh and takes 10% of the M7
+M9 allow. The mesh reaches into the die's margin, where the VSS strap of
+the bump column at 175 um lies, 1.5 um east of the core. M7 joins the M6 straps to the M8 mesh and takes 10% of the M7
 tracks from signal routing. The M6 to M7 vias are placed at a cut pitch of
 0.078 um and the M8 to M9 vias at 0.114 um, since the default arrays break
 the cut spacing rules. The grid's pins are on M9. Sign-off feeds each rail

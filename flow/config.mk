@@ -26,8 +26,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: outline and pins
-export DIE_AREA    = 0 0 169.938 271.89
-export CORE_AREA   = 2.16 3.51 167.778 268.38
+export DIE_AREA    = 0 0 178.686 285.93
+export CORE_AREA   = 2.16 3.51 176.526 282.42
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/protect.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

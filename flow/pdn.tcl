@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump (i, j) sits at (25 + 50 i, 25 + 50 j) from the die's lower-left corner; every bump column and row
 # gets a VDD strap centred 2 um before it and a VSS strap 2 um after it on M9 and M8, and a second pair runs
-# midway between them, since 2 um is the widest strap these layers allow
+# midway between them, since 2 um is the widest strap these layers allow; the mesh may reach into the die's margin,
+# where a bump near the edge has its strap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -28,8 +29,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y \
+  -extend_to_boundary -allow_out_of_core
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x \
+  -extend_to_boundary -allow_out_of_core
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
