@@ -52,9 +52,9 @@ root select and an 8-bit ripple add::
 The congestion estimate puts the top 1% of the routing tiles at 0.95 of
 their capacity.
 
-The rebuilt ternary select took the ternary array from -84.6 to -24.4 ps,
-and the remaining misses are all within 10 ps of the -42 ps target but
-two. What the RTL should change:
+The rebuilt ternary select took the ternary array from -84.6 to -24.4 ps.
+Two paths still miss the -42 ps target, by 8.3 and 3.4 ps. What the RTL
+should change:
 
 - the root select and the child add: a parallel-prefix add in place of the
   ripple adder, or the selected bits registered beside the tree column;
