@@ -121,8 +121,9 @@ Before global placement the port registers, the clock muxes and the test
 clock divider are fixed in the rows next to the pins that they serve:
 
 - every register that a key_ or res_ port reaches through at most two cells
-  stands 1.5 um inside the core at its pin's height, so the 268 ps that the
-  port budget leaves covers only the pin wire and the register;
+  stands in the first free sites of the row at its pin's height, within
+  3 um of the pin, so the 268 ps that the port budget leaves covers only the
+  pin wire and the register;
 - the five clock muxes (u_core_mux0 to u_core_mux3 and u_ring_mux, an AO22
   and an inverter each) stand together 6 um east of the core_clk pin, so
   that only the short wire from the pin is common to the five subtrees;
