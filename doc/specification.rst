@@ -323,15 +323,22 @@ FIFO_FREE reads zero while the pointers are being cleared.
 
 Both sides' pointers are cleared by one four-phase handshake that the ring
 side leads. A ring reset, a core reset and an accepted BIST start each call
-for a clear. The ring side raises its request once the previous acknowledge
-has fallen. The core finishes reading the command whose header it has read,
-then clears its read pointer and command count and acknowledges. The ring
-side zeroes its pointers and count while it sees the acknowledge, then drops
-its request, and the core drops its acknowledge. Pushes are refused from the
-call until the handshake ends (STATUS.fifo_clearing). Because the handshake
-is led from one side and returns to rest before it can start again, a reset
-of either domain during a clear only delays it. A BIST run holds the clear
-open until the initialization after the march.
+for a clear. The ring side raises its request only while it sees the
+acknowledge low. The core finishes reading the command whose header it has
+read, then clears its read pointer and command count and acknowledges. Once
+the ring side sees the acknowledge and a read pointer of zero, it zeroes its
+pointers and count and drops its request. The core keeps its acknowledge, and
+starts no command, until it has seen the request low and a command count of
+zero. Pushes are refused from the call until the ring side sees the
+acknowledge fall (STATUS.fifo_clearing). After a clear, both sides therefore
+compare pointers and counts that have crossed since the zeroing.
+
+A reset never ends a handshake that the other side may have acted on. A ring
+reset leaves a raised request up and calls for one more clear after it. A
+core reset leaves a raised acknowledge up, because the clear that it answers
+already discards every word written before the reset, and otherwise calls for
+a clear. A reset of either domain during a clear therefore only delays it. A
+BIST run holds its clear until the march has ended.
 
 Resets and initialization
 -------------------------
@@ -388,18 +395,24 @@ A start is written to CONTROL. The ring side refuses it, and sets
 ``bist_refused``, while a command is open, while the core has not read every
 committed word, while an earlier start is pending or while the pointers are
 being cleared. Otherwise it passes the start to the core by a four-phase
-handshake and refuses pushes until the test ends. A start that reaches the
-core during the initialization sweep waits for ready. The core refuses the
-start (``bist_refused``) unless its side of the FIFO holds no command and the
-engine is idle. A ring reset drops a start that is still crossing. Once accepted, keys
+handshake and refuses pushes until the core's answer has returned to rest. A
+start that reaches the core during the initialization sweep waits for ready.
+The core refuses the start (``bist_refused``) unless its side of the FIFO
+holds no command, the engine is idle and it has seen the start request low
+since its last FIFO clear. A ring reset withdraws a pending start. The clear
+that the reset calls for keeps pushes refused until a march that has begun has
+ended, and makes the core refuse the start if it sees it later. A core reset
+answers a start that it sees, with no test and no refusal. Once accepted, keys
 are dropped, the pipeline drains, and every macro runs the test at once with
 solid backgrounds: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0).
 The FIFO has 128 words and skips the march's addresses from 128 up.
 BIST_RESULT and STATUS.bist_pass are updated when the march ends.
-STATUS.bist_busy covers the drain, the march and the initialization after
-it, and STATUS.bist_done rises with ready. The test ends with the same
-initialization as a core reset, so the tables restart empty and ready
-returns. A core reset during BIST ends it with no result. From the start
+STATUS.bist_busy covers the drain, the march and the initialization after it.
+The core answers an accepted start once ready has returned and the FIFO clear
+of the test has ended, and STATUS.bist_done reads as set only after the ring
+side has taken that answer, so pushes are accepted from then on. The test ends
+with the same initialization as a core reset, so the tables restart empty and
+ready returns. A core reset during BIST ends it with no result. From the start
 being accepted to ready the test takes about 2,800 core_clk cycles.
 
 Control ring

@@ -16,6 +16,7 @@ module steatite_cmd_fifo (
     input  logic        core_reset,
     input  logic        clear_start,
     input  logic        clear_hold,
+    output logic        clear_now,
     output logic        command_ready,
     output logic        fifo_empty,
     input  logic        read_request,
@@ -69,7 +70,7 @@ module steatite_cmd_fifo (
     logic [7:0]  read_pointer_seen;
     logic        ring_needs_clear;
     logic        clear_request;
-    logic        clear_zeroed;
+    logic        clear_raise;
     logic        clear_zeroing;
     logic        clear_ack_seen;
     logic        core_needs_seen;
@@ -86,10 +87,10 @@ module steatite_cmd_fifo (
     logic [7:0]  commit_count_now;
     logic [7:0]  commit_count_seen;
     logic        clear_request_seen;
+    logic [1:0]  clear_state;
     logic        core_needs_clear;
     logic        clear_ack;
     logic        clear_masked;
-    logic        clear_now;
     logic [7:0]  read_pointer;
     logic [7:0]  read_gray;
     logic [7:0]  started_count;
@@ -113,28 +114,34 @@ module steatite_cmd_fifo (
     assign read_pointer_seen = gray_to_binary(read_gray_seen);
 
     // ring side: clear handshake
+    // a ring reset leaves a raised request up, because the core may already
+    // have answered it, and a new request waits until the acknowledge is low
+    assign clear_zeroing = clear_ack_seen & (read_pointer_seen == 8'd0);
+    assign fifo_clearing = ring_needs_clear | clear_request | core_needs_seen | clear_ack_seen;
+
+    assign clear_raise = ~ring_reset & (ring_needs_clear | core_needs_seen) & ~clear_ack_seen;
+
+    // a case rather than an if, so that an unknown request at power-up
+    // resolves in four-state simulation once the acknowledge is seen low
     always_ff @(posedge ring_clk) begin
+        case (clear_request)
+            1'b1: begin
+                if (clear_zeroing) begin
+                    clear_request <= 1'b0;
+                end
+            end
+
+            default: begin
+                if (clear_raise) begin
+                    clear_request    <= 1'b1;
+                    ring_needs_clear <= 1'b0;
+                end
+            end
+        endcase
         if (ring_reset) begin
             ring_needs_clear <= 1'b1;
-            clear_request    <= 1'b0;
-            clear_zeroed     <= 1'b0;
-        end else if (!clear_request) begin
-            if ((ring_needs_clear || core_needs_seen) && !clear_ack_seen) begin
-                ring_needs_clear <= 1'b0;
-                clear_request    <= 1'b1;
-            end
-        end else if (!clear_zeroed) begin
-            clear_zeroed <= clear_ack_seen;
-        end else begin
-            clear_request <= 1'b0;
-            clear_zeroed  <= 1'b0;
         end
     end
-
-    // the commit count is zeroed one ring_clk cycle before the request drops,
-    // so the core sees the new count before it unmasks it
-    assign clear_zeroing = ~ring_reset & clear_request & ~clear_zeroed & clear_ack_seen;
-    assign fifo_clearing = ring_needs_clear | clear_request | core_needs_seen | clear_ack_seen;
 
     // ring side: framing
     assign push_refused  = fifo_clearing | bist_pending | ~ring_selected;
@@ -176,8 +183,8 @@ module steatite_cmd_fifo (
         end
     end
 
-    // the count keeps its value through a ring reset and is zeroed only by the
-    // handshake, because the core reads it until the handshake masks it
+    // the count keeps its value through a ring reset and is zeroed only while
+    // the core holds its acknowledge, because the core reads it until then
     always_ff @(posedge ring_clk) begin
         if (clear_zeroing) begin
             commit_gray <= 8'd0;
@@ -212,24 +219,50 @@ module steatite_cmd_fifo (
     // core side: clear handshake
     // a command whose header has been read is read to its end before the
     // clear, so the engine always holds whole commands
-    assign reading      = header_pending | (words_left != 3'd0);
-    assign clear_masked = core_needs_clear | clear_request_seen | clear_ack;
-    assign clear_now    = ~core_reset & ~clear_hold & ~clear_ack & clear_request_seen & ~reading;
+    localparam logic [1:0] CLEAR_IDLE   = 2'b00;
+    localparam logic [1:0] CLEAR_CALL   = 2'b01;
+    localparam logic [1:0] CLEAR_ANSWER = 2'b10;
 
+    assign clear_ack        = clear_state[1];
+    assign core_needs_clear = clear_state[0];
+    assign reading          = header_pending | (words_left != 3'd0);
+    assign clear_masked     = (clear_state != CLEAR_IDLE) | clear_request_seen;
+    assign clear_now        = ~core_reset & ~clear_hold & ~clear_ack & clear_request_seen & ~reading;
+
+    // the acknowledge stays up until the zeroed count has crossed, and a core
+    // reset keeps it up because the ring side may already have acted on it
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            core_needs_clear <= 1'b1;
-            clear_ack        <= 1'b0;
+            case (clear_state)
+                CLEAR_ANSWER: clear_state <= CLEAR_ANSWER;
+                default:      clear_state <= CLEAR_CALL;
+            endcase
         end else begin
-            if (clear_now) begin
-                core_needs_clear <= 1'b0;
-                clear_ack        <= 1'b1;
-            end else if (clear_ack && !clear_request_seen) begin
-                clear_ack <= 1'b0;
-            end
-            if (clear_start) begin
-                core_needs_clear <= 1'b1;
-            end
+            case (clear_state)
+                CLEAR_IDLE: begin
+                    if (clear_now) begin
+                        clear_state <= CLEAR_ANSWER;
+                    end else if (clear_start) begin
+                        clear_state <= CLEAR_CALL;
+                    end
+                end
+
+                CLEAR_CALL: begin
+                    if (clear_now) begin
+                        clear_state <= CLEAR_ANSWER;
+                    end
+                end
+
+                CLEAR_ANSWER: begin
+                    if (!clear_request_seen && (commit_count_seen == 8'd0)) begin
+                        clear_state <= CLEAR_IDLE;
+                    end
+                end
+
+                default: begin
+                    clear_state <= CLEAR_CALL;
+                end
+            endcase
         end
     end
 
@@ -258,7 +291,7 @@ module steatite_cmd_fifo (
     end
 
     always_ff @(posedge core_clk) begin
-        if (clear_now) begin
+        if (core_reset || clear_now) begin
             read_pointer  <= 8'd0;
             read_gray     <= 8'd0;
             started_count <= 8'd0;

@@ -17,6 +17,7 @@ module steatite_core_control (
     input  logic        core_selected,
     output logic        fifo_clear_start,
     output logic        fifo_clear_hold,
+    input  logic        fifo_clear_now,
     input  logic        fifo_empty,
     input  logic        engine_idle,
 
@@ -45,6 +46,8 @@ module steatite_core_control (
     logic [8:0] step;
     logic       bist_request_seen;
     logic       bist_pending;
+    logic       reply_due;
+    logic       bist_armed;
 
     steatite_sync u_bist_request_sync (
         .clk      (clk),
@@ -52,9 +55,19 @@ module steatite_core_control (
         .sync_out (bist_request_seen)
     );
 
-    assign bist_pending    = bist_request_seen & ~bist_reply;
+    assign bist_pending    = bist_request_seen & ~bist_reply & ~reply_due;
     assign init_index      = step[7:0];
     assign fifo_clear_hold = (state == DRAIN) || (state == SWITCH) || (state == MARCH) || (state == RESTORE);
+
+    // a ring reset withdraws a start that may still be crossing, so a start
+    // is taken only if it has been seen low since the last FIFO clear
+    always_ff @(posedge clk) begin
+        if (reset || fifo_clear_now) begin
+            bist_armed <= 1'b0;
+        end else if (!bist_request_seen) begin
+            bist_armed <= 1'b1;
+        end
+    end
 
     // edge 0 samples core_rst_n high and reset falls after edge 1, so index 0
     // is presented at edge 2, index 255 at edge 257, and accept rises at edge
@@ -70,6 +83,7 @@ module steatite_core_control (
             march_start      <= 1'b0;
             fifo_clear_start <= 1'b0;
             bist_reply       <= bist_request_seen;
+            reply_due        <= 1'b0;
             bist_refused     <= 1'b0;
             bist_busy        <= 1'b0;
             bist_done        <= 1'b0;
@@ -79,8 +93,13 @@ module steatite_core_control (
             init_clear       <= 1'b0;
             march_start      <= 1'b0;
             fifo_clear_start <= 1'b0;
+            // an accepted start is answered only once its FIFO clear has
+            // ended, so the ring side never takes a push that the clear drops
             if (bist_reply && !bist_request_seen) begin
                 bist_reply <= 1'b0;
+            end else if (reply_due && fifo_empty) begin
+                bist_reply <= 1'b1;
+                reply_due  <= 1'b0;
             end
 
             case (state)
@@ -93,16 +112,16 @@ module steatite_core_control (
                         state  <= READY;
                         accept <= 1'b1;
                         if (bist_busy) begin
-                            bist_busy  <= 1'b0;
-                            bist_done  <= 1'b1;
-                            bist_reply <= bist_request_seen;
+                            bist_busy <= 1'b0;
+                            bist_done <= 1'b1;
+                            reply_due <= 1'b1;
                         end
                     end
                 end
 
                 READY: begin
                     if (bist_pending) begin
-                        if (fifo_empty && engine_idle) begin
+                        if (bist_armed && fifo_empty && engine_idle) begin
                             state            <= DRAIN;
                             step             <= 9'd0;
                             accept           <= 1'b0;

@@ -99,6 +99,7 @@ module steatite_pcl #(
     logic [7:0]  free_words;
     logic        fifo_clear_start;
     logic        fifo_clear_hold;
+    logic        fifo_clear_now;
     logic        command_ready;
     logic        fifo_empty;
     logic        fifo_read_request;
@@ -262,6 +263,7 @@ module steatite_pcl #(
         .core_selected    (core_selected),
         .fifo_clear_start (fifo_clear_start),
         .fifo_clear_hold  (fifo_clear_hold),
+        .fifo_clear_now   (fifo_clear_now),
         .fifo_empty       (fifo_empty),
         .engine_idle      (engine_idle),
         .bist_request     (bist_request),
@@ -365,6 +367,7 @@ module steatite_pcl #(
         .core_reset    (core_reset),
         .clear_start   (fifo_clear_start),
         .clear_hold    (fifo_clear_hold),
+        .clear_now     (fifo_clear_now),
         .command_ready (command_ready),
         .fifo_empty    (fifo_empty),
         .read_request  (fifo_read_request),

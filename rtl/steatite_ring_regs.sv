@@ -119,7 +119,7 @@ module steatite_ring_regs (
         case (read_address)
             ADDRESS_STATUS: begin
                 read_data = {20'd0, bist_refused_flag, cmd_error_flag, cmd_overflow_flag, push_dropped_flag,
-                             3'd0, fifo_clearing, bist_pass, bist_done, bist_busy, ready};
+                             3'd0, fifo_clearing, bist_pass, bist_done & ~bist_pending, bist_busy, ready};
             end
             ADDRESS_FIFO_FREE:     read_data = {24'd0, free_words};
             ADDRESS_BIST_RESULT:   read_data = {22'd0, bist_result};
