@@ -12,8 +12,7 @@ handshake of the FIFO pointers and a BIST start, as the RTL implements them.
 The target fails when a model reports an error or runs out of time, or when
 its log has no ``No error found`` line. It runs outside CI.
 
-The message model fails on the RTL's clear handshake (case C13), so
-``make model`` fails until the RTL changes.
+Both models pass on the present RTL (see Results).
 
 Cycle model
 -----------
@@ -161,20 +160,24 @@ FIFO clear
 ~~~~~~~~~~
 
 The model uses the RTL's conditions for the clear handshake and for the
-refusal of pushes.
+refusal of pushes. The core's clear state is idle, call
+(``core_needs_clear``) or answer (``clear_ack``).
 
 ======================= ============================================================
 event or signal         condition
 ======================= ============================================================
-call for a clear        a ring reset sets ``ring_needs_clear``, and a core reset or
-                        an accepted BIST start sets ``core_needs_clear``
+call for a clear        a ring reset sets ``ring_needs_clear``, a core reset moves
+                        the core from idle or call to call, and an accepted BIST
+                        start moves it from idle to call
 request rises           ``!clear_request & (ring_needs_clear | core_needs_seen)
-                        & !clear_ack_seen``
+                        & !clear_ack_seen``, which also clears
+                        ``ring_needs_clear``
 ``clear_now``           ``!clear_hold & !clear_ack & clear_request_seen
                         & !reading``
-ring side zeroes        ``clear_request & !clear_zeroed & clear_ack_seen``
-request falls           at the next ring_clk edge after the zeroing
-acknowledge falls       ``clear_ack & !clear_request_seen``
+ring side zeroes        ``clear_ack_seen & read_pointer_seen = 0``, and the
+                        request falls at the same edge
+acknowledge falls       ``clear_ack & !clear_request_seen
+                        & commit_count_seen = 0``
 ``clear_masked``        ``core_needs_clear | clear_request_seen | clear_ack``
 ``command_ready``       ``!clear_masked & !reading
                         & commit_count_seen != started_count``
@@ -183,28 +186,33 @@ acknowledge falls       ``clear_ack & !clear_request_seen``
 ``push_refused``        ``fifo_clearing | bist_pending | !ring_selected``
 ======================= ============================================================
 
-``clear_now`` zeroes the read pointer and the started count, clears
-``core_needs_clear`` and raises ``clear_ack``. The ring side zeroes its write
-and commit pointers, the open command and ``commit_gray``. A ring reset zeroes
-the pointers and the open command at once but keeps ``commit_gray``, clears
-``clear_request`` and ``clear_zeroed`` and drops a BIST start. A core reset
-clears ``clear_ack``, ``reading`` and the engine, and leaves the read pointer
-and the started count to ``clear_now``. ``clear_hold`` covers a BIST from its
-acceptance to the initialization after the march.
+``clear_now`` zeroes the read pointer and the started count, moves the core
+to answer and disarms the BIST start. The ring side zeroes its write and
+commit pointers, the open command and ``commit_gray``. It does so in every
+cycle that meets the condition, with or without a request, which changes
+nothing in a reachable state but lets the resets settle from any power-up
+state. A ring reset zeroes the pointers and the open command at once, keeps
+``commit_gray`` and ``clear_request``, sets ``ring_needs_clear`` and withdraws
+a BIST start. A core reset zeroes the read pointer and the started count and
+clears ``reading`` and the engine. It keeps an answer and otherwise moves to
+call. ``clear_hold`` covers a BIST from its acceptance to the initialization
+after the march.
 
 BIST
 ~~~~
 
 The ring side refuses a start while a command is open, while
 ``read_pointer_seen`` differs from the commit pointer, while a start is
-pending or while ``fifo_clearing`` is set. The core takes a start in READY.
-It accepts when ``fifo_empty`` is set and the engine is idle, and otherwise
-replies at once with a refusal. An accepted start calls for a clear, and the
-core replies at the end of the initialization after the march. A core reset
-answers a start that it sees with no test and no refusal. The core control
-has three states in the model (INIT, READY and BIST). The march is one step,
-taken once the ring side has given up the FIFO write clock, and it overwrites
-every word.
+pending or while ``fifo_clearing`` is set. The core takes a start in READY. It
+accepts when it is armed, ``fifo_empty`` is set and the engine is idle, and
+otherwise replies at once with a refusal. ``clear_now`` and a core reset
+disarm it, and it is armed again when it sees the start request low. An
+accepted start calls for a clear. At the end of the initialization after the
+march the core sets ``reply_due`` and replies once ``fifo_empty`` is set. A
+core reset answers a start that it sees with no test and no refusal. The core
+control has three states in the model (INIT, READY and BIST). The march is
+one step, taken once the ring side has given up the FIFO write clock, and it
+overwrites every word.
 
 Engine
 ~~~~~~
@@ -237,44 +245,53 @@ The model asserts that:
   acceptance nor the march finds a committed word in the FIFO;
 - a clear removes a committed word only as stated above;
 - from every state the FIFO can drain, with no clear in progress, the core
-  ready, the engine idle and every committed command started.
+  ready, the engine idle and every committed command started;
+- from every state a state can be reached in which pushes are not refused,
+  so the ring side takes pushes again after every clear and every BIST.
+
+The last two are liveness properties: every state that the verifier reaches
+must have a path to a state that meets them.
 
 Results
 -------
 
-The models were run on four threads with ``make model``, on one thread for
-the shortest counterexample, and on four threads with every error recorded
-(rumur's ``--max-errors``), where the verifier goes on after an error but does
-not expand a failing state.
+The models were run with ``make model`` on four threads, on one thread, and
+on four threads with three resets in a run instead of two (a scratch copy).
 
-================================== ======= ============ ============= ======== ============================
-run                                threads states       rules fired   time     result
-================================== ======= ============ ============= ======== ============================
-``pipeline.m``, ``make model``     4       6,024        30,120        1.1 s    no error
-``commands.m``, ``make model``     4       3,600 to     10,000 to     0.1 s    one error, which varies
-                                           31,000       114,000
-``commands.m``                     1       33,299       119,481       0.2 s    C13
-``commands.m``, every error        4       9,500,043    65,349,202    24 s     417,321 failing states
-``commands.m`` with three resets,  4       22,291,993   168,397,066   61 s     896,386 failing states
-every error
-================================== ======= ============ ============= ======== ============================
+=================================== ======= ========== ============ ======= ========
+run                                 threads states     rules fired  time    result
+=================================== ======= ========== ============ ======= ========
+``pipeline.m``, ``make model``      4       6,024      30,120       1 s     no error
+``commands.m``, ``make model``      4       2,041,896  12,334,067   24 s    no error
+``commands.m``                      1       2,041,896  12,334,067   44 s    no error
+``commands.m`` with three resets    4       4,116,707  27,032,321   52 s    no error
+=================================== ======= ========== ============ ======= ========
 
-With four threads the verifier reports the counterexample that a thread
-reaches first, which changes from run to run. The runs with every error
-recorded took 0.5 GB and 1.1 GB. Translation and compilation add about 7 s
-to each run. In the run with two resets the failing states fall under these
-assertions:
+Both liveness properties were proved in each run of ``commands.m``. The runs
+of ``commands.m`` on four threads took 0.12 GB with two resets and 0.23 GB with
+three. Translation and compilation add about 7 s to each run.
 
-=========================================================== ==============
-assertion                                                   failing states
-=========================================================== ==============
-core read a word that is not a committed command word       339,409
-clear discarded a command with no reset                     69,624
-core read a following word as a header                      4,892
-BIST accepted with a committed command in the FIFO          2,094
-push reached the FIFO during BIST                           822
-command words mixed                                         480
-=========================================================== ==============
+Each fix in the RTL was taken out again, one at a time, in scratch copies of
+the message model under ``build/model``, and each copy fails. The run is on
+one thread, so the counterexample is the shortest, and a step is one rule.
+
+============================================= ======== ===== ========== ==================================================
+fault put back                                case     steps states     failing check
+============================================= ======== ===== ========== ==================================================
+acknowledge falls before the zeroed count     C15      12    68,962     core read a word that is not a committed command
+                                                                        word
+ring reset drops the clear request            C13      11    42,503     core read a word that is not a committed command
+                                                                        word
+core reset drops the acknowledge              C8       14    167,711    clear discarded a command with no reset
+BIST start taken without arming               C16      13    126,604    push reached the FIFO during BIST
+BIST reply at the end of the initialization   C17      20    514,871    clear discarded a command with no reset
+ring side zeroes without a read pointer of 0  C18      22    653,199    BIST accepted with a committed command in the
+                                                                        FIFO
+core clears while it reads a command          C7       9     13,876     core read a word that is not a committed command
+                                                                        word, at the following word
+raising the request keeps                     none     none  1,381,856  both liveness properties (61 s)
+``ring_needs_clear``
+============================================= ======== ===== ========== ==================================================
 
 Decisions
 ---------
@@ -294,18 +311,17 @@ the choices below.
 - A decision that the RTL takes in the first cycle in which it sees a
   crossed value, such as ``clear_now`` or the core's BIST decision, can come
   later in the model. This is the same as a slower synchronizer.
-- The sweep, the BIST and every crossing take any time. Where the RTL relies
-  on one of them being shorter than another, the model reports a failure
-  (cases C8 and C15 to C18).
-- A command written after the ring side zeroed its pointers and before the
-  core's ``clear_now`` is kept, because the RTL reads it at address 0 like
-  any later command.
+- The sweep, the BIST and every crossing take any time. The RTL relies on
+  none of them being shorter than another.
 
 What the models leave out
 -------------------------
 
-- The message model allows two resets in a run. A run with three was
-  explored with every error recorded, as listed under Results.
+- The message model allows two resets in a run. A run with three passed,
+  as listed under Results, but is not part of ``make model``. A long reset
+  acts as one reset, because the RTL raises no request while the ring
+  reset is asserted and the core leaves its clear state alone after the
+  first cycle of a core reset.
 - The cycle model has one node level. Reuse of a node below another node,
   with its parent read two edges earlier, is not modelled. The argument is
   the same as for the bucket below a level-0 node, which is modelled.
@@ -317,9 +333,10 @@ What the models leave out
   pointer wrap is covered only at that size.
 - The zeroing of ``commit_gray`` and of ``read_gray`` changes several bits at
   once. The model copies the new value whole, so a copy that mixes old and
-  new bits is not modelled.
+  new bits is not modelled. Such a copy reads zero only when every bit has
+  changed, and until then the side that waits for zero stays in the clear.
 - The sticky flags, STATUS and the mirror of core values are not modelled,
-  nor the power-up clear. The drain, switch and restore states of the BIST
+  nor power-up from an unknown state. The drain, switch and restore states of the BIST
   are merged into one state.
 - Key values and table contents are reduced to the catalogue above. A
   result is checked against the keys of its rule ID, not against its fields.
@@ -416,63 +433,53 @@ C18  RTL, needs crossing delays:     core reads the header of command 1,     aft
 
 C1 to C3, C5, C7 and C9 to C12 come from planted faults in copies of a model
 under ``build/model``. C4 and C6 come from the former message model as first
-written from the specification, and C13 to C18 from the present message model
-on the RTL as it is. A planted fault that writes every ternary field at
+written from the specification, and C8 and C13 to C18 from the message model
+on the earlier RTL. A planted fault that writes every ternary field at
 *s* + 1, or the rule word at *s* + 2, gave no counterexample, as explained
 under Decisions.
 
+C8 and C15 to C18 needed a synchronizer slower than the earlier RTL's timing
+allowed. They were found in copies of the model that added, one at a time,
+orders of crossings that the earlier RTL relied on, such as the zeroed count
+reaching the core before the fall of the request. The present RTL relies on
+no such order, and the message model passes with every crossing unbounded.
+Each of C8 and C13 to C18 is removed by one change in the RTL:
 
-C8 and C15 to C18 need a synchronizer that is slower than the RTL's timing
-allows. Each was found in a copy of the model under ``build/model/hunt`` that
-adds orders which the RTL's timing gives, one at a time, so that the next
-counterexample shows:
+==== ========================================================================
+case change that removes it
+==== ========================================================================
+C8   a core reset keeps an acknowledge that is up, so the ring side never
+     sees the acknowledge fall for a reset and never takes an old
+     acknowledge as the answer to a new request
+C13  a ring reset keeps the clear request, and calls for one more clear
+     once the acknowledge has fallen, so the core never answers a
+     withdrawn request
+C14  as C13
+C15  the core keeps its acknowledge, and stays masked, until it has seen a
+     command count of zero with the request low
+C16  the core refuses a start that it has not seen low since its last
+     ``clear_now``, and a ring reset's clear holds pushes off until a march
+     has ended
+C17  the core replies to an accepted start only once its FIFO clear has
+     ended (``reply_due`` and ``fifo_empty``)
+C18  the ring side zeroes only once it sees a read pointer of zero, so its
+     BIST check compares the commit pointer with a read pointer that has
+     crossed since the clear
+==== ========================================================================
 
-======= ==================================================================
-order   reason in the RTL
-======= ==================================================================
-A       the core sees the zeroed count before the request falls, because
-        ``commit_gray`` is zeroed one ring_clk cycle earlier and core_clk
-        is 4.8 times faster
-B       the core decides on a BIST start while the ring side still holds
-        it, because a drop crosses in two or three core_clk cycles
-C       the clear call of a BIST reaches the ring side before the BIST
-        reply, which comes about 2,800 core_clk cycles later
-D       the zeroed read pointer reaches the ring side before the
-        acknowledge falls, because ``read_gray`` is zeroed at the edge that
-        raises ``clear_ack``, a round trip earlier
-E       the ring side sees ``clear_ack`` and ``core_needs_clear`` change
-        together when a core reset changes both, because they share one
-        two-bit synchronizer
-======= ==================================================================
-
-C15 comes from the model with one reset, C16 from it with order A, C17 with
-orders A and B, C18 with orders A to C, and C8 from a run with a ring reset and
-then a core reset and orders A to D. The copies for C17 and C18 also let a
-ring reset leave ``clear_request`` and ``clear_zeroed`` alone, which plays no
-part in them because C17 has no reset and C18 has one core reset. In the RTL,
-C8 needs order E to be broken by one cycle of metastability, and the core to
-miss a request pulse of two ring_clk cycles.
-
-With one reset, that change to the ring reset and orders A to E, the copy
-passes, liveness included (530,138 states, 9 s on one thread). With two
-resets it still fails, on a sequence of a BIST, two core resets and stale
-crossings that was not analysed further.
-
-The planted fault that lets the core clear while it reads a command finds C7
-again. In the passing copy it fails in 9 steps (4,508 states), and in the
-message model itself in 10 steps on one thread (10,550 states, scratch copy
-``build/model/bug_clear_while_reading.m``). In both the core reads the header
-of command 1, sees the request of a ring reset, clears, and reads the
-following word at address 0, which the clear discarded. The failing assertion
-is the one in the read of the following word, so the fault shows apart from
-C13.
+The planted fault that lets the core clear while it reads a command (C7)
+fails in 9 steps on the present model, as listed under Results. The core
+reads the header of command 1, sees the request of a ring reset, clears, and
+reads the following word at address 0, which the clear discarded. The failing
+assertion is the one in the read of the following word, so the fault shows
+apart from C13.
 
 C13
 ~~~
 
-The core clears for a ring request that a second ring reset has already
-withdrawn, then unmasks with a command count that the ring side never zeroed.
-The trace comes from the run on one thread.
+On the earlier RTL the core cleared for a ring request that a second ring
+reset had already withdrawn, then unmasked with a command count that the ring
+side never zeroed. The trace comes from the run on one thread.
 
 ==== ======================================= ===========================================
 step event                                   state after the step
@@ -492,29 +499,29 @@ step event                                   state after the step
 10   engine reads address 0                  header of command 1
 ==== ======================================= ===========================================
 
-In ``steatite_cmd_fifo`` a ring reset clears ``clear_request`` and
-``clear_zeroed`` whatever the state of the handshake. ``clear_zeroing``
-(``~ring_reset & clear_request & ~clear_zeroed & clear_ack_seen``) therefore
-never fires for the request that the core answered, and ``commit_gray`` keeps
-its count. The core drops ``clear_ack`` on ``clear_ack & !clear_request_seen``,
-and ``clear_masked`` falls with it, although the ring side has not zeroed.
-``command_ready`` then compares the old ``commit_count_seen`` with the
-``started_count`` that ``clear_now`` zeroed, and the engine reads from
-address 0. Had the core executed command 1 before step 2, it would execute it
-again. The ring side raises its request again only after its reset has ended
-and it sees the acknowledge low, and until then the core reads as many old
-commands as the stale count gives.
+In the earlier ``steatite_cmd_fifo`` a ring reset cleared ``clear_request``
+and ``clear_zeroed`` whatever the state of the handshake. The zeroing
+therefore never fired for the request that the core had answered, and
+``commit_gray`` kept its count. The core dropped ``clear_ack`` on
+``clear_ack & !clear_request_seen``, and ``clear_masked`` fell with it,
+although the ring side had not zeroed. ``command_ready`` then compared the
+old ``commit_count_seen`` with the ``started_count`` that ``clear_now`` had
+zeroed, and the engine read from address 0. Had the core executed command 1
+before step 2, it would have executed it again. In hardware the second ring
+reset had to take effect after ``clear_request`` rose and before
+``clear_ack_seen`` rose, a window of about three to four ring_clk cycles,
+while the core was ready.
 
-In hardware the second ring reset must take effect after ``clear_request``
-rises and before ``clear_ack_seen`` rises, a window of about three to four
-ring_clk cycles, while the core is ready. The specification (Command FIFO)
-states that a reset of either domain during a clear only delays it, which
-does not hold for the RTL.
+In the present RTL the ring reset at step 6 leaves ``clear_request`` high.
+The ring side zeroes ``commit_gray`` once it sees the acknowledge and a read
+pointer of zero, and only then drops the request. The core keeps
+``clear_ack`` until it sees the count at zero, and the reset's own call gives
+a second clear after the first has ended.
 
 C14
 ~~~
 
-The same RTL conditions give this trace with a core reset first.
+The same conditions gave this trace with a core reset first.
 
 ==== ======================================= ===========================================
 step event                                   state after the step
@@ -534,10 +541,10 @@ step event                                   state after the step
 12   engine reads address 0                  header of command 1
 ==== ======================================= ===========================================
 
-The sweep of 260 core_clk cycles hides this unless the ring reset lasts
-longer than the sweep (about 55 ring_clk cycles), because the ring side cannot
-raise its request while it is in reset. A ring reset during the clear that a
-BIST holds open gives the same failure if it arrives in the two or three
-core_clk cycles before the march ends. The core then clears for the withdrawn
-request and, once ready, executes again the commands that it read before the
-BIST. This was found with one reset and orders A to D.
+The sweep of 260 core_clk cycles hid this unless the ring reset lasted
+longer than the sweep (about 55 ring_clk cycles), because the ring side could
+not raise its request while it was in reset. A ring reset during the clear
+that a BIST held open gave the same failure if it arrived in the two or three
+core_clk cycles before the march ended. The change that removes C13 removes
+this case too, because the ring reset at step 7 no longer ends the request
+that the core answers at step 8.

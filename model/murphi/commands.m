@@ -37,7 +37,6 @@ var
   commit_count: PointerT;
   ring_needs_clear: boolean;
   clear_request: boolean;
-  clear_zeroed: boolean;
   bist_request: boolean;
 
   -- synchronizer outputs in the ring domain
@@ -52,11 +51,14 @@ var
   -- core side
   read_pointer: PointerT;
   started_count: PointerT;
+  -- the clear state of the RTL: idle, call (core_needs_clear) or answer (clear_ack)
   core_needs_clear: boolean;
   clear_ack: boolean;
   control: ControlT;
   bist_busy: boolean;
   bist_reply: boolean;
+  reply_due: boolean;
+  bist_armed: boolean;
   engine: EngineT;
   command: CommandIdT;
   message: MessageT;
@@ -306,8 +308,6 @@ begin
   commit_pointer := 0;
   words_remaining := 0;
   ring_needs_clear := true;
-  clear_request := false;
-  clear_zeroed := false;
   bist_request := false;
 end;
 
@@ -320,13 +320,20 @@ begin
 
   -- no word written before a core reset may be read after it
   undefine fifo;
-  core_reset_pending := true;
+  -- an answered clear stays answered, and the ring side takes no push
+  -- until it ends
+  if !clear_ack then
+    core_needs_clear := true;
+    core_reset_pending := true;
+  end;
+  read_pointer := 0;
+  started_count := 0;
   -- a start seen during the reset is answered with no test and no refusal
   control := INIT;
   bist_busy := false;
   bist_reply := bist_request_seen;
-  core_needs_clear := true;
-  clear_ack := false;
+  reply_due := false;
+  bist_armed := false;
 
   engine := IDLE;
   undefine command;
@@ -405,8 +412,10 @@ begin
   clear_request := true;
 end;
 
+-- the RTL zeroes in every cycle that meets the condition, with or without
+-- a request, and drops the request at the same edge
 rule "ring zeroes its pointers"
-  clear_request & !clear_zeroed & clear_ack_seen
+  clear_ack_seen & read_pointer_seen = 0
 ==>
 begin
   DropOpen();
@@ -415,15 +424,7 @@ begin
   commit_pointer := 0;
   words_remaining := 0;
   commit_count := 0;
-  clear_zeroed := true;
-end;
-
-rule "ring drops the clear request"
-  clear_request & clear_zeroed
-==>
-begin
   clear_request := false;
-  clear_zeroed := false;
 end;
 
 rule "ring takes the BIST reply"
@@ -440,6 +441,7 @@ rule "core clears"
 ==>
 begin
   Discard();
+  bist_armed := false;
   core_reset_pending := false;
   read_pointer := 0;
   started_count := 0;
@@ -448,7 +450,7 @@ begin
 end;
 
 rule "core drops the acknowledge"
-  clear_ack & !clear_request_seen
+  clear_ack & !clear_request_seen & commit_count_seen = 0
 ==>
 begin
   clear_ack := false;
@@ -463,15 +465,30 @@ begin
   control := READY;
   if bist_busy then
     bist_busy := false;
-    bist_reply := bist_request_seen;
+    reply_due := true;
   end;
 end;
 
-rule "core decides the BIST start"
-  control = READY & bist_request_seen & !bist_reply
+rule "core answers the BIST"
+  reply_due & !bist_reply & FifoEmpty()
 ==>
 begin
-  if FifoEmpty() & engine = IDLE then
+  reply_due := false;
+  bist_reply := true;
+end;
+
+rule "core arms the BIST start"
+  !bist_armed & !bist_request_seen
+==>
+begin
+  bist_armed := true;
+end;
+
+rule "core decides the BIST start"
+  control = READY & bist_request_seen & !bist_reply & !reply_due
+==>
+begin
+  if bist_armed & FifoEmpty() & engine = IDLE then
     assert !AnyCommitted() "BIST accepted with a committed command in the FIFO";
     control := BIST;
     bist_busy := true;
@@ -593,7 +610,6 @@ begin
   commit_count := 0;
   ring_needs_clear := false;
   clear_request := false;
-  clear_zeroed := false;
   bist_request := false;
   read_pointer_seen := 0;
   clear_ack_seen := false;
@@ -609,6 +625,8 @@ begin
   control := READY;
   bist_busy := false;
   bist_reply := false;
+  reply_due := false;
+  bist_armed := true;
   engine := IDLE;
   undefine command;
   message := NONE;
@@ -643,3 +661,6 @@ liveness "FIFO drains"
   !ring_needs_clear & !clear_request & !core_needs_clear & !clear_ack
   & control = READY & engine = IDLE
   & commit_count_seen = started_count & commit_count = started_count;
+
+liveness "pushes are accepted"
+  !PushRefused();
