@@ -9,6 +9,7 @@ module steatite_key_pipeline (
     input  logic [15:0]  key_tag,
 
     output logic [127:0] key,
+    output logic [127:0] tree_key,
     output logic [12:0]  stage_valid,
     output logic [15:0]  tag,
 
@@ -31,6 +32,12 @@ module steatite_key_pipeline (
     always_ff @(posedge clk) begin
         key       <= key_data;
         input_tag <= key_tag;
+    end
+
+    // The tree takes its own copy of the input register, so that the wire to the root select carries no
+    // ternary load and has the whole of cycle 1. Synthesis keeps both copies.
+    always_ff @(posedge clk) begin
+        tree_key <= key_data;
     end
 
     assign tag_stage[0] = input_tag;

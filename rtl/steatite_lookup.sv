@@ -41,6 +41,7 @@ module steatite_lookup #(
 );
 
     logic [127:0] key;
+    logic [127:0] tree_key;
     logic [12:0]  stage_valid;
     logic [15:0]  tag;
 
@@ -79,6 +80,7 @@ module steatite_lookup #(
         .key_data         (key_data),
         .key_tag          (key_tag),
         .key              (key),
+        .tree_key         (tree_key),
         .stage_valid      (stage_valid),
         .tag              (tag),
         .ternary_hit      (ternary_hit),
@@ -139,7 +141,7 @@ module steatite_lookup #(
     steatite_tree_engine u_tree_engine (
         .clk          (group_clk[2]),
         .test_enable  (test_enable[2]),
-        .key          (key),
+        .key          (tree_key),
         .stage_valid  (stage_valid[8:0]),
         .root_write   (root_write),
         .node_write   (node_write),

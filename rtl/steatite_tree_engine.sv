@@ -27,13 +27,46 @@ module steatite_tree_engine (
     output logic [103:0] bucket_key
 );
 
-    logic               root_clk;
-    logic [63:0]        root;
-    logic [8:1]         stage_clk;
-    logic [8:0][127:0]  key_stage;
-    logic [3:0][63:0]   node;
-    logic [7:0]         memory_index;
-    logic [63:0]        memory_node;
+    logic                   root_clk;
+    logic [63:0]            root_node;
+    logic [8:1]             stage_clk;
+    logic [8:0][127:0]      key_stage;
+    logic [4:0][7:0]        parent_base;
+    logic [4:0][7:0][7:0]   parent_high;
+    logic [4:0][7:0][15:0]  parent_low;
+    logic [7:0]             memory_index;
+    logic [63:0]            memory_node;
+
+    // the used selectors form the ascending run from selector 0
+    function automatic logic [7:0] used_selectors(input logic [63:0] node);
+        logic [7:0] used;
+        used[0] = 1'b1;
+        for (int i = 1; i < 8; i++) begin
+            used[i] = used[i-1] & (node[7*i +: 7] > node[7*(i-1) +: 7]);
+        end
+        return used;
+    endfunction
+
+    // selector bits 6:4 and 3:0, decoded to one-hot words
+    function automatic logic [7:0][7:0] high_selects(input logic [63:0] node, input logic [7:0] used);
+        logic [7:0][7:0] high;
+        for (int i = 0; i < 8; i++) begin
+            for (int h = 0; h < 8; h++) begin
+                high[i][h] = used[i] & (node[7*i+4 +: 3] == 3'(h));
+            end
+        end
+        return high;
+    endfunction
+
+    function automatic logic [7:0][15:0] low_selects(input logic [63:0] node);
+        logic [7:0][15:0] low;
+        for (int i = 0; i < 8; i++) begin
+            for (int l = 0; l < 16; l++) begin
+                low[i][l] = node[7*i +: 4] == 4'(l);
+            end
+        end
+        return low;
+    endfunction
 
     // root
     steatite_clock_gate u_root_gate (
@@ -43,11 +76,17 @@ module steatite_tree_engine (
         .gated_clk   (root_clk)
     );
 
+    // The root changes only by slot writes, so it is held decoded and the level-0 index starts from
+    // registers that need no compare or decode in cycle 1.
+    assign root_node = write_node & {64{~init_clear}};
+
     always_ff @(posedge root_clk) begin
-        root <= write_node & {64{~init_clear}};
+        parent_base[0] <= root_node[63:56];
+        parent_high[0] <= high_selects(root_node, used_selectors(root_node));
+        parent_low[0]  <= low_selects(root_node);
     end
 
-    // key copies, one per stage
+    // key copies, one per stage, from the tree's own input register
     assign key_stage[0] = key;
 
     for (genvar j = 1; j <= 8; j++) begin : g_stage
@@ -73,19 +112,16 @@ module steatite_tree_engine (
 
     // level k, index in cycle 2k+1 and read in cycle 2k+2
     for (genvar k = 0; k < 4; k++) begin : g_level
-        logic [63:0] parent;
         logic [7:0]  child_index;
         logic [63:0] read_node;
         logic [63:0] node_copy;
-
-        if (k == 0) begin : g_root
-            assign parent = root;
-        end else begin : g_node
-            assign parent = node[k-1];
-        end
+        logic [7:0]  read_used;
+        logic [7:1]  used_copy;
 
         steatite_node_select u_select (
-            .node        (parent),
+            .base        (parent_base[k]),
+            .high_select (parent_high[k]),
+            .low_select  (parent_low[k]),
             .key         (key_stage[2*k]),
             .child_index (child_index)
         );
@@ -108,16 +144,24 @@ module steatite_tree_engine (
             .bist_fail    (bist_fail[k])
         );
 
+        // the selector compare runs in the read cycle, which has room after the SRAM access
+        assign read_used = used_selectors(read_node);
+
         always_ff @(posedge stage_clk[2*k+2]) begin
             node_copy <= read_node;
+            used_copy <= read_used[7:1];
         end
 
-        assign node[k] = node_copy;
+        assign parent_base[k+1] = node_copy[63:56];
+        assign parent_high[k+1] = high_selects(node_copy, {used_copy, 1'b1});
+        assign parent_low[k+1]  = low_selects(node_copy);
     end
 
     // bucket index, cycle 9
     steatite_node_select u_bucket_select (
-        .node        (node[3]),
+        .base        (parent_base[4]),
+        .high_select (parent_high[4]),
+        .low_select  (parent_low[4]),
         .key         (key_stage[8]),
         .child_index (bucket_index)
     );
