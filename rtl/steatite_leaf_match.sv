@@ -29,10 +29,8 @@ module steatite_leaf_match (
     output logic [15:0]  winner_action
 );
 
-    logic               key_clk;
     logic               match_clk;
     logic               winner_clk;
-    logic [103:0]       key;
     logic [7:0]         memory_index;
     logic [255:0]       memory_rule;
     logic [3:0]         match;
@@ -48,25 +46,28 @@ module steatite_leaf_match (
     logic [11:0]        best_priority;
     logic [15:0]        best_action;
 
-    // key fields for the rule compare, cycle 9
-    steatite_clock_gate u_key_gate (
-        .clk         (clk),
-        .enable      (bucket_read),
-        .test_enable (test_enable),
-        .gated_clk   (key_clk)
-    );
-
-    always_ff @(posedge key_clk) begin
-        key <= bucket_key;
-    end
-
     // the initialization sweep writes zero through the rule write port
     assign memory_index = init_write ? init_index : write_index;
     assign memory_rule  = write_rule & {256{~init_write}};
 
     // four rule slots, read and compared in cycle 10
     for (genvar r = 0; r < 4; r++) begin : g_slot
+        logic         key_clk;
         logic [255:0] rule;
+        logic [103:0] key;
+
+        // Each slot keeps its own key copy, loaded in cycle 9 and placed beside its SRAM's read data,
+        // because the four matchers lie at both ends of the compare channel.
+        steatite_clock_gate u_key_gate (
+            .clk         (clk),
+            .enable      (bucket_read),
+            .test_enable (test_enable),
+            .gated_clk   (key_clk)
+        );
+
+        always_ff @(posedge key_clk) begin
+            key <= bucket_key;
+        end
 
         steatite_sram_256x256 u_memory (
             .clk          (clk),
