@@ -13,6 +13,8 @@ module steatite_lookup #(
     output logic [9:0]   res_rule_id,
     output logic [15:0]  res_action,
     output logic [15:0]  res_tag,
+    output logic         count_valid,
+    output logic         count_hit,
     input  logic         slot_request,
     input  logic [2:0]   slot_kind,
     input  logic [4:0]   slot_entry,
@@ -211,7 +213,9 @@ module steatite_lookup #(
         .res_hit          (res_hit),
         .res_rule_id      (res_rule_id),
         .res_action       (res_action),
-        .res_tag          (res_tag)
+        .res_tag          (res_tag),
+        .count_valid      (count_valid),
+        .count_hit        (count_hit)
     );
 
 endmodule

@@ -20,7 +20,9 @@ module steatite_merge (
     output logic        res_hit,
     output logic [9:0]  res_rule_id,
     output logic [15:0] res_action,
-    output logic [15:0] res_tag
+    output logic [15:0] res_tag,
+    output logic        count_valid,
+    output logic        count_hit
 );
 
     logic        ternary_wins;
@@ -71,6 +73,20 @@ module steatite_merge (
             res_valid <= 1'b0;
         end else begin
             res_valid <= result_valid;
+        end
+    end
+
+    // The block's counters read copies of res_valid and res_hit, so that each res_ register drives only
+    // its pin.
+    always_ff @(posedge result_clk) begin
+        count_hit <= merged_hit;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            count_valid <= 1'b0;
+        end else begin
+            count_valid <= result_valid;
         end
     end
 
