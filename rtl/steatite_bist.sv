@@ -66,18 +66,18 @@ module steatite_bist (
         end
     end
 
-    // compare in the cycle after each read
+    // Compare and expect are given in the read cycle. Each SRAM wrapper registers them beside its macro
+    // and compares in the cycle after the read, so the broadcast to the ten wrappers has a whole cycle.
+    assign bist_compare = bist_en & ~bist_write;
+    assign bist_expect  = read_value;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            bist_compare <= 1'b0;
-            bist_expect  <= 1'b0;
-            finishing    <= 1'b0;
-            done         <= 1'b0;
+            finishing <= 1'b0;
+            done      <= 1'b0;
         end else begin
-            bist_compare <= bist_en & ~bist_write;
-            bist_expect  <= read_value;
-            finishing    <= bist_en & element_done & (element == 3'd5);
-            done         <= finishing;
+            finishing <= bist_en & element_done & (element == 3'd5);
+            done      <= finishing;
         end
     end
 

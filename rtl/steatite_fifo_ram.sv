@@ -27,7 +27,8 @@ module steatite_fifo_ram (
 
     logic        write_clk;
     logic        bist_in_range;
-    logic        bist_read_in_range;
+    logic        compare_due;
+    logic        expected;
     logic        macro_read_en;
     logic [6:0]  macro_read_addr;
     logic        macro_write_en;
@@ -65,15 +66,16 @@ module steatite_fifo_ram (
         .wclk      (write_clk)
     );
 
-    // march compare
+    // march compare, one cycle after the read that the controller marks
     always_ff @(posedge core_clk) begin
-        bist_read_in_range <= bist_in_range & ~bist_write;
+        compare_due <= bist_compare & ~bist_addr[7];
+        expected    <= bist_expect;
     end
 
     always_ff @(posedge core_clk) begin
         if (bist_clear) begin
             bist_fail <= 1'b0;
-        end else if (bist_compare && bist_read_in_range && (read_data != {64{bist_expect}})) begin
+        end else if (compare_due && (read_data != {64{expected}})) begin
             bist_fail <= 1'b1;
         end
     end

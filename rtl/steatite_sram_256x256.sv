@@ -20,6 +20,8 @@ module steatite_sram_256x256 (
 );
 
     logic        chip_enable;
+    logic        compare_due;
+    logic        expected;
     logic        write_enable;
     logic [7:0]  address;
     logic [255:0] data_in;
@@ -39,11 +41,16 @@ module steatite_sram_256x256 (
         .rd_out  (read_data)
     );
 
-    // march compare
+    // march compare, one cycle after the read that the controller marks
+    always_ff @(posedge clk) begin
+        compare_due <= bist_compare;
+        expected    <= bist_expect;
+    end
+
     always_ff @(posedge clk) begin
         if (bist_clear) begin
             bist_fail <= 1'b0;
-        end else if (bist_compare && (read_data != {256{bist_expect}})) begin
+        end else if (compare_due && (read_data != {256{expected}})) begin
             bist_fail <= 1'b1;
         end
     end
