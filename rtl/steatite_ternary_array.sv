@@ -31,12 +31,13 @@ module steatite_ternary_array #(
     logic [127:0]              must_be_one;
     logic [127:0]              must_be_zero;
     logic                      valid_in;
-    logic [ENTRIES-1:0]        match;
+    logic [ENTRIES-1:0][3:0]   match;
     logic [ENTRIES-1:0]        entry_valid;
     logic [ENTRIES-1:0][9:0]   entry_rule_id;
     logic [ENTRIES-1:0][11:0]  entry_priority;
     logic [ENTRIES-1:0][15:0]  entry_action;
-    logic [ENTRIES-1:0]        match_stage;
+    logic [ENTRIES-1:0][3:0]   match_stage;
+    logic [ENTRIES-1:0]        hit;
     logic [ENTRIES-1:0][ENTRIES-1:0] beats;
     logic                      best_hit;
     logic [9:0]                best_rule_id;
@@ -107,10 +108,14 @@ module steatite_ternary_array #(
     );
 
     // priority select, cycle 2
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_hit
+        assign hit[i] = &match_stage[i];
+    end
+
     steatite_ternary_select #(
         .ENTRIES (ENTRIES)
     ) u_select (
-        .hit           (match_stage),
+        .hit           (hit),
         .beats         (beats),
         .rule_id       (entry_rule_id),
         .rule_priority (entry_priority),

@@ -2,7 +2,7 @@ module steatite_ternary_entry (
     input  logic         clk,
     input  logic         test_enable,
     input  logic [127:0] key,
-    output logic         match,
+    output logic [3:0]   match,
 
     input  logic         load_pattern,
     input  logic         load_fields,
@@ -52,6 +52,18 @@ module steatite_ternary_entry (
         action        <= action_in;
     end
 
-    assign match = valid & ~|((must_be_one & ~key) | (must_be_zero & key));
+    // The compare ends in one partial match for each 32-bit quarter of the key, and the select joins the
+    // four in cycle 2, so the wire between the quarters leaves the broadcast cycle.
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+        logic quarter_match;
+
+        assign quarter_match = ~|((must_be_one[32*q +: 32] & ~key[32*q +: 32]) | (must_be_zero[32*q +: 32] & key[32*q +: 32]));
+
+        if (q == 0) begin : g_valid
+            assign match[q] = valid & quarter_match;
+        end else begin : g_plain
+            assign match[q] = quarter_match;
+        end
+    end
 
 endmodule
