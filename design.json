@@ -17,6 +17,7 @@
     "rtl/steatite_merge.sv",
     "rtl/steatite_slot_control.sv",
     "rtl/steatite_ternary_entry.sv",
+    "rtl/steatite_ternary_order.sv",
     "rtl/steatite_ternary_select.sv",
     "rtl/steatite_ternary_array.sv",
     "rtl/steatite_node_select.sv",

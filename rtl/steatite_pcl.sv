@@ -203,6 +203,9 @@ module steatite_pcl #(
         .reset    (ring_reset)
     );
 
+    logic         count_valid;
+    logic         count_hit;
+
     // lookup
     steatite_lookup #(
         .TERNARY_ENTRIES (TERNARY_ENTRIES)
@@ -219,6 +222,8 @@ module steatite_pcl #(
         .res_rule_id   (res_rule_id),
         .res_action    (res_action),
         .res_tag       (res_tag),
+        .count_valid   (count_valid),
+        .count_hit     (count_hit),
         .slot_request  (slot_request),
         .slot_kind     (slot_kind),
         .slot_entry    (slot_entry),
@@ -254,8 +259,8 @@ module steatite_pcl #(
         .init_clear       (init_clear),
         .init_write       (init_write),
         .init_index       (init_index),
-        .result_valid     (res_valid),
-        .result_hit       (res_hit),
+        .result_valid     (count_valid),
+        .result_hit       (count_hit),
         .march_start      (march_start),
         .march_done       (march_done),
         .bist_fail        ({fifo_bist_fail, map_bist_fail, lookup_bist_fail}),
