@@ -37,3 +37,7 @@ define EQUIVALENCE
 	BUDGET_S='$(EQUIV_BUDGET_S)' THREADS='$(EQUIV_THREADS)' \
 	bash tools/equiv.sh $(1) $(2)
 endef
+
+# simulation of RTL or a netlist from unknown state: $(call SIMULATE,top,files,log)
+SIM_THREADS ?= 4
+SIMULATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -nospecify $(2) > $(3) 2>&1
