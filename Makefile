@@ -108,6 +108,8 @@ FLOW_CHECK ?= flow-check
 
 check: slvt $(FLOW_CHECK)
 
+include tests/checks.mk
+
 # each own check must fail on a bad input
 selftest:
 	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "selftest: slvt_share passed a netlist with too much SLVT"; exit 1; fi
