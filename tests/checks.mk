@@ -1,6 +1,6 @@
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: reset-x-check
+.PHONY: reset-x-check scan-check
 
 # cell and macro models
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -75,6 +75,72 @@ reset-x-check: $(VT_CELL_MODELS) $(if $(call given,RESET_X_NETLIST),,$(SYNTH_NET
 		fi
 	else
 		tally lost_reset fail "tests/cases/reset_x_lost_reset.tcl did not apply"
+	fi
+
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
+
+# scan shift and capture through the stitched netlist, and a chain record with two flops exchanged that must fail
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_BENCH := tests/scan/scan_tb.sv
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_RECORD ?= $(FLOW_RESULTS)/scan_chains.tsv
+
+scan-check: $(VT_CELL_MODELS) $(if $(call given,SCAN_NETLIST)$(call given,SCAN_RECORD),,$(FLOW_PLACE_STAMP))
+	@mkdir -p $(SCAN_DIR)
+	passed=0
+	failed=0
+
+	tally() {
+		if [ "$$2" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi
+		echo "$$2 $$1 ($$3)"
+	}
+
+	simulate() {
+		local name=$$1
+		local record=$$2
+		local start=$$SECONDS
+		mkdir -p $(SCAN_DIR)/$$name
+		status=1
+		if tclsh tests/scan/chains.tcl $$record $(SCAN_DIR)/$$name/scan_flops.sv > $(SCAN_DIR)/$$name.log 2>&1 \
+			&& $(call SIMULATE,scan_tb,$(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/$$name/scan_flops.sv $(SCAN_BENCH),$(SCAN_DIR)/$$name/sim.log); then
+			status=0
+		fi
+		cat $(SCAN_DIR)/$$name/sim.log >> $(SCAN_DIR)/$$name.log 2> /dev/null || true
+		seconds=$$((SECONDS - start))
+	}
+
+	show() {
+		grep -E '^(chains: |chain [0-9]+: |capture: |FAIL .*: [0-9]+ faults$$)' $(SCAN_DIR)/$$1.log || true
+	}
+
+	if [ ! -f $(SCAN_NETLIST) ] || [ ! -f $(SCAN_RECORD) ]; then
+		for file in $(SCAN_NETLIST) $(SCAN_RECORD); do
+			[ -f $$file ] || echo "missing $$file"
+		done
+		tally stitched fail "no netlist or no chain record"
+		tally swapped_pair fail "not run"
+	else
+		simulate stitched $(SCAN_RECORD)
+		show stitched
+		if [ $$status -eq 0 ] && grep -q '^scan check: 0 of' $(SCAN_DIR)/stitched.log; then
+			tally stitched pass "$(SCAN_NETLIST), $${seconds} s"
+		else
+			tally stitched fail "$(SCAN_NETLIST), $${seconds} s, see $(SCAN_DIR)/stitched.log"
+		fi
+
+		# the record with two neighbours exchanged must fail on their order
+		swapped=$(SCAN_DIR)/swapped_pair.tsv
+		if tclsh tests/cases/scan_swapped_pair.tcl $(SCAN_RECORD) $$swapped; then
+			simulate swapped_pair $$swapped
+			if [ $$status -ne 0 ] && grep -q '^FAIL flop order and inversion' $(SCAN_DIR)/swapped_pair.log; then
+				tally swapped_pair pass "failed on the exchanged flops, as it must"
+			else
+				tally swapped_pair fail "a record with two flops exchanged was not failed"
+			fi
+		else
+			tally swapped_pair fail "tests/cases/scan_swapped_pair.tcl did not apply"
+		fi
 	fi
 
 	echo "$$passed passed, $$failed failed"
