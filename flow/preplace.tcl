@@ -109,12 +109,14 @@ proc port_registers {bterm} {
   return [lsort -unique $registers]
 }
 
-# port registers of the key and result interfaces beside their pins, in pin order
+# port registers of the key and result interfaces and the core reset synchronizer's first stage beside their
+# pins, in pin order; the first stage thus falls in scan group 0, against whose shift clock the constraints
+# time core_rst_n in the scan modes
 set register_column 1.5
 set placed 0
 set missing {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(key_|res_)} [$bterm getName]]} {
+  if {![regexp {^(key_|res_|core_rst_n$)} [$bterm getName]]} {
     continue
   }
   set registers [port_registers $bterm]

@@ -121,6 +121,6 @@ foreach name $kept {
 }
 
 # exceptions on the old flops would be written out with empty lists, so the constraints are cleared and read
-# again onto the new flops
+# again from their source, whose queries then find the new flops and their scan pins
 sta::clear_sta
-read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc

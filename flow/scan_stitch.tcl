@@ -1,0 +1,397 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc driver_of {net} {
+  if {$net == "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc find_inst {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one instance matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "[plain_name $inst]_[string tolower $pin]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_at {inst x y} {
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# test clock nets: group clock muxes, shift clocks and scan enables
+for {set group 0} {$group < 4} {incr group} {
+  set mux [find_inst $block "^u_core_mux$group\\.u_cell\$"]
+  set mux_net($group) [[$mux findITerm Y] getNet]
+  set shift_buffer [find_inst $block "^u_test_clocks\\.u_shift_buffer$group\\.u_cell\$"]
+  set shift_net($group) [[$shift_buffer findITerm Y] getNet]
+  set enable_gate [find_inst $block "^u_test_clocks\\.g_scan_enable_gate\\\[$group\\\]\\.u_gate\$"]
+  set scan_enable($group) [[$enable_gate findITerm Y] getNet]
+}
+set ring_mux [find_inst $block {^u_ring_mux\.u_cell$}]
+set ring_net [[$ring_mux findITerm Y] getNet]
+set mux_root [dict create $ring_net ring]
+for {set group 0} {$group < 4} {incr group} {
+  dict set mux_root $mux_net($group) core
+}
+
+# scan flops by domain, and the clock gate that each hangs on
+set flops {}
+set ring_flops {}
+set gate_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set gate ""
+  set driver [driver_of $net]
+  if {$driver != "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    set net [[$gate findITerm CLK] getNet]
+  }
+  if {![dict exists $mux_root $net]} {
+    error "scan flop [plain_name $inst] is not clocked from a clock mux"
+  }
+  set domain [dict get $mux_root $net]
+  set flop_domain($inst) $domain
+  set flop_gate($inst) $gate
+  lassign [centre $inst] flop_x($inst) flop_y($inst)
+  lappend flops $inst
+  if {$domain == "ring"} {
+    lappend ring_flops $inst
+  }
+  if {$gate != ""} {
+    dict lappend gate_flops $gate $inst
+  }
+}
+set total [llength $flops]
+puts "scan stitch: $total scan flops, [llength $ring_flops] on the ring clock, [dict size $gate_flops] clock gates"
+
+# sixteen chain lengths within one flop, four chains to a group
+set chain_count 16
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chain_length($chain) [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+}
+for {set group 0} {$group < 4} {incr group} {
+  set quota($group) 0
+  for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
+    incr quota($group) $chain_length($chain)
+  }
+}
+
+# the ring registers join the group whose quarter of the flops, by x, holds most of them
+set by_x [lsort -real [lmap inst $flops { set flop_x($inst) }]]
+set quartile_edges [lmap group {1 2 3} { lindex $by_x [expr {$group * $total / 4}] }]
+set ring_votes {0 0 0 0}
+foreach inst $ring_flops {
+  set group 0
+  foreach edge $quartile_edges {
+    if {$flop_x($inst) >= $edge} {
+      incr group
+    }
+  }
+  lset ring_votes $group [expr {[lindex $ring_votes $group] + 1}]
+}
+set ring_group 0
+for {set group 1} {$group < 4} {incr group} {
+  if {[lindex $ring_votes $group] > [lindex $ring_votes $ring_group]} {
+    set ring_group $group
+  }
+}
+if {[llength $ring_flops] > $quota($ring_group)} {
+  error "[llength $ring_flops] ring flops do not fit in group $ring_group of $quota($ring_group)"
+}
+
+# bands: core flops west to east, each group filled to its quota
+set core_flops {}
+foreach inst $flops {
+  if {$flop_domain($inst) == "core"} {
+    lappend core_flops [list $flop_x($inst) $flop_y($inst) $inst]
+  }
+}
+set core_flops [lsort -real -index 0 $core_flops]
+set next 0
+for {set group 0} {$group < 4} {incr group} {
+  set count $quota($group)
+  if {$group == $ring_group} {
+    set count [expr {$count - [llength $ring_flops]}]
+  }
+  set members($group) {}
+  foreach entry [lrange $core_flops $next [expr {$next + $count - 1}]] {
+    set inst [lindex $entry 2]
+    set flop_group($inst) $group
+    lappend members($group) $inst
+  }
+  set band_west($group) [lindex $core_flops $next 0]
+  set band_east($group) [lindex $core_flops [expr {$next + $count - 1}] 0]
+  incr next $count
+}
+foreach inst $ring_flops {
+  set flop_group($inst) $ring_group
+  lappend members($ring_group) $inst
+}
+
+# flop clocks: a flop on a mux moves to its group's mux, a gated flop to its group's copy of the gate
+foreach inst $flops {
+  set group $flop_group($inst)
+  if {$flop_domain($inst) == "core" && $flop_gate($inst) == ""} {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $mux_net($group)
+  }
+  set iterm [$inst findITerm SE]
+  $iterm disconnect
+  $iterm connect $scan_enable($group)
+}
+
+# clock gates without scan flops (the FIFO write clock) follow the band that they stand in
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gate_flops $inst]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $mux_root $clock_net] || [dict get $mux_root $clock_net] == "ring"} {
+    continue
+  }
+  set x [lindex [centre $inst] 0]
+  set group 0
+  while {$group < 3 && $x > $band_east($group)} {
+    incr group
+  }
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $mux_net($group)
+}
+
+# clock gates whose registers lie in several groups are copied, one for each group, with the same enable
+set cloned 0
+dict for {gate gated} $gate_flops {
+  set counts [dict create]
+  foreach inst $gated {
+    dict incr counts $flop_group($inst)
+  }
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
+  set home [lindex $ranked 0]
+  set clock_net [[$gate findITerm CLK] getNet]
+  set ring_gate [expr {[dict get $mux_root $clock_net] == "ring"}]
+  foreach {group count} $ranked {
+    if {$group == $home} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_group$group"]
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      set gated_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_group$group"]
+      [$copy findITerm GCLK] connect $gated_net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $gated {
+        if {$flop_group($inst) == $group} {
+          set iterm [$inst findITerm CLK]
+          $iterm disconnect
+          $iterm connect $gated_net
+          set sum_x [expr {$sum_x + $flop_x($inst)}]
+          set sum_y [expr {$sum_y + $flop_y($inst)}]
+        }
+      }
+      place_at $copy [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr cloned
+    }
+    if {!$ring_gate} {
+      set iterm [$copy findITerm CLK]
+      $iterm disconnect
+      $iterm connect $mux_net($group)
+    }
+    set iterm [$copy findITerm SE]
+    $iterm disconnect
+    $iterm connect $scan_enable($group)
+  }
+}
+puts "scan stitch: $cloned clock gates copied into a second group"
+
+# the ring mux shifts with the group that holds the ring registers
+set iterm [$ring_mux findITerm B1]
+$iterm disconnect
+$iterm connect $shift_net($ring_group)
+
+# buffers left without loads by the moves
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {$inst == "NULL" || [$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net != "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "scan stitch: $removed unloaded buffers removed"
+
+# chain order: each chain takes a quarter of its band by x, runs north on the west half of it and south
+# on the east half, so both ends lie near the south pins; ring flops go together at the north turn
+proc serpentine_sort {entries direction} {
+  set stripe 2.16
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y inst
+    set row [expr {int(floor($y / $stripe))}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list [expr {$direction * $row}] $along $inst]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+proc is_first_stage {inst} {
+  return [regexp {_sync\.stage1(\[\d+\])?\$} [plain_name $inst]]
+}
+
+for {set group 0} {$group < 4} {incr group} {
+  set by_x [lsort -real -index 0 [lmap inst $members($group) { list $flop_x($inst) $inst }]]
+  set start 0
+  for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
+    set column [lmap entry [lrange $by_x $start [expr {$start + $chain_length($chain) - 1}]] { lindex $entry 1 }]
+    incr start $chain_length($chain)
+    set core_part {}
+    set ring_part {}
+    foreach inst $column {
+      if {$flop_domain($inst) == "ring"} {
+        lappend ring_part [list $flop_x($inst) $flop_y($inst) $inst]
+      } else {
+        lappend core_part [list $flop_x($inst) $flop_y($inst) $inst]
+      }
+    }
+    set half [expr {[llength $core_part] / 2}]
+    set order [concat \
+      [serpentine_sort [lrange $core_part 0 [expr {$half - 1}]] 1] \
+      [serpentine_sort $ring_part -1] \
+      [serpentine_sort [lrange $core_part $half end] -1]]
+
+    # no chain ends on a synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    set swap $last
+    while {$swap > 0 && [is_first_stage [lindex $order $swap]]} {
+      incr swap -1
+    }
+    if {$swap != $last} {
+      set moved [lindex $order $swap]
+      lset order $swap [lindex $order $last]
+      lset order $last $moved
+    }
+    set chain_order($chain) $order
+  }
+}
+
+# stitch: scan input, flops, and a gate with test_mode to the scan output, with a lockup latch wherever a
+# chain passes between the ring and core subtrees
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $record "chain\tgroup\tposition\tinstance\tdomain\tinverted"
+set latches 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set group [expr {$chain / 4}]
+  set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "test_scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set previous ""
+  set position 0
+  foreach inst $chain_order($chain) {
+    if {$previous != "" && $flop_domain($previous) != $flop_domain($inst)} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_chain${chain}_$position"]
+      [$latch findITerm D] connect $net
+      if {$flop_domain($previous) == "ring"} {
+        [$latch findITerm CLK] connect $ring_net
+      } else {
+        [$latch findITerm CLK] connect $mux_net($group)
+      }
+      set net [output_net $block $latch Q]
+      place_at $latch $flop_x($inst) $flop_y($inst)
+      incr latches
+    }
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $net
+    puts $record "$chain\t$group\t$position\t[plain_name $inst]\t$flop_domain($inst)\t[expr {$position % 2}]"
+    set net [output_net $block $inst QN]
+    set previous $inst
+    incr position
+  }
+
+  # the scan output replaces its tie-low cell and stays low while test_mode is low
+  set scan_out [$block findBTerm "test_scan_out\[$chain\]"]
+  set out_net [$scan_out getNet]
+  set tie [driver_of $out_net]
+  if {$tie != ""} {
+    if {![string match TIELO* [[[$tie getInst] getMaster] getName]] || [llength [$out_net getITerms]] != 1} {
+      error "test_scan_out\[$chain\] is driven by [plain_name [$tie getInst]], not by a tie cell of its own"
+    }
+    odb::dbInst_destroy [$tie getInst]
+  }
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $out_net
+  set pin_box [$scan_out getBBox]
+  place_at $gate [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 2.0}]
+  puts $record "$chain\t$group\t$position\ttest_scan_out\[$chain\]\tport\t[expr {$position % 2}]"
+}
+close $record
+
+# groups and chains
+set summary [open $::env(RESULTS_DIR)/scan_groups.txt w]
+puts $summary "ring registers in group $ring_group: [llength $ring_flops] (band votes $ring_votes)"
+for {set group 0} {$group < 4} {incr group} {
+  set lengths [lmap chain {0 1 2 3} { llength $chain_order([expr {4 * $group + $chain}]) }]
+  puts $summary [format "group %d: band x %.2f to %.2f um, %d flops, chains %s" \
+    $group $band_west($group) $band_east($group) [llength $members($group)] $lengths]
+}
+puts $summary "lockup latches: $latches, clock gates copied: $cloned"
+close $summary
+puts [exec cat $::env(RESULTS_DIR)/scan_groups.txt]
