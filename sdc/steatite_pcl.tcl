@@ -118,23 +118,23 @@ set_input_delay {*}$outside($clock) -min 0 $key_ports
 set_output_delay {*}$outside($clock) -max $budget $result_ports
 set_output_delay {*}$outside($clock) -min 0 $result_ports
 
-# core reset, synchronized in group 3
+# core reset, synchronized beside its pin in group 0
 if {$functional} {
     set clock core_clk
     set budget 540
 } else {
-    set clock shift_clk3
+    set clock shift_clk0
     set budget 2500
 }
 set_input_delay {*}$outside($clock) -max $budget [get_ports core_rst_n]
 set_input_delay {*}$outside($clock) -min 0 [get_ports core_rst_n]
 
-# ring interface, in group 2
+# ring interface, in group 3
 if {$functional} {
     set clock ring_clk
     set budget 1800
 } else {
-    set clock shift_clk2
+    set clock shift_clk3
     set budget 2500
 }
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_last ring_in_data[*]}]
@@ -224,4 +224,26 @@ if {$sdc_mode eq "flow"} {
     set_clock_groups -logically_exclusive \
         -group [get_clocks {core_clk ring_clk}] \
         -group [get_clocks {test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk0_out shift_clk1_out}]
+
+    # test_mode is static and changes only while test_clk is stopped. Its gating checks at the five clock
+    # muxes are cut so that hold repair after the clock tree does not chase them.
+    set mux_selects [get_pins {u_core_mux*.u_cell/A2 u_core_mux*.u_cell/B2 u_ring_mux.u_cell/A2 u_ring_mux.u_cell/B2}]
+    set_false_path -from [get_ports test_mode] -through $mux_selects
+
+    # test_mode clears the divider asynchronously and changes only while test_clk is stopped, so its removal
+    # check against test_clk is cut for the same reason.
+    set_false_path -hold -from [get_ports test_mode] -to [get_pins {u_test_clocks.count_q*/RESETN}]
+
+    # test_mode gates each scan output and is static while the chains shift, so this path has no timing.
+    set_false_path -from [get_ports test_mode] -to [get_ports {test_scan_out[*]}]
+
+    # A lockup latch hands a chain between the ring and core subtrees of its group, which carry the same
+    # shift clock in the scan modes. With the scan enables low the scan inputs are unused, so the scan path
+    # between core_clk and ring_clk is not real. The scan pins exist once the flow has swapped the flops.
+    set scan_inputs [get_pins -quiet */SI]
+    if {[llength $scan_inputs] > 0} {
+        set_false_path -from [get_clocks core_clk] -to [get_clocks ring_clk] -through $scan_inputs
+        # the same scan path in the other direction, from the ring subtree into the core subtree
+        set_false_path -from [get_clocks ring_clk] -to [get_clocks core_clk] -through $scan_inputs
+    }
 }
