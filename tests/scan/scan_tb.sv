@@ -124,6 +124,7 @@ module scan_tb;
         int          shift_periods;
         int          held;
         int          unknown;
+        int          changed;
 
         declare("test_phase sequence");
         declare("chain length and inversion");
@@ -231,6 +232,7 @@ module scan_tb;
         captured = new [flops.FLOPS];
         held = 0;
         unknown = 0;
+        changed = 0;
         flops.read_q();
         for (int flop = 0; flop < flops.FLOPS; flop++) begin
             case (flops.pulses[flop])
@@ -250,13 +252,16 @@ module scan_tb;
             if ($isunknown(captured[flop])) begin
                 unknown++;
             end
+            if (captured[flop] !== previous[flop]) begin
+                changed++;
+            end
             if (flops.q[flop] !== captured[flop]) begin
                 fault("capture of the data inputs", $sformatf("%s holds %b after capture, expected %b",
                     flops.flop_name[flop], flops.q[flop], captured[flop]));
             end
         end
-        $display("capture: %0d flops took their data input, %0d kept their value behind a closed clock gate, %0d captured an unknown",
-            flops.FLOPS - held, held, unknown);
+        $display("capture: %0d flops took their data input, %0d kept their value behind a closed clock gate, %0d changed, %0d captured an unknown",
+            flops.FLOPS - held, held, changed, unknown);
 
         // unload, with the scan-out of each period compared flop by flop
         for (int chain = 0; chain < 16; chain++) begin
