@@ -114,6 +114,7 @@ include tests/checks.mk
 selftest:
 	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "selftest: slvt_share passed a netlist with too much SLVT"; exit 1; fi
 	echo "selftest: slvt_share refused tests/cases/slvt_heavy.v, as it must"
+	$(MAKE) --no-print-directory flow-check-bad
 
 # continuous integration
 CI_STEPS := bench synth place eqcheck early check selftest

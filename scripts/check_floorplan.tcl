@@ -263,7 +263,7 @@ set far {}
 set without {}
 set farthest 0.0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(key_|res_)} [$bterm getName]]} {
+  if {![regexp {^(key_|res_|core_rst_n$)} [$bterm getName]]} {
     continue
   }
   set registers [port_registers $bterm]
@@ -318,57 +318,245 @@ foreach inst [$block getInsts] {
 result [expr {[llength $plain] == 0}] scan_flops \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops outside the divider [lrange $plain 0 4]"
 
-# scan chains, once stitched: sixteen chains from test_scan_in to test_scan_out, balanced to one flop
-set stitched 0
-foreach inst $scan_flops {
-  if {[[$inst findITerm SI] getNet] != "NULL"} {
-    incr stitched
+# scan groups: each flop's clock traced up through buffers and clock gates to a mux
+proc driver_of {net} {
+  if {$net == "NULL"} {
+    return ""
   }
-}
-if {$stitched == 0} {
-  puts "NOTE scan_chains: no scan input is connected, the chains are not stitched yet"
-} else {
-  set lengths {}
-  set broken {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set bterm [$block findBTerm "test_scan_in\[$chain\]"]
-    set net [expr {$bterm == "NULL" ? "NULL" : [$bterm getNet]}]
-    set length 0
-    set seen [dict create]
-    while {$net != "NULL" && $length <= [llength $scan_flops]} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] == "SI"} {
-          set flop [$iterm getInst]
-          if {[dict exists $seen $flop]} {
-            break
-          }
-          dict set seen $flop 1
-          incr length
-          set next [[$flop findITerm QN] getNet]
-        } elseif {![$iterm isOutputSignal] && ![is_register [$iterm getInst]]} {
-          foreach other [[$iterm getInst] getITerms] {
-            if {[$other isOutputSignal]} {
-              set next [$other getNet]
-            }
-          }
-        }
-      }
-      if {$next == "NULL"} {
-        set ends [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] == "test_scan_out\[$chain\]"}]
-        if {!$ends} {
-          lappend broken $chain
-        }
-      }
-      set net $next
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    lappend lengths $length
   }
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
-  result [expr {[llength $broken] == 0 && $longest - $shortest <= 1}] scan_chains \
-    "lengths $lengths, spread [expr {$longest - $shortest}], chains not reaching their output: $broken"
+  return ""
 }
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_(core|ring)_mux\d*\.u_cell$} $name]} {
+      return $inst
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc mux_group {mux} {
+  set name [string map {\\ {}} [$mux getName]]
+  if {[regexp {^u_core_mux(\d)\.} $name -> group]} {
+    return $group
+  }
+  set shift [driver_of [[$mux findITerm B1] getNet]]
+  if {$shift != "" && [regexp {u_shift_buffer(\d)} [[$shift getInst] getName] -> group]} {
+    return $group
+  }
+  return -1
+}
+
+set ungrouped {}
+foreach inst $scan_flops {
+  set mux [clock_root [[$inst findITerm CLK] getNet]]
+  if {$mux == ""} {
+    lappend ungrouped [$inst getName]
+    set flop_group($inst) -1
+    set flop_domain($inst) none
+    continue
+  }
+  set flop_group($inst) [mux_group $mux]
+  set flop_domain($inst) [expr {[string match *ring_mux* [$mux getName]] ? "ring" : "core"}]
+}
+result [expr {[llength $scan_flops] > 0 && [llength $ungrouped] == 0}] scan_groups \
+  "[llength $ungrouped] of [llength $scan_flops] scan flops hang below no group's clock mux [lrange $ungrouped 0 4]"
+
+# chains: from each test_scan_in through buffers, inverters and lockup latches to the next scan input,
+# and at the end through the output gate to test_scan_out
+proc successors {net} {
+  set found {}
+  set queue [list [list $net 0 0]]
+  set visited [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions latches
+    if {$net == "NULL" || [dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^test_scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        lappend found [list port $index $inversions $latches]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master]} {
+        if {$pin == "SI"} {
+          lappend found [list flop $inst $inversions $latches]
+        }
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inversions $latches]
+      } elseif {[regexp {^INV} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}] $latches]
+      } elseif {[regexp {^DLL} $master] && $pin == "D"} {
+        lappend queue [list [[$inst findITerm Q] getNet] $inversions [expr {$latches + 1}]]
+      } elseif {[regexp {^AND2} $master] && [regexp {^scan_out_gate} [$inst getName]] && $pin == "A"} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inversions $latches]
+      }
+    }
+  }
+  return $found
+}
+
+set chain_lengths {}
+set chain_faults {}
+set chained [dict create]
+set missing_latches 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set group [expr {$chain / 4}]
+  set bterm [$block findBTerm "test_scan_in\[$chain\]"]
+  if {$bterm == "NULL"} {
+    lappend chain_faults "$chain: no test_scan_in"
+    lappend chain_lengths 0
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set inversions 0
+  set previous ""
+  while {1} {
+    set next [successors $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "$chain: [llength $next] successors after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind target path_inversions latches
+    incr inversions $path_inversions
+    if {$kind == "port"} {
+      if {$target != $chain} {
+        lappend chain_faults "$chain: ends at test_scan_out\[$target\]"
+      }
+      break
+    }
+    if {[dict exists $chained $target]} {
+      lappend chain_faults "$chain: [$target getName] is in chain [dict get $chained $target] already"
+      break
+    }
+    dict set chained $target $chain
+    if {$flop_group($target) != $group} {
+      lappend chain_faults "$chain: [$target getName] is in group $flop_group($target)"
+    }
+    if {$previous != "" && $flop_domain($previous) != $flop_domain($target) && $latches == 0} {
+      incr missing_latches
+    }
+    incr length
+    incr inversions
+    set previous $target
+    set net [[$target findITerm QN] getNet]
+  }
+  lappend chain_lengths $length
+  set chain_parity($chain) [expr {$inversions % 2}]
+}
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+result [expr {[llength $chain_faults] == 0 && $longest - $shortest <= 1}] scan_chains \
+  "16 chains of $shortest to $longest flops ($chain_lengths), [llength $chain_faults] faults [lrange $chain_faults 0 3]"
+result [expr {[dict size $chained] == [llength $scan_flops]}] scan_coverage \
+  "[dict size $chained] of [llength $scan_flops] scan flops lie in a chain"
+result [expr {$missing_latches == 0}] scan_lockup \
+  "$missing_latches passes between the ring and core subtrees without a lockup latch"
+
+# chain order and parity as recorded by the stitching
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set record [open $::env(CHECK_CHAINS)]
+  set recorded [dict create]
+  foreach line [lrange [split [read $record] \n] 1 end] {
+    lassign [split $line \t] chain group position name domain inverted
+    if {[string match test_scan_out* $name]} {
+      dict set recorded $chain [list $position $inverted]
+    }
+  }
+  close $record
+  set differ {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    if {![dict exists $recorded $chain] || ![info exists chain_parity($chain)]
+        || [dict get $recorded $chain] != [list [lindex $chain_lengths $chain] $chain_parity($chain)]} {
+      lappend differ $chain
+    }
+  }
+  result [expr {[llength $differ] == 0}] scan_record \
+    "[llength $differ] chains differ in length or output parity from $::env(CHECK_CHAINS) $differ"
+}
+
+# bands: the core flops of each group lie west of the next group's, within the detailed placer's moves
+set band_tolerance 5.0
+set bands {}
+set overlaps {}
+for {set group 0} {$group < 4} {incr group} {
+  set band_west($group) 1e9
+  set band_east($group) -1e9
+  set group_flops($group) 0
+}
+foreach inst $scan_flops {
+  set group $flop_group($inst)
+  if {$group < 0} {
+    continue
+  }
+  incr group_flops($group)
+  if {$flop_domain($inst) == "ring"} {
+    continue
+  }
+  set x [lindex [inst_centre $inst] 0]
+  set band_west($group) [expr {min($band_west($group), $x)}]
+  set band_east($group) [expr {max($band_east($group), $x)}]
+}
+for {set group 0} {$group < 4} {incr group} {
+  lappend bands [format "%d: %.1f to %.1f um, %d flops" $group $band_west($group) $band_east($group) $group_flops($group)]
+  if {$group > 0 && $band_east([expr {$group - 1}]) > $band_west($group) + $band_tolerance} {
+    lappend overlaps [format "%d and %d by %.1f um" [expr {$group - 1}] $group [expr {$band_east([expr {$group - 1}]) - $band_west($group)}]]
+  }
+}
+set counts [lmap group {0 1 2 3} { set group_flops($group) }]
+result [expr {[llength $overlaps] == 0 && [tcl::mathfunc::min {*}$counts] > 0
+    && [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 4}] scan_bands \
+  "[join $bands {; }]; overlaps beyond $band_tolerance um: [llength $overlaps] $overlaps"
+
+# groups that the constraints time the ports against: key, result and core reset in group 0, ring in group 3
+set port_group 0
+set ring_group 3
+set strays {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(key_|res_|core_rst_n$)} [$bterm getName]]} {
+    foreach register [port_registers $bterm] {
+      if {[info exists flop_group($register)] && $flop_group($register) != $port_group} {
+        lappend strays "[$register getName] in group $flop_group($register)"
+      }
+    }
+  }
+}
+foreach inst $scan_flops {
+  if {$flop_domain($inst) == "ring" && $flop_group($inst) != $ring_group} {
+    lappend strays "[$inst getName] in group $flop_group($inst)"
+  }
+}
+result [expr {[llength $strays] == 0}] scan_port_groups \
+  "[llength $strays] port or ring registers outside the groups that the constraints assume [lrange $strays 0 3]"
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
