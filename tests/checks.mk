@@ -83,10 +83,19 @@ reset-x-check: $(VT_CELL_MODELS) $(if $(call given,RESET_X_NETLIST),,$(SYNTH_NET
 # scan shift and capture through the stitched netlist, and a chain record with two flops exchanged that must fail
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_BENCH := tests/scan/scan_tb.sv
-SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+# the placed netlist, or the routed one with SCAN_STAGE=final
+SCAN_STAGE ?= place
 SCAN_RECORD ?= $(FLOW_RESULTS)/scan_chains.tsv
 
-scan-check: $(VT_CELL_MODELS) $(if $(call given,SCAN_NETLIST)$(call given,SCAN_RECORD),,$(FLOW_PLACE_STAMP))
+ifeq ($(SCAN_STAGE),final)
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_STAMP = $(FLOW_FINAL_STAMP)
+else
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_STAMP = $(FLOW_PLACE_STAMP)
+endif
+
+scan-check: $(VT_CELL_MODELS) $(if $(call given,SCAN_NETLIST)$(call given,SCAN_RECORD),,$(SCAN_STAMP))
 	@mkdir -p $(SCAN_DIR)
 	passed=0
 	failed=0
