@@ -1,0 +1,2044 @@
+`timescale 1ns/1ps
+
+module steatite_pcl_tb;
+
+    import steatite_reference_pkg::*;
+    import steatite_stimulus_pkg::*;
+
+    localparam bit [7:0] REG_STATUS = 8'h00;
+    localparam bit [7:0] REG_CONTROL = 8'h01;
+    localparam bit [7:0] REG_FIFO_FREE = 8'h02;
+    localparam bit [7:0] REG_PUSH_LOW = 8'h03;
+    localparam bit [7:0] REG_PUSH_FIRST = 8'h04;
+    localparam bit [7:0] REG_PUSH_NEXT = 8'h05;
+    localparam bit [7:0] REG_BIST_RESULT = 8'h06;
+    localparam bit [7:0] REG_LOOKUP_COUNT = 8'h07;
+    localparam bit [7:0] REG_HIT_COUNT = 8'h08;
+    localparam bit [7:0] REG_COMMAND_COUNT = 8'h09;
+
+    localparam int READY = 0;
+    localparam int BIST_BUSY = 1;
+    localparam int BIST_DONE = 2;
+    localparam int BIST_PASS = 3;
+    localparam int FIFO_CLEARING = 4;
+    localparam int PUSH_DROPPED = 8;
+    localparam int CMD_OVERFLOW = 9;
+    localparam int CMD_ERROR = 10;
+    localparam int BIST_REFUSED = 11;
+    localparam bit [31:0] STICKY_FLAGS = 32'h0000_0f00;
+    localparam bit [31:0] STATUS_RESERVED = 32'hffff_f0e0;
+
+    localparam bit [3:0] RING_READ = 4'd1;
+    localparam bit [3:0] RING_WRITE = 4'd2;
+
+    localparam int FIFO_WORDS = 128;
+    localparam int INIT_EDGES = 260;
+    localparam int MARCH_CYCLES = 10 * 256 + 256;
+    localparam int RESULT_OVERDUE = 24;
+    localparam int MIRROR_RING_CYCLES = 70;
+    localparam longint NEVER_READY = 64'h7fff_ffff_ffff_ffff;
+
+    // ports
+    logic core_clk;
+    logic core_rst_n = 1'b0;
+    logic key_valid = 1'b0;
+    logic [127:0] key_data = '0;
+    logic [15:0] key_tag = '0;
+    logic res_valid;
+    logic res_hit;
+    logic [9:0] res_rule_id;
+    logic [15:0] res_action;
+    logic [15:0] res_tag;
+    logic ring_clk;
+    logic ring_rst_n = 1'b0;
+    logic ring_in_valid = 1'b0;
+    logic ring_in_last = 1'b0;
+    logic [31:0] ring_in_data = '0;
+    logic ring_out_valid;
+    logic ring_out_last;
+    logic [31:0] ring_out_data;
+    logic test_clk = 1'b0;
+    logic test_mode = 1'b0;
+    logic test_scan_en = 1'b0;
+    logic [15:0] test_scan_in = '0;
+    logic [15:0] test_scan_out;
+    logic [1:0] test_phase;
+
+    steatite_pcl dut (.*);
+
+    // run options and shared state
+    string test_name;
+    int unsigned seed;
+    real core_period = 0.8333;
+    real ring_period = 4.0;
+    real test_period = 1.25;
+    steatite_random random;
+    steatite_random traffic_random;
+    steatite_versions versions;
+    steatite_table host_table;
+    int errors;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 40) begin
+            $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+        end
+    endfunction
+
+    // clocks, scheduled on absolute times so that rounding does not drift
+    initial begin
+        longint unsigned edges;
+        core_clk = 1'b0;
+        void'($value$plusargs("period_ns=%f", core_period));
+        edges = 0;
+        forever begin
+            edges++;
+            #(edges * core_period / 2.0 - $realtime);
+            core_clk = ~core_clk;
+        end
+    end
+
+    // The ring clock starts at an odd offset so that its edges walk across
+    // the core clock's.
+    initial begin
+        longint unsigned edges;
+        ring_clk = 1'b0;
+        edges = 0;
+        forever begin
+            edges++;
+            #(0.37 + edges * ring_period / 2.0 - $realtime);
+            ring_clk = ~ring_clk;
+        end
+    end
+
+    // key scoreboard
+    typedef enum {
+        KEY_MUST,
+        KEY_MAYBE,
+        KEY_NEVER
+    } key_mode_e;
+
+    typedef struct {
+        longint edge_number;
+        bit [127:0] key;
+        bit [15:0] tag;
+        key_mode_e mode;
+        int unsigned low;
+        int unsigned high;
+        int expected_rule;
+    } key_record_t;
+
+    typedef struct {
+        longint edge_number;
+        bit given;
+    } outcome_t;
+
+    typedef struct {
+        int unsigned version;
+        bit executed;
+    } processed_t;
+
+    key_record_t pending [$];
+    outcome_t maybe_outcomes [$];
+    longint core_edge;
+    longint ready_edge = NEVER_READY;
+    longint assert_edge;
+    longint release_edge;
+    bit bist_window;
+    bit results_checked;
+    int unsigned version_floor;
+    bit ceiling_held;
+    int unsigned held_ceiling;
+    bit floor_at_idle;
+    int unsigned idle_floor;
+    longint idle_edge;
+    int unsigned last_version;
+    int latency_seen = -1;
+    longint results_since_reset;
+    longint hits_since_reset;
+    longint count_ternary;
+    longint count_tree;
+    longint count_miss;
+    longint window_results;
+    real window_first;
+    real window_last;
+    bit window_open;
+
+    // traffic
+    typedef enum {
+        TRAFFIC_OFF,
+        TRAFFIC_FULL,
+        TRAFFIC_GAPS
+    } traffic_e;
+
+    typedef struct {
+        bit [127:0] key;
+        int expected_rule;
+    } pool_entry_t;
+
+    typedef struct {
+        bit [127:0] seed;
+        bit [255:0] word;
+        bit [127:0] route;
+    } tree_target_t;
+
+    typedef struct {
+        bit [127:0] value;
+        bit [127:0] mask;
+    } ternary_target_t;
+
+    traffic_e traffic_mode = TRAFFIC_OFF;
+    int unsigned idle_percent = 20;
+    int unsigned idle_requests;
+    int unsigned random_percent;
+    int unsigned tag_counter;
+    int driven_expected_rule = -1;
+    bit workload_keys;
+    pool_entry_t key_pool [$];
+    tree_target_t tree_targets [$];
+    ternary_target_t ternary_targets [$];
+
+    // ring
+    typedef struct {
+        bit valid;
+        bit last;
+        bit [31:0] data;
+        bit commit;
+        bit want;
+    } ring_word_t;
+
+    ring_word_t ring_queue [$];
+    command_t commit_queue [$];
+    processed_t processing_order [$];
+    bit [31:0] ring_returned [longint];
+    longint ring_edge;
+    longint ring_words_queued;
+    longint ring_words_driven;
+    longint ring_words_finished;
+    longint ring_last_driven;
+    bit ring_last_want;
+    bit ring_driving_commit;
+    bit ring_checked;
+    bit ring_in_reset = 1'b1;
+    longint ring_quiet_until;
+    int ring_position;
+    bit [31:0] ring_header;
+    bit expect_compare;
+    bit expect_valid;
+    bit expect_last;
+    bit expect_capture;
+    bit [31:0] expect_data;
+
+    // push side prediction
+    bit push_open;
+    int unsigned open_remaining;
+    command_t open_command;
+    int unsigned free_estimate = FIFO_WORDS;
+    bit pushes_refused = 1'b1;
+    bit expect_push_dropped;
+    bit expect_overflow;
+    bit expect_cmd_error;
+    bit expect_bist_refused;
+    bit [15:0] base_executed;
+    bit [15:0] base_flagged;
+
+    // input monitor
+    always @(posedge core_clk) begin
+        key_record_t record;
+        core_edge++;
+        if (results_checked && key_valid === 1'b1) begin
+            record.edge_number = core_edge;
+            record.key = key_data;
+            record.tag = key_tag;
+            if (core_edge < ready_edge) begin
+                record.mode = KEY_NEVER;
+            end else if (bist_window) begin
+                record.mode = KEY_MAYBE;
+            end else begin
+                record.mode = KEY_MUST;
+            end
+            record.low = version_floor;
+            record.high = ceiling_held ? held_ceiling : versions.latest();
+            record.expected_rule = driven_expected_rule;
+            pending.push_back(record);
+        end else if (floor_at_idle) begin
+            floor_at_idle = 0;
+            idle_edge = core_edge;
+            version_floor = idle_floor;
+            held_ceiling = idle_floor;
+        end
+    end
+
+    // result monitor
+    always @(negedge core_clk) begin
+        if (results_checked) begin
+            if ($isunknown(res_valid)) begin
+                fail("res_valid is unknown");
+            end else if (res_valid) begin
+                take_result();
+            end
+            while (pending.size() > 0 && pending[0].edge_number + RESULT_OVERDUE < core_edge) begin
+                settle_unanswered(pending.pop_front());
+            end
+        end
+    end
+
+    function automatic void settle_unanswered(key_record_t record);
+        outcome_t outcome;
+        if (record.mode == KEY_MUST) begin
+            fail($sformatf("no result for key %h tag %h sampled at edge %0d", record.key, record.tag,
+                           record.edge_number));
+        end else if (record.mode == KEY_MAYBE) begin
+            outcome.edge_number = record.edge_number;
+            outcome.given = 0;
+            maybe_outcomes.push_back(outcome);
+        end
+    endfunction
+
+    function automatic void take_result();
+        int position;
+        int latency;
+        int found;
+        int unsigned low;
+        key_record_t record;
+        result_t seen;
+        result_t expected;
+        engine_e engine;
+        outcome_t outcome;
+        if ($isunknown({res_hit, res_rule_id, res_action, res_tag})) begin
+            fail($sformatf("result at edge %0d carries unknown bits", core_edge));
+            return;
+        end
+        position = -1;
+        for (int i = 0; i < pending.size(); i++) begin
+            if (pending[i].tag == res_tag) begin
+                position = i;
+                break;
+            end
+        end
+        if (position < 0) begin
+            fail($sformatf("result at edge %0d with tag %h answers no key", core_edge, res_tag));
+            return;
+        end
+        for (int i = 0; i < position; i++) begin
+            settle_unanswered(pending.pop_front());
+        end
+        record = pending.pop_front();
+
+        if (record.mode == KEY_NEVER) begin
+            fail($sformatf("result at edge %0d for key tag %h sampled at edge %0d, which must be dropped", core_edge,
+                           record.tag, record.edge_number));
+        end else if (record.mode == KEY_MAYBE) begin
+            outcome.edge_number = record.edge_number;
+            outcome.given = 1;
+            maybe_outcomes.push_back(outcome);
+        end
+
+        // latency
+        latency = int'(core_edge - record.edge_number);
+        if (latency_seen < 0) begin
+            latency_seen = latency;
+        end else if (latency != latency_seen) begin
+            fail($sformatf("latency %0d for tag %h, earlier results took %0d", latency, record.tag, latency_seen));
+        end
+        if (latency != LATENCY) begin
+            fail($sformatf("latency %0d for tag %h sampled at edge %0d, specified %0d", latency, record.tag,
+                           record.edge_number, LATENCY));
+        end
+
+        // answer under some version, never going back
+        seen.hit = res_hit;
+        seen.rule_id = res_rule_id;
+        seen.action = res_action;
+        low = (record.low > last_version) ? record.low : last_version;
+        found = versions.find(record.key, seen, low, record.high, engine);
+        if (found < 0) begin
+            expected = versions.at(record.high).lookup(record.key, engine);
+            fail({$sformatf("key %h tag %h sampled at edge %0d: seen hit %0d rule %0d action %h, ", record.key,
+                            record.tag, record.edge_number, seen.hit, seen.rule_id, seen.action),
+                  $sformatf("expected hit %0d rule %0d action %h (versions %0d to %0d, last seen %0d)", expected.hit,
+                            expected.rule_id, expected.action, record.low, record.high, last_version)});
+        end else begin
+            last_version = found;
+            case (engine)
+                ENGINE_TERNARY: count_ternary++;
+                ENGINE_TREE: count_tree++;
+                default: count_miss++;
+            endcase
+        end
+        if (record.expected_rule >= 0 && !(seen.hit && seen.rule_id == record.expected_rule)) begin
+            fail($sformatf("key %h tag %h sampled at edge %0d: rule %0d must hit throughout, seen hit %0d rule %0d",
+                           record.key, record.tag, record.edge_number, record.expected_rule, seen.hit, seen.rule_id));
+        end
+
+        // counters and rate
+        results_since_reset++;
+        if (seen.hit) begin
+            hits_since_reset++;
+        end
+        if (window_open) begin
+            if (window_results == 0) begin
+                window_first = $realtime;
+            end
+            window_last = $realtime;
+            window_results++;
+        end
+        if (versions.identifier.size() > 48) begin
+            versions.forget_before(last_version);
+        end
+    endfunction
+
+    // key generation
+    function automatic bit [31:0] prefix_address(bit [31:0] prefix, bit [5:0] length, bit [31:0] noise);
+        bit [31:0] mask;
+        if (length == 0) begin
+            return noise;
+        end
+        mask = (length >= 32) ? 32'hffff_ffff : ~(32'hffff_ffff >> length);
+        return (prefix & mask) | (noise & ~mask);
+    endfunction
+
+    function automatic bit [15:0] port_in(bit [15:0] low, bit [15:0] high);
+        if (low > high) begin
+            return low;
+        end
+        return 16'(low + traffic_random.below(int'(high) - int'(low) + 1));
+    endfunction
+
+    function automatic bit [127:0] tree_key(tree_target_t target);
+        bit [255:0] word;
+        bit [127:0] key;
+        word = target.word;
+        key = make_key(prefix_address(word[70:39], word[76:71], traffic_random.next()),
+                       prefix_address(word[108:77], word[114:109], traffic_random.next()),
+                       port_in(word[130:115], word[146:131]), port_in(word[162:147], word[178:163]),
+                       word[187] ? 8'(traffic_random.next()) : word[186:179], 12'(traffic_random.next()),
+                       4'(traffic_random.next()), 8'(traffic_random.next()));
+        return (key & ~target.route) | (target.seed & target.route);
+    endfunction
+
+    function automatic bit [127:0] next_key(output int expected_rule);
+        int unsigned choice;
+        ternary_target_t entry;
+        expected_rule = -1;
+        if (workload_keys) begin
+            choice = traffic_random.below(100);
+            if (choice < 35 && tree_targets.size() > 0) begin
+                return tree_key(tree_targets[traffic_random.below(tree_targets.size())]);
+            end
+            if (choice < 70 && ternary_targets.size() > 0) begin
+                entry = ternary_targets[traffic_random.below(ternary_targets.size())];
+                return (traffic_random.wide() & ~entry.mask) | (entry.value & entry.mask);
+            end
+            return traffic_random.wide();
+        end
+        if (key_pool.size() == 0 || traffic_random.below(100) < random_percent) begin
+            return traffic_random.wide();
+        end
+        choice = traffic_random.below(key_pool.size());
+        expected_rule = key_pool[choice].expected_rule;
+        return key_pool[choice].key;
+    endfunction
+
+    always @(negedge core_clk) begin
+        bit send;
+        int expected_rule;
+        case (traffic_mode)
+            TRAFFIC_FULL: send = 1;
+            TRAFFIC_GAPS: send = traffic_random.below(100) >= idle_percent;
+            default: send = 0;
+        endcase
+        if (send && idle_requests > 0) begin
+            send = 0;
+            idle_requests--;
+        end
+        if (send) begin
+            key_data = next_key(expected_rule);
+            driven_expected_rule = expected_rule;
+            key_tag = 16'(tag_counter * 40503);
+            tag_counter++;
+            key_valid = 1'b1;
+        end else begin
+            key_valid = 1'b0;
+            key_data = traffic_random.wide();
+            key_tag = 16'(traffic_random.next());
+            driven_expected_rule = -1;
+        end
+    end
+
+    // ring driver, which also collects the word that each driven word became
+    always @(negedge ring_clk) begin
+        ring_word_t word;
+        if (ring_last_driven > 0) begin
+            if (ring_last_want) begin
+                ring_returned[ring_last_driven] = ring_out_data;
+            end
+            ring_words_finished = ring_last_driven;
+        end
+        ring_last_driven = 0;
+        ring_driving_commit = 0;
+        if (ring_queue.size() > 0) begin
+            word = ring_queue.pop_front();
+            ring_in_valid = word.valid;
+            ring_in_last = word.last;
+            ring_in_data = word.data;
+            if (word.valid) begin
+                ring_words_driven++;
+                ring_last_driven = ring_words_driven;
+                ring_last_want = word.want;
+                ring_driving_commit = word.commit;
+            end
+        end else begin
+            ring_in_valid = 1'b0;
+            ring_in_last = traffic_random.chance(50);
+            ring_in_data = 32'(traffic_random.next());
+        end
+    end
+
+    // ring monitor: expectation at the rising edge, comparison at the falling
+    always @(posedge ring_clk) begin
+        ring_edge++;
+        expect_compare = ring_checked && !ring_in_reset && ring_edge > ring_quiet_until;
+        expect_valid = ring_in_valid;
+        expect_last = ring_in_last;
+        expect_data = ring_in_data;
+        expect_capture = 0;
+        if (ring_in_valid === 1'b1) begin
+            if (!expect_compare) begin
+                ring_position = 0;
+            end else begin
+                if (ring_position == 0) begin
+                    ring_header = ring_in_data;
+                    expect_data[31:24] = ring_in_data[31:24] - 8'd1;
+                end else if (ring_position == 1 && ring_header[31:24] == 8'd0 && ring_header[23:20] == RING_READ) begin
+                    expect_capture = 1;
+                end
+                ring_position = ring_in_last ? 0 : ring_position + 1;
+            end
+            if (ring_driving_commit) begin
+                commit_next();
+            end
+        end
+    end
+
+    always @(negedge ring_clk) begin
+        if (expect_compare) begin
+            if ($isunknown(ring_out_valid)) begin
+                fail("ring_out_valid is unknown");
+            end else if (ring_out_valid !== expect_valid) begin
+                fail($sformatf("ring_out_valid %0d at ring edge %0d, expected %0d", ring_out_valid, ring_edge,
+                               expect_valid));
+            end else if (expect_valid) begin
+                if (ring_out_last !== expect_last) begin
+                    fail($sformatf("ring_out_last %0d at ring edge %0d, expected %0d", ring_out_last, ring_edge,
+                                   expect_last));
+                end
+                if (expect_capture) begin
+                    if ($isunknown(ring_out_data)) begin
+                        fail($sformatf("read data %h at ring edge %0d is unknown", ring_out_data, ring_edge));
+                    end
+                end else if (ring_out_data !== expect_data) begin
+                    fail($sformatf("ring_out_data %h at ring edge %0d, expected %h", ring_out_data, ring_edge,
+                                   expect_data));
+                end
+            end
+        end
+    end
+
+    // model side of a commit, at the edge that samples the command's last word
+    function automatic void commit_next();
+        command_t command;
+        processed_t entry;
+        bit executed;
+        if (commit_queue.size() == 0) begin
+            fail("a commit word with no command behind it");
+            return;
+        end
+        command = commit_queue.pop_front();
+        entry.version = versions.apply(command, executed);
+        entry.executed = executed;
+        processing_order.push_back(entry);
+        if (!executed) begin
+            expect_cmd_error = 1;
+        end
+    endfunction
+
+    // ring access
+    function automatic void ring_enqueue(bit valid, bit last, bit [31:0] data, bit commit, bit want);
+        ring_word_t word;
+        word.valid = valid;
+        word.last = last;
+        word.data = data;
+        word.commit = commit;
+        word.want = want;
+        ring_queue.push_back(word);
+        if (valid) begin
+            ring_words_queued++;
+        end
+    endfunction
+
+    function automatic bit [31:0] ring_header_word(bit [7:0] hop, bit [3:0] operation, bit [7:0] address);
+        return {hop, operation, 12'h000, address};
+    endfunction
+
+    task automatic ring_wait(longint number);
+        int unsigned cycles;
+        cycles = 0;
+        while (ring_words_finished < number) begin
+            @(negedge ring_clk);
+            cycles++;
+            if (cycles > 20000) begin
+                fail("ring words are not being taken");
+                return;
+            end
+        end
+    endtask
+
+    task automatic ring_flush();
+        ring_wait(ring_words_queued);
+    endtask
+
+    function automatic void write_register(bit [7:0] address, bit [31:0] value, bit commit = 0);
+        ring_enqueue(1, 0, ring_header_word(8'd0, RING_WRITE, address), 0, 0);
+        ring_enqueue(1, 1, value, commit, 0);
+    endfunction
+
+    task automatic read_register(bit [7:0] address, output bit [31:0] value);
+        longint number;
+        ring_enqueue(1, 0, ring_header_word(8'd0, RING_READ, address), 0, 0);
+        ring_enqueue(1, 1, 32'h0, 0, 1);
+        number = ring_words_queued;
+        ring_wait(number);
+        value = ring_returned.exists(number) ? ring_returned[number] : 32'hxxxx_xxxx;
+        ring_returned.delete(number);
+    endtask
+
+    task automatic wait_ring(int cycles);
+        repeat (cycles) @(negedge ring_clk);
+    endtask
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task automatic wait_mirror();
+        ring_flush();
+        wait_ring(MIRROR_RING_CYCLES);
+    endtask
+
+    task automatic expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] value, string what);
+        bit [31:0] seen;
+        read_register(address, seen);
+        if ((seen & mask) !== (value & mask)) begin
+            fail($sformatf("%s: register %02h reads %h, expected %h under mask %h", what, address, seen, value, mask));
+        end
+    endtask
+
+    // sticky flags against the prediction
+    task automatic check_flags(string what, bit [31:0] mask = STICKY_FLAGS);
+        bit [31:0] predicted;
+        predicted = '0;
+        predicted[PUSH_DROPPED] = expect_push_dropped;
+        predicted[CMD_OVERFLOW] = expect_overflow;
+        predicted[CMD_ERROR] = expect_cmd_error;
+        predicted[BIST_REFUSED] = expect_bist_refused;
+        wait_mirror();
+        expect_register(REG_STATUS, mask, predicted, what);
+    endtask
+
+    task automatic clear_flags();
+        write_register(REG_CONTROL, 32'h2);
+        expect_push_dropped = 0;
+        expect_overflow = 0;
+        expect_cmd_error = 0;
+        expect_bist_refused = 0;
+        wait_mirror();
+    endtask
+
+    // pushes, with the push side's outcome predicted word by word
+    task automatic push_word(bit [63:0] word, bit first, bit commit);
+        write_register(REG_PUSH_LOW, word[31:0]);
+        write_register(first ? REG_PUSH_FIRST : REG_PUSH_NEXT, word[63:32], commit);
+    endtask
+
+    task automatic push_first(command_t command);
+        bit commit;
+        commit = 0;
+        if (pushes_refused || header_refused(command.word[0])) begin
+            expect_push_dropped = 1;
+            push_open = 0;
+        end else if (header_length(command.word[0]) > free_estimate) begin
+            expect_push_dropped = 1;
+            expect_overflow = 1;
+            push_open = 0;
+        end else begin
+            if (push_open) begin
+                expect_push_dropped = 1;
+                free_estimate += header_length(open_command.word[0]);
+            end
+            open_command = command;
+            open_remaining = header_length(command.word[0]) - 1;
+            free_estimate -= header_length(command.word[0]);
+            push_open = open_remaining != 0;
+            if (!push_open) begin
+                commit = 1;
+                commit_queue.push_back(command);
+                void'(host_table.execute(command));
+            end
+        end
+        push_word(command.word[0], 1, commit);
+    endtask
+
+    task automatic push_next(bit [63:0] word);
+        bit commit;
+        commit = 0;
+        if (pushes_refused || !push_open) begin
+            expect_push_dropped = 1;
+        end else begin
+            open_remaining--;
+            if (open_remaining == 0) begin
+                push_open = 0;
+                commit = 1;
+                commit_queue.push_back(open_command);
+                void'(host_table.execute(open_command));
+            end
+        end
+        push_word(word, 0, commit);
+    endtask
+
+    task automatic read_free(output int unsigned free);
+        bit [31:0] value;
+        read_register(REG_FIFO_FREE, value);
+        if (value[31:8] != 0 || value[7:0] > FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE reads %h", value));
+        end
+        free = value[7:0];
+    endtask
+
+    // a whole command, waiting for room
+    task automatic push_command(command_t command, bit wait_room = 1);
+        int unsigned polls;
+        polls = 0;
+        while (wait_room && !pushes_refused && free_estimate < command.length) begin
+            read_free(free_estimate);
+            polls++;
+            if (polls > 400) begin
+                fail("the FIFO does not drain");
+                return;
+            end
+            if (free_estimate < command.length) begin
+                wait_ring(8);
+            end
+        end
+        push_first(command);
+        for (int i = 1; i < command.length; i++) begin
+            push_next(command.word[i]);
+        end
+    endtask
+
+    // commands that the engine has taken, from COMMAND_COUNT
+    task automatic sync_commands(output int unsigned processed);
+        bit [31:0] value;
+        bit [15:0] executed;
+        bit [15:0] flagged;
+        int unsigned predicted;
+        read_register(REG_COMMAND_COUNT, value);
+        executed = value[15:0] - base_executed;
+        flagged = value[31:16] - base_flagged;
+        processed = executed + flagged;
+        if (processed > processing_order.size()) begin
+            fail($sformatf("COMMAND_COUNT shows %0d executed and %0d flagged, but %0d commands were committed",
+                           executed, flagged, processing_order.size()));
+            processed = processing_order.size();
+            return;
+        end
+        predicted = 0;
+        for (int i = 0; i < processed; i++) begin
+            predicted += processing_order[i].executed;
+        end
+        if (predicted != executed) begin
+            fail($sformatf("of the first %0d commands %0d were executed, the model executes %0d", processed, executed,
+                           predicted));
+        end
+        if (processed > 0 && processing_order[processed - 1].version > version_floor && !ceiling_held) begin
+            version_floor = processing_order[processed - 1].version;
+        end
+    endtask
+
+    task automatic wait_commands(string what);
+        int unsigned processed;
+        ring_flush();
+        for (int polls = 0; polls < 300; polls++) begin
+            sync_commands(processed);
+            if (processed == processing_order.size()) begin
+                return;
+            end
+            wait_ring(10);
+        end
+        fail($sformatf("%s: the engine took %0d of %0d commands", what, processed, processing_order.size()));
+    endtask
+
+    task automatic take_baseline();
+        bit [31:0] value;
+        read_register(REG_COMMAND_COUNT, value);
+        base_executed = value[15:0];
+        base_flagged = value[31:16];
+        processing_order.delete();
+    endtask
+
+    // resets
+    task automatic core_reset_assert();
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        assert_edge = core_edge + 1;
+        ready_edge = NEVER_READY;
+        foreach (pending[i]) begin
+            if (pending[i].mode != KEY_NEVER && pending[i].edge_number + LATENCY >= assert_edge) begin
+                pending[i].mode = (pending[i].edge_number + LATENCY <= assert_edge + 4) ? KEY_MAYBE : KEY_NEVER;
+            end
+        end
+        push_open = 0;
+        pushes_refused = 1;
+        free_estimate = FIFO_WORDS;
+        commit_queue.delete();
+        version_floor = versions.clear_tables();
+        ceiling_held = 0;
+        host_table = versions.latest_state().copy();
+    endtask
+
+    task automatic core_reset_release();
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_edge = core_edge + 1;
+        ready_edge = release_edge + INIT_EDGES;
+        results_since_reset = 0;
+        hits_since_reset = 0;
+    endtask
+
+    task automatic ring_reset_assert();
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_in_reset = 1;
+    endtask
+
+    // Words sampled at the first three edges after the release are left
+    // unchecked, which covers both readings of the two dropped cycles.
+    task automatic ring_reset_release();
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_quiet_until = ring_edge + 3;
+        ring_in_reset = 0;
+        ring_position = 0;
+        push_open = 0;
+        pushes_refused = 1;
+        expect_push_dropped = 0;
+        expect_overflow = 0;
+        expect_cmd_error = 0;
+        expect_bist_refused = 0;
+    endtask
+
+    // ready and FIFO cleared, as the ring shows them
+    task automatic wait_ready(string what);
+        bit [31:0] status;
+        int unsigned free;
+        while (core_edge < ready_edge + 2) begin
+            @(negedge core_clk);
+        end
+        for (int polls = 0; polls < 200; polls++) begin
+            read_register(REG_STATUS, status);
+            if (status[READY] && !status[FIFO_CLEARING] && !status[BIST_BUSY]) begin
+                pushes_refused = 0;
+                read_free(free);
+                if (free != FIFO_WORDS) begin
+                    fail($sformatf("%s: FIFO_FREE %0d when ready, expected %0d", what, free, FIFO_WORDS));
+                end
+                free_estimate = free;
+                return;
+            end
+            wait_ring(4);
+        end
+        fail($sformatf("%s: STATUS %h, the block does not return to ready", what, status));
+    endtask
+
+    task automatic start_up();
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        test_mode = 1'b0;
+        test_scan_en = 1'b0;
+        wait_ring(8);
+        ring_reset_release();
+        wait_core(40);
+        results_checked = 1;
+        ring_checked = 1;
+        core_reset_release();
+        wait_ready("start");
+        take_baseline();
+        check_flags("after both resets");
+        expect_register(REG_STATUS, STATUS_RESERVED | 32'h1f, 32'h01, "STATUS after both resets");
+    endtask
+
+    // traffic control
+    task automatic set_pool(pool_entry_t entries [$], int unsigned random_share = 0);
+        key_pool = entries;
+        random_percent = random_share;
+    endtask
+
+    function automatic pool_entry_t pool_key(bit [127:0] key, int expected_rule = -1);
+        pool_entry_t entry;
+        entry.key = key;
+        entry.expected_rule = expected_rule;
+        return entry;
+    endfunction
+
+    task automatic traffic(traffic_e mode, int unsigned gaps = 20);
+        @(negedge core_clk);
+        traffic_mode = mode;
+        idle_percent = gaps;
+    endtask
+
+    task automatic drain();
+        traffic(TRAFFIC_OFF);
+        wait_core(RESULT_OVERDUE + 4);
+    endtask
+
+    // Holds every key at the current version while keys arrive in every
+    // cycle, pushes the commands, and then opens one idle cycle per command,
+    // each of which the engine must take.
+    task automatic exact_slots(command_t commands [$], int unsigned settle = 160);
+        int unsigned processed_before;
+        int unsigned processed_after;
+        int unsigned first_version;
+        wait_commands("before the exact slots");
+        traffic(TRAFFIC_FULL);
+        wait_core(4);
+        held_ceiling = versions.latest();
+        version_floor = held_ceiling;
+        ceiling_held = 1;
+        first_version = versions.next_identifier;
+        foreach (commands[i]) begin
+            push_command(commands[i]);
+        end
+        ring_flush();
+        wait_core(settle);
+        sync_commands(processed_before);
+        if (processed_before != processing_order.size() - commands.size()) begin
+            fail("a command ran while keys arrived in every cycle");
+        end
+        foreach (commands[i]) begin
+            @(negedge core_clk);
+            idle_floor = first_version + i;
+            floor_at_idle = 1;
+            idle_requests = 1;
+            wait_core(40);
+        end
+        ceiling_held = 0;
+        sync_commands(processed_after);
+        if (processed_after != processing_order.size()) begin
+            fail($sformatf("the engine took %0d of %0d commands in their idle cycles", processed_after - processed_before,
+                           commands.size()));
+        end
+        traffic(TRAFFIC_GAPS, 20);
+    endtask
+
+    // tree keyed on the TCP flags, used by the directed runs
+    function automatic bit [127:0] steer(bit [127:0] key, int unsigned bucket);
+        bit [127:0] candidate;
+        for (int flags = 0; flags < 128; flags++) begin
+            candidate = key;
+            candidate[7:0] = 8'(flags);
+            if (host_table.bucket_of(candidate) == bucket) begin
+                return candidate;
+            end
+        end
+        fail($sformatf("no TCP flags lead to bucket %0d", bucket));
+        return key;
+    endfunction
+
+    task automatic build_flag_tree();
+        push_command(root_write(make_node(8'd0, '{0, 1}, random.next())));
+        for (int i = 0; i < 4; i++) begin
+            push_command(node_write(0, i, make_node(8'(2 * i), '{2}, random.next())));
+        end
+        for (int j = 0; j < 8; j++) begin
+            push_command(node_write(1, j, make_node(8'(j), '{7}, random.next())));
+            push_command(node_write(2, j, make_node(8'(j), '{7}, random.next())));
+        end
+        for (int m = 0; m < 8; m++) begin
+            push_command(node_write(3, m, make_node(8'(4 * m), '{3, 4}, random.next())));
+        end
+    endtask
+
+    // runs
+    task automatic run_workload();
+        int unsigned sizes [5];
+        int unsigned selector [$];
+        int unsigned count;
+        int unsigned next_id;
+        int unsigned slot_used [256];
+        bit [127:0] seed_of [256];
+        bit seen [256];
+        bit [127:0] key;
+        bit [127:0] value;
+        bit [127:0] mask;
+        bit [255:0] word;
+        tree_target_t target;
+        ternary_target_t entry;
+        bit [7:0] bucket;
+        bit [5:0] lengths [6];
+        bit [15:0] port;
+        bit [15:0] low;
+        bit [15:0] high;
+        bit [15:0] source_low;
+        bit [15:0] source_high;
+        real rate;
+        real window_start;
+        real window_end;
+        sizes = '{4, 8, 8, 12, 48};
+        lengths = '{6'd0, 6'd8, 6'd12, 6'd16, 6'd24, 6'd32};
+
+        // loaded under light traffic
+        workload_keys = 1;
+        traffic(TRAFFIC_GAPS, 40);
+
+        // tree
+        selector = '{random.between(96, 111), random.between(112, 127)};
+        push_command(root_write(make_node(8'd0, selector, random.next())));
+        for (int level = 0; level < 4; level++) begin
+            for (int i = 0; i < sizes[level]; i++) begin
+                count = (level == 3) ? random.between(2, 3) : random.between(1, 2);
+                selector.delete();
+                for (int s = 0; s < count; s++) begin
+                    selector.push_back(random.between(s * 128 / count, (s + 1) * 128 / count - 1));
+                end
+                push_command(node_write(level, i,
+                                        make_node(8'(random.below(sizes[level + 1] - (1 << count) + 1)), selector,
+                                                  random.next())));
+            end
+        end
+
+        // one seed key for every bucket that random keys reach
+        seen = '{default: 0};
+        for (int i = 0; i < 3000; i++) begin
+            key = random.wide();
+            bucket = host_table.bucket_of(key);
+            if (!seen[bucket]) begin
+                seen[bucket] = 1;
+                seed_of[bucket] = key;
+            end
+        end
+
+        // leaf rules from the seeds
+        next_id = 1;
+        slot_used = '{default: 0};
+        for (int b = 0; b < 256 && next_id <= 40; b++) begin
+            if (seen[b]) begin
+                count = 1 + int'(random.chance(30));
+                for (int copy = 0; copy < count; copy++) begin
+                    key = seed_of[b];
+                    port = key[63:48];
+                    source_low = random.chance(50) ? 16'd0 : 16'(port > 2000 ? port - random.below(2000) : 0);
+                    source_high = random.chance(50) ? 16'hffff : 16'(port < 63000 ? port + random.below(2000) : 16'hffff);
+                    port = key[47:32];
+                    low = random.chance(50) ? 16'd0 : 16'(port > 3000 ? port - random.below(3000) : 0);
+                    high = random.chance(50) ? 16'hffff : 16'(port < 62000 ? port + random.below(3000) : 16'hffff);
+                    word = make_rule(10'(next_id), 12'(random.next()), 16'(random.next()), key[127:96],
+                                     lengths[random.below(6)], key[95:64], lengths[random.below(6)], source_low,
+                                     source_high, low, high, key[31:24], random.chance(50));
+                    push_command(rule_write(b, slot_used[b], word));
+                    target.seed = key;
+                    target.word = word;
+                    target.route = host_table.route_bits(key);
+                    tree_targets.push_back(target);
+                    slot_used[b]++;
+                    next_id++;
+                end
+            end
+        end
+
+        // ternary entries in four shapes
+        for (int e = 0; e < TERNARY_ENTRIES; e++) begin
+            mask = '0;
+            case (e % 4)
+                0: mask[23:8] = '1;
+                1: begin
+                    mask[31:24] = '1;
+                    mask[1] = 1'b1;
+                end
+                2: mask[127:116] = '1;
+                default: mask[47:24] = '1;
+            endcase
+            value = random.wide() & mask;
+            push_command(ternary_write(e, 10'(600 + e), 12'(random.next()), 16'(random.next()), value, mask));
+            entry.value = value;
+            entry.mask = mask;
+            ternary_targets.push_back(entry);
+        end
+        wait_commands("workload tables");
+        check_flags("after loading");
+
+        // sustained keys in every cycle
+        traffic(TRAFFIC_FULL);
+        wait_core(40);
+        count_ternary = 0;
+        count_tree = 0;
+        count_miss = 0;
+        window_results = 0;
+        window_open = 1;
+        window_start = $realtime;
+        wait_core(6000);
+        window_end = $realtime;
+        window_open = 0;
+        drain();
+
+        if (window_results < 2 || window_last <= window_first) begin
+            fail("no results in the measured window");
+        end else begin
+            rate = (window_results - 1) / (window_last - window_first);
+            $display("FIGURE lookup_rate_gps %0.5f", rate);
+            if (rate < 1.2) begin
+                fail($sformatf("lookup rate %0.4f per ns, at least 1.2 required", rate));
+            end
+        end
+        $display("FIGURE window_start_ns %0.1f", window_start);
+        $display("FIGURE window_end_ns %0.1f", window_end);
+        $display("workload: %0d results, %0d ternary wins, %0d tree wins, %0d misses", window_results,
+                 count_ternary, count_tree, count_miss);
+        if (count_ternary * 10 < window_results || count_tree * 10 < window_results || count_miss * 20 < window_results) begin
+            fail("the workload does not exercise both engines and misses");
+        end
+        check_counters("after the workload");
+    endtask
+
+    task automatic check_counters(string what);
+        wait_mirror();
+        expect_register(REG_LOOKUP_COUNT, '1, 32'(results_since_reset), {what, ", LOOKUP_COUNT"});
+        expect_register(REG_HIT_COUNT, '1, 32'(hits_since_reset), {what, ", HIT_COUNT"});
+    endtask
+
+    task automatic run_updates();
+        pool_entry_t pool [$];
+        command_t commands [$];
+        bit [127:0] key_a;
+        bit [127:0] key_b;
+        bit [127:0] mask;
+        bit [255:0] word;
+        int unsigned b12;
+        int unsigned b13;
+
+        build_flag_tree();
+        traffic(TRAFFIC_GAPS, 30);
+
+        // R1: overwrite of a matching ternary entry
+        key_a = make_key(32'h0a00_0001, 32'h0b00_0001, 16'd1000, 16'd80, 8'd6, 12'd100, 4'd2, 8'h00);
+        mask = '0;
+        mask[23:12] = '1;
+        push_command(ternary_write(5, 10'd17, 12'd300, 16'h1717, key_a, mask));
+        push_command(rule_write(host_table.bucket_of(key_a), 0,
+                                make_rule(10'd77, 12'd200, 16'h7777, 32'h0a00_0000, 6'd8, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                          16'd0, 16'hffff, 8'd6, 1'b0)));
+        wait_commands("R1 set-up");
+        pool = '{pool_key(key_a)};
+        set_pool(pool);
+        commands = '{ternary_write(5, 10'd42, 12'd300, 16'h4242, key_a, mask)};
+        exact_slots(commands);
+
+        // the other tables under exact slots: rule word, rule clear, node and root
+        key_b = steer(make_key(32'h0a00_0002, 32'h0b00_0002, 16'd1000, 16'd443, 8'd6, 12'd7, 4'd0, 8'h00), 9);
+        pool = '{pool_key(key_b), pool_key(steer(key_b, 10)), pool_key(steer(key_b, 3))};
+        set_pool(pool);
+        commands = '{rule_write(9, 2, make_rule(10'd55, 12'd900, 16'h5555, 32'h0a00_0000, 6'd16, 32'h0, 6'd0, 16'd0,
+                                                16'hffff, 16'd0, 16'hffff, 8'd0, 1'b1))};
+        exact_slots(commands);
+        commands = '{rule_clear(9, 2, 10'd55),
+                     node_write(3, 2, make_node(8'd9, '{5}, random.next())),
+                     root_write(make_node(8'd0, '{1, 2}, random.next()))};
+        exact_slots(commands);
+        commands = '{root_write(make_node(8'd0, '{0, 1}, random.next())),
+                     node_write(3, 2, make_node(8'd8, '{3, 4}, random.next()))};
+        exact_slots(commands);
+
+        // R2: one rule in two buckets, deleted, then migrated to the array
+        b12 = 12;
+        b13 = 13;
+        word = make_rule(10'd300, 12'd3000, 16'h0300, 32'h0a01_0000, 6'd16, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
+                         16'hffff, 8'd17, 1'b0);
+        key_a = steer(make_key(32'h0a01_2345, 32'h0c00_0001, 16'd53, 16'd53, 8'd17, 12'd9, 4'd1, 8'h00), b12);
+        key_b = steer(key_a, b13);
+        traffic(TRAFFIC_GAPS, 25);
+        push_command(rule_write(b12, 1, word));
+        push_command(rule_write(b13, 1, word));
+        wait_commands("R2 set-up");
+        pool = '{pool_key(key_a, 300), pool_key(key_b, 300)};
+        set_pool(pool);
+        wait_core(200);
+        pool = '{pool_key(key_a), pool_key(key_b)};
+        set_pool(pool);
+        push_command(rule_clear(b12, 1, 10'd300));
+        push_command(rule_clear(b13, 1, 10'd300));
+        wait_commands("R2 delete");
+        wait_core(100);
+        push_command(rule_write(b12, 1, word));
+        push_command(rule_write(b13, 1, word));
+        wait_commands("R2 re-install");
+        pool = '{pool_key(key_a, 300), pool_key(key_b, 300)};
+        set_pool(pool);
+        mask = '0;
+        mask[127:112] = '1;
+        mask[31:24] = '1;
+        push_command(ternary_write(9, 10'd300, 12'd3000, 16'h0300, key_a & mask, mask));
+        push_command(rule_clear(b12, 1, 10'd300));
+        push_command(rule_clear(b13, 1, 10'd300));
+        wait_commands("R2 migration");
+        wait_core(100);
+
+        // R3: a port range as six ternary entries and back
+        run_port_range();
+
+        // R13: equal priorities
+        run_ties();
+
+        // R16: parent change, then reuse of the freed node
+        run_node_reuse();
+
+        // R17: base 250 with eight selected bits
+        run_wrapping_node();
+
+        drain();
+        check_flags("after the updates");
+        check_counters("after the updates");
+    endtask
+
+    task automatic run_port_range();
+        pool_entry_t pool [$];
+        bit [255:0] word;
+        bit [127:0] base;
+        bit [127:0] mask;
+        bit [127:0] value;
+        bit [15:0] edges [8];
+        int unsigned bucket;
+        bucket = 20;
+        word = make_rule(10'd400, 12'd2500, 16'h0400, 32'h0a02_0000, 6'd16, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd1024,
+                         16'hffff, 8'd6, 1'b0);
+        base = steer(make_key(32'h0a02_0101, 32'h0d00_0001, 16'd40000, 16'd0, 8'd6, 12'd3, 4'd3, 8'h00), bucket);
+        edges = '{16'd1023, 16'd1024, 16'd2047, 16'd2048, 16'd32767, 16'd32768, 16'd65534, 16'd65535};
+        push_command(rule_write(bucket, 0, word));
+        wait_commands("R3 set-up");
+        pool.delete();
+        foreach (edges[i]) begin
+            value = base;
+            value[47:32] = edges[i];
+            pool.push_back(pool_key(value, (edges[i] >= 1024) ? 400 : -1));
+        end
+        set_pool(pool);
+        wait_core(100);
+
+        // 1024 to 65535 as six prefixes of the destination port
+        for (int length = 1; length <= 6; length++) begin
+            mask = '0;
+            mask[127:112] = '1;
+            mask[31:24] = '1;
+            mask[47 -: 16] = '0;
+            for (int i = 0; i < length; i++) begin
+                mask[47 - i] = 1'b1;
+            end
+            value = base & mask;
+            value[47:32] = 16'h0000;
+            value[47 - (length - 1)] = 1'b1;
+            value = value & mask;
+            push_command(ternary_write(9 + length, 10'd400, 12'd2500, 16'h0400, value, mask));
+        end
+        push_command(rule_clear(bucket, 0, 10'd400));
+        wait_commands("R3 into the array");
+        wait_core(150);
+        push_command(rule_write(bucket, 0, word));
+        for (int length = 1; length <= 6; length++) begin
+            push_command(ternary_clear(9 + length, 10'd400));
+        end
+        wait_commands("R3 back to the tree");
+        wait_core(150);
+    endtask
+
+    task automatic run_ties();
+        pool_entry_t pool [$];
+        bit [127:0] key_a;
+        bit [127:0] key_b;
+        bit [127:0] key_c;
+        bit [127:0] key_d;
+        bit [127:0] mask;
+        mask = '0;
+        mask[11:8] = '1;
+        mask[31:24] = '1;
+        key_a = steer(make_key(32'h0a05_0001, 32'h0b05_0001, 16'd7, 16'd7, 8'd50, 12'd5, 4'd7, 8'h00), 28);
+        key_b = steer(make_key(32'h0a06_0001, 32'h0b06_0001, 16'd7, 16'd7, 8'd51, 12'd5, 4'd6, 8'h00), 25);
+        key_c = steer(make_key(32'h0a07_0001, 32'h0b07_0001, 16'd7, 16'd7, 8'd52, 12'd5, 4'd5, 8'h00), 26);
+        key_d = steer(make_key(32'h0a08_0001, 32'h0b08_0001, 16'd7, 16'd7, 8'd53, 12'd5, 4'd4, 8'h00), 24);
+
+        // within the array, the lower ID in the higher entry
+        push_command(ternary_write(2, 10'd9, 12'd7, 16'h0009, key_a & mask, mask));
+        push_command(ternary_write(3, 10'd4, 12'd7, 16'h0004, key_a & mask, mask));
+
+        // across the engines, the lower ID in the tree and then in the array
+        push_command(ternary_write(4, 10'd9, 12'd7, 16'h0009, key_b & mask, mask));
+        push_command(rule_write(25, 0, make_rule(10'd4, 12'd7, 16'h0004, 32'h0a06_0000, 6'd16, 32'h0, 6'd0, 16'd0,
+                                                 16'hffff, 16'd0, 16'hffff, 8'd51, 1'b0)));
+        push_command(ternary_write(6, 10'd2, 12'd8, 16'h0002, key_c & mask, mask));
+        push_command(rule_write(26, 0, make_rule(10'd3, 12'd8, 16'h0003, 32'h0a07_0000, 6'd16, 32'h0, 6'd0, 16'd0,
+                                                 16'hffff, 16'd0, 16'hffff, 8'd52, 1'b0)));
+
+        // within a bucket, the lower ID in the higher slot
+        push_command(rule_write(24, 0, make_rule(10'd11, 12'd7, 16'h0011, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                                 16'd0, 16'hffff, 8'd0, 1'b1)));
+        push_command(rule_write(24, 3, make_rule(10'd1, 12'd7, 16'h0001, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                                 16'd0, 16'hffff, 8'd0, 1'b1)));
+        wait_commands("R13 set-up");
+        pool = '{pool_key(key_a, 4), pool_key(key_b, 4), pool_key(key_c, 2), pool_key(key_d, 1)};
+        set_pool(pool);
+        wait_core(200);
+    endtask
+
+    task automatic run_node_reuse();
+        pool_entry_t pool [$];
+        command_t commands [$];
+        bit [127:0] key;
+
+        // distinct rules behind the old, new and reused nodes
+        for (int b = 40; b < 56; b++) begin
+            push_command(rule_write(b, 0, make_rule(10'(100 + b), 12'(b), 16'(16'hb000 + b), 32'h0, 6'd0, 32'h0, 6'd0,
+                                                    16'd0, 16'hffff, 16'd0, 16'hffff, 8'd0, 1'b1)));
+        end
+        push_command(node_write(3, 100, make_node(8'd40, '{5}, random.next())));
+        push_command(node_write(3, 101, make_node(8'd42, '{5}, random.next())));
+        wait_commands("R16 set-up");
+        key = make_key(32'h0a08_0001, 32'h0b08_0001, 16'd9, 16'd9, 8'd9, 12'd9, 4'd9, 8'h00);
+        pool.delete();
+        for (int flags = 0; flags < 64; flags++) begin
+            key[7:0] = 8'(flags);
+            pool.push_back(pool_key(key));
+        end
+        set_pool(pool);
+
+        // level-2 node 2 moves to nodes 100 and 101, then node 2 of level 3 is reused at once
+        commands = '{node_write(2, 2, make_node(8'd100, '{3}, random.next())),
+                     node_write(3, 2, make_node(8'd44, '{4, 5}, random.next())),
+                     node_write(2, 3, make_node(8'd2, '{7}, random.next()))};
+        exact_slots(commands);
+
+        // the same under random gaps, back to back
+        traffic(TRAFFIC_GAPS, 15);
+        push_command(node_write(2, 2, make_node(8'd2, '{7}, random.next())));
+        push_command(node_write(3, 100, make_node(8'd48, '{4}, random.next())));
+        push_command(node_write(2, 2, make_node(8'd100, '{3}, random.next())));
+        push_command(node_write(3, 2, make_node(8'd52, '{3, 5}, random.next())));
+        wait_commands("R16 under gaps");
+        wait_core(100);
+    endtask
+
+    task automatic run_wrapping_node();
+        pool_entry_t pool [$];
+        bit [127:0] key;
+        int unsigned buckets [6];
+        buckets = '{250, 255, 0, 5, 249, 4};
+        foreach (buckets[i]) begin
+            push_command(rule_write(buckets[i], 1, make_rule(10'(800 + i), 12'd1000, 16'(16'hc000 + i), 32'h0, 6'd0,
+                                                             32'h0, 6'd0, 16'd0, 16'hffff, 16'd0, 16'hffff, 8'd0,
+                                                             1'b1)));
+        end
+        push_command(node_write(3, 7, make_node(8'd250, '{24, 25, 26, 27, 28, 29, 30, 31}, random.next())));
+        wait_commands("R17 set-up");
+        key = steer(make_key(32'h0a09_0001, 32'h0b09_0001, 16'd1, 16'd1, 8'd0, 12'd1, 4'd1, 8'h00), 250);
+        pool.delete();
+        foreach (buckets[i]) begin
+            key[31:24] = 8'(buckets[i] - 250);
+            pool.push_back(pool_key(key, 800 + i));
+        end
+        set_pool(pool, 10);
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(300);
+    endtask
+
+    task automatic load_small_tables();
+        bit [127:0] mask;
+        bit [127:0] key;
+        build_flag_tree();
+        mask = '0;
+        mask[23:12] = '1;
+        push_command(ternary_write(0, 10'd700, 12'd500, 16'h0700, make_key(0, 0, 0, 0, 0, 12'd200, 0, 0), mask));
+        push_command(ternary_write(1, 10'd701, 12'd50, 16'h0701, make_key(0, 0, 0, 0, 0, 12'd201, 0, 0), mask));
+        for (int b = 0; b < 32; b++) begin
+            push_command(rule_write(b, b % 4, make_rule(10'(200 + b), 12'(100 + b), 16'(16'ha000 + b), 32'h0a00_0000,
+                                                        6'd8, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0, 16'hffff, 8'd0,
+                                                        1'b1)));
+        end
+        wait_commands("small tables");
+    endtask
+
+    function automatic void small_pool();
+        pool_entry_t pool [$];
+        bit [127:0] key;
+        for (int flags = 0; flags < 32; flags++) begin
+            key = make_key(32'h0a11_2233, 32'h0b00_0000, 16'd1, 16'd2, 8'd6, (flags % 3 == 0) ? 12'd200 : 12'd201,
+                           4'd0, 8'(flags));
+            pool.push_back(pool_key(key));
+        end
+        key_pool = pool;
+        random_percent = 20;
+    endfunction
+
+    task automatic run_ring();
+        bit [31:0] value;
+        bit [31:0] previous;
+        int unsigned free;
+        command_t command;
+        bit [7:0] unused [7];
+        bit [7:0] read_only [6];
+        longint number;
+
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(100);
+
+        // R15: only a hop count of zero acts
+        ring_enqueue(1, 0, ring_header_word(8'd1, RING_READ, REG_STATUS), 0, 0);
+        ring_enqueue(1, 1, 32'ha5a5_5a5a, 0, 0);
+        ring_enqueue(1, 0, ring_header_word(8'd1, RING_WRITE, REG_CONTROL), 0, 0);
+        ring_enqueue(1, 1, 32'h1, 0, 0);
+        ring_enqueue(1, 0, ring_header_word(8'd2, RING_WRITE, REG_PUSH_FIRST), 0, 0);
+        ring_enqueue(1, 1, 32'h2000_0000, 0, 0);
+        ring_enqueue(1, 0, ring_header_word(8'd255, RING_WRITE, REG_CONTROL), 0, 0);
+        ring_enqueue(1, 1, 32'h1, 0, 0);
+        ring_enqueue(1, 1, ring_header_word(8'd0, RING_WRITE, REG_CONTROL), 0, 0);
+        ring_enqueue(1, 0, ring_header_word(8'd0, 4'd7, REG_CONTROL), 0, 0);
+        ring_enqueue(1, 1, 32'h1, 0, 0);
+        ring_flush();
+        wait_mirror();
+        expect_register(REG_STATUS, 32'h0000_0f1f, 32'h0000_0001, "after frames that must not act");
+        read_free(free);
+        if (free != FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE %0d after a push with a hop count of two", free));
+        end
+
+        // gaps inside a frame and words past the second
+        ring_enqueue(1, 0, ring_header_word(8'd0, RING_READ, REG_FIFO_FREE), 0, 0);
+        ring_enqueue(0, 0, 32'h0, 0, 0);
+        ring_enqueue(0, 0, 32'h0, 0, 0);
+        ring_enqueue(1, 0, 32'h0, 0, 1);
+        number = ring_words_queued;
+        ring_enqueue(1, 0, 32'h1234_5678, 0, 0);
+        ring_enqueue(1, 1, 32'h9abc_def0, 0, 0);
+        ring_wait(number);
+        if (ring_returned[number] != FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE read through a frame with gaps gives %h", ring_returned[number]));
+        end
+        ring_flush();
+
+        // every register
+        expect_register(REG_STATUS, '1, 32'h0000_0001, "STATUS");
+        read_register(REG_CONTROL, value);
+        read_register(REG_PUSH_LOW, value);
+        read_register(REG_PUSH_FIRST, value);
+        read_register(REG_PUSH_NEXT, value);
+        expect_register(REG_FIFO_FREE, '1, FIFO_WORDS, "FIFO_FREE after reading the push registers");
+        expect_register(REG_BIST_RESULT, '1, 32'h0, "BIST_RESULT");
+        read_register(REG_COMMAND_COUNT, value);
+        if (16'(value[15:0] - base_executed) != processing_order.size()) begin
+            fail($sformatf("COMMAND_COUNT %h, expected %0d executed since %h", value, processing_order.size(),
+                           base_executed));
+        end
+        drain();
+        check_counters("ring run");
+        unused = '{8'h0a, 8'h0b, 8'h10, 8'h3f, 8'h80, 8'hfe, 8'hff};
+        foreach (unused[i]) begin
+            expect_register(unused[i], '1, 32'h0, "unused address");
+        end
+
+        // writes that must have no effect
+        read_only = '{REG_STATUS, REG_FIFO_FREE, REG_BIST_RESULT, REG_LOOKUP_COUNT, REG_HIT_COUNT, REG_COMMAND_COUNT};
+        foreach (read_only[i]) begin
+            read_register(read_only[i], previous);
+            write_register(read_only[i], 32'hffff_ffff);
+            write_register(read_only[i], 32'h0000_0000);
+            wait_mirror();
+            expect_register(read_only[i], '1, previous, "read-only register after writes");
+        end
+        foreach (unused[i]) begin
+            write_register(unused[i], 32'hffff_ffff);
+            expect_register(unused[i], '1, 32'h0, "unused address after a write");
+        end
+        check_flags("after writes to read-only and unused addresses");
+
+        // R5: multi-word commands committed back to back
+        small_pool();
+        traffic(TRAFFIC_GAPS, 30);
+        for (int i = 0; i < 8; i++) begin
+            push_command(ternary_write(4 + i, 10'(710 + i), 12'(600 + i), 16'(16'h0710 + i),
+                                       make_key(0, 0, 0, 0, 0, 12'(200 + (i % 2)), 4'(i), 0),
+                                       make_key(0, 0, 0, 0, 0, 12'hfff, 4'hf, 0)));
+            push_command(node_write(3, i, make_node(8'(4 * i + (i % 2)), '{3, 4}, random.next())));
+            command = ternary_clear(i % 2, 10'(700 + (i % 2)));
+            if (i >= 2) begin
+                command = rule_clear(4 * i, i % 4, 10'(200 + 4 * i));
+            end
+            push_command(command);
+        end
+        wait_commands("R5 commits");
+        wait_core(200);
+        drain();
+        check_flags("after the back-to-back commits");
+        check_counters("after the back-to-back commits");
+    endtask
+
+    task automatic run_fifo();
+        int unsigned free;
+        int unsigned filled;
+        command_t command;
+        bit [63:0] header;
+
+        load_small_tables();
+        small_pool();
+
+        // fill the FIFO while keys hold the engine off
+        traffic(TRAFFIC_FULL);
+        wait_core(4);
+        ring_flush();
+        filled = 0;
+        read_free(free_estimate);
+        while (free_estimate >= 5) begin
+            push_command(rule_write(filled % 64, filled % 4, make_rule(10'(300 + filled), 12'(filled), 16'(filled),
+                                                                        32'h0a00_0000, 6'd8, 32'h0, 6'd0, 16'd0,
+                                                                        16'hffff, 16'd0, 16'hffff, 8'd0, 1'b1)));
+            filled++;
+            if (free_estimate < 5) begin
+                ring_flush();
+                wait_ring(40);
+                read_free(free_estimate);
+            end
+        end
+        read_free(free);
+        if (free != free_estimate) begin
+            fail($sformatf("FIFO_FREE %0d with the engine held off, expected %0d", free, free_estimate));
+        end
+        free_estimate = free;
+
+        // a command that does not fit, then a following word with nothing open
+        push_command(ternary_write(7, 10'd777, 12'd1, 16'h0777, '0, '0), 0);
+        if (!expect_overflow) begin
+            fail("the overflow case was not reached");
+        end
+        check_flags("after a command that does not fit");
+        read_free(free);
+        if (free != free_estimate) begin
+            fail($sformatf("FIFO_FREE %0d after a dropped command, expected %0d", free, free_estimate));
+        end
+        if (free >= 2) begin
+            push_command(node_write(3, 3, make_node(8'd12, '{3, 4}, random.next())));
+        end
+        clear_flags();
+        check_flags("after clearing");
+        push_next(64'h1111_2222_3333_4444);
+        check_flags("after a following word with no open command");
+        clear_flags();
+
+        // release the engine
+        traffic(TRAFFIC_GAPS, 30);
+        wait_commands("the full FIFO");
+        read_free(free);
+        if (free != FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE %0d after the FIFO drained", free));
+        end
+        free_estimate = free;
+
+        // a first word while a command is open
+        command = ternary_write(8, 10'd888, 12'd4000, 16'h0888, '0, '0);
+        push_first(command);
+        push_next(command.word[1]);
+        push_next(command.word[2]);
+        push_command(node_write(3, 5, make_node(8'd20, '{3, 4}, random.next())));
+        check_flags("after a first word while a command was open");
+        clear_flags();
+        wait_commands("after the rewind");
+        read_free(free);
+        if (free != FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE %0d after a rewound command", free));
+        end
+        free_estimate = free;
+
+        // first words with a bad opcode or length, each with its following words
+        for (int i = 0; i < 4; i++) begin
+            command = ternary_write(8, 10'd889, 12'd4000, 16'h0889, '0, '0);
+            case (i)
+                0: command.word[0][63:60] = 4'd0;
+                1: command.word[0][63:60] = 4'd7;
+                2: command.word[0][59:57] = 3'd4;
+                default: command.word[0][63:57] = {4'd5, 3'd5};
+            endcase
+            push_first(command);
+            for (int w = 1; w < 5; w++) begin
+                push_next(command.word[w]);
+            end
+        end
+        check_flags("after refused first words");
+        clear_flags();
+
+        // commands that the engine flags
+        push_command(ternary_clear(13, 10'd5));
+        push_command(ternary_clear(0, 10'd5));
+        command = rule_write(30, 2, make_rule(10'd31, 12'd1, 16'h1, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
+                                              16'hffff, 8'd0, 1'b1));
+        command.word[4][0] = 1'b0;
+        push_command(command);
+        command = rule_write(30, 2, make_rule(10'd31, 12'd1, 16'h1, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
+                                              16'hffff, 8'd0, 1'b1));
+        command.word[0][56:47] = 10'd32;
+        push_command(command);
+        push_command(rule_clear(31, 0, 10'd999));
+        push_command(rule_write(31, 0, make_rule(10'd33, 12'd4095, 16'h33, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                                 16'd0, 16'hffff, 8'd0, 1'b1)));
+        wait_commands("flagged commands");
+        check_flags("after flagged commands");
+        wait_core(200);
+        clear_flags();
+        expect_register(REG_STATUS, STICKY_FLAGS | 32'h1f, 32'h1, "after the final clear");
+        drain();
+        check_counters("FIFO run");
+    endtask
+
+    task automatic run_core_reset();
+        command_t pending_command;
+        command_t half;
+        int unsigned edge_seen;
+
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(150);
+
+        // a committed command and a half-pushed one when the reset comes
+        traffic(TRAFFIC_FULL);
+        wait_core(4);
+        push_command(ternary_write(9, 10'd909, 12'd4000, 16'h0909, '0, '0));
+        half = ternary_write(10, 10'd910, 12'd4000, 16'h0910, '0, '0);
+        push_first(half);
+        push_next(half.word[1]);
+        ring_flush();
+        wait_core(100);
+        core_reset_assert();
+        wait_core(100);
+
+        // the first push after the reset is a following word
+        core_reset_release();
+        push_next(64'h0000_0000_dead_beef);
+        for (int w = 2; w < 5; w++) begin
+            push_next(half.word[w]);
+        end
+        while (core_edge < ready_edge + 60) begin
+            @(negedge core_clk);
+        end
+        wait_ready("after the core reset");
+        take_baseline();
+        check_flags("after the core reset", 32'h1 << PUSH_DROPPED);
+        clear_flags();
+
+        // every rule is gone, in the tables and in the map
+        traffic(TRAFFIC_GAPS, 30);
+        wait_core(200);
+        push_command(ternary_clear(0, 10'd700));
+        push_command(rule_clear(5, 1, 10'd205));
+        push_command(ternary_write(3, 10'd713, 12'd10, 16'h0713, '0, '0));
+        wait_commands("after the core reset");
+        check_flags("flagged clears after the core reset");
+        wait_core(100);
+        drain();
+        check_counters("after the core reset");
+    endtask
+
+    task automatic run_ring_reset();
+        command_t started;
+        command_t discarded [$];
+        command_t refused;
+        command_t after;
+        int unsigned started_version;
+        int unsigned processed;
+        bit [31:0] count_before;
+        bit [31:0] count_after;
+        bit [31:0] status;
+
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(150);
+
+        // the core starts one command, two more wait and one is open
+        traffic(TRAFFIC_FULL);
+        wait_core(4);
+        ring_flush();
+        wait_commands("before the ring reset");
+        read_register(REG_COMMAND_COUNT, count_before);
+        held_ceiling = versions.latest();
+        ceiling_held = 1;
+        started = ternary_write(9, 10'd919, 12'd4000, 16'h0919, '0, '0);
+        push_command(started);
+        ring_flush();
+        started_version = versions.latest();
+        wait_core(200);
+        discarded = '{rule_write(0, 0, make_rule(10'd920, 12'd4001, 16'h0920, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                                16'd0, 16'hffff, 8'd0, 1'b1)),
+                      ternary_write(11, 10'd921, 12'd4002, 16'h0921, '0, '0)};
+        foreach (discarded[i]) begin
+            push_command(discarded[i]);
+        end
+        push_first(discarded[1]);
+        push_next(discarded[1].word[1]);
+        ring_flush();
+        wait_core(100);
+
+        ring_reset_assert();
+        wait_ring(8);
+        versions.discard_after(started_version);
+        host_table = versions.latest_state().copy();
+        void'(processing_order.pop_back());
+        void'(processing_order.pop_back());
+        commit_queue.delete();
+
+        // A push frame queued now reaches the node in the cycles around the
+        // release, where it must be dropped. Acted on, it would be refused
+        // and set push_dropped.
+        write_register(REG_PUSH_FIRST, 32'h3a00_0000);
+        ring_reset_release();
+        wait_ring(4);
+
+        // fifo_clearing holds until the started command has run
+        read_register(REG_STATUS, status);
+        if (!status[FIFO_CLEARING] || status[PUSH_DROPPED]) begin
+            fail($sformatf("STATUS %h after the ring reset, expected fifo_clearing and no dropped push", status));
+        end
+        refused = ternary_write(12, 10'd923, 12'd4004, 16'h0923, '0, '0);
+        push_command(refused);
+        check_flags("push while fifo_clearing");
+        read_register(REG_STATUS, status);
+        if (!status[FIFO_CLEARING]) begin
+            fail("fifo_clearing ended with no idle slot for the started command");
+        end
+
+        // idle slots let the started command finish
+        ceiling_held = 0;
+        traffic(TRAFFIC_GAPS, 20);
+        for (int polls = 0; polls < 100; polls++) begin
+            read_register(REG_STATUS, status);
+            if (!status[FIFO_CLEARING]) begin
+                break;
+            end
+            wait_ring(4);
+        end
+        if (status[FIFO_CLEARING]) begin
+            fail("fifo_clearing does not end after the ring reset");
+        end
+        pushes_refused = 0;
+        read_free(free_estimate);
+        if (free_estimate != FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE %0d after the ring reset", free_estimate));
+        end
+        clear_flags();
+        after = rule_write(1, 1, make_rule(10'd924, 12'd4005, 16'h0924, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                          16'd0, 16'hffff, 8'd0, 1'b1));
+        push_command(after);
+        wait_commands("after the ring reset");
+        wait_mirror();
+        read_register(REG_COMMAND_COUNT, count_after);
+        if (16'(count_after[15:0] - count_before[15:0]) != 2) begin
+            fail($sformatf("COMMAND_COUNT went from %h to %h across the ring reset, two commands should run",
+                           count_before, count_after));
+        end
+        wait_core(200);
+        drain();
+        check_counters("after the ring reset");
+    endtask
+
+    task automatic wait_bist(string what, output bit [31:0] status, output bit busy_seen);
+        busy_seen = 0;
+        for (int polls = 0; polls < 600; polls++) begin
+            read_register(REG_STATUS, status);
+            if (status[BIST_BUSY]) begin
+                busy_seen = 1;
+            end
+            if (status[BIST_DONE] && status[READY] && !status[BIST_BUSY]) begin
+                return;
+            end
+            wait_ring(2);
+        end
+        fail($sformatf("%s: BIST does not end, STATUS %h", what, status));
+    endtask
+
+    task automatic check_gap(string what);
+        int unsigned state;
+        longint first_dropped;
+        longint last_dropped;
+        state = 0;
+        first_dropped = -1;
+        last_dropped = -1;
+        foreach (maybe_outcomes[i]) begin
+            if (!maybe_outcomes[i].given) begin
+                if (state == 2) begin
+                    fail($sformatf("%s: key at edge %0d dropped after keys were accepted again", what,
+                                   maybe_outcomes[i].edge_number));
+                end
+                if (state == 0) begin
+                    first_dropped = maybe_outcomes[i].edge_number;
+                end
+                state = 1;
+                last_dropped = maybe_outcomes[i].edge_number;
+            end else if (state == 1) begin
+                state = 2;
+            end
+        end
+        if (first_dropped < 0) begin
+            fail($sformatf("%s: no key was dropped", what));
+        end else if (last_dropped - first_dropped + 1 < MARCH_CYCLES) begin
+            fail($sformatf("%s: keys were dropped for %0d cycles, the test and sweep take at least %0d", what,
+                           last_dropped - first_dropped + 1, MARCH_CYCLES));
+        end
+        $display("%s: keys dropped from edge %0d to %0d", what, first_dropped, last_dropped);
+        maybe_outcomes.delete();
+    endtask
+
+    task automatic after_bist_checks(string what);
+        int unsigned free;
+        take_baseline();
+        expect_register(REG_BIST_RESULT, '1, 32'h0, {what, ", BIST_RESULT"});
+        expect_register(REG_STATUS, 32'h1f, 32'h0d, {what, ", STATUS"});
+        traffic(TRAFFIC_GAPS, 30);
+        wait_core(200);
+        push_command(ternary_clear(0, 10'd700));
+        push_command(rule_clear(5, 1, 10'd205));
+        push_command(node_write(3, 0, make_node(8'd0, '{3, 4}, random.next())));
+        wait_commands({what, ", commands after BIST"});
+        wait_core(100);
+    endtask
+
+    task automatic run_bist();
+        bit [31:0] status;
+        bit busy_seen;
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(150);
+        drain();
+        clear_flags();
+
+        version_floor = versions.clear_tables();
+        host_table = versions.latest_state().copy();
+        write_register(REG_CONTROL, 32'h1);
+        wait_bist("BIST", status, busy_seen);
+        if (!busy_seen) begin
+            fail("bist_busy was never seen");
+        end
+        if (!status[BIST_PASS]) begin
+            fail($sformatf("BIST fails, STATUS %h", status));
+        end
+        after_bist_checks("after BIST");
+        drain();
+        check_flags("after BIST");
+        check_counters("after BIST");
+    endtask
+
+    task automatic run_bist_busy();
+        bit [31:0] status;
+        bit busy_seen;
+        command_t open;
+        command_t waiting;
+        int unsigned clear_version;
+
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(150);
+        clear_flags();
+
+        // refused while a command is open
+        traffic(TRAFFIC_FULL);
+        wait_core(4);
+        ring_flush();
+        wait_commands("before BIST");
+        open = ternary_write(9, 10'd930, 12'd4000, 16'h0930, '0, '0);
+        push_first(open);
+        push_next(open.word[1]);
+        write_register(REG_CONTROL, 32'h1);
+        expect_bist_refused = 1;
+        for (int w = 2; w < 5; w++) begin
+            push_next(open.word[w]);
+        end
+        check_flags("BIST start with a command open");
+        clear_flags();
+
+        // refused while a command waits for a slot
+        write_register(REG_CONTROL, 32'h1);
+        expect_bist_refused = 1;
+        check_flags("BIST start with a command pending");
+        wait_core(300);
+        clear_flags();
+
+        // one idle cycle lets the command run, then BIST under keys in every cycle
+        idle_requests = 1;
+        wait_commands("before the accepted BIST start");
+        wait_mirror();
+        maybe_outcomes.delete();
+        bist_window = 1;
+        clear_version = versions.clear_tables();
+        host_table = versions.latest_state().copy();
+        write_register(REG_CONTROL, 32'h1);
+        for (int polls = 0; polls < 200; polls++) begin
+            read_register(REG_STATUS, status);
+            if (status[BIST_BUSY]) begin
+                break;
+            end
+        end
+        if (!status[BIST_BUSY]) begin
+            fail("BIST did not start under keys in every cycle");
+        end
+        waiting = rule_write(2, 2, make_rule(10'd931, 12'd4000, 16'h0931, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                            16'd0, 16'hffff, 8'd0, 1'b1));
+        pushes_refused = 1;
+        push_command(waiting);
+        pushes_refused = 0;
+        wait_bist("BIST under keys", status, busy_seen);
+        if (!status[BIST_PASS]) begin
+            fail($sformatf("BIST fails under keys, STATUS %h", status));
+        end
+        version_floor = clear_version;
+        bist_window = 0;
+        wait_core(RESULT_OVERDUE + 4);
+        check_gap("BIST under keys");
+        check_flags("push during BIST");
+        clear_flags();
+        after_bist_checks("after BIST under keys");
+        drain();
+        check_counters("after BIST under keys");
+    endtask
+
+    task automatic run_shift();
+        bit [1:0] phase;
+        int unsigned group;
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(150);
+        drain();
+
+        // outputs mean nothing from here until both resets
+        results_checked = 0;
+        ring_checked = 0;
+        pending.delete();
+        test_mode = 1'b1;
+        test_scan_en = 1'b1;
+        test_scan_in = 16'h5555;
+        #(test_period);
+        if (test_phase !== 2'b00) begin
+            fail($sformatf("test_phase %b before the first test_clk edge", test_phase));
+        end
+
+        // shift, each group's inputs changing as its own clock falls
+        for (int k = 1; k <= 400; k++) begin
+            test_clk = 1'b1;
+            #(test_period / 2.0);
+            phase[0] = ((k - 1) % 4) < 2;
+            phase[1] = ((k + 2) % 4) < 2;
+            if (test_phase !== phase) begin
+                fail($sformatf("test_phase %b after test_clk edge %0d, expected %b", test_phase, k, phase));
+            end
+            group = (k + 1) % 4;
+            test_scan_in[4 * group +: 4] = ~test_scan_in[4 * group +: 4];
+            test_clk = 1'b0;
+            #(test_period / 2.0);
+        end
+
+        // back to function
+        test_scan_en = 1'b0;
+        #(test_period);
+        test_mode = 1'b0;
+        #(test_period);
+        if (test_phase !== 2'b00 || test_scan_out !== 16'h0000) begin
+            fail($sformatf("test_phase %b and test_scan_out %h with test_mode low", test_phase, test_scan_out));
+        end
+        core_reset_assert();
+        ring_reset_assert();
+        wait_ring(8);
+        ring_checked = 1;
+        ring_reset_release();
+        wait_core(40);
+        results_checked = 1;
+        core_reset_release();
+        wait_ready("after shift");
+        take_baseline();
+        clear_flags();
+        load_small_tables();
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(300);
+        drain();
+        check_counters("after shift");
+    endtask
+
+    // scan outputs stay low in the functional modes
+    always @(negedge core_clk) begin
+        if (results_checked && !test_mode && test_scan_out !== 16'h0000) begin
+            fail($sformatf("test_scan_out %h while test_mode is low", test_scan_out));
+        end
+    end
+
+    initial begin
+        real limit_ns;
+        limit_ns = 200000.0;
+        #(limit_ns);
+        fail($sformatf("watchdog: the run passed %0.0f ns", limit_ns));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+    end
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        random = new(64'(seed));
+        traffic_random = new(64'(seed) + 64'd977);
+        versions = new();
+        host_table = new();
+        $display("steatite_pcl_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+
+        start_up();
+        case (test_name)
+            "workload": run_workload();
+            "updates": run_updates();
+            "ring": run_ring();
+            "fifo": run_fifo();
+            "core_reset": run_core_reset();
+            "ring_reset": run_ring_reset();
+            "bist": run_bist();
+            "bist_busy": run_bist_busy();
+            "shift": run_shift();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        drain();
+        ring_flush();
+
+        if (latency_seen < 0) begin
+            fail("no lookup result was seen");
+        end else begin
+            $display("FIGURE latency_cycles %0d", latency_seen);
+        end
+        foreach (pending[i]) begin
+            if (pending[i].mode == KEY_MUST) begin
+                fail($sformatf("no result for key tag %h sampled at edge %0d", pending[i].tag, pending[i].edge_number));
+            end
+        end
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
