@@ -74,17 +74,17 @@ place-picture: $(FLOW_PLACE_STAMP)
 		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_7_place_picture
 
 # floorplan, pin, macro and scan targets held against the placed design and the flow's settings
-FLOW_CHECK = FLOW_HOME=$(FLOW_HOME) $(FLOW_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
+FLOW_CHECK_COMMAND = FLOW_HOME=$(FLOW_HOME) $(FLOW_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
 
 flow-check: $(FLOW_PLACE_STAMP)
-	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv $(FLOW_CHECK) \
+	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv $(FLOW_CHECK_COMMAND) \
 		> $(FLOW_REPORTS)/3_place_check.txt 2>&1; then status=0; else status=1; fi; \
 	grep -v '^\[INFO' $(FLOW_REPORTS)/3_place_check.txt; exit $$status
 
 # the check must fail on a floorplan that breaks its rules, its unchained scan flop included
 flow-check-bad:
 	@mkdir -p $(FLOW_WORK)
-	if CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CONFIG=tests/cases/floorplan_bad.mk $(FLOW_CHECK) > $(FLOW_WORK)/check_bad.txt 2>&1; then \
+	if CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CONFIG=tests/cases/floorplan_bad.mk $(FLOW_CHECK_COMMAND) > $(FLOW_WORK)/check_bad.txt 2>&1; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	elif ! grep -q '^FAIL scan_coverage' $(FLOW_WORK)/check_bad.txt; then \
 		echo "check_floorplan did not fail the bad floorplan's unchained scan flop"; exit 1; \
