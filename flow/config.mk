@@ -57,3 +57,21 @@ export TNS_END_PERCENT    = 100
 # reports: the stock metrics time every path before repair, which takes minutes here
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# clock tree: wires on M5, SRAM clock pins hung on the register tree, ports timed from the built tree
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export CTS_SDC_FILE           = $(PROJECT_DIR)/sdc/flow.sdc
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -buf_list BUFx12_ASAP7_75t_L $(FLOW_CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route: fillers go in first, so the router sees them, and the clock subtrees are trimmed on
+# extracted wires
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_balance.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

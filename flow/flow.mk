@@ -95,3 +95,4 @@ flow-check-bad:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/steatite_pcl/$(FLOW_RUN) $(FLOW_WORK)/logs/asap7/steatite_pcl/$(FLOW_RUN) \
 		$(FLOW_WORK)/objects/asap7/steatite_pcl/$(FLOW_RUN) $(FLOW_REPORTS) $(FLOW_STAMPS)
+include flow/backend.mk
