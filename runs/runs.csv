@@ -9,3 +9,4 @@ r05,detailed placement,-164.8,-4839.9,16.6,0.100,,5406
 r05.2,detailed placement,-120.3,-3492.8,16.6,0.099,,5409
 r05.3,detailed placement,-78.2,-2876.9,16.6,0.099,,5397
 r06,detailed placement,-50.3,-256.1,16.6,0.100,,6730
+r07,detailed placement,27.3,0.0,-2.4,0.100,,6881
