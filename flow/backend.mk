@@ -55,7 +55,7 @@ route-picture: $(FLOW_FINAL_STAMP)
 # spread of the five clock subtrees and port register arrivals, on the routed design, or on the tree
 # with CLOCK_SKEW_STAGE=4_cts
 CLOCK_SKEW_STAGE ?= 6_final
-CLOCK_SKEW = FLOW_HOME=$(FLOW_HOME) $(FLOW_VIEWER) -exit -no_splash scripts/clock_skew.tcl
+CLOCK_SKEW = FLOW_HOME=$(FLOW_HOME) $(FLOW_OPENROAD) -exit -no_splash scripts/clock_skew.tcl
 
 clock-skew:
 	CLOCK_SKEW_DEF=$(FLOW_RESULTS)/$(CLOCK_SKEW_STAGE).def $(CLOCK_SKEW) | tee $(FLOW_REPORTS)/$(CLOCK_SKEW_STAGE)_clock_skew.txt

@@ -88,8 +88,5 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "after: [join [lmap mux $muxes { format "%s %.1f" $mux [below_mux $mux $subtree($mux)] }] {, }]"
 unset_case_analysis [get_ports test_mode]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
