@@ -117,9 +117,10 @@ freely.
 The ring master pushes three commands of two, one and two words, which
 together do not fit, so a command can be dropped on overflow. It can
 abandon a command, restart one command once and write one BIST start, and it
-abandons its open command at a ring reset. Up to two resets occur in a run,
-of either domain, in any order and at any point. A run starts with both
-domains idle and the FIFO empty.
+abandons its open command at a ring reset. Up to two resets occur in a run
+after power-on, of either domain, in any order and at any point. Each reset
+is held for any number of cycles, so the two resets can be asserted one
+alone, partly overlapping or one within the other.
 
 ============================ ========================== ==========================
 item                         block                      model
@@ -130,6 +131,22 @@ commands in one run          any                        3
 resets in one run            any                        2, of either domain
 BIST starts in one run       any                        1
 ============================ ========================== ==========================
+
+Power-on and resets
+~~~~~~~~~~~~~~~~~~~
+
+A run starts at power-on, with both resets asserted. Every register that has
+a reset holds its reset value. The registers without a reset
+(``commit_gray``, ``clear_request`` and the core's clear state) and the
+synchronizers that copy them (``commit_count_seen``, ``clear_request_seen``,
+``clear_ack_seen`` and ``core_needs_seen``) start with any value. There are
+3,072 such start states. The power-on resets end, in either order, only once
+every synchronizer shows its source. Later resets have no such bound.
+
+While a domain is in reset, its rules that the RTL holds in reset do not
+fire, and its synchronizers go on copying. The ring master pushes nothing
+and writes no BIST start while the ring is in reset. A core reset answers a
+BIST start that it sees at any time during the reset.
 
 Crossings
 ~~~~~~~~~
@@ -257,12 +274,15 @@ Results
 
 The models were run with ``make model`` on four threads, on one thread, and
 on four threads with three resets in a run instead of two (a scratch copy).
+The runs on one thread and with three resets, and the faults put back below,
+were made before the resets were held over several cycles and the run
+started at power-on.
 
 =================================== ======= ========== ============ ======= ========
 run                                 threads states     rules fired  time    result
 =================================== ======= ========== ============ ======= ========
 ``pipeline.m``, ``make model``      4       6,024      30,120       1 s     no error
-``commands.m``, ``make model``      4       2,041,896  12,334,067   24 s    no error
+``commands.m``, ``make model``      4       3,028,644  18,315,418   40 s    no error
 ``commands.m``                      1       2,041,896  12,334,067   44 s    no error
 ``commands.m`` with three resets    4       4,116,707  27,032,321   52 s    no error
 =================================== ======= ========== ============ ======= ========
@@ -292,6 +312,17 @@ core clears while it reads a command          C7       9     13,876     core rea
 raising the request keeps                     none     none  1,381,856  both liveness properties (61 s)
 ``ring_needs_clear``
 ============================================= ======== ===== ========== ==================================================
+
+On the model with held resets and power-on, a core reset that drops the
+acknowledge (C8) still fails, in 17 steps and 540,792 states on one thread,
+at "clear discarded a command with no reset". A scratch copy that gives the
+clear state and ``clear_request`` a power-on state whenever a side is in
+reset and its synchronizer shows the other side in reset also fails, in 31
+steps on four threads at the same assertion. A later core reset takes the
+power-on state from an old copy of the ring reset and drops an acknowledge
+that the ring side has acted on, which is C8 again. The copy of the other
+side's reset can be stale at any later reset, so such a power-on state is
+not safe with unbounded synchronizer delays.
 
 Decisions
 ---------

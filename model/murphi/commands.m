@@ -38,6 +38,7 @@ var
   ring_needs_clear: boolean;
   clear_request: boolean;
   bist_request: boolean;
+  ring_in_reset: boolean;
 
   -- synchronizer outputs in the ring domain
   read_pointer_seen: PointerT;
@@ -65,6 +66,7 @@ var
   map_busy: boolean;
   slot_wanted: boolean;
   writes_busy: boolean;
+  core_in_reset: boolean;
 
   -- synchronizer outputs in the core domain
   commit_count_seen: PointerT;
@@ -82,6 +84,8 @@ var
 
   last_done: DoneT;
   core_reset_pending: boolean;
+  -- both resets are still held from power-on
+  power_on: boolean;
 
 function Length(c: CommandIdT): LengthT;
 begin
@@ -235,7 +239,7 @@ end;
 
 ruleset first: boolean do
   rule "push"
-    host_command <= COMMANDS & first = (host_words = 0)
+    !ring_in_reset & host_command <= COMMANDS & first = (host_words = 0)
   ==>
   begin
     if first then
@@ -274,7 +278,7 @@ begin
 end;
 
 rule "BIST start"
-  bist_starts < BIST_STARTS
+  !ring_in_reset & bist_starts < BIST_STARTS
 ==>
 begin
   bist_starts := bist_starts + 1;
@@ -285,12 +289,24 @@ begin
 end;
 
 -- resets
+-- a reset is held over any number of cycles of its own domain
+
+-- the power-on resets are held together until every synchronizer has copied
+-- its source, and later resets have no such bound
+function Settled(): boolean;
+begin
+  return commit_count_seen = commit_count & clear_request_seen = clear_request
+    & bist_request_seen = bist_request & read_pointer_seen = read_pointer
+    & clear_ack_seen = clear_ack & core_needs_seen = core_needs_clear
+    & bist_reply_seen = bist_reply;
+end;
 
 rule "ring reset"
-  resets < RESETS
+  !ring_in_reset & resets < RESETS
 ==>
 begin
   resets := resets + 1;
+  ring_in_reset := true;
   host_clean := false;
   if host_words != 0 then
     host_command := host_command + 1;
@@ -311,11 +327,20 @@ begin
   bist_request := false;
 end;
 
+rule "ring reset ends"
+  ring_in_reset & (!power_on | Settled())
+==>
+begin
+  power_on := false;
+  ring_in_reset := false;
+end;
+
 rule "core reset"
-  resets < RESETS
+  !core_in_reset & resets < RESETS
 ==>
 begin
   resets := resets + 1;
+  core_in_reset := true;
   host_clean := false;
 
   -- no word written before a core reset may be read after it
@@ -328,7 +353,6 @@ begin
   end;
   read_pointer := 0;
   started_count := 0;
-  -- a start seen during the reset is answered with no test and no refusal
   control := INIT;
   bist_busy := false;
   bist_reply := bist_request_seen;
@@ -341,6 +365,22 @@ begin
   map_busy := false;
   slot_wanted := false;
   writes_busy := false;
+end;
+
+-- a start seen during the reset is answered with no test and no refusal
+rule "core in reset follows the BIST request"
+  core_in_reset & bist_reply != bist_request_seen
+==>
+begin
+  bist_reply := bist_request_seen;
+end;
+
+rule "core reset ends"
+  core_in_reset & (!power_on | Settled())
+==>
+begin
+  power_on := false;
+  core_in_reset := false;
 end;
 
 -- synchronizers, each of any delay and independent of the others
@@ -405,7 +445,7 @@ end;
 -- ring side clear handshake
 
 rule "ring raises the clear request"
-  !clear_request & (ring_needs_clear | core_needs_seen) & !clear_ack_seen
+  !ring_in_reset & !clear_request & (ring_needs_clear | core_needs_seen) & !clear_ack_seen
 ==>
 begin
   ring_needs_clear := false;
@@ -428,7 +468,7 @@ begin
 end;
 
 rule "ring takes the BIST reply"
-  bist_request & bist_reply_seen
+  !ring_in_reset & bist_request & bist_reply_seen
 ==>
 begin
   bist_request := false;
@@ -437,7 +477,7 @@ end;
 -- core side clear handshake
 
 rule "core clears"
-  control != BIST & !clear_ack & clear_request_seen & !Reading()
+  !core_in_reset & control != BIST & !clear_ack & clear_request_seen & !Reading()
 ==>
 begin
   Discard();
@@ -450,7 +490,7 @@ begin
 end;
 
 rule "core drops the acknowledge"
-  clear_ack & !clear_request_seen & commit_count_seen = 0
+  !core_in_reset & clear_ack & !clear_request_seen & commit_count_seen = 0
 ==>
 begin
   clear_ack := false;
@@ -459,7 +499,7 @@ end;
 -- core control and BIST
 
 rule "initialization ends"
-  control = INIT
+  !core_in_reset & control = INIT
 ==>
 begin
   control := READY;
@@ -470,7 +510,7 @@ begin
 end;
 
 rule "core answers the BIST"
-  reply_due & !bist_reply & FifoEmpty()
+  !core_in_reset & reply_due & !bist_reply & FifoEmpty()
 ==>
 begin
   reply_due := false;
@@ -478,14 +518,14 @@ begin
 end;
 
 rule "core arms the BIST start"
-  !bist_armed & !bist_request_seen
+  !core_in_reset & !bist_armed & !bist_request_seen
 ==>
 begin
   bist_armed := true;
 end;
 
 rule "core decides the BIST start"
-  control = READY & bist_request_seen & !bist_reply & !reply_due
+  !core_in_reset & control = READY & bist_request_seen & !bist_reply & !reply_due
 ==>
 begin
   if bist_armed & FifoEmpty() & engine = IDLE then
@@ -499,7 +539,7 @@ begin
 end;
 
 rule "march"
-  control = BIST & !ring_selected
+  !core_in_reset & control = BIST & !ring_selected
 ==>
 begin
   assert !AnyCommitted() "march overwrote a committed command";
@@ -508,7 +548,7 @@ begin
 end;
 
 rule "core drops the BIST reply"
-  bist_reply & !bist_request_seen
+  !core_in_reset & bist_reply & !bist_request_seen
 ==>
 begin
   bist_reply := false;
@@ -517,7 +557,7 @@ end;
 -- engine reads
 
 rule "engine reads a header"
-  control = READY & engine = IDLE & CommandReady()
+  !core_in_reset & control = READY & engine = IDLE & CommandReady()
 ==>
 begin
   assert Committed(read_pointer) "core read a word that is not a committed command word";
@@ -535,7 +575,7 @@ begin
 end;
 
 rule "engine reads the following word"
-  engine = BODY
+  !core_in_reset & engine = BODY
 ==>
 begin
   assert Committed(read_pointer) "core read a word that is not a committed command word";
@@ -550,7 +590,7 @@ end;
 -- engine units
 
 rule "map answers"
-  map_busy
+  !core_in_reset & map_busy
 ==>
 begin
   assert message = NONE "map data over a pending message";
@@ -559,7 +599,7 @@ begin
 end;
 
 rule "idle slot"
-  slot_wanted
+  !core_in_reset & slot_wanted
 ==>
 begin
   assert message = NONE "slot over a pending message";
@@ -568,7 +608,7 @@ begin
 end;
 
 rule "last write lands"
-  writes_busy
+  !core_in_reset & writes_busy
 ==>
 begin
   assert message = NONE "write done over a pending message";
@@ -577,7 +617,7 @@ begin
 end;
 
 rule "engine takes a message"
-  message != NONE
+  !core_in_reset & message != NONE
 ==>
 begin
   switch engine
@@ -602,39 +642,45 @@ begin
   message := NONE;
 end;
 
-startstate
+-- power-on: both domains in reset, and every register without a reset and
+-- every synchronizer of one holds any value
+ruleset gray: PointerT; gray_seen: PointerT; handshake: 0..2;
+        request: boolean; request_seen: boolean; ack_seen: boolean; needs_seen: boolean do
+startstate "power-on"
 begin
   write_pointer := 0;
   commit_pointer := 0;
   words_remaining := 0;
-  commit_count := 0;
-  ring_needs_clear := false;
-  clear_request := false;
+  commit_count := gray;
+  ring_needs_clear := true;
+  clear_request := request;
   bist_request := false;
+  ring_in_reset := true;
   read_pointer_seen := 0;
-  clear_ack_seen := false;
-  core_needs_seen := false;
+  clear_ack_seen := ack_seen;
+  core_needs_seen := needs_seen;
   bist_reply_seen := false;
   ring_selected := true;
   undefine fifo;
 
   read_pointer := 0;
   started_count := 0;
-  core_needs_clear := false;
-  clear_ack := false;
-  control := READY;
+  core_needs_clear := handshake != 2;
+  clear_ack := handshake = 2;
+  control := INIT;
   bist_busy := false;
   bist_reply := false;
   reply_due := false;
-  bist_armed := true;
+  bist_armed := false;
   engine := IDLE;
   undefine command;
   message := NONE;
   map_busy := false;
   slot_wanted := false;
   writes_busy := false;
-  commit_count_seen := 0;
-  clear_request_seen := false;
+  core_in_reset := true;
+  commit_count_seen := gray_seen;
+  clear_request_seen := request_seen;
   bist_request_seen := false;
 
   host_command := 1;
@@ -647,7 +693,9 @@ begin
   restarts := 0;
   bist_starts := 0;
   last_done := 0;
-  core_reset_pending := false;
+  core_reset_pending := true;
+  power_on := true;
+end;
 end;
 
 -- keeps the finished run from counting as a deadlock
