@@ -10,3 +10,6 @@ r05.2,detailed placement,-120.3,-3492.8,16.6,0.099,,5409
 r05.3,detailed placement,-78.2,-2876.9,16.6,0.099,,5397
 r06,detailed placement,-50.3,-256.1,16.6,0.100,,6730
 r07,detailed placement,27.3,0.0,-2.4,0.100,,6881
+r08,clock tree,3.9,0.0,3.5,,,
+r09,detailed route (stopped),11.6,0.0,-53.6,0,302,
+r10,final (GDS),-8.3,-207.1,5.3,0,0,8346
