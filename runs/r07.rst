@@ -105,9 +105,15 @@ So the scan inputs, scan enables, lockup latches, scan output gates and the
 moves between muxes are proved, and the 82 gate copies are what the checker
 cannot relate. Each copy has an enable latch of its own, which can power up
 apart from the original's. The same netlist was run with the job settings
-``cloned_gates: allow`` and ``settle_ticks: 1``, and neither reached a
-verdict within the budget. CI's equivalence step stays red until the job
-takes a setting that relates gate copies, or the copies are given up.
+``cloned_gates: allow``, ``settle_ticks: 1``, ``mode: settled`` and
+``clock_gates: as_enables``, one at a time, and none reached a verdict within
+the budget. CI's equivalence step stays red until the job takes a setting
+that relates gate copies, or the copies are given up.
+
+``make ci`` on this state ended with 5 passed and 2 failed in 25.5 minutes.
+The equivalence step failed as above, and the bench failed on its ring_reset
+test and a pending row that no longer fails. Synthesis, placement, the early
+sign-off, the checks (SLVT share and floorplan) and the selftest passed.
 
 The scan ports' hold (-2.4 ps) is left to the repair after the clock tree.
 Scan shifting and capture of the r07 netlist were not simulated here.
