@@ -29,7 +29,7 @@ module steatite_pcl #(
     output logic [1:0]   test_phase
 );
 
-    localparam int RING_GROUP = 2;
+    localparam int RING_GROUP = 3;
 
     // clocks and scan enables
     logic [3:0] shift_clk;

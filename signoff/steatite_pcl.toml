@@ -40,6 +40,11 @@ model = ["macros/fakeram7_256x256.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, added by the scan stitching, hold a chain's bit for half a cycle where it passes between the ring and core subtrees of one group"
+
 [[inserted]]
 hold = { test_mode = 0, test_scan_en = 0 }
 ports = ["test_scan_in", "test_scan_out"]
