@@ -60,8 +60,10 @@ hold repair had already put four buffers on each key input::
   262.9 1096.2   clock network delay (propagated)
    -7.6   slack (VIOLATED)
 
-Read with the functional constraints at SS alone, as sign-off reads them,
-the reference lands at the 245.9 ps mean and the same ports keep +11.9 ps.
+Read with the functional constraints at SS alone in OpenROAD, as sign-off
+reads them, the mean is 245.9 ps and the same ports keep +11.9 ps. The
+router reads the same mean through the sign-off helper as 304.0 ps, so the
+flow's port figures are about 20 ps worse than sign-off's.
 The worst register path is the level 1 node SRAM address at +4.9 ps.
 
 Hold repair took 15,984 buffers, 1,600 um2 or a fifth of the final cell

@@ -13,3 +13,4 @@ r07,detailed placement,27.3,0.0,-2.4,0.100,,6881
 r08,clock tree,3.9,0.0,3.5,,,
 r09,detailed route (stopped),11.6,0.0,-53.6,0,302,
 r10,final (GDS),-8.3,-207.1,5.3,0,0,8346
+r11,final (GDS),-12.1,-44.4,6.5,0,0,8531
