@@ -137,36 +137,94 @@ if {[llength $ring_flops] > $quota($ring_group)} {
   error "[llength $ring_flops] ring flops do not fit in group $ring_group of $quota($ring_group)"
 }
 
-# bands: core flops west to east, each group filled to its quota
-set core_flops {}
-foreach inst $flops {
-  if {$flop_domain($inst) == "core"} {
-    lappend core_flops [list $flop_x($inst) $flop_y($inst) $inst]
+# groups filled west to east by mean x, clock gates whole
+# A gate that would overfill a group starts the next one, and the balance below fills the gap.
+set units {}
+dict for {gate gated} $gate_flops {
+  if {$flop_domain([lindex $gated 0]) == "core"} {
+    set sum_x 0.0
+    foreach inst $gated {
+      set sum_x [expr {$sum_x + $flop_x($inst)}]
+    }
+    lappend units [list [expr {$sum_x / [llength $gated]}] $gated]
   }
 }
-set core_flops [lsort -real -index 0 $core_flops]
-set next 0
+foreach inst $flops {
+  if {$flop_domain($inst) == "core" && $flop_gate($inst) == ""} {
+    lappend units [list $flop_x($inst) [list $inst]]
+  }
+}
+set units [lsort -real -index 0 $units]
+
 for {set group 0} {$group < 4} {incr group} {
-  set count $quota($group)
-  if {$group == $ring_group} {
-    set count [expr {$count - [llength $ring_flops]}]
+  set capacity($group) $quota($group)
+  set count($group) 0
+}
+set capacity($ring_group) [expr {$quota($ring_group) - [llength $ring_flops]}]
+set group 0
+foreach unit $units {
+  set unit_flops [lindex $unit 1]
+  while {$group < 3 && $count($group) + [llength $unit_flops] > $capacity($group)} {
+    incr group
   }
-  set members($group) {}
-  foreach entry [lrange $core_flops $next [expr {$next + $count - 1}]] {
-    set inst [lindex $entry 2]
+  foreach inst $unit_flops {
     set flop_group($inst) $group
-    lappend members($group) $inst
   }
-  set band_west($group) [lindex $core_flops $next 0]
-  set band_east($group) [lindex $core_flops [expr {$next + $count - 1}] 0]
-  incr next $count
+  incr count($group) [llength $unit_flops]
 }
 foreach inst $ring_flops {
   set flop_group($inst) $ring_group
-  lappend members($ring_group) $inst
+}
+incr count($ring_group) [llength $ring_flops]
+
+# balance by ungated core flops, nearest the edge first
+# Pushes east run west to east and pulls west run east to west, so a group can pass on flops that it
+# has just received. Fixed flops (the port registers) never move.
+set surplus 0
+set pushes {}
+set pulls {}
+for {set group 0} {$group < 3} {incr group} {
+  incr surplus [expr {$count($group) - $quota($group)}]
+  if {$surplus > 0} {
+    lappend pushes [list $group [expr {$group + 1}] $surplus]
+  } elseif {$surplus < 0} {
+    set pulls [linsert $pulls 0 [list [expr {$group + 1}] $group [expr {-$surplus}]]]
+  }
+}
+for {set group 0} {$group < 4} {incr group} {
+  set moved_x($group) {}
+}
+foreach move [concat $pushes $pulls] {
+  lassign $move from to number
+  set candidates {}
+  foreach inst $flops {
+    if {$flop_group($inst) == $from && $flop_domain($inst) == "core" && $flop_gate($inst) == "" && ![$inst isFixed]} {
+      lappend candidates [list $flop_x($inst) $inst]
+    }
+  }
+  set candidates [lsort -real [expr {$to > $from ? "-decreasing" : "-increasing"}] -index 0 $candidates]
+  if {[llength $candidates] < $number} {
+    error "scan groups: group $from has [llength $candidates] ungated flops to give group $to, $number needed"
+  }
+  foreach entry [lrange $candidates 0 [expr {$number - 1}]] {
+    set flop_group([lindex $entry 1]) $to
+    lappend moved_x($to) [lindex $entry 0]
+  }
 }
 
-# flop clocks: a flop on a mux moves to its group's mux, a gated flop to its group's copy of the gate
+for {set group 0} {$group < 4} {incr group} {
+  set members($group) {}
+}
+foreach inst $flops {
+  lappend members($flop_group($inst)) $inst
+}
+for {set group 0} {$group < 4} {incr group} {
+  if {[llength $members($group)] != $quota($group)} {
+    error "scan groups: group $group holds [llength $members($group)] flops, $quota($group) needed"
+  }
+}
+
+# flop clocks: an ungated core flop moves to its group's mux, and SE takes the group's scan enable
 foreach inst $flops {
   set group $flop_group($inst)
   if {$flop_domain($inst) == "core" && $flop_gate($inst) == ""} {
@@ -179,7 +237,25 @@ foreach inst $flops {
   $iterm connect $scan_enable($group)
 }
 
-# clock gates without scan flops (the FIFO write clock) follow the band that they stand in
+# each clock gate moves whole to the group of its registers
+dict for {gate gated} $gate_flops {
+  set group $flop_group([lindex $gated 0])
+  foreach inst $gated {
+    if {$flop_group($inst) != $group} {
+      error "scan groups: clock gate [plain_name $gate] has registers in groups $group and $flop_group($inst)"
+    }
+  }
+  if {$flop_domain([lindex $gated 0]) == "core"} {
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect $mux_net($group)
+  }
+  set iterm [$gate findITerm SE]
+  $iterm disconnect
+  $iterm connect $scan_enable($group)
+}
+
+# clock gates without scan flops (the FIFO write clock) follow the quarter of the flops that they stand in
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gate_flops $inst]} {
     continue
@@ -190,58 +266,15 @@ foreach inst [$block getInsts] {
   }
   set x [lindex [centre $inst] 0]
   set group 0
-  while {$group < 3 && $x > $band_east($group)} {
-    incr group
+  foreach edge $quartile_edges {
+    if {$x >= $edge} {
+      incr group
+    }
   }
   set iterm [$inst findITerm CLK]
   $iterm disconnect
   $iterm connect $mux_net($group)
 }
-
-# clock gates whose registers lie in several groups are copied, one for each group, with the same enable
-set cloned 0
-dict for {gate gated} $gate_flops {
-  set counts [dict create]
-  foreach inst $gated {
-    dict incr counts $flop_group($inst)
-  }
-  set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
-  set home [lindex $ranked 0]
-  set clock_net [[$gate findITerm CLK] getNet]
-  set ring_gate [expr {[dict get $mux_root $clock_net] == "ring"}]
-  foreach {group count} $ranked {
-    if {$group == $home} {
-      set copy $gate
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_group$group"]
-      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
-      set gated_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_group$group"]
-      [$copy findITerm GCLK] connect $gated_net
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach inst $gated {
-        if {$flop_group($inst) == $group} {
-          set iterm [$inst findITerm CLK]
-          $iterm disconnect
-          $iterm connect $gated_net
-          set sum_x [expr {$sum_x + $flop_x($inst)}]
-          set sum_y [expr {$sum_y + $flop_y($inst)}]
-        }
-      }
-      place_at $copy [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      incr cloned
-    }
-    if {!$ring_gate} {
-      set iterm [$copy findITerm CLK]
-      $iterm disconnect
-      $iterm connect $mux_net($group)
-    }
-    set iterm [$copy findITerm SE]
-    $iterm disconnect
-    $iterm connect $scan_enable($group)
-  }
-}
-puts "scan stitch: $cloned clock gates copied into a second group"
 
 # the ring mux shifts with the group that holds the ring registers
 set iterm [$ring_mux findITerm B1]
@@ -268,7 +301,7 @@ while {$again} {
 }
 puts "scan stitch: $removed unloaded buffers removed"
 
-# chain order: each chain takes a quarter of its band by x, runs north on the west half of it and south
+# chain order: each chain takes a quarter of its group by x, runs north on the west half of it and south
 # on the east half, so both ends lie near the south pins; ring flops go together at the north turn
 proc serpentine_sort {entries direction} {
   set stripe 2.16
@@ -384,14 +417,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $record
 
-# groups and chains
+# groups and chains, with the x range of each group's middle 80% and its share of its own quarter
 set summary [open $::env(RESULTS_DIR)/scan_groups.txt w]
 puts $summary "ring registers in group $ring_group: [llength $ring_flops] (band votes $ring_votes)"
+puts $summary [format "quarter edges by flop x: %.2f %.2f %.2f um" {*}$quartile_edges]
 for {set group 0} {$group < 4} {incr group} {
+  set xs [lsort -real [lmap inst $members($group) { set flop_x($inst) }]]
+  set last [expr {[llength $xs] - 1}]
+  set low($group) [lindex $xs [expr {int(0.1 * $last)}]]
+  set high($group) [lindex $xs [expr {int(0.9 * $last)}]]
+  set inside 0
+  foreach x $xs {
+    set quarter 0
+    foreach edge $quartile_edges {
+      if {$x >= $edge} {
+        incr quarter
+      }
+    }
+    if {$quarter == $group} {
+      incr inside
+    }
+  }
   set lengths [lmap chain {0 1 2 3} { llength $chain_order([expr {4 * $group + $chain}]) }]
-  puts $summary [format "group %d: band x %.2f to %.2f um, %d flops, chains %s" \
-    $group $band_west($group) $band_east($group) [llength $members($group)] $lengths]
+  puts $summary [format "group %d: %d flops, chains %s, mean x %.2f um, middle 80%% %.2f to %.2f um, %.0f%% in its quarter" \
+    $group [llength $xs] $lengths [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $low($group) $high($group) \
+    [expr {100.0 * $inside / [llength $xs]}]]
+  if {[llength $moved_x($group)] > 0} {
+    puts $summary [format "  %d ungated flops moved in from x %.2f to %.2f um" [llength $moved_x($group)] \
+      [tcl::mathfunc::min {*}$moved_x($group)] [tcl::mathfunc::max {*}$moved_x($group)]]
+  }
 }
-puts $summary "lockup latches: $latches, clock gates copied: $cloned"
+for {set group 1} {$group < 4} {incr group} {
+  set previous [expr {$group - 1}]
+  puts $summary [format "groups %d and %d overlap by %.2f um" $previous $group [expr {max(0.0, $high($previous) - $low($group))}]]
+}
+puts $summary "lockup latches: $latches, clock gates: [dict size $gate_flops], none copied"
 close $summary
 puts [exec cat $::env(RESULTS_DIR)/scan_groups.txt]

@@ -504,38 +504,74 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     "[llength $differ] chains differ in length or output parity from $::env(CHECK_CHAINS) $differ"
 }
 
-# bands: the core flops of each group lie west of the next group's, within the detailed placer's moves
-set band_tolerance 5.0
-set bands {}
-set overlaps {}
+# bands: group sizes for balanced chains, groups in order west to east by mean x
+# The ternary entries span the west third, so the groups there overlap. The overlap and each group's
+# share of its own quarter of the flops are reported, not limited.
+set chain_floor [expr {[llength $scan_flops] / 16}]
+set chain_ceiling [expr {($chain_floor * 16 == [llength $scan_flops]) ? $chain_floor : $chain_floor + 1}]
+set all_x [lsort -real [lmap inst $scan_flops { lindex [inst_centre $inst] 0 }]]
+set quartile_edges [lmap quarter {1 2 3} { lindex $all_x [expr {$quarter * [llength $all_x] / 4}] }]
 for {set group 0} {$group < 4} {incr group} {
-  set band_west($group) 1e9
-  set band_east($group) -1e9
-  set group_flops($group) 0
+  set group_x($group) {}
 }
 foreach inst $scan_flops {
-  set group $flop_group($inst)
-  if {$group < 0} {
-    continue
+  if {$flop_group($inst) >= 0} {
+    lappend group_x($flop_group($inst)) [lindex [inst_centre $inst] 0]
   }
-  incr group_flops($group)
-  if {$flop_domain($inst) == "ring"} {
-    continue
-  }
-  set x [lindex [inst_centre $inst] 0]
-  set band_west($group) [expr {min($band_west($group), $x)}]
-  set band_east($group) [expr {max($band_east($group), $x)}]
 }
+set bands {}
+set band_faults {}
+set previous_mean -1e9
 for {set group 0} {$group < 4} {incr group} {
-  lappend bands [format "%d: %.1f to %.1f um, %d flops" $group $band_west($group) $band_east($group) $group_flops($group)]
-  if {$group > 0 && $band_east([expr {$group - 1}]) > $band_west($group) + $band_tolerance} {
-    lappend overlaps [format "%d and %d by %.1f um" [expr {$group - 1}] $group [expr {$band_east([expr {$group - 1}]) - $band_west($group)}]]
+  set xs [lsort -real $group_x($group)]
+  set count [llength $xs]
+  if {$count < 4 * $chain_floor || $count > 4 * $chain_ceiling} {
+    lappend band_faults "group $group holds $count flops"
+  }
+  if {$count == 0} {
+    set low($group) 0.0
+    set high($group) 0.0
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$xs] / $count}]
+  if {$mean <= $previous_mean} {
+    lappend band_faults [format "group %d lies west of group %d" $group [expr {$group - 1}]]
+  }
+  set previous_mean $mean
+  set last [expr {$count - 1}]
+  set low($group) [lindex $xs [expr {int(0.1 * $last)}]]
+  set high($group) [lindex $xs [expr {int(0.9 * $last)}]]
+  set inside 0
+  foreach x $xs {
+    set quarter 0
+    foreach edge $quartile_edges {
+      if {$x >= $edge} {
+        incr quarter
+      }
+    }
+    if {$quarter == $group} {
+      incr inside
+    }
+  }
+  lappend bands [format "%d: %d flops, mean x %.1f um, middle 80%% %.1f to %.1f um, %.0f%% in its quarter" \
+    $group $count $mean $low($group) $high($group) [expr {100.0 * $inside / $count}]]
+}
+set overlaps [lmap group {1 2 3} { format %.1f [expr {max(0.0, $high([expr {$group - 1}]) - $low($group))}] }]
+
+# clock gates stay whole: no copy of a gate for a second group
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    if {[regexp {_group\d+$} [$inst getName]]} {
+      incr copies
+      lappend band_faults "[$inst getName] is a copy of a clock gate"
+    }
   }
 }
-set counts [lmap group {0 1 2 3} { set group_flops($group) }]
-result [expr {[llength $overlaps] == 0 && [tcl::mathfunc::min {*}$counts] > 0
-    && [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 4}] scan_bands \
-  "[join $bands {; }]; overlaps beyond $band_tolerance um: [llength $overlaps] $overlaps"
+result [expr {[llength $band_faults] == 0}] scan_bands \
+  "[join $bands {; }]; overlaps of neighbours $overlaps um; $gates clock gates, $copies copied; [llength $band_faults] faults [lrange $band_faults 0 3]"
 
 # groups that the constraints time the ports against: key, result and core reset in group 0, ring in group 3
 set port_group 0
