@@ -185,11 +185,72 @@ Scan
 After the floorplan every DFFHQNx\ *n* whose clock comes from one of the
 five muxes, through buffers, inverters and clock gates, is replaced by
 SDFHx\ *n* of the same threshold voltage. D, CLK and QN keep their nets and
-the instance keeps its name. SE is tied to the scan enable of the mux's
-group, the net that drives the test enables of that group's clock gates.
-SI stays open until the chains are stitched after the first global
-placement. The divider flops and the four scan enable flops are clocked
-directly by test_clk and the shift clocks, so they stay plain flops.
+the instance keeps its name. The divider flops and the four scan enable
+flops are clocked directly by test_clk and the shift clocks, so they stay
+plain flops.
+
+The chains are stitched after the first global placement, before the
+resizer and the detailed placer (``flow/scan_stitch.tcl``).
+
+Scan groups
+~~~~~~~~~~~
+
+The 16 chains must differ in length by at most one flop, so each group
+holds four chains of 727 or 728 flops. Groups 0 and 1 hold 2,912 flops and
+groups 2 and 3 hold 2,908. A clock gate is never split between groups,
+because a copy of a gate has an enable latch of its own, which the
+equivalence check cannot relate to the original. The groups are formed in
+three steps:
+
+1. the 293 ring registers join the group whose quarter of the flops, by x,
+   holds most of them (group 3), and the ring mux takes that group's shift
+   clock;
+2. the clock gates, each with all of its registers, and the ungated core
+   flops are sorted by mean x and fill the groups from the west. A gate
+   that would overfill a group goes to the next one;
+3. ungated core flops (those directly on a core mux) are moved between
+   neighbouring groups, nearest the shared edge first, until every group
+   holds its exact count. Fixed flops, such as the port registers, are
+   never moved.
+
+Every flop and clock gate is then connected to its group's mux, and every
+SE pin and clock gate test enable to its group's scan enable.
+
+The groups are vertical bands in the east half only. Each of the 24
+ternary entries has one clock gate for its 257 registers, and these are
+spread over the west third of the core at the height of their key bits
+(x from 3 to 55 um). Whole gates therefore cannot be cut at a vertical
+edge, and groups 0, 1 and 2 share that area. Groups 0 and 1 also contain
+almost no ungated flops, so 549 flops from x = 48 to 64 um are passed west
+to fill them.
+
+===== ====== ========== ===================== ==================
+group flops  mean x     middle 80% of x (um)  in its own quarter
+===== ====== ========== ===================== ==================
+0     2,912  25.2 um    4.3 to 49.1           45%
+1     2,912  27.8 um    11.6 to 45.8          40%
+2     2,908  39.3 um    14.3 to 64.4          42%
+3     2,908  106.0 um   57.1 to 132.5         83%
+===== ====== ========== ===================== ==================
+
+The quarters are cut at x = 21.5, 37.6 and 60.4 um. Neighbouring groups
+overlap by 37.5, 31.4 and 7.3 um, measured between the middle 80% of
+each. Separate bands in the west would need the ternary entries placed in
+columns, each entry's registers within a quarter of the array's width.
+
+Chains
+~~~~~~
+
+Each chain takes a quarter of its group's flops by x, runs north through
+the west half of that strip and south through the east half, so both ends
+lie near the scan pins on the south edge. Ring flops of a chain are kept
+together at the north turn. Where a chain passes between the ring and core
+subtrees, a lockup latch (DLLx1, on the launching side's clock) is
+inserted. No chain ends on a synchronizer's first stage. Each
+test_scan_out is driven by an AND2 of the last flop and test_mode. The
+chain order and the inversion at every position (SDFHx1 has only QN) are
+written to ``scan_chains.tsv`` in the run's results, for the scan
+simulation.
 
 Checks
 ------
@@ -206,9 +267,14 @@ settings to the floorplan:
 - every key and result register within 20 um of its pin, and the five
   clock muxes within 15 um of core_clk;
 - MAX_ROUTING_LAYER set to M7;
-- only the divider and scan enable flops left as plain flops, and, once
-  the chains are stitched, 16 chains from test_scan_in to test_scan_out
-  that differ in length by at most one flop.
+- only the divider and scan enable flops left as plain flops;
+- 16 chains from test_scan_in to test_scan_out that differ in length by at
+  most one flop, with every scan flop in exactly one chain of its own
+  group and a lockup latch at each pass between the ring and core
+  subtrees;
+- groups of four chains each, in order from west to east by mean x, with
+  no copied clock gate. The overlap of the groups and each group's share
+  of its own quarter are reported, not limited.
 
 ``make flow-check`` runs it on the placed design, and
 ``make flow-check-bad`` shows it failing on a bad floorplan
