@@ -88,6 +88,57 @@ foreach entry $macro_clocks {
 }
 puts "macro clock buffers: $macro_buffers"
 
+# A macro clock taken beside its pin can still stand far from the registers that launch its address, on
+# another branch (53 ps early at the level 1 node SRAM in r11). Its buffer is moved to the branch whose
+# registers arrive nearest to the mean of the launching registers of its worst address paths.
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  set macro_name [[$iterm getInst] getName]
+  set times {}
+  foreach path [find_timing_paths -path_delay max -to [get_pins -quiet "$macro_name/*addr_in*"] \
+                  -group_path_count 20 -endpoint_path_count 1] {
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend times [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  set buffer [driver_of [$iterm getNet]]
+  if {[llength $times] == 0 || $buffer == "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+    continue
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best ""
+  set best_gap -1
+  foreach leaf [register_leaves $net] {
+    foreach sink [$leaf getITerms] {
+      if {![$sink isOutputSignal] && [[$sink getMTerm] getName] == "CLK"} {
+        set gap [expr {abs([get_property [get_pins "[[$sink getInst] getName]/CLK"] arrival_max_rise] - $target)}]
+        if {$best_gap < 0 || $gap < $best_gap} {
+          set best $leaf
+          set best_gap $gap
+        }
+        break
+      }
+    }
+  }
+  if {$best == ""} {
+    continue
+  }
+  set leaf_buffer [[driver_of $best] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  set input [[$buffer getInst] findITerm A]
+  $input disconnect
+  $input connect [[$leaf_buffer findITerm A] getNet]
+  puts [format "%-56s clock moved to the branch of %s, %.1f ps from its launching registers" $macro_name \
+    [$best getName] $best_gap]
+}
+unset_case_analysis [get_ports test_mode]
+
 # The tree builder evens out the core subtrees with buffers ahead of some muxes, where the shift clocks
 # do not pass. Those muxes go back onto the clock port's net, and the delay is made up below them.
 set port_net [[$block findBTerm core_clk] getNet]
