@@ -87,11 +87,13 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(PLACED_NETLIST) $(SYNTH_LIBS)
 eqcheck: $(EQUIV_DIR)/passed
 
 # sign-off
+SIGNOFF_CORES ?= 4
+
 bench:
-	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
 
 early: $(PLACED_DEF)
-	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
 
 FLOW_FINAL_TARGET ?= final
 
@@ -117,13 +119,38 @@ selftest:
 	$(MAKE) --no-print-directory flow-check-bad
 
 # continuous integration
-CI_STEPS := bench synth place eqcheck early check selftest
+# The bench and the self-tests run beside the flow, each lane on four cores, so CI takes the longer lane's
+# time. Each step's output goes to its own log, printed in step order at the end.
+CI_DIR := $(BUILD)/ci
+CI_BENCH_LANE := bench selftest
+CI_FLOW_LANE := synth place eqcheck early check
 
 ci:
-	@passed=0; failed=0
-	for step in $(CI_STEPS); do
+	@rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	lane() {
+		for step in "$$@"; do
+			start=$$SECONDS
+			if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=passed; else result=failed; fi
+			echo "$$result $$((SECONDS - start))" > $(CI_DIR)/$$step.result
+			echo "== $$step $$result in $$((SECONDS - start)) s"
+		done
+	}
+	lane $(CI_BENCH_LANE) &
+	bench_lane=$$!
+	lane $(CI_FLOW_LANE)
+	wait $$bench_lane || true
+
+	passed=0
+	failed=0
+	for step in $(CI_BENCH_LANE) $(CI_FLOW_LANE); do
 		echo "== $$step"
-		if $(MAKE) --no-print-directory $$step; then
+		cat $(CI_DIR)/$$step.log 2> /dev/null || true
+		result=failed
+		if [ -f $(CI_DIR)/$$step.result ]; then
+			read result seconds < $(CI_DIR)/$$step.result
+		fi
+		if [ "$$result" = passed ]; then
 			passed=$$((passed + 1))
 		else
 			failed=$$((failed + 1))
