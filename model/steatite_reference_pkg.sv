@@ -1,6 +1,6 @@
 package steatite_reference_pkg;
 
-    localparam int TERNARY_ENTRIES = 16;
+    localparam int TERNARY_ENTRIES = 24;
     localparam int LEVELS = 4;
     localparam int NODES = 256;
     localparam int SLOTS = 4;
