@@ -33,7 +33,7 @@ module steatite_pcl_tb;
 
     localparam int FIFO_WORDS = 128;
     localparam int INIT_EDGES = 260;
-    localparam int MARCH_CYCLES = 10 * 256 + 256;
+    localparam int BIST_CYCLES = 2800;
     localparam int RESULT_OVERDUE = 24;
     localparam int MIRROR_RING_CYCLES = 70;
     localparam longint NEVER_READY = 64'h7fff_ffff_ffff_ffff;
@@ -220,6 +220,7 @@ module steatite_pcl_tb;
     bit ring_driving_commit;
     bit ring_checked;
     bit ring_in_reset = 1'b1;
+    bit ring_release_due;
     longint ring_quiet_until;
     int ring_position;
     bit [31:0] ring_header;
@@ -469,6 +470,13 @@ module steatite_pcl_tb;
     // ring driver, which also collects the word that each driven word became
     always @(negedge ring_clk) begin
         ring_word_t word;
+        if (ring_release_due) begin
+            ring_release_due = 0;
+            ring_rst_n = 1'b1;
+            ring_quiet_until = ring_edge + 2;
+            ring_in_reset = 0;
+            ring_position = 0;
+        end
         if (ring_last_driven > 0) begin
             if (ring_last_want) begin
                 ring_returned[ring_last_driven] = ring_out_data;
@@ -603,15 +611,36 @@ module steatite_pcl_tb;
         ring_enqueue(1, 1, value, commit, 0);
     endfunction
 
+    // The simulator expands a task at every call, so the heavy ones run in
+    // server processes below and their callers only queue a request.
+    bit [7:0] read_requests [$];
+    bit [31:0] read_answers [longint];
+    longint reads_asked;
+    longint reads_served;
+
     task automatic read_register(bit [7:0] address, output bit [31:0] value);
-        longint number;
-        ring_enqueue(1, 0, ring_header_word(8'd0, RING_READ, address), 0, 0);
-        ring_enqueue(1, 1, 32'h0, 0, 1);
-        number = ring_words_queued;
-        ring_wait(number);
-        value = ring_returned.exists(number) ? ring_returned[number] : 32'hxxxx_xxxx;
-        ring_returned.delete(number);
+        longint ticket;
+        read_requests.push_back(address);
+        reads_asked++;
+        ticket = reads_asked;
+        wait (reads_served >= ticket);
+        value = read_answers[ticket];
+        read_answers.delete(ticket);
     endtask
+
+    initial begin
+        longint number;
+        forever begin
+            wait (reads_served < reads_asked);
+            ring_enqueue(1, 0, ring_header_word(8'd0, RING_READ, read_requests.pop_front()), 0, 0);
+            ring_enqueue(1, 1, 32'h0, 0, 1);
+            number = ring_words_queued;
+            ring_wait(number);
+            read_answers[reads_served + 1] = ring_returned.exists(number) ? ring_returned[number] : 32'hxxxx_xxxx;
+            ring_returned.delete(number);
+            reads_served++;
+        end
+    end
 
     task automatic wait_ring(int cycles);
         repeat (cycles) @(negedge ring_clk);
@@ -626,25 +655,74 @@ module steatite_pcl_tb;
         wait_ring(MIRROR_RING_CYCLES);
     endtask
 
+    typedef struct {
+        bit [7:0] address;
+        bit [31:0] mask;
+        bit [31:0] value;
+        string what;
+    } expectation_t;
+
+    expectation_t expectations [$];
+    longint expectations_asked;
+    longint expectations_served;
+
     task automatic expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] value, string what);
-        bit [31:0] seen;
-        read_register(address, seen);
-        if ((seen & mask) !== (value & mask)) begin
-            fail($sformatf("%s: register %02h reads %h, expected %h under mask %h", what, address, seen, value, mask));
-        end
+        expectation_t expectation;
+        longint ticket;
+        expectation.address = address;
+        expectation.mask = mask;
+        expectation.value = value;
+        expectation.what = what;
+        expectations.push_back(expectation);
+        expectations_asked++;
+        ticket = expectations_asked;
+        wait (expectations_served >= ticket);
     endtask
 
+    initial begin
+        expectation_t expectation;
+        bit [31:0] seen;
+        forever begin
+            wait (expectations_served < expectations_asked);
+            expectation = expectations.pop_front();
+            read_register(expectation.address, seen);
+            if ((seen & expectation.mask) !== (expectation.value & expectation.mask)) begin
+                fail($sformatf("%s: register %02h reads %h, expected %h under mask %h", expectation.what,
+                               expectation.address, seen, expectation.value, expectation.mask));
+            end
+            expectations_served++;
+        end
+    end
+
     // sticky flags against the prediction
+    string flag_checks [$];
+    bit [31:0] flag_masks [$];
+    longint flag_checks_asked;
+    longint flag_checks_served;
+
     task automatic check_flags(string what, bit [31:0] mask = STICKY_FLAGS);
-        bit [31:0] predicted;
-        predicted = '0;
-        predicted[PUSH_DROPPED] = expect_push_dropped;
-        predicted[CMD_OVERFLOW] = expect_overflow;
-        predicted[CMD_ERROR] = expect_cmd_error;
-        predicted[BIST_REFUSED] = expect_bist_refused;
-        wait_mirror();
-        expect_register(REG_STATUS, mask, predicted, what);
+        longint ticket;
+        flag_checks.push_back(what);
+        flag_masks.push_back(mask);
+        flag_checks_asked++;
+        ticket = flag_checks_asked;
+        wait (flag_checks_served >= ticket);
     endtask
+
+    initial begin
+        bit [31:0] predicted;
+        forever begin
+            wait (flag_checks_served < flag_checks_asked);
+            wait_mirror();
+            predicted = '0;
+            predicted[PUSH_DROPPED] = expect_push_dropped;
+            predicted[CMD_OVERFLOW] = expect_overflow;
+            predicted[CMD_ERROR] = expect_cmd_error;
+            predicted[BIST_REFUSED] = expect_bist_refused;
+            expect_register(REG_STATUS, flag_masks.pop_front(), predicted, flag_checks.pop_front());
+            flag_checks_served++;
+        end
+    end
 
     task automatic clear_flags();
         write_register(REG_CONTROL, 32'h2);
@@ -716,7 +794,29 @@ module steatite_pcl_tb;
     endtask
 
     // a whole command, waiting for room
+    command_t push_requests [$];
+    bit push_room [$];
+    longint pushes_asked;
+    longint pushes_served;
+
     task automatic push_command(command_t command, bit wait_room = 1);
+        longint ticket;
+        push_requests.push_back(command);
+        push_room.push_back(wait_room);
+        pushes_asked++;
+        ticket = pushes_asked;
+        wait (pushes_served >= ticket);
+    endtask
+
+    initial begin
+        forever begin
+            wait (pushes_served < pushes_asked);
+            serve_push(push_requests.pop_front(), push_room.pop_front());
+            pushes_served++;
+        end
+    end
+
+    task automatic serve_push(command_t command, bit wait_room);
         int unsigned polls;
         polls = 0;
         while (wait_room && !pushes_refused && free_estimate < command.length) begin
@@ -737,7 +837,30 @@ module steatite_pcl_tb;
     endtask
 
     // commands that the engine has taken, from COMMAND_COUNT
+    int unsigned synced [longint];
+    longint syncs_asked;
+    longint syncs_served;
+
     task automatic sync_commands(output int unsigned processed);
+        longint ticket;
+        syncs_asked++;
+        ticket = syncs_asked;
+        wait (syncs_served >= ticket);
+        processed = synced[ticket];
+        synced.delete(ticket);
+    endtask
+
+    initial begin
+        int unsigned processed;
+        forever begin
+            wait (syncs_served < syncs_asked);
+            serve_sync(processed);
+            synced[syncs_served + 1] = processed;
+            syncs_served++;
+        end
+    end
+
+    task automatic serve_sync(output int unsigned processed);
         bit [31:0] value;
         bit [15:0] executed;
         bit [15:0] flagged;
@@ -765,7 +888,27 @@ module steatite_pcl_tb;
         end
     endtask
 
+    string command_waits [$];
+    longint command_waits_asked;
+    longint command_waits_served;
+
     task automatic wait_commands(string what);
+        longint ticket;
+        command_waits.push_back(what);
+        command_waits_asked++;
+        ticket = command_waits_asked;
+        wait (command_waits_served >= ticket);
+    endtask
+
+    initial begin
+        forever begin
+            wait (command_waits_served < command_waits_asked);
+            serve_wait_commands(command_waits.pop_front());
+            command_waits_served++;
+        end
+    end
+
+    task automatic serve_wait_commands(string what);
         int unsigned processed;
         ring_flush();
         for (int polls = 0; polls < 300; polls++) begin
@@ -821,14 +964,13 @@ module steatite_pcl_tb;
         ring_in_reset = 1;
     endtask
 
-    // Words sampled at the first three edges after the release are left
-    // unchecked, which covers both readings of the two dropped cycles.
+    // The driver releases the reset, so that words queued beforehand are
+    // sampled from edge 0 on, and the word at edge 2 is the first one checked.
     task automatic ring_reset_release();
-        @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-        ring_quiet_until = ring_edge + 3;
-        ring_in_reset = 0;
-        ring_position = 0;
+        ring_release_due = 1;
+        while (ring_release_due) begin
+            @(negedge ring_clk);
+        end
         push_open = 0;
         pushes_refused = 1;
         expect_push_dropped = 0;
@@ -904,7 +1046,27 @@ module steatite_pcl_tb;
     // Holds every key at the current version while keys arrive in every
     // cycle, pushes the commands, and then opens one idle cycle per command,
     // each of which the engine must take.
-    task automatic exact_slots(command_t commands [$], int unsigned settle = 160);
+    command_t slot_commands [$];
+    longint slot_sets_asked;
+    longint slot_sets_served;
+
+    task automatic exact_slots(command_t commands [$]);
+        longint ticket;
+        slot_commands = commands;
+        slot_sets_asked++;
+        ticket = slot_sets_asked;
+        wait (slot_sets_served >= ticket);
+    endtask
+
+    initial begin
+        forever begin
+            wait (slot_sets_served < slot_sets_asked);
+            serve_exact_slots(slot_commands, 160);
+            slot_sets_served++;
+        end
+    end
+
+    task automatic serve_exact_slots(command_t commands [$], int unsigned settle);
         int unsigned processed_before;
         int unsigned processed_after;
         int unsigned first_version;
@@ -1055,7 +1217,7 @@ module steatite_pcl_tb;
             end
         end
 
-        // ternary entries in four shapes
+        // every ternary entry, in four shapes
         for (int e = 0; e < TERNARY_ENTRIES; e++) begin
             mask = '0;
             case (e % 4)
@@ -1110,6 +1272,7 @@ module steatite_pcl_tb;
     endtask
 
     task automatic check_counters(string what);
+        drain();
         wait_mirror();
         expect_register(REG_LOOKUP_COUNT, '1, 32'(results_since_reset), {what, ", LOOKUP_COUNT"});
         expect_register(REG_HIT_COUNT, '1, 32'(hits_since_reset), {what, ", HIT_COUNT"});
@@ -1120,12 +1283,20 @@ module steatite_pcl_tb;
         command_t commands [$];
         bit [127:0] key_a;
         bit [127:0] key_b;
+        bit [127:0] key_c;
+        bit [127:0] key_d;
         bit [127:0] mask;
         bit [255:0] word;
         int unsigned b12;
         int unsigned b13;
 
         build_flag_tree();
+
+        // a low-priority rule in every bucket that the flags reach, so that every node and root change shows
+        for (int b = 0; b < 32; b++) begin
+            push_command(rule_write(b, 2, make_rule(10'(500 + b), 12'd0, 16'(16'h5000 + b), 32'h0, 6'd0, 32'h0, 6'd0,
+                                                    16'd0, 16'hffff, 16'd0, 16'hffff, 8'd0, 1'b1)));
+        end
         traffic(TRAFFIC_GAPS, 30);
 
         // R1: overwrite of a matching ternary entry
@@ -1142,14 +1313,20 @@ module steatite_pcl_tb;
         commands = '{ternary_write(5, 10'd42, 12'd300, 16'h4242, key_a, mask)};
         exact_slots(commands);
 
+        // C1: the new value no longer matches the key right behind the slot
+        key_b = key_a;
+        key_b[23:12] = 12'd101;
+        commands = '{ternary_write(5, 10'd43, 12'd300, 16'h4343, key_b, mask)};
+        exact_slots(commands);
+
         // the other tables under exact slots: rule word, rule clear, node and root
         key_b = steer(make_key(32'h0a00_0002, 32'h0b00_0002, 16'd1000, 16'd443, 8'd6, 12'd7, 4'd0, 8'h00), 9);
         pool = '{pool_key(key_b), pool_key(steer(key_b, 10)), pool_key(steer(key_b, 3))};
         set_pool(pool);
-        commands = '{rule_write(9, 2, make_rule(10'd55, 12'd900, 16'h5555, 32'h0a00_0000, 6'd16, 32'h0, 6'd0, 16'd0,
+        commands = '{rule_write(9, 1, make_rule(10'd55, 12'd900, 16'h5555, 32'h0a00_0000, 6'd16, 32'h0, 6'd0, 16'd0,
                                                 16'hffff, 16'd0, 16'hffff, 8'd0, 1'b1))};
         exact_slots(commands);
-        commands = '{rule_clear(9, 2, 10'd55),
+        commands = '{rule_clear(9, 1, 10'd55),
                      node_write(3, 2, make_node(8'd9, '{5}, random.next())),
                      root_write(make_node(8'd0, '{1, 2}, random.next()))};
         exact_slots(commands);
@@ -1157,21 +1334,24 @@ module steatite_pcl_tb;
                      node_write(3, 2, make_node(8'd8, '{3, 4}, random.next()))};
         exact_slots(commands);
 
-        // R2: one rule in two buckets, deleted, then migrated to the array
+        // R2: one rule in two buckets, deleted, then migrated to two entries with a slot for each command
         b12 = 12;
         b13 = 13;
         word = make_rule(10'd300, 12'd3000, 16'h0300, 32'h0a01_0000, 6'd16, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
                          16'hffff, 8'd17, 1'b0);
         key_a = steer(make_key(32'h0a01_2345, 32'h0c00_0001, 16'd53, 16'd53, 8'd17, 12'd9, 4'd1, 8'h00), b12);
         key_b = steer(key_a, b13);
+        key_c = key_a;
+        key_c[127:96] = 32'h0a01_9abc;
+        key_d = steer(key_c, b13);
         traffic(TRAFFIC_GAPS, 25);
         push_command(rule_write(b12, 1, word));
         push_command(rule_write(b13, 1, word));
         wait_commands("R2 set-up");
-        pool = '{pool_key(key_a, 300), pool_key(key_b, 300)};
+        pool = '{pool_key(key_a, 300), pool_key(key_b, 300), pool_key(key_c, 300), pool_key(key_d, 300)};
         set_pool(pool);
         wait_core(200);
-        pool = '{pool_key(key_a), pool_key(key_b)};
+        pool = '{pool_key(key_a), pool_key(key_b), pool_key(key_c), pool_key(key_d)};
         set_pool(pool);
         push_command(rule_clear(b12, 1, 10'd300));
         push_command(rule_clear(b13, 1, 10'd300));
@@ -1180,15 +1360,16 @@ module steatite_pcl_tb;
         push_command(rule_write(b12, 1, word));
         push_command(rule_write(b13, 1, word));
         wait_commands("R2 re-install");
-        pool = '{pool_key(key_a, 300), pool_key(key_b, 300)};
+        pool = '{pool_key(key_a, 300), pool_key(key_b, 300), pool_key(key_c, 300), pool_key(key_d, 300)};
         set_pool(pool);
         mask = '0;
-        mask[127:112] = '1;
+        mask[127:111] = '1;
         mask[31:24] = '1;
-        push_command(ternary_write(9, 10'd300, 12'd3000, 16'h0300, key_a & mask, mask));
-        push_command(rule_clear(b12, 1, 10'd300));
-        push_command(rule_clear(b13, 1, 10'd300));
-        wait_commands("R2 migration");
+        commands = '{ternary_write(9, 10'd300, 12'd3000, 16'h0300, key_a & mask, mask),
+                     ternary_write(16, 10'd300, 12'd3000, 16'h0300, key_c & mask, mask),
+                     rule_clear(b12, 1, 10'd300),
+                     rule_clear(b13, 1, 10'd300)};
+        exact_slots(commands);
         wait_core(100);
 
         // R3: a port range as six ternary entries and back
@@ -1434,10 +1615,11 @@ module steatite_pcl_tb;
 
         // every register
         expect_register(REG_STATUS, '1, 32'h0000_0001, "STATUS");
-        read_register(REG_CONTROL, value);
-        read_register(REG_PUSH_LOW, value);
-        read_register(REG_PUSH_FIRST, value);
-        read_register(REG_PUSH_NEXT, value);
+        write_register(REG_PUSH_LOW, 32'hdead_beef);
+        expect_register(REG_CONTROL, '1, 32'h0, "CONTROL, write-only");
+        expect_register(REG_PUSH_LOW, '1, 32'h0, "PUSH_LOW, write-only");
+        expect_register(REG_PUSH_FIRST, '1, 32'h0, "PUSH_FIRST, write-only");
+        expect_register(REG_PUSH_NEXT, '1, 32'h0, "PUSH_NEXT, write-only");
         expect_register(REG_FIFO_FREE, '1, FIFO_WORDS, "FIFO_FREE after reading the push registers");
         expect_register(REG_BIST_RESULT, '1, 32'h0, "BIST_RESULT");
         read_register(REG_COMMAND_COUNT, value);
@@ -1580,7 +1762,19 @@ module steatite_pcl_tb;
         check_flags("after refused first words");
         clear_flags();
 
+        // C5: a header alone must not run, however long the following word takes
+        traffic(TRAFFIC_GAPS, 30);
+        command = node_write(3, 6, make_node(8'd24, '{3, 4}, random.next()));
+        push_first(command);
+        ring_flush();
+        wait_core(400);
+        wait_commands("with a header and no following word");
+        push_next(command.word[1]);
+        wait_commands("after the following word");
+
         // commands that the engine flags
+        push_command(ternary_write(TERNARY_ENTRIES + 2, 10'd44, 12'd4095, 16'h0044, '0, '0));
+        push_command(ternary_clear(30, 10'd5));
         push_command(ternary_clear(13, 10'd5));
         push_command(ternary_clear(0, 10'd5));
         command = rule_write(30, 2, make_rule(10'd31, 12'd1, 16'h1, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
@@ -1604,9 +1798,9 @@ module steatite_pcl_tb;
     endtask
 
     task automatic run_core_reset();
-        command_t pending_command;
         command_t half;
-        int unsigned edge_seen;
+        bit [31:0] status;
+        bit busy_seen;
 
         load_small_tables();
         small_pool();
@@ -1639,6 +1833,25 @@ module steatite_pcl_tb;
         check_flags("after the core reset", 32'h1 << PUSH_DROPPED);
         clear_flags();
 
+        // C18: a one-word command and a BIST start in the next frame
+        drain();
+        push_command(ternary_clear(0, 10'd700));
+        write_register(REG_CONTROL, 32'h1);
+        wait_mirror();
+        read_register(REG_STATUS, status);
+        if (status[BIST_BUSY] || status[BIST_DONE]) begin
+            void'(versions.clear_tables());
+            host_table = versions.latest_state().copy();
+            wait_bist("BIST behind a one-word command", status, busy_seen);
+        end else if (!status[BIST_REFUSED]) begin
+            fail($sformatf("STATUS %h: a BIST start was neither refused nor run", status));
+        end else begin
+            expect_bist_refused = 1;
+        end
+        wait_commands("the one-word command ahead of a BIST start");
+        check_flags("after the one-word command and the BIST start");
+        clear_flags();
+
         // every rule is gone, in the tables and in the map
         traffic(TRAFFIC_GAPS, 30);
         wait_core(200);
@@ -1648,8 +1861,120 @@ module steatite_pcl_tb;
         wait_commands("after the core reset");
         check_flags("flagged clears after the core reset");
         wait_core(100);
+
+        // C14: a long ring reset while the core reset's clear is requested
+        for (int delay = 2; delay <= 5; delay++) begin
+            traffic(TRAFFIC_GAPS, 20);
+            wait_commands("before a core reset with a ring reset");
+            traffic(TRAFFIC_FULL);
+            wait_core(4);
+            push_command(ternary_write(14, 10'd914, 12'd4000, 16'h0914, '0, '0));
+            push_command(ternary_write(15, 10'd915, 12'd4001, 16'h0915, '0, '0));
+            ring_flush();
+            wait_core(150);
+            core_reset_assert();
+            wait_ring(delay);
+            ring_reset_assert();
+            wait_core(20);
+            core_reset_release();
+            wait_ring(100);
+            ring_reset_release();
+            wait_ready("after a core reset with a long ring reset");
+            take_baseline();
+            traffic(TRAFFIC_GAPS, 20);
+            wait_core(300);
+            wait_commands("after a core reset with a long ring reset");
+        end
         drain();
         check_counters("after the core reset");
+    endtask
+
+    // fifo_clearing seen low, then the FIFO empty as the ring side sees it
+    task automatic wait_clear(string what);
+        bit [31:0] status;
+        for (int polls = 0; polls < 400; polls++) begin
+            read_register(REG_STATUS, status);
+            if (!status[FIFO_CLEARING]) begin
+                pushes_refused = 0;
+                read_free(free_estimate);
+                if (free_estimate != FIFO_WORDS) begin
+                    fail($sformatf("%s: FIFO_FREE %0d after the clear", what, free_estimate));
+                end
+                return;
+            end
+            wait_ring(4);
+        end
+        fail($sformatf("%s: fifo_clearing does not end", what));
+    endtask
+
+    task automatic executed_since(bit [31:0] previous, output int unsigned executed);
+        bit [31:0] value;
+        wait_mirror();
+        read_register(REG_COMMAND_COUNT, value);
+        executed = 16'(value[15:0] - previous[15:0]);
+    endtask
+
+    // One command is read by the core and waits for a slot, a second waits
+    // in the FIFO, then the ring is reset. A slot may be opened at a chosen
+    // core cycle after the reset and a second ring reset may follow.
+    task automatic ring_reset_case(int slot_delay, int second_reset, int unsigned step);
+        command_t started;
+        command_t waiting;
+        bit [31:0] count_before;
+        int unsigned started_version;
+        int unsigned executed;
+        traffic(TRAFFIC_GAPS, 20);
+        wait_commands("before a ring reset case");
+        traffic(TRAFFIC_FULL);
+        wait_core(4);
+        read_register(REG_COMMAND_COUNT, count_before);
+        held_ceiling = versions.latest();
+        version_floor = held_ceiling;
+        ceiling_held = 1;
+        started = ternary_write(12 + step % 8, 10'(940 + step), 12'(3000 + step), 16'(16'h0940 + step), '0, '0);
+        waiting = ternary_write(20, 10'(990), 12'd4090, 16'h0990, '0, '0);
+        push_command(started);
+        push_command(waiting);
+        ring_flush();
+        started_version = versions.latest() - 1;
+        wait_core(150);
+        if (slot_delay >= 0) begin
+            fork
+                begin
+                    wait_core(slot_delay);
+                    idle_floor = started_version;
+                    floor_at_idle = 1;
+                    idle_requests = 1;
+                end
+            join_none
+        end
+        ring_reset_assert();
+        wait_ring(3);
+        ring_reset_release();
+        if (second_reset > 0) begin
+            wait_ring(second_reset);
+            ring_reset_assert();
+            wait_ring(3);
+            ring_reset_release();
+        end
+        wait_core(80);
+        ceiling_held = 0;
+        traffic(TRAFFIC_GAPS, 20);
+        wait_clear("ring reset case");
+        wait_core(300);
+        executed_since(count_before, executed);
+        if (executed == 1 || slot_delay < 0) begin
+            if (executed != 1) begin
+                fail($sformatf("ring reset case %0d: %0d commands ran, only the one the core had read may run", step,
+                               executed));
+            end
+            versions.discard_after(started_version);
+            void'(processing_order.pop_back());
+        end else if (executed != 2) begin
+            fail($sformatf("ring reset case %0d: %0d commands ran", step, executed));
+        end
+        host_table = versions.latest_state().copy();
+        take_baseline();
     endtask
 
     task automatic run_ring_reset();
@@ -1658,9 +1983,8 @@ module steatite_pcl_tb;
         command_t refused;
         command_t after;
         int unsigned started_version;
-        int unsigned processed;
+        int unsigned executed;
         bit [31:0] count_before;
-        bit [31:0] count_after;
         bit [31:0] status;
 
         load_small_tables();
@@ -1668,11 +1992,9 @@ module steatite_pcl_tb;
         traffic(TRAFFIC_GAPS, 20);
         wait_core(150);
 
-        // the core starts one command, two more wait and one is open
+        // the core reads one command, two more wait and one is open
         traffic(TRAFFIC_FULL);
         wait_core(4);
-        ring_flush();
-        wait_commands("before the ring reset");
         read_register(REG_COMMAND_COUNT, count_before);
         held_ceiling = versions.latest();
         ceiling_held = 1;
@@ -1700,58 +2022,69 @@ module steatite_pcl_tb;
         void'(processing_order.pop_back());
         commit_queue.delete();
 
-        // A push frame queued now reaches the node in the cycles around the
-        // release, where it must be dropped. Acted on, it would be refused
-        // and set push_dropped.
-        write_register(REG_PUSH_FIRST, 32'h3a00_0000);
+        // A BIST start sampled at edges 0 and 1 must be dropped, or it would
+        // be refused and set bist_refused. The push at edge 2 is taken and
+        // refused because the clear has been called.
+        ring_enqueue(1, 0, ring_header_word(8'd0, RING_WRITE, REG_CONTROL), 0, 0);
+        ring_enqueue(1, 1, 32'h1, 0, 0);
+        ring_enqueue(1, 0, ring_header_word(8'd0, RING_WRITE, REG_PUSH_FIRST), 0, 0);
+        refused = ternary_clear(9, 10'd919);
+        ring_enqueue(1, 1, refused.word[0][63:32], 0, 0);
         ring_reset_release();
-        wait_ring(4);
-
-        // fifo_clearing holds until the started command has run
+        expect_push_dropped = 1;
         read_register(REG_STATUS, status);
-        if (!status[FIFO_CLEARING] || status[PUSH_DROPPED]) begin
-            fail($sformatf("STATUS %h after the ring reset, expected fifo_clearing and no dropped push", status));
-        end
-        refused = ternary_write(12, 10'd923, 12'd4004, 16'h0923, '0, '0);
-        push_command(refused);
-        check_flags("push while fifo_clearing");
-        read_register(REG_STATUS, status);
-        if (!status[FIFO_CLEARING]) begin
-            fail("fifo_clearing ended with no idle slot for the started command");
+        if (!status[PUSH_DROPPED] || status[BIST_REFUSED]) begin
+            fail($sformatf("STATUS %h after the ring reset, expected push_dropped and no bist_refused", status));
         end
 
-        // idle slots let the started command finish
+        // the command that the core had read runs in the first slots
+        wait_core(100);
         ceiling_held = 0;
         traffic(TRAFFIC_GAPS, 20);
-        for (int polls = 0; polls < 100; polls++) begin
-            read_register(REG_STATUS, status);
-            if (!status[FIFO_CLEARING]) begin
-                break;
-            end
-            wait_ring(4);
-        end
-        if (status[FIFO_CLEARING]) begin
-            fail("fifo_clearing does not end after the ring reset");
-        end
-        pushes_refused = 0;
-        read_free(free_estimate);
-        if (free_estimate != FIFO_WORDS) begin
-            fail($sformatf("FIFO_FREE %0d after the ring reset", free_estimate));
-        end
+        wait_clear("after the ring reset");
+        check_flags("after the ring reset");
         clear_flags();
         after = rule_write(1, 1, make_rule(10'd924, 12'd4005, 16'h0924, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
                                           16'd0, 16'hffff, 8'd0, 1'b1));
         push_command(after);
         wait_commands("after the ring reset");
-        wait_mirror();
-        read_register(REG_COMMAND_COUNT, count_after);
-        if (16'(count_after[15:0] - count_before[15:0]) != 2) begin
-            fail($sformatf("COMMAND_COUNT went from %h to %h across the ring reset, two commands should run",
-                           count_before, count_after));
+        executed_since(count_before, executed);
+        if (executed != 2) begin
+            fail($sformatf("%0d commands ran across the ring reset, only the one read and the one pushed after",
+                           executed));
         end
         wait_core(200);
         drain();
         check_counters("after the ring reset");
+
+        // C13: a second ring reset while the first one's clear is under way
+        for (int delay = 1; delay <= 6; delay++) begin
+            ring_reset_case(-1, delay, delay);
+        end
+
+        // C7: a slot that lets the core read the next command as the clear arrives
+        for (int delay = 0; delay <= 40; delay += 2) begin
+            ring_reset_case(delay, 0, 10 + delay / 2);
+        end
+
+        // C8: a core reset in the first cycles of a ring reset's clear
+        ring_reset_assert();
+        wait_ring(3);
+        ring_reset_release();
+        wait_ring(2);
+        core_reset_assert();
+        wait_core(40);
+        core_reset_release();
+        wait_ready("core reset during a ring reset clear");
+        take_baseline();
+        clear_flags();
+        traffic(TRAFFIC_GAPS, 20);
+        push_command(rule_write(3, 1, make_rule(10'd925, 12'd4006, 16'h0925, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                               16'd0, 16'hffff, 8'd0, 1'b1)));
+        wait_commands("after a core reset during a ring reset clear");
+        wait_core(300);
+        drain();
+        check_counters("after the ring reset run");
     endtask
 
     task automatic wait_bist(string what, output bit [31:0] status, output bit busy_seen);
@@ -1793,17 +2126,18 @@ module steatite_pcl_tb;
         end
         if (first_dropped < 0) begin
             fail($sformatf("%s: no key was dropped", what));
-        end else if (last_dropped - first_dropped + 1 < MARCH_CYCLES) begin
-            fail($sformatf("%s: keys were dropped for %0d cycles, the test and sweep take at least %0d", what,
-                           last_dropped - first_dropped + 1, MARCH_CYCLES));
+        end else begin
+            $display("FIGURE bist_cycles %0d", last_dropped - first_dropped + 1);
+            if (last_dropped - first_dropped + 1 < BIST_CYCLES * 9 / 10 ||
+                last_dropped - first_dropped + 1 > BIST_CYCLES * 11 / 10) begin
+                fail($sformatf("%s: keys were dropped for %0d cycles, the test takes about %0d", what,
+                               last_dropped - first_dropped + 1, BIST_CYCLES));
+            end
         end
-        $display("%s: keys dropped from edge %0d to %0d", what, first_dropped, last_dropped);
         maybe_outcomes.delete();
     endtask
 
     task automatic after_bist_checks(string what);
-        int unsigned free;
-        take_baseline();
         expect_register(REG_BIST_RESULT, '1, 32'h0, {what, ", BIST_RESULT"});
         expect_register(REG_STATUS, 32'h1f, 32'h0d, {what, ", STATUS"});
         traffic(TRAFFIC_GAPS, 30);
@@ -1817,7 +2151,12 @@ module steatite_pcl_tb;
 
     task automatic run_bist();
         bit [31:0] status;
+        bit [31:0] count_before;
         bit busy_seen;
+        bit ran;
+        int unsigned before_start;
+        int unsigned cleared;
+        int unsigned executed;
         load_small_tables();
         small_pool();
         traffic(TRAFFIC_GAPS, 20);
@@ -1825,13 +2164,97 @@ module steatite_pcl_tb;
         drain();
         clear_flags();
 
+        // C16: a start, then a ring reset within two cycles; whether the test ran is read from the lookups
+        read_register(REG_COMMAND_COUNT, count_before);
+        before_start = versions.latest();
+        cleared = versions.clear_tables();
+        host_table = versions.latest_state().copy();
+        write_register(REG_CONTROL, 32'h1);
+        ring_flush();
+        ring_reset_assert();
+        wait_ring(3);
+        ring_reset_release();
+        wait_ring(100);
+        for (int polls = 0; polls < 1000; polls++) begin
+            read_register(REG_STATUS, status);
+            if (status[READY] && !status[BIST_BUSY] && !status[FIFO_CLEARING]) begin
+                break;
+            end
+            wait_ring(2);
+        end
+        if (!status[READY] || status[BIST_BUSY] || status[FIFO_CLEARING]) begin
+            fail($sformatf("STATUS %h: no return to ready after a start and a ring reset", status));
+        end
+        pushes_refused = 0;
+        random_percent = 0;
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(100);
+        drain();
+        ran = last_version >= cleared;
+        if (!ran) begin
+            versions.discard_after(before_start);
+            host_table = versions.latest_state().copy();
+        end
+        version_floor = versions.latest();
+        wait_mirror();
+        read_register(REG_STATUS, status);
+        if (status[BIST_PASS] != ran) begin
+            fail($sformatf("STATUS %h, but the lookups show that BIST ran (%0d)", status, ran));
+        end
+        if (ran) begin
+            $display("BIST start with a ring reset: the test ran");
+        end else begin
+            $display("BIST start with a ring reset: the start was withdrawn");
+        end
+        read_free(free_estimate);
+        small_pool();
+        traffic(TRAFFIC_GAPS, 20);
+        push_command(rule_write(6, 1, make_rule(10'd960, 12'd4000, 16'h0960, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                               16'd0, 16'hffff, 8'd0, 1'b1)));
+        wait_commands("after a start and a ring reset");
+        executed_since(count_before, executed);
+        if (executed != 1) begin
+            fail($sformatf("%0d commands ran after a start and a ring reset, expected 1", executed));
+        end
+        wait_core(150);
+
+        // a core reset so that bist_done starts low
+        drain();
+        core_reset_assert();
+        wait_core(40);
+        core_reset_release();
+        wait_ready("core reset before BIST");
+        take_baseline();
+        clear_flags();
+        load_small_tables();
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(150);
+        drain();
+
+        // the test itself, with a push as soon as bist_done is seen (C17)
         version_floor = versions.clear_tables();
         host_table = versions.latest_state().copy();
         write_register(REG_CONTROL, 32'h1);
-        wait_bist("BIST", status, busy_seen);
+        busy_seen = 0;
+        for (int polls = 0; polls < 1000; polls++) begin
+            read_register(REG_STATUS, status);
+            busy_seen |= status[BIST_BUSY];
+            if (status[BIST_DONE]) begin
+                break;
+            end
+        end
+        if (!status[BIST_DONE]) begin
+            fail($sformatf("STATUS %h: BIST does not end", status));
+        end
+        pushes_refused = 0;
+        push_command(rule_write(7, 1, make_rule(10'd961, 12'd4000, 16'h0961, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+                                               16'd0, 16'hffff, 8'd0, 1'b1)));
+        wait_commands("a push as soon as bist_done is seen");
         if (!busy_seen) begin
             fail("bist_busy was never seen");
         end
+        wait_mirror();
+        read_register(REG_STATUS, status);
         if (!status[BIST_PASS]) begin
             fail($sformatf("BIST fails, STATUS %h", status));
         end
@@ -1870,16 +2293,18 @@ module steatite_pcl_tb;
         check_flags("BIST start with a command open");
         clear_flags();
 
-        // refused while a command waits for a slot
+        // C4: refused when the start follows a commit in the next frame
+        push_command(ternary_write(10, 10'd932, 12'd4001, 16'h0932, '0, '0));
         write_register(REG_CONTROL, 32'h1);
         expect_bist_refused = 1;
         check_flags("BIST start with a command pending");
         wait_core(300);
         clear_flags();
 
-        // one idle cycle lets the command run, then BIST under keys in every cycle
-        idle_requests = 1;
+        // idle cycles let both commands run, then BIST under keys in every cycle
+        traffic(TRAFFIC_GAPS, 20);
         wait_commands("before the accepted BIST start");
+        traffic(TRAFFIC_FULL);
         wait_mirror();
         maybe_outcomes.delete();
         bist_window = 1;
@@ -1910,6 +2335,7 @@ module steatite_pcl_tb;
         check_gap("BIST under keys");
         check_flags("push during BIST");
         clear_flags();
+        take_baseline();
         after_bist_checks("after BIST under keys");
         drain();
         check_counters("after BIST under keys");
@@ -1978,6 +2404,82 @@ module steatite_pcl_tb;
         check_counters("after shift");
     endtask
 
+    // each run in its own process, which keeps the generated code of each one apart
+    bit started;
+    bit finished;
+
+    initial begin
+        wait (started);
+        if (test_name == "workload") begin
+            run_workload();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "updates") begin
+            run_updates();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "ring") begin
+            run_ring();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "fifo") begin
+            run_fifo();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "core_reset") begin
+            run_core_reset();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "ring_reset") begin
+            run_ring_reset();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "bist") begin
+            run_bist();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "bist_busy") begin
+            run_bist_busy();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "shift") begin
+            run_shift();
+            finished = 1;
+        end
+    end
+
     // scan outputs stay low in the functional modes
     always @(negedge core_clk) begin
         if (results_checked && !test_mode && test_scan_out !== 16'h0000) begin
@@ -2009,15 +2511,18 @@ module steatite_pcl_tb;
 
         start_up();
         case (test_name)
-            "workload": run_workload();
-            "updates": run_updates();
-            "ring": run_ring();
-            "fifo": run_fifo();
-            "core_reset": run_core_reset();
-            "ring_reset": run_ring_reset();
-            "bist": run_bist();
-            "bist_busy": run_bist_busy();
-            "shift": run_shift();
+            "workload",
+            "updates",
+            "ring",
+            "fifo",
+            "core_reset",
+            "ring_reset",
+            "bist",
+            "bist_busy",
+            "shift": begin
+                started = 1;
+                wait (finished);
+            end
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         drain();
