@@ -1,13 +1,18 @@
 include = ["signoff/steatite_pcl.limits.toml", "signoff/ir_$ircase.limits.toml"]
+name = "steatite_pcl-$ircase"
 design = "design.json"
 
+# the shift case is run with -D ircase=shift -D workload=test=shift, because the workload can't follow
+# ircase by itself; run is the layout flow's FLOW_RUN
 [vars]
 ircase = "func"
+workload = "test=workload"
+run = "base"
 
 [files]
-synth = "build/synth/steatite_pcl.v"
-def = "build/flow/results/asap7/steatite_pcl/base/6_final.def"
-gds = "build/flow/results/asap7/steatite_pcl/base/6_final.gds"
+synth = "build/flow/results/asap7/steatite_pcl/$run/1_2_yosys.v"
+def = "build/flow/results/asap7/steatite_pcl/$run/6_final.def"
+gds = "build/flow/results/asap7/steatite_pcl/$run/6_final.gds"
 
 # modes, the functional one first
 [[mode]]
@@ -84,12 +89,19 @@ modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
 
 # supply: each rail is fed at its own bumps, at the centre of its M9 strap beside the bump
+[power]
+workload = "$workload"
+
 [power.sources]
 VDD = [
-    ["M9", 22.0, 25.0], ["M9", 22.0, 125.0], ["M9", 22.0, 225.0], ["M9", 72.0, 75.0],
-    ["M9", 72.0, 175.0], ["M9", 122.0, 25.0], ["M9", 122.0, 125.0], ["M9", 122.0, 225.0],
+    ["M9", 22.0, 25.0], ["M9", 22.0, 125.0], ["M9", 22.0, 225.0],
+    ["M9", 72.0, 75.0], ["M9", 72.0, 175.0], ["M9", 72.0, 275.0],
+    ["M9", 122.0, 25.0], ["M9", 122.0, 125.0], ["M9", 122.0, 225.0],
+    ["M9", 172.0, 75.0], ["M9", 172.0, 175.0], ["M9", 172.0, 275.0],
 ]
 VSS = [
-    ["M9", 26.0, 75.0], ["M9", 26.0, 175.0], ["M9", 76.0, 25.0], ["M9", 76.0, 125.0],
-    ["M9", 76.0, 225.0], ["M9", 126.0, 75.0], ["M9", 126.0, 175.0],
+    ["M9", 26.0, 75.0], ["M9", 26.0, 175.0], ["M9", 26.0, 275.0],
+    ["M9", 76.0, 25.0], ["M9", 76.0, 125.0], ["M9", 76.0, 225.0],
+    ["M9", 126.0, 75.0], ["M9", 126.0, 175.0], ["M9", 126.0, 275.0],
+    ["M9", 176.0, 25.0], ["M9", 176.0, 125.0], ["M9", 176.0, 225.0],
 ]
