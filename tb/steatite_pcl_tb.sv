@@ -58,8 +58,8 @@ module steatite_pcl_tb;
     logic ring_out_last;
     logic [31:0] ring_out_data;
     logic test_clk = 1'b0;
-    logic test_mode = 1'b0;
-    logic test_scan_en = 1'b0;
+    logic test_mode;
+    logic test_scan_en;
     logic [15:0] test_scan_in = '0;
     logic [15:0] test_scan_out;
     logic [1:0] test_phase;
@@ -1002,9 +1002,13 @@ module steatite_pcl_tb;
         fail($sformatf("%s: STATUS %h, the block does not return to ready", what, status));
     endtask
 
+    // The test inputs start unknown and are driven low a little after time
+    // zero, as a tester does at power-up, so that the divider's asynchronous
+    // clear sees a falling test_mode in four-state simulation too.
     task automatic start_up();
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        #0.2;
         test_mode = 1'b0;
         test_scan_en = 1'b0;
         wait_ring(8);
@@ -2480,10 +2484,10 @@ module steatite_pcl_tb;
         end
     end
 
-    // scan outputs stay low in the functional modes
+    // scan outputs and the shift clocks stay low in the functional modes
     always @(negedge core_clk) begin
-        if (results_checked && !test_mode && test_scan_out !== 16'h0000) begin
-            fail($sformatf("test_scan_out %h while test_mode is low", test_scan_out));
+        if (results_checked && test_mode === 1'b0 && (test_scan_out !== 16'h0000 || test_phase !== 2'b00)) begin
+            fail($sformatf("test_scan_out %h and test_phase %b while test_mode is low", test_scan_out, test_phase));
         end
     end
 
