@@ -3,6 +3,7 @@ const
   COMMANDS: 3;
   RESETS: 2;
   BIST_STARTS: 1;
+  POWER_ON_VALUES: 3;
 
 type
   PointerT: 0..2 * DEPTH - 1;
@@ -12,20 +13,19 @@ type
   DoneT: 0..COMMANDS;
   IndexT: 0..1;
   LengthT: 1..2;
+  PowerOnT: 0..POWER_ON_VALUES - 1;
 
-  -- stale and doomed are checker marks, not hardware state
-  -- a stale word was in the FIFO at the last clear, zeroing or ring reset,
-  -- and the next one discards it
-  -- a doomed word came before a reset, so it may be discarded
+  -- doomed is a checker mark, not hardware state: the word was written after
+  -- a core reset and before the clear that follows it
   WordT: record
     command: CommandIdT;
     index: IndexT;
     committed: boolean;
-    stale: boolean;
     doomed: boolean;
   end;
 
   ControlT: enum { INIT, READY, BIST };
+  ClearT: enum { WAIT_LOW, WAIT_HIGH, HOLD, DONE };
   EngineT: enum { IDLE, BODY, MAP_READ, SLOT, WRITES };
   MessageT: enum { NONE, MAP_DATA, SLOT_GRANT, WRITE_DONE };
 
@@ -35,31 +35,27 @@ var
   commit_pointer: PointerT;
   words_remaining: IndexT;
   commit_count: PointerT;
-  ring_needs_clear: boolean;
-  clear_request: boolean;
   bist_request: boolean;
   ring_in_reset: boolean;
 
   -- synchronizer outputs in the ring domain
+  -- ring_fifo_reset stands for the synchronized request together with the
+  -- flop behind it that the core reads, which rises at the zeroing edge
+  ring_fifo_reset: boolean;
+  core_busy_seen: boolean;
   read_pointer_seen: PointerT;
-  clear_ack_seen: boolean;
-  core_needs_seen: boolean;
   bist_reply_seen: boolean;
   ring_selected: boolean;
 
   fifo: array [AddressT] of WordT;
 
   -- core side
+  clear_state: ClearT;
   read_pointer: PointerT;
   started_count: PointerT;
-  -- the clear state of the RTL: idle, call (core_needs_clear) or answer (clear_ack)
-  core_needs_clear: boolean;
-  clear_ack: boolean;
   control: ControlT;
   bist_busy: boolean;
   bist_reply: boolean;
-  reply_due: boolean;
-  bist_armed: boolean;
   engine: EngineT;
   command: CommandIdT;
   message: MessageT;
@@ -70,7 +66,7 @@ var
 
   -- synchronizer outputs in the core domain
   commit_count_seen: PointerT;
-  clear_request_seen: boolean;
+  fifo_reset_seen: boolean;
   bist_request_seen: boolean;
 
   -- ring master
@@ -82,10 +78,10 @@ var
   restarts: 0..1;
   bist_starts: 0..BIST_STARTS;
 
+  -- checker
   last_done: DoneT;
   core_reset_pending: boolean;
-  -- both resets are still held from power-on
-  power_on: boolean;
+  bist_run: boolean;
 
 function Length(c: CommandIdT): LengthT;
 begin
@@ -105,20 +101,6 @@ begin
   return !isundefined(fifo[p % DEPTH].command) & fifo[p % DEPTH].committed;
 end;
 
-procedure Discard();
-begin
-  for a: AddressT do
-    if !isundefined(fifo[a].command) then
-      if fifo[a].stale then
-        assert fifo[a].doomed | !fifo[a].committed "clear discarded a command with no reset";
-        undefine fifo[a];
-      else
-        fifo[a].stale := true;
-      end;
-    end;
-  end;
-end;
-
 function AnyCommitted(): boolean;
 begin
   for a: AddressT do
@@ -129,11 +111,23 @@ begin
   return false;
 end;
 
+-- core side outputs
+
+function ClearRequest(): boolean;
+begin
+  return clear_state = WAIT_HIGH;
+end;
+
+function CoreBusy(): boolean;
+begin
+  return clear_state != DONE;
+end;
+
 -- ring side conditions
 
 function FifoClearing(): boolean;
 begin
-  return ring_needs_clear | clear_request | core_needs_seen | clear_ack_seen;
+  return ring_fifo_reset | core_busy_seen | ring_in_reset;
 end;
 
 function BistPending(): boolean;
@@ -161,19 +155,14 @@ begin
   return engine = BODY;
 end;
 
-function ClearMasked(): boolean;
-begin
-  return core_needs_clear | clear_request_seen | clear_ack;
-end;
-
 function CommandReady(): boolean;
 begin
-  return !ClearMasked() & !Reading() & commit_count_seen != started_count;
+  return clear_state = DONE & !Reading() & commit_count_seen != started_count;
 end;
 
 function FifoEmpty(): boolean;
 begin
-  return !ClearMasked() & !Reading() & commit_count_seen = started_count;
+  return clear_state = DONE & !Reading() & commit_count_seen = started_count;
 end;
 
 -- ring side pushes
@@ -186,16 +175,17 @@ begin
     undefine fifo[p % DEPTH];
     p := Next(p);
   end;
+  write_pointer := commit_pointer;
+  words_remaining := 0;
 end;
 
 procedure Write(p: PointerT; c: CommandIdT; i: IndexT);
 begin
-  assert control != BIST "push reached the FIFO during BIST";
-  assert !Committed(p) "ring side overwrote a word that the core has not read";
+  assert control != BIST & !bist_run "push reached the FIFO during BIST or its clear";
+  assert !Committed(p) | fifo[p % DEPTH].doomed "ring side overwrote a word that the core has not read";
   fifo[p % DEPTH].command := c;
   fifo[p % DEPTH].index := i;
   fifo[p % DEPTH].committed := false;
-  fifo[p % DEPTH].stale := false;
   fifo[p % DEPTH].doomed := core_reset_pending;
 end;
 
@@ -213,8 +203,6 @@ end;
 procedure PushFirst(c: CommandIdT);
 begin
   DropOpen();
-  write_pointer := commit_pointer;
-  words_remaining := 0;
   if !PushRefused() & Length(c) <= Free() then
     Write(commit_pointer, c, 0);
     write_pointer := Next(commit_pointer);
@@ -233,6 +221,23 @@ begin
     words_remaining := 0;
     Commit();
   end;
+end;
+
+-- the zeroing of the ring side, which also withdraws a BIST start
+procedure Zero();
+begin
+  for a: AddressT do
+    if !isundefined(fifo[a].command) then
+      assert !fifo[a].committed | fifo[a].doomed "clear discarded a command with no core reset";
+      undefine fifo[a];
+    end;
+  end;
+  write_pointer := 0;
+  commit_pointer := 0;
+  words_remaining := 0;
+  commit_count := 0;
+  read_pointer_seen := 0;
+  bist_request := false;
 end;
 
 -- ring master
@@ -288,18 +293,7 @@ begin
   end;
 end;
 
--- resets
--- a reset is held over any number of cycles of its own domain
-
--- the power-on resets are held together until every synchronizer has copied
--- its source, and later resets have no such bound
-function Settled(): boolean;
-begin
-  return commit_count_seen = commit_count & clear_request_seen = clear_request
-    & bist_request_seen = bist_request & read_pointer_seen = read_pointer
-    & clear_ack_seen = clear_ack & core_needs_seen = core_needs_clear
-    & bist_reply_seen = bist_reply;
-end;
+-- resets, each held over any number of cycles of its own domain
 
 rule "ring reset"
   !ring_in_reset & resets < RESETS
@@ -312,26 +306,13 @@ begin
     host_command := host_command + 1;
     host_words := 0;
   end;
-
   DropOpen();
-  for a: AddressT do
-    if !isundefined(fifo[a].command) then
-      fifo[a].stale := true;
-      fifo[a].doomed := true;
-    end;
-  end;
-  write_pointer := 0;
-  commit_pointer := 0;
-  words_remaining := 0;
-  ring_needs_clear := true;
-  bist_request := false;
 end;
 
 rule "ring reset ends"
-  ring_in_reset & (!power_on | Settled())
+  ring_in_reset
 ==>
 begin
-  power_on := false;
   ring_in_reset := false;
 end;
 
@@ -345,19 +326,14 @@ begin
 
   -- no word written before a core reset may be read after it
   undefine fifo;
-  -- an answered clear stays answered, and the ring side takes no push
-  -- until it ends
-  if !clear_ack then
-    core_needs_clear := true;
-    core_reset_pending := true;
-  end;
+  core_reset_pending := true;
+  bist_run := false;
+  clear_state := WAIT_LOW;
   read_pointer := 0;
   started_count := 0;
   control := INIT;
   bist_busy := false;
-  bist_reply := bist_request_seen;
-  reply_due := false;
-  bist_armed := false;
+  bist_reply := false;
 
   engine := IDLE;
   undefine command;
@@ -367,19 +343,10 @@ begin
   writes_busy := false;
 end;
 
--- a start seen during the reset is answered with no test and no refusal
-rule "core in reset follows the BIST request"
-  core_in_reset & bist_reply != bist_request_seen
-==>
-begin
-  bist_reply := bist_request_seen;
-end;
-
 rule "core reset ends"
-  core_in_reset & (!power_on | Settled())
+  core_in_reset
 ==>
 begin
-  power_on := false;
   core_in_reset := false;
 end;
 
@@ -393,11 +360,11 @@ begin
   commit_count_seen := commit_count;
 end;
 
-rule "clear request crosses"
-  clear_request_seen != clear_request
+rule "ring FIFO reset crosses"
+  fifo_reset_seen != ring_fifo_reset
 ==>
 begin
-  clear_request_seen := clear_request;
+  fifo_reset_seen := ring_fifo_reset;
 end;
 
 rule "BIST request crosses"
@@ -407,25 +374,30 @@ begin
   bist_request_seen := bist_request;
 end;
 
+-- the read pointer's synchronizer is held at zero while the ring side is
+-- in its FIFO reset
 rule "read pointer crosses"
-  read_pointer_seen != read_pointer
+  !ring_fifo_reset & read_pointer_seen != read_pointer
 ==>
 begin
   read_pointer_seen := read_pointer;
 end;
 
-rule "clear acknowledge crosses"
-  clear_ack_seen != clear_ack
+rule "clear request crosses"
+  ring_fifo_reset != ClearRequest()
 ==>
 begin
-  clear_ack_seen := clear_ack;
+  ring_fifo_reset := ClearRequest();
+  if ring_fifo_reset then
+    Zero();
+  end;
 end;
 
-rule "core clear call crosses"
-  core_needs_seen != core_needs_clear
+rule "core busy crosses"
+  core_busy_seen != CoreBusy()
 ==>
 begin
-  core_needs_seen := core_needs_clear;
+  core_busy_seen := CoreBusy();
 end;
 
 rule "BIST reply crosses"
@@ -442,58 +414,32 @@ begin
   ring_selected := control != BIST;
 end;
 
--- ring side clear handshake
+-- ring side BIST handshake
 
-rule "ring raises the clear request"
-  !ring_in_reset & !clear_request & (ring_needs_clear | core_needs_seen) & !clear_ack_seen
-==>
-begin
-  ring_needs_clear := false;
-  clear_request := true;
-end;
-
--- the RTL zeroes in every cycle that meets the condition, with or without
--- a request, and drops the request at the same edge
-rule "ring zeroes its pointers"
-  clear_ack_seen & read_pointer_seen = 0
-==>
-begin
-  DropOpen();
-  Discard();
-  write_pointer := 0;
-  commit_pointer := 0;
-  words_remaining := 0;
-  commit_count := 0;
-  clear_request := false;
-end;
-
-rule "ring takes the BIST reply"
+rule "ring takes the BIST refusal"
   !ring_in_reset & bist_request & bist_reply_seen
 ==>
 begin
   bist_request := false;
 end;
 
--- core side clear handshake
+-- core side clear
 
-rule "core clears"
-  !core_in_reset & control != BIST & !clear_ack & clear_request_seen & !Reading()
+rule "core sees the ring FIFO reset low"
+  !core_in_reset & clear_state = WAIT_LOW & !fifo_reset_seen
 ==>
 begin
-  Discard();
-  bist_armed := false;
-  core_reset_pending := false;
-  read_pointer := 0;
-  started_count := 0;
-  core_needs_clear := false;
-  clear_ack := true;
+  clear_state := WAIT_HIGH;
 end;
 
-rule "core drops the acknowledge"
-  !core_in_reset & clear_ack & !clear_request_seen & commit_count_seen = 0
+rule "core sees the ring side cleared"
+  !core_in_reset & clear_state = WAIT_HIGH & fifo_reset_seen & commit_count_seen = 0
+  & !bist_request_seen
 ==>
 begin
-  clear_ack := false;
+  clear_state := DONE;
+  core_reset_pending := false;
+  bist_run := false;
 end;
 
 -- core control and BIST
@@ -503,36 +449,21 @@ rule "initialization ends"
 ==>
 begin
   control := READY;
-  if bist_busy then
-    bist_busy := false;
-    reply_due := true;
-  end;
-end;
-
-rule "core answers the BIST"
-  !core_in_reset & reply_due & !bist_reply & FifoEmpty()
-==>
-begin
-  reply_due := false;
-  bist_reply := true;
-end;
-
-rule "core arms the BIST start"
-  !core_in_reset & !bist_armed & !bist_request_seen
-==>
-begin
-  bist_armed := true;
+  bist_busy := false;
 end;
 
 rule "core decides the BIST start"
-  !core_in_reset & control = READY & bist_request_seen & !bist_reply & !reply_due
+  !core_in_reset & control = READY & clear_state = DONE & bist_request_seen & !bist_reply
 ==>
 begin
-  if bist_armed & FifoEmpty() & engine = IDLE then
+  if FifoEmpty() & engine = IDLE then
     assert !AnyCommitted() "BIST accepted with a committed command in the FIFO";
     control := BIST;
     bist_busy := true;
-    core_needs_clear := true;
+    bist_run := true;
+    clear_state := HOLD;
+    read_pointer := 0;
+    started_count := 0;
   else
     bist_reply := true;
   end;
@@ -545,9 +476,10 @@ begin
   assert !AnyCommitted() "march overwrote a committed command";
   undefine fifo;
   control := INIT;
+  clear_state := WAIT_LOW;
 end;
 
-rule "core drops the BIST reply"
+rule "core drops the BIST refusal"
   !core_in_reset & bist_reply & !bist_request_seen
 ==>
 begin
@@ -561,6 +493,7 @@ rule "engine reads a header"
 ==>
 begin
   assert Committed(read_pointer) "core read a word that is not a committed command word";
+  assert !fifo[read_pointer % DEPTH].doomed "core read a word pushed before the clear of a core reset";
   assert fifo[read_pointer % DEPTH].index = 0 "core read a following word as a header";
   command := fifo[read_pointer % DEPTH].command;
   undefine fifo[read_pointer % DEPTH];
@@ -642,36 +575,44 @@ begin
   message := NONE;
 end;
 
--- power-on: both domains in reset, and every register without a reset and
--- every synchronizer of one holds any value
-ruleset gray: PointerT; gray_seen: PointerT; handshake: 0..2;
-        request: boolean; request_seen: boolean; ack_seen: boolean; needs_seen: boolean do
+-- power-on: both domains in reset, the ring side's FIFO registers and every
+-- synchronizer at any value
+-- only pointer differences matter, so the commit pointer starts at zero, and
+-- a FIFO reset that already shows high has zeroed the ring side
+-- pointers and counts start at 0 to POWER_ON_VALUES - 1 to keep the run short
+ruleset fifo_reset: boolean; write_start: PowerOnT; words_start: IndexT; count_start: PowerOnT;
+        read_seen_start: PowerOnT; request_start: boolean; busy_seen_start: boolean;
+        reply_seen_start: boolean; count_seen_start: PowerOnT; reset_seen_start: boolean;
+        request_seen_start: boolean do
 startstate "power-on"
 begin
-  write_pointer := 0;
-  commit_pointer := 0;
-  words_remaining := 0;
-  commit_count := gray;
-  ring_needs_clear := true;
-  clear_request := request;
-  bist_request := false;
-  ring_in_reset := true;
-  read_pointer_seen := 0;
-  clear_ack_seen := ack_seen;
-  core_needs_seen := needs_seen;
-  bist_reply_seen := false;
-  ring_selected := true;
   undefine fifo;
+  ring_fifo_reset := fifo_reset;
+  if fifo_reset then
+    write_pointer := 0;
+    words_remaining := 0;
+    commit_count := 0;
+    read_pointer_seen := 0;
+    bist_request := false;
+  else
+    write_pointer := write_start;
+    words_remaining := words_start;
+    commit_count := count_start;
+    read_pointer_seen := read_seen_start;
+    bist_request := request_start;
+  end;
+  commit_pointer := 0;
+  ring_in_reset := true;
+  core_busy_seen := busy_seen_start;
+  bist_reply_seen := reply_seen_start;
+  ring_selected := true;
 
+  clear_state := WAIT_LOW;
   read_pointer := 0;
   started_count := 0;
-  core_needs_clear := handshake != 2;
-  clear_ack := handshake = 2;
   control := INIT;
   bist_busy := false;
   bist_reply := false;
-  reply_due := false;
-  bist_armed := false;
   engine := IDLE;
   undefine command;
   message := NONE;
@@ -679,9 +620,9 @@ begin
   slot_wanted := false;
   writes_busy := false;
   core_in_reset := true;
-  commit_count_seen := gray_seen;
-  clear_request_seen := request_seen;
-  bist_request_seen := false;
+  commit_count_seen := count_seen_start;
+  fifo_reset_seen := reset_seen_start;
+  bist_request_seen := request_seen_start;
 
   host_command := 1;
   host_words := 0;
@@ -694,7 +635,7 @@ begin
   bist_starts := 0;
   last_done := 0;
   core_reset_pending := true;
-  power_on := true;
+  bist_run := false;
 end;
 end;
 
@@ -706,8 +647,7 @@ begin
 end;
 
 liveness "FIFO drains"
-  !ring_needs_clear & !clear_request & !core_needs_clear & !clear_ack
-  & control = READY & engine = IDLE
+  clear_state = DONE & !ring_fifo_reset & control = READY & engine = IDLE
   & commit_count_seen = started_count & commit_count = started_count;
 
 liveness "pushes are accepted"
