@@ -68,7 +68,7 @@ module steatite_pcl_tb;
 
     // run options and shared state
     string test_name;
-    int unsigned seed;
+    int unsigned seed = '0;
     real core_period = 0.8333;
     real ring_period = 4.0;
     real test_period = 1.25;
@@ -76,7 +76,7 @@ module steatite_pcl_tb;
     steatite_random traffic_random;
     steatite_versions versions;
     steatite_table host_table;
-    int errors;
+    int errors = '0;
 
     function automatic void fail(string message);
         errors++;
@@ -140,29 +140,29 @@ module steatite_pcl_tb;
 
     key_record_t pending [$];
     outcome_t maybe_outcomes [$];
-    longint core_edge;
+    longint core_edge = '0;
     longint ready_edge = NEVER_READY;
-    longint assert_edge;
-    longint release_edge;
-    bit bist_window;
-    bit results_checked;
-    int unsigned version_floor;
-    bit ceiling_held;
-    int unsigned held_ceiling;
-    bit floor_at_idle;
-    int unsigned idle_floor;
-    longint idle_edge;
-    int unsigned last_version;
+    longint assert_edge = '0;
+    longint release_edge = '0;
+    bit bist_window = '0;
+    bit results_checked = '0;
+    int unsigned version_floor = '0;
+    bit ceiling_held = '0;
+    int unsigned held_ceiling = '0;
+    bit floor_at_idle = '0;
+    int unsigned idle_floor = '0;
+    longint idle_edge = '0;
+    int unsigned last_version = '0;
     int latency_seen = -1;
-    longint results_since_reset;
-    longint hits_since_reset;
-    longint count_ternary;
-    longint count_tree;
-    longint count_miss;
-    longint window_results;
-    real window_first;
-    real window_last;
-    bit window_open;
+    longint results_since_reset = '0;
+    longint hits_since_reset = '0;
+    longint count_ternary = '0;
+    longint count_tree = '0;
+    longint count_miss = '0;
+    longint window_results = '0;
+    real window_first = 0.0;
+    real window_last = 0.0;
+    bit window_open = '0;
 
     // traffic
     typedef enum {
@@ -189,11 +189,11 @@ module steatite_pcl_tb;
 
     traffic_e traffic_mode = TRAFFIC_OFF;
     int unsigned idle_percent = 20;
-    int unsigned idle_requests;
-    int unsigned random_percent;
-    int unsigned tag_counter;
+    int unsigned idle_requests = '0;
+    int unsigned random_percent = '0;
+    int unsigned tag_counter = '0;
     int driven_expected_rule = -1;
-    bit workload_keys;
+    bit workload_keys = '0;
     pool_entry_t key_pool [$];
     tree_target_t tree_targets [$];
     ternary_target_t ternary_targets [$];
@@ -211,37 +211,37 @@ module steatite_pcl_tb;
     command_t commit_queue [$];
     processed_t processing_order [$];
     bit [31:0] ring_returned [longint];
-    longint ring_edge;
-    longint ring_words_queued;
-    longint ring_words_driven;
-    longint ring_words_finished;
-    longint ring_last_driven;
-    bit ring_last_want;
-    bit ring_driving_commit;
-    bit ring_checked;
+    longint ring_edge = '0;
+    longint ring_words_queued = '0;
+    longint ring_words_driven = '0;
+    longint ring_words_finished = '0;
+    longint ring_last_driven = '0;
+    bit ring_last_want = '0;
+    bit ring_driving_commit = '0;
+    bit ring_checked = '0;
     bit ring_in_reset = 1'b1;
-    bit ring_release_due;
-    longint ring_quiet_until;
-    int ring_position;
-    bit [31:0] ring_header;
-    bit expect_compare;
-    bit expect_valid;
-    bit expect_last;
-    bit expect_capture;
-    bit [31:0] expect_data;
+    bit ring_release_due = '0;
+    longint ring_quiet_until = '0;
+    int ring_position = '0;
+    bit [31:0] ring_header = '0;
+    bit expect_compare = '0;
+    bit expect_valid = '0;
+    bit expect_last = '0;
+    bit expect_capture = '0;
+    bit [31:0] expect_data = '0;
 
     // push side prediction
-    bit push_open;
-    int unsigned open_remaining;
+    bit push_open = '0;
+    int unsigned open_remaining = '0;
     command_t open_command;
     int unsigned free_estimate = FIFO_WORDS;
     bit pushes_refused = 1'b1;
-    bit expect_push_dropped;
-    bit expect_overflow;
-    bit expect_cmd_error;
-    bit expect_bist_refused;
-    bit [15:0] base_executed;
-    bit [15:0] base_flagged;
+    bit expect_push_dropped = '0;
+    bit expect_overflow = '0;
+    bit expect_cmd_error = '0;
+    bit expect_bist_refused = '0;
+    bit [15:0] base_executed = '0;
+    bit [15:0] base_flagged = '0;
 
     // input monitor
     always @(posedge core_clk) begin
@@ -615,8 +615,8 @@ module steatite_pcl_tb;
     // server processes below and their callers only queue a request.
     bit [7:0] read_requests [$];
     bit [31:0] read_answers [longint];
-    longint reads_asked;
-    longint reads_served;
+    longint reads_asked = '0;
+    longint reads_served = '0;
 
     task automatic read_register(bit [7:0] address, output bit [31:0] value);
         longint ticket;
@@ -663,8 +663,8 @@ module steatite_pcl_tb;
     } expectation_t;
 
     expectation_t expectations [$];
-    longint expectations_asked;
-    longint expectations_served;
+    longint expectations_asked = '0;
+    longint expectations_served = '0;
 
     task automatic expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] value, string what);
         expectation_t expectation;
@@ -697,8 +697,8 @@ module steatite_pcl_tb;
     // sticky flags against the prediction
     string flag_checks [$];
     bit [31:0] flag_masks [$];
-    longint flag_checks_asked;
-    longint flag_checks_served;
+    longint flag_checks_asked = '0;
+    longint flag_checks_served = '0;
 
     task automatic check_flags(string what, bit [31:0] mask = STICKY_FLAGS);
         longint ticket;
@@ -796,8 +796,8 @@ module steatite_pcl_tb;
     // a whole command, waiting for room
     command_t push_requests [$];
     bit push_room [$];
-    longint pushes_asked;
-    longint pushes_served;
+    longint pushes_asked = '0;
+    longint pushes_served = '0;
 
     task automatic push_command(command_t command, bit wait_room = 1);
         longint ticket;
@@ -838,8 +838,8 @@ module steatite_pcl_tb;
 
     // commands that the engine has taken, from COMMAND_COUNT
     int unsigned synced [longint];
-    longint syncs_asked;
-    longint syncs_served;
+    longint syncs_asked = '0;
+    longint syncs_served = '0;
 
     task automatic sync_commands(output int unsigned processed);
         longint ticket;
@@ -889,8 +889,8 @@ module steatite_pcl_tb;
     endtask
 
     string command_waits [$];
-    longint command_waits_asked;
-    longint command_waits_served;
+    longint command_waits_asked = '0;
+    longint command_waits_served = '0;
 
     task automatic wait_commands(string what);
         longint ticket;
@@ -1002,15 +1002,16 @@ module steatite_pcl_tb;
         fail($sformatf("%s: STATUS %h, the block does not return to ready", what, status));
     endtask
 
-    // The test inputs start unknown and are driven low a little after time
-    // zero, as a tester does at power-up, so that the divider's asynchronous
-    // clear sees a falling test_mode in four-state simulation too.
+    // test_mode is pulsed high with test_clk stopped before it settles low,
+    // so that the divider's asynchronous clear sees a falling edge from any
+    // start state, in four-state simulation and from random starts alike.
     task automatic start_up();
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        test_mode = 1'b1;
+        test_scan_en = 1'b0;
         #0.2;
         test_mode = 1'b0;
-        test_scan_en = 1'b0;
         wait_ring(8);
         ring_reset_release();
         wait_core(40);
@@ -1051,8 +1052,8 @@ module steatite_pcl_tb;
     // cycle, pushes the commands, and then opens one idle cycle per command,
     // each of which the engine must take.
     command_t slot_commands [$];
-    longint slot_sets_asked;
-    longint slot_sets_served;
+    longint slot_sets_asked = '0;
+    longint slot_sets_served = '0;
 
     task automatic exact_slots(command_t commands [$]);
         longint ticket;
@@ -2409,8 +2410,8 @@ module steatite_pcl_tb;
     endtask
 
     // each run in its own process, which keeps the generated code of each one apart
-    bit started;
-    bit finished;
+    bit started = '0;
+    bit finished = '0;
 
     initial begin
         wait (started);
