@@ -6,6 +6,7 @@ module steatite_cmd_fifo (
     input  logic [63:0] push_word,
     input  logic        bist_pending,
     output logic        fifo_clearing,
+    output logic        fifo_reset,
     output logic        command_open,
     output logic        fifo_drained,
     output logic [7:0]  free_words,
@@ -14,9 +15,9 @@ module steatite_cmd_fifo (
 
     input  logic        core_clk,
     input  logic        core_reset,
-    input  logic        clear_start,
     input  logic        clear_hold,
-    output logic        clear_now,
+    input  logic        bist_request_seen,
+    output logic        fifo_released,
     output logic        command_ready,
     output logic        fifo_empty,
     input  logic        read_request,
@@ -66,14 +67,12 @@ module steatite_cmd_fifo (
     logic [7:0]  commit_pointer;
     logic [2:0]  words_remaining;
     logic [7:0]  commit_gray;
+    logic [7:0]  read_gray_masked;
     logic [7:0]  read_gray_seen;
     logic [7:0]  read_pointer_seen;
-    logic        ring_needs_clear;
-    logic        clear_request;
-    logic        clear_raise;
-    logic        clear_zeroing;
-    logic        clear_ack_seen;
-    logic        core_needs_seen;
+    logic        ring_fifo_reset;
+    logic        fifo_reset_ack;
+    logic        core_busy_seen;
 
     logic        push_refused;
     logic [2:0]  header_length;
@@ -86,11 +85,12 @@ module steatite_cmd_fifo (
     logic [7:0]  commit_gray_seen;
     logic [7:0]  commit_count_now;
     logic [7:0]  commit_count_seen;
-    logic        clear_request_seen;
+    logic        fifo_reset_synced;
+    logic        fifo_reset_seen;
     logic [1:0]  clear_state;
-    logic        core_needs_clear;
-    logic        clear_ack;
-    logic        clear_masked;
+    logic        clear_request;
+    logic        core_busy;
+    logic        released;
     logic [7:0]  read_pointer;
     logic [7:0]  read_gray;
     logic [7:0]  started_count;
@@ -98,50 +98,38 @@ module steatite_cmd_fifo (
     logic [2:0]  words_left;
     logic        reading;
 
+    localparam logic [1:0] CLEAR_WAIT_LOW  = 2'd0;
+    localparam logic [1:0] CLEAR_WAIT_HIGH = 2'd1;
+    localparam logic [1:0] CLEAR_HOLD      = 2'd2;
+    localparam logic [1:0] CLEAR_DONE      = 2'd3;
+
     // ring side: crossings in
+    // the request and core_busy share one synchronizer, and the flop behind it
+    // rises at the edge that zeroes the ring side, so the core never sees the
+    // FIFO reset before the zeroing
+    steatite_sync #(.WIDTH(2)) u_core_clear_sync (
+        .clk      (ring_clk),
+        .async_in ({core_busy, clear_request}),
+        .sync_out ({core_busy_seen, ring_fifo_reset})
+    );
+
+    always_ff @(posedge ring_clk) begin
+        fifo_reset_ack <= ring_fifo_reset;
+    end
+
+    // the read pointer copy is held at zero through the FIFO reset, so that
+    // no value from before a clear reaches the free count or the BIST check
+    assign read_gray_masked = ring_fifo_reset ? 8'd0 : read_gray;
+
     steatite_sync #(.WIDTH(8)) u_read_pointer_sync (
         .clk      (ring_clk),
-        .async_in (read_gray),
+        .async_in (read_gray_masked),
         .sync_out (read_gray_seen)
     );
 
-    steatite_sync #(.WIDTH(2)) u_core_clear_sync (
-        .clk      (ring_clk),
-        .async_in ({clear_ack, core_needs_clear}),
-        .sync_out ({clear_ack_seen, core_needs_seen})
-    );
-
     assign read_pointer_seen = gray_to_binary(read_gray_seen);
-
-    // ring side: clear handshake
-    // a ring reset leaves a raised request up, because the core may already
-    // have answered it, and a new request waits until the acknowledge is low
-    assign clear_zeroing = clear_ack_seen & (read_pointer_seen == 8'd0);
-    assign fifo_clearing = ring_needs_clear | clear_request | core_needs_seen | clear_ack_seen;
-
-    assign clear_raise = ~ring_reset & (ring_needs_clear | core_needs_seen) & ~clear_ack_seen;
-
-    // a case rather than an if, so that an unknown request at power-up
-    // resolves in four-state simulation once the acknowledge is seen low
-    always_ff @(posedge ring_clk) begin
-        case (clear_request)
-            1'b1: begin
-                if (clear_zeroing) begin
-                    clear_request <= 1'b0;
-                end
-            end
-
-            default: begin
-                if (clear_raise) begin
-                    clear_request    <= 1'b1;
-                    ring_needs_clear <= 1'b0;
-                end
-            end
-        endcase
-        if (ring_reset) begin
-            ring_needs_clear <= 1'b1;
-        end
-    end
+    assign fifo_reset        = ring_fifo_reset;
+    assign fifo_clearing     = ring_fifo_reset | fifo_reset_ack | core_busy_seen | ring_reset;
 
     // ring side: framing
     assign push_refused  = fifo_clearing | bist_pending | ~ring_selected;
@@ -158,10 +146,14 @@ module steatite_cmd_fifo (
     assign push_dropped  = (push_first & ~accept_first) | (push_next & ~accept_next) | (push_first & command_open);
     assign push_overflow = push_first & ~push_refused & header_valid & ~header_fits;
 
+    // a ring reset drops only the open command
     always_ff @(posedge ring_clk) begin
-        if (ring_reset || clear_zeroing) begin
+        if (ring_fifo_reset) begin
             write_pointer   <= 8'd0;
             commit_pointer  <= 8'd0;
+            words_remaining <= 3'd0;
+        end else if (ring_reset) begin
+            write_pointer   <= commit_pointer;
             words_remaining <= 3'd0;
         end else if (push_first) begin
             if (accept_first) begin
@@ -183,10 +175,8 @@ module steatite_cmd_fifo (
         end
     end
 
-    // the count keeps its value through a ring reset and is zeroed only while
-    // the core holds its acknowledge, because the core reads it until then
     always_ff @(posedge ring_clk) begin
-        if (clear_zeroing) begin
+        if (ring_fifo_reset) begin
             commit_gray <= 8'd0;
         end else if (commit) begin
             commit_gray <= binary_to_gray(gray_to_binary(commit_gray) + 8'd1);
@@ -204,71 +194,69 @@ module steatite_cmd_fifo (
         .sync_out (commit_gray_seen)
     );
 
-    steatite_sync #(.WIDTH(1)) u_clear_request_sync (
+    steatite_sync #(.WIDTH(1)) u_fifo_reset_sync (
         .clk      (core_clk),
-        .async_in (clear_request),
-        .sync_out (clear_request_seen)
+        .async_in (fifo_reset_ack),
+        .sync_out (fifo_reset_synced)
     );
 
     assign commit_count_now = gray_to_binary(commit_gray_seen);
 
+    // both crossings take a third stage, the count's for timing, so that the
+    // FIFO reset and the zeroed count arrive at the same edge after power-on
     always_ff @(posedge core_clk) begin
         commit_count_seen <= commit_count_now;
+        fifo_reset_seen   <= fifo_reset_synced;
     end
 
-    // core side: clear handshake
-    // a command whose header has been read is read to its end before the
-    // clear, so the engine always holds whole commands
-    localparam logic [1:0] CLEAR_IDLE   = 2'b00;
-    localparam logic [1:0] CLEAR_CALL   = 2'b01;
-    localparam logic [1:0] CLEAR_ANSWER = 2'b10;
-
-    assign clear_ack        = clear_state[1];
-    assign core_needs_clear = clear_state[0];
-    assign reading          = header_pending | (words_left != 3'd0);
-    assign clear_masked     = (clear_state != CLEAR_IDLE) | clear_request_seen;
-    assign clear_now        = ~core_reset & ~clear_hold & ~clear_ack & clear_request_seen & ~reading;
-
-    // the acknowledge stays up until the zeroed count has crossed, and a core
-    // reset keeps it up because the ring side may already have acted on it
+    // core side: clear
+    // the request rises only after the FIFO reset has been seen low, so a
+    // copy left high by an earlier clear cannot end this one
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            case (clear_state)
-                CLEAR_ANSWER: clear_state <= CLEAR_ANSWER;
-                default:      clear_state <= CLEAR_CALL;
-            endcase
+            clear_state   <= CLEAR_WAIT_LOW;
+            clear_request <= 1'b0;
+            core_busy     <= 1'b1;
         end else begin
             case (clear_state)
-                CLEAR_IDLE: begin
-                    if (clear_now) begin
-                        clear_state <= CLEAR_ANSWER;
-                    end else if (clear_start) begin
-                        clear_state <= CLEAR_CALL;
+                CLEAR_WAIT_LOW: begin
+                    if (!fifo_reset_seen) begin
+                        clear_state   <= CLEAR_WAIT_HIGH;
+                        clear_request <= 1'b1;
                     end
                 end
 
-                CLEAR_CALL: begin
-                    if (clear_now) begin
-                        clear_state <= CLEAR_ANSWER;
+                CLEAR_WAIT_HIGH: begin
+                    if (fifo_reset_seen && (commit_count_seen == 8'd0) && !bist_request_seen) begin
+                        clear_state   <= CLEAR_DONE;
+                        clear_request <= 1'b0;
+                        core_busy     <= 1'b0;
                     end
                 end
 
-                CLEAR_ANSWER: begin
-                    if (!clear_request_seen && (commit_count_seen == 8'd0)) begin
-                        clear_state <= CLEAR_IDLE;
+                CLEAR_DONE: begin
+                    if (clear_hold) begin
+                        clear_state <= CLEAR_HOLD;
+                        core_busy   <= 1'b1;
                     end
                 end
 
                 default: begin
-                    clear_state <= CLEAR_CALL;
+                    if (!clear_hold) begin
+                        clear_state <= CLEAR_WAIT_LOW;
+                    end
                 end
             endcase
         end
     end
 
+    assign released      = clear_state == CLEAR_DONE;
+    assign fifo_released = released;
+
     // core side: reads
-    assign command_ready = ~clear_masked & ~reading & (commit_count_seen != started_count);
-    assign fifo_empty    = ~clear_masked & ~reading & (commit_count_seen == started_count);
+    assign reading       = header_pending | (words_left != 3'd0);
+    assign command_ready = released & ~reading & (commit_count_seen != started_count);
+    assign fifo_empty    = released & ~reading & (commit_count_seen == started_count);
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
@@ -291,7 +279,7 @@ module steatite_cmd_fifo (
     end
 
     always_ff @(posedge core_clk) begin
-        if (core_reset || clear_now) begin
+        if (core_reset || !released) begin
             read_pointer  <= 8'd0;
             read_gray     <= 8'd0;
             started_count <= 8'd0;
@@ -305,7 +293,7 @@ module steatite_cmd_fifo (
     end
 
     // command count steps by one at most
-    assert property (@(posedge core_clk) disable iff ((core_reset !== 1'b0) || (clear_masked !== 1'b0))
+    assert property (@(posedge core_clk) disable iff ((core_reset !== 1'b0) || (released !== 1'b1))
                      (commit_count_now - commit_count_seen) <= 8'd1);
 
     steatite_fifo_ram u_ram (

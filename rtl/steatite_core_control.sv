@@ -15,13 +15,13 @@ module steatite_core_control (
 
     output logic        select_core,
     input  logic        core_selected,
-    output logic        fifo_clear_start,
     output logic        fifo_clear_hold,
-    input  logic        fifo_clear_now,
+    input  logic        fifo_released,
     input  logic        fifo_empty,
     input  logic        engine_idle,
 
     input  logic        bist_request,
+    output logic        bist_request_seen,
     output logic        bist_reply,
     output logic        bist_refused,
 
@@ -44,10 +44,7 @@ module steatite_core_control (
 
     state_t     state;
     logic [8:0] step;
-    logic       bist_request_seen;
     logic       bist_pending;
-    logic       reply_due;
-    logic       bist_armed;
 
     steatite_sync u_bist_request_sync (
         .clk      (clk),
@@ -55,19 +52,11 @@ module steatite_core_control (
         .sync_out (bist_request_seen)
     );
 
-    assign bist_pending    = bist_request_seen & ~bist_reply & ~reply_due;
+    // starts are taken only once the FIFO clear has ended, which also needs
+    // the request seen low, so a start that a clear withdrew is never taken
+    assign bist_pending    = bist_request_seen & ~bist_reply & fifo_released;
     assign init_index      = step[7:0];
     assign fifo_clear_hold = (state == DRAIN) || (state == SWITCH) || (state == MARCH) || (state == RESTORE);
-
-    // a ring reset withdraws a start that may still be crossing, so a start
-    // is taken only if it has been seen low since the last FIFO clear
-    always_ff @(posedge clk) begin
-        if (reset || fifo_clear_now) begin
-            bist_armed <= 1'b0;
-        end else if (!bist_request_seen) begin
-            bist_armed <= 1'b1;
-        end
-    end
 
     // edge 0 samples core_rst_n high and reset falls after edge 1, so index 0
     // is presented at edge 2, index 255 at edge 257, and accept rises at edge
@@ -81,25 +70,19 @@ module steatite_core_control (
             accept           <= 1'b0;
             select_core      <= 1'b0;
             march_start      <= 1'b0;
-            fifo_clear_start <= 1'b0;
-            bist_reply       <= bist_request_seen;
-            reply_due        <= 1'b0;
+            bist_reply       <= 1'b0;
             bist_refused     <= 1'b0;
             bist_busy        <= 1'b0;
             bist_done        <= 1'b0;
             bist_pass        <= 1'b0;
             bist_result      <= 10'd0;
         end else begin
-            init_clear       <= 1'b0;
-            march_start      <= 1'b0;
-            fifo_clear_start <= 1'b0;
-            // an accepted start is answered only once its FIFO clear has
-            // ended, so the ring side never takes a push that the clear drops
+            init_clear  <= 1'b0;
+            march_start <= 1'b0;
+            // an accepted start gets no reply, because the clear after the
+            // march withdraws it on the ring side
             if (bist_reply && !bist_request_seen) begin
                 bist_reply <= 1'b0;
-            end else if (reply_due && fifo_empty) begin
-                bist_reply <= 1'b1;
-                reply_due  <= 1'b0;
             end
 
             case (state)
@@ -114,20 +97,18 @@ module steatite_core_control (
                         if (bist_busy) begin
                             bist_busy <= 1'b0;
                             bist_done <= 1'b1;
-                            reply_due <= 1'b1;
                         end
                     end
                 end
 
                 READY: begin
                     if (bist_pending) begin
-                        if (bist_armed && fifo_empty && engine_idle) begin
-                            state            <= DRAIN;
-                            step             <= 9'd0;
-                            accept           <= 1'b0;
-                            bist_busy        <= 1'b1;
-                            bist_refused     <= 1'b0;
-                            fifo_clear_start <= 1'b1;
+                        if (fifo_empty && engine_idle) begin
+                            state        <= DRAIN;
+                            step         <= 9'd0;
+                            accept       <= 1'b0;
+                            bist_busy    <= 1'b1;
+                            bist_refused <= 1'b0;
                         end else begin
                             bist_reply   <= 1'b1;
                             bist_refused <= 1'b1;

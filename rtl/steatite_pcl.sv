@@ -94,12 +94,12 @@ module steatite_pcl #(
     logic        push_dropped;
     logic        push_overflow;
     logic        fifo_clearing;
+    logic        fifo_reset;
     logic        command_open;
     logic        fifo_drained;
     logic [7:0]  free_words;
-    logic        fifo_clear_start;
     logic        fifo_clear_hold;
-    logic        fifo_clear_now;
+    logic        fifo_released;
     logic        command_ready;
     logic        fifo_empty;
     logic        fifo_read_request;
@@ -113,6 +113,7 @@ module steatite_pcl #(
     logic [15:0] executed_count;
     logic [15:0] flagged_count;
     logic        bist_request;
+    logic        bist_request_seen;
     logic        bist_pending;
     logic        bist_reply;
     logic        bist_refused;
@@ -253,33 +254,33 @@ module steatite_pcl #(
 
     // core control and BIST
     steatite_core_control u_core_control (
-        .clk              (group_clk[3]),
-        .reset            (core_reset),
-        .accept           (accept),
-        .init_clear       (init_clear),
-        .init_write       (init_write),
-        .init_index       (init_index),
-        .result_valid     (count_valid),
-        .result_hit       (count_hit),
-        .march_start      (march_start),
-        .march_done       (march_done),
-        .bist_fail        ({fifo_bist_fail, map_bist_fail, lookup_bist_fail}),
-        .select_core      (select_core),
-        .core_selected    (core_selected),
-        .fifo_clear_start (fifo_clear_start),
-        .fifo_clear_hold  (fifo_clear_hold),
-        .fifo_clear_now   (fifo_clear_now),
-        .fifo_empty       (fifo_empty),
-        .engine_idle      (engine_idle),
-        .bist_request     (bist_request),
-        .bist_reply       (bist_reply),
-        .bist_refused     (bist_refused),
-        .bist_busy        (bist_busy),
-        .bist_done        (bist_done),
-        .bist_pass        (bist_pass),
-        .bist_result      (bist_result),
-        .lookup_count     (lookup_count),
-        .hit_count        (hit_count)
+        .clk               (group_clk[3]),
+        .reset             (core_reset),
+        .accept            (accept),
+        .init_clear        (init_clear),
+        .init_write        (init_write),
+        .init_index        (init_index),
+        .result_valid      (count_valid),
+        .result_hit        (count_hit),
+        .march_start       (march_start),
+        .march_done        (march_done),
+        .bist_fail         ({fifo_bist_fail, map_bist_fail, lookup_bist_fail}),
+        .select_core       (select_core),
+        .core_selected     (core_selected),
+        .fifo_clear_hold   (fifo_clear_hold),
+        .fifo_released     (fifo_released),
+        .fifo_empty        (fifo_empty),
+        .engine_idle       (engine_idle),
+        .bist_request      (bist_request),
+        .bist_request_seen (bist_request_seen),
+        .bist_reply        (bist_reply),
+        .bist_refused      (bist_refused),
+        .bist_busy         (bist_busy),
+        .bist_done         (bist_done),
+        .bist_pass         (bist_pass),
+        .bist_result       (bist_result),
+        .lookup_count      (lookup_count),
+        .hit_count         (hit_count)
     );
 
     steatite_bist u_bist (
@@ -356,38 +357,39 @@ module steatite_pcl #(
 
     // command FIFO
     steatite_cmd_fifo u_cmd_fifo (
-        .ring_clk      (ring_group_clk),
-        .ring_reset    (ring_reset),
-        .push_first    (push_first),
-        .push_next     (push_next),
-        .push_word     (push_word),
-        .bist_pending  (bist_pending),
-        .fifo_clearing (fifo_clearing),
-        .command_open  (command_open),
-        .fifo_drained  (fifo_drained),
-        .free_words    (free_words),
-        .push_dropped  (push_dropped),
-        .push_overflow (push_overflow),
-        .core_clk      (group_clk[3]),
-        .core_reset    (core_reset),
-        .clear_start   (fifo_clear_start),
-        .clear_hold    (fifo_clear_hold),
-        .clear_now     (fifo_clear_now),
-        .command_ready (command_ready),
-        .fifo_empty    (fifo_empty),
-        .read_request  (fifo_read_request),
-        .read_valid    (fifo_read_valid),
-        .read_data     (fifo_read_data),
-        .select_core   (select_core),
-        .core_selected (core_selected),
-        .bist_en       (bist_en),
-        .bist_write    (bist_write),
-        .bist_addr     (bist_addr),
-        .bist_data     (bist_data),
-        .bist_compare  (bist_compare),
-        .bist_expect   (bist_expect),
-        .bist_clear    (bist_clear),
-        .bist_fail     (fifo_bist_fail)
+        .ring_clk          (ring_group_clk),
+        .ring_reset        (ring_reset),
+        .push_first        (push_first),
+        .push_next         (push_next),
+        .push_word         (push_word),
+        .bist_pending      (bist_pending),
+        .fifo_clearing     (fifo_clearing),
+        .fifo_reset        (fifo_reset),
+        .command_open      (command_open),
+        .fifo_drained      (fifo_drained),
+        .free_words        (free_words),
+        .push_dropped      (push_dropped),
+        .push_overflow     (push_overflow),
+        .core_clk          (group_clk[3]),
+        .core_reset        (core_reset),
+        .clear_hold        (fifo_clear_hold),
+        .bist_request_seen (bist_request_seen),
+        .fifo_released     (fifo_released),
+        .command_ready     (command_ready),
+        .fifo_empty        (fifo_empty),
+        .read_request      (fifo_read_request),
+        .read_valid        (fifo_read_valid),
+        .read_data         (fifo_read_data),
+        .select_core       (select_core),
+        .core_selected     (core_selected),
+        .bist_en           (bist_en),
+        .bist_write        (bist_write),
+        .bist_addr         (bist_addr),
+        .bist_data         (bist_data),
+        .bist_compare      (bist_compare),
+        .bist_expect       (bist_expect),
+        .bist_clear        (bist_clear),
+        .bist_fail         (fifo_bist_fail)
     );
 
     // core values seen from the ring
@@ -447,6 +449,7 @@ module steatite_pcl #(
         .push_dropped         (push_dropped),
         .push_overflow        (push_overflow),
         .fifo_clearing        (fifo_clearing),
+        .fifo_reset           (fifo_reset),
         .command_open         (command_open),
         .fifo_drained         (fifo_drained),
         .free_words           (free_words),

@@ -14,6 +14,7 @@ module steatite_ring_regs (
     input  logic        push_dropped,
     input  logic        push_overflow,
     input  logic        fifo_clearing,
+    input  logic        fifo_reset,
     input  logic        command_open,
     input  logic        fifo_drained,
     input  logic [7:0]  free_words,
@@ -79,7 +80,7 @@ module steatite_ring_regs (
     // ring side also waits until the core has read every committed word
     assign bist_start_refused = bist_start & (command_open | ~fifo_drained | bist_pending | fifo_clearing);
 
-    // BIST request and reply, four phases
+    // BIST request, and the refusal in four phases
     steatite_sync u_bist_reply_sync (
         .clk      (clk),
         .async_in (bist_reply),
@@ -89,8 +90,10 @@ module steatite_ring_regs (
     assign bist_pending = bist_request | bist_reply_seen;
     assign core_refusal = bist_request & bist_reply_seen & bist_refused_by_core;
 
+    // a ring reset keeps a start that the core may have taken, and only the
+    // FIFO clear withdraws it
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (fifo_reset) begin
             bist_request <= 1'b0;
         end else if (bist_start && !bist_start_refused) begin
             bist_request <= 1'b1;
@@ -119,7 +122,7 @@ module steatite_ring_regs (
         case (read_address)
             ADDRESS_STATUS: begin
                 read_data = {20'd0, bist_refused_flag, cmd_error_flag, cmd_overflow_flag, push_dropped_flag,
-                             3'd0, fifo_clearing, bist_pass, bist_done & ~bist_pending, bist_busy, ready};
+                             3'd0, fifo_clearing, bist_pass, bist_done & ~bist_pending & ~fifo_clearing, bist_busy, ready};
             end
             ADDRESS_FIFO_FREE:     read_data = {24'd0, free_words};
             ADDRESS_BIST_RESULT:   read_data = {22'd0, bist_result};
