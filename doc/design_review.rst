@@ -69,9 +69,10 @@ been made on the current design, and with what result.
        pointer, a core reset alone replays old words, and a command pushed
        into too little space leaves orphan words.
      - high
-     - A reset of either domain clears both pointers by handshake, pushes
-       wait for it, a command that does not fit is dropped whole, and a cut
-       command rewinds.
+     - A ring reset no longer zeroes any pointer and only drops the open
+       command. A core reset clears both sides by a handshake that only the
+       core starts, and pushes wait for it. A command that does not fit is
+       dropped whole, and a cut command rewinds.
      - bench runs ``test=fifo``, ``test=core_reset`` and
        ``test=ring_reset``
      - open
@@ -178,8 +179,9 @@ been made on the current design, and with what result.
      - A ring reset alone while the engine has read part of a command loses
        the rest, and the next command is misread.
      - high
-     - The core finishes the command whose header it has read, then clears
-       its read pointer and acknowledges. Pushes wait for the acknowledge.
+     - A ring reset leaves the core side and the engine alone, so the
+       command in the engine and every committed command behind it are
+       executed.
      - bench run ``test=ring_reset``; message model of the commands
      - open
    * - S3

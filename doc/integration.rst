@@ -26,6 +26,15 @@ each clock must run while its reset is asserted. After a core reset the block
 drops keys for 260 core_clk cycles while it clears its tables, and the ring
 status shows ready when it accepts keys again.
 
+A ring reset drops only a command that is being pushed. Commands that were
+committed before it are kept and executed, and a BIST start that was written
+before it stays pending, so the ring master must not push them again after
+the reset. A core reset discards every command in the FIFO and a pending
+BIST start, and pushes are refused (STATUS.fifo_clearing) until the block
+has cleared its FIFO. In four-state simulation the ring side's FIFO
+registers become known at that first clear, and both resets must then be
+asserted together for at least four ring_clk cycles at power-on.
+
 Key and result budgets
 ----------------------
 

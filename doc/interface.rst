@@ -99,9 +99,9 @@ bit   name             meaning
 ===== ================ =============================================================
 0     ready            keys are accepted
 1     bist_busy        a BIST run is in progress
-2     bist_done        a BIST run has ended since the core reset
+2     bist_done        a BIST run has ended since the core reset, no start is pending and the FIFO is not being cleared
 3     bist_pass        the last BIST run passed on every macro
-4     fifo_clearing    a reset is clearing the FIFO pointers; pushes are refused
+4     fifo_clearing    the core is clearing the FIFO or the ring side is in reset, and pushes are refused
 8     push_dropped     sticky: a pushed word was dropped or refused
 9     cmd_overflow     sticky: a command did not fit in the free space
 10    cmd_error        sticky: the engine flagged a command
@@ -128,8 +128,11 @@ BIST start while a command is open or pending       refused; bist_refused
 push during BIST                                    dropped; push_dropped
 key during BIST or before ready                     dropped, no result
 command cut by a core reset                         its words are discarded; pushes are dropped until a first word
-command cut by a ring reset                         the open command is discarded; a command the core has started completes
+command cut by a ring reset                         the open command is discarded, and pushes are dropped until a first word
+commands committed before a ring reset              kept and executed in order
+BIST start pending at a ring reset                  stays pending and is decided by the core
 first key after a core reset                        dropped up to edge 259 after core_rst_n is sampled high, accepted from edge 260
 first frame after a ring reset                      words in the first two ring_clk cycles after the release are dropped
-first push after either reset                       refused while fifo_clearing is set, then taken only as a first word
+first push after a ring reset                       refused while the ring side is in reset, then taken only as a first word
+first push after a core reset                       refused while fifo_clearing is set, then taken only as a first word
 =================================================== =====================================================================

@@ -319,26 +319,46 @@ The ring side writes words past the committed pointer. A Gray-coded count of
 committed commands crosses to the core, which never sees part of a command.
 The core's read pointer crosses back as a Gray code, one word at a time, and
 gives the free count. Pointers are eight bits wide over 128 words.
-FIFO_FREE reads zero while the pointers are being cleared.
+FIFO_FREE reads zero while the FIFO is being cleared.
 
-Both sides' pointers are cleared by one four-phase handshake that the ring
-side leads. A ring reset, a core reset and an accepted BIST start each call
-for a clear. The ring side raises its request only while it sees the
-acknowledge low. The core finishes reading the command whose header it has
-read, then clears its read pointer and command count and acknowledges. Once
-the ring side sees the acknowledge and a read pointer of zero, it zeroes its
-pointers and count and drops its request. The core keeps its acknowledge, and
-starts no command, until it has seen the request low and a command count of
-zero. Pushes are refused from the call until the ring side sees the
-acknowledge fall (STATUS.fifo_clearing). After a clear, both sides therefore
-compare pointers and counts that have crossed since the zeroing.
+Only the core side starts a clear, after a core reset and around a BIST run.
+Its clear state machine drives a request to the ring side and a level,
+``core_busy``, and reads back the ring side's FIFO reset through a
+synchronizer:
 
-A reset never ends a handshake that the other side may have acted on. A ring
-reset leaves a raised request up and calls for one more clear after it. A
-core reset leaves a raised acknowledge up, because the clear that it answers
-already discards every word written before the reset, and otherwise calls for
-a clear. A reset of either domain during a clear therefore only delays it. A
-BIST run holds its clear until the march has ended.
+========== ======= ========= ====================================================
+state      request core_busy leaves for the next state when
+========== ======= ========= ====================================================
+WAIT_LOW   low     high      the FIFO reset is seen low (to WAIT_HIGH)
+WAIT_HIGH  high    high      the FIFO reset is seen high, the synchronized command
+                             count is zero and the BIST start request is seen low
+                             (to DONE)
+DONE       low     low       a BIST start is accepted (to HOLD)
+HOLD       low     high      the march has ended (to WAIT_LOW)
+========== ======= ========= ====================================================
+
+A core reset puts the state machine in WAIT_LOW. In every state but DONE the
+core holds its read pointer and command count at zero and starts no command.
+
+The ring side synchronizes the request into ``ring_fifo_reset``. While it is
+high, the write pointer, the commit pointer, the command count, the open
+command and the BIST start request are held at zero, and so is the ring
+side's copy of the read pointer. This is the only reset of these registers,
+so they are known once the first clear after power-on has passed. The core
+reads the FIFO reset from a flop behind the synchronizer, which rises at the
+edge that zeroes the pointers, so the core never sees the reset before the
+zeroing. The request and ``core_busy`` cross in one synchronizer.
+
+Pushes are refused, and STATUS.fifo_clearing is set, while the ring side sees
+the request or its FIFO reset flop high, while it sees ``core_busy`` high and
+while it is in reset.
+
+The core raises its request only after it has seen the FIFO reset low, so a
+copy left high by an earlier clear cannot end a new one. The zero-count
+condition keeps a count copied before the zeroing from reaching the reads. A
+second core reset returns the state machine to WAIT_LOW and drops the
+request, so the low that it waits for always comes. No order between the
+crossings is assumed.
 
 Resets and initialization
 -------------------------
@@ -357,12 +377,12 @@ cleared. Let edge 0 be the first core_clk edge that samples core_rst_n high.
 Keys sampled up to edge 259 are dropped, and keys from edge 260 on are
 accepted. STATUS.ready shows the same state on the ring.
 
-The core discards its FIFO state and calls for a clear of the pointers,
-which also drops an open command on the ring side. Pushes are refused until
-the clear ends (STATUS.fifo_clearing). Words pushed in the two ring_clk
-cycles before the ring side sees the core reset are taken and then discarded
-by the clear. After the clear, pushes are dropped until a first word
-arrives.
+The core discards its FIFO state and clears the FIFO (see `Command FIFO`_),
+which also drops an open command and a pending BIST start on the ring side.
+Pushes are refused from the time the ring side sees ``core_busy`` until the
+clear ends (STATUS.fifo_clearing). Words pushed after the reset and before
+that time are taken and then discarded by the clear. After the clear, pushes
+are dropped until a first word arrives.
 
 Inside the block, init_clear is held through edge 2, the sweep presents
 index 0 at edge 2 and index 255 at edge 257, and keys are accepted from the
@@ -371,17 +391,18 @@ cycle that ends at edge 260.
 Ring reset
 ~~~~~~~~~~
 
-A ring reset clears the ring node, every ring register and sticky flag, and
-calls for a clear of the FIFO pointers. Let edge 0 be the first ring_clk edge
-that samples ring_rst_n high. Words sampled while the node is in reset and at
+A ring reset clears the ring node and every ring register and sticky flag.
+On the FIFO's ring side it only drops an open command, so the write pointer
+returns to the commit pointer and pushes are dropped until a first word.
+Pushes are refused while the ring side is in reset. Commands committed before
+the reset stay in the FIFO and are executed in order, and a BIST start that
+has been sent stays pending. Let edge 0 be the first ring_clk edge that
+samples ring_rst_n high. Words sampled while the node is in reset and at
 edges 0 and 1 are dropped, and the word sampled at edge 2 is taken as a
 header. Mirrored core values read as zero for about eight ring_clk cycles
-after the release. The ring master resets with
-the ring and does not resume a frame that the reset cut. The core finishes reading the command whose
-header it has read, executes it, then clears its read pointer, discarding
-every other command in the FIFO, and acknowledges. Pushes are refused until
-the acknowledge (STATUS.fifo_clearing). Lookups and the tables are not
-touched.
+after the release. The ring master resets with the ring and does not resume
+a frame that the reset cut. The core side of the FIFO, the engine, the
+lookups and the tables are not touched.
 
 BIST
 ----
@@ -393,27 +414,29 @@ core_clk for the test.
 
 A start is written to CONTROL. The ring side refuses it, and sets
 ``bist_refused``, while a command is open, while the core has not read every
-committed word, while an earlier start is pending or while the pointers are
-being cleared. Otherwise it passes the start to the core by a four-phase
-handshake and refuses pushes until the core's answer has returned to rest. A
-start that reaches the core during the initialization sweep waits for ready.
-The core refuses the start (``bist_refused``) unless its side of the FIFO
-holds no command, the engine is idle and it has seen the start request low
-since its last FIFO clear. A ring reset withdraws a pending start. The clear
-that the reset calls for keeps pushes refused until a march that has begun has
-ended, and makes the core refuse the start if it sees it later. A core reset
-answers a start that it sees, with no test and no refusal. Once accepted, keys
-are dropped, the pipeline drains, and every macro runs the test at once with
-solid backgrounds: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0).
+committed word, while an earlier start is pending or while the FIFO is being
+cleared. Otherwise it raises a start request and refuses pushes while the
+request is up. The core takes a start only when it is ready and its FIFO
+clear is in DONE, and a clear ends only with the start request seen low, so
+a start that a clear has withdrawn is never taken. A start that reaches the
+core during the initialization sweep waits for ready. The core refuses the
+start (``bist_refused``) unless its side of the FIFO holds no command and the
+engine is idle, and it answers a refusal by a four-phase reply. An accepted
+start gets no reply. The core moves its FIFO clear to HOLD, and the clear
+that runs after the march withdraws the request on the ring side. A ring
+reset leaves a pending start alone. A core reset ends a BIST run with no
+result, and its clear withdraws a pending start with no test and no
+refusal.
+
+Once a start is accepted, keys are dropped, the pipeline drains, and every
+macro runs the test at once with solid backgrounds: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0).
 The FIFO has 128 words and skips the march's addresses from 128 up.
 BIST_RESULT and STATUS.bist_pass are updated when the march ends.
 STATUS.bist_busy covers the drain, the march and the initialization after it.
-The core answers an accepted start once ready has returned and the FIFO clear
-of the test has ended, and STATUS.bist_done reads as set only after the ring
-side has taken that answer, so pushes are accepted from then on. The test ends
+STATUS.bist_done reads as set only while no start is pending and the FIFO is
+not being cleared, so pushes are accepted once it is seen. The test ends
 with the same initialization as a core reset, so the tables restart empty and
-ready returns. A core reset during BIST ends it with no result. From the start
-being accepted to ready the test takes about 2,800 core_clk cycles.
+ready returns. From the start being accepted to ready the test takes about 2,800 core_clk cycles.
 
 Control ring
 ------------

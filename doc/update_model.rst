@@ -5,14 +5,15 @@ The update protocol is checked by two Murphi models in ``model/murphi``. The
 cycle model (``pipeline.m``) follows the lookup pipeline and its tables edge
 by edge while the update engine writes them in idle slots. The message model
 (``commands.m``) follows a command from the ring registers through the
-two-clock FIFO to the engine, with resets of either domain, the clear
-handshake of the FIFO pointers and a BIST start, as the RTL implements them.
+two-clock FIFO to the engine, with resets of either domain, the core's clear
+of the FIFO and a BIST start, as the RTL implements them.
 ``make model`` translates both with rumur, compiles each verifier with
 ``cc -O2 -mcx16`` and runs it on four threads with a limit of five minutes.
 The target fails when a model reports an error or runs out of time, or when
 its log has no ``No error found`` line. It runs outside CI.
 
-Both models pass on the present RTL (see Results).
+Both models pass on the present RTL (see Results). The message model follows
+the clear that only the core starts.
 
 Cycle model
 -----------
@@ -135,100 +136,92 @@ BIST starts in one run       any                        1
 Power-on and resets
 ~~~~~~~~~~~~~~~~~~~
 
-A run starts at power-on, with both resets asserted. Every register that has
-a reset holds its reset value. The registers without a reset
-(``commit_gray``, ``clear_request`` and the core's clear state) and the
-synchronizers that copy them (``commit_count_seen``, ``clear_request_seen``,
-``clear_ack_seen`` and ``core_needs_seen``) start with any value. There are
-3,072 such start states. The power-on resets end, in either order, only once
-every synchronizer shows its source. Later resets have no such bound.
+A run starts at power-on, with both resets asserted. The core side holds its
+reset values. On the ring side the write pointer, the open command, the
+command count and the BIST start request start at any value, and so does
+every synchronizer output in either domain. Only differences between
+pointers matter, so the commit pointer starts at zero. A FIFO reset that
+already reads high at power-on has zeroed the ring side, as the RTL does at
+the first ring_clk edge. To keep the run within its time limit, pointers and
+counts start at 0, 1 or 2 (``POWER_ON_VALUES``) and Boolean values at either
+value, which gives 5,232 distinct start states. The power-on resets can end
+at any time and in either order, before any synchronizer has copied its
+source.
 
 While a domain is in reset, its rules that the RTL holds in reset do not
 fire, and its synchronizers go on copying. The ring master pushes nothing
-and writes no BIST start while the ring is in reset. A core reset answers a
-BIST start that it sees at any time during the reset.
+and writes no BIST start while the ring is in reset.
 
 Crossings
 ~~~~~~~~~
 
 Every value that crosses between the domains passes a synchronizer, which
 copies the current value of its source at any later time. The delays are not
-bounded, and the crossings are independent of each other. The command count
-and the read pointer step by one in Gray code, so a copy always shows a value
-that its source held. Resets leave the synchronizers alone, as in the RTL.
+bounded, and the crossings are independent of each other, including the two
+bits that share a synchronizer in the RTL. The command count and the read
+pointer step by one in Gray code, so a copy always shows a value that its
+source held. Resets leave the synchronizers alone, as in the RTL.
 
-======================== ========================== ==================
-source                   copy                       direction
-======================== ========================== ==================
-``commit_gray``          ``commit_count_seen``      ring to core
-``clear_request``        ``clear_request_seen``     ring to core
-``bist_request``         ``bist_request_seen``      ring to core
-``read_gray``            ``read_pointer_seen``      core to ring
-``clear_ack``            ``clear_ack_seen``         core to ring
-``core_needs_clear``     ``core_needs_seen``        core to ring
-``bist_reply``           ``bist_reply_seen``        core to ring
-``select_core``          ``ring_selected``          core to ring
-======================== ========================== ==================
+========================== ========================== ==================
+source                     copy                       direction
+========================== ========================== ==================
+``commit_gray``            ``commit_count_seen``      ring to core
+FIFO reset flop            ``fifo_reset_seen``        ring to core
+``bist_request``           ``bist_request_seen``      ring to core
+``read_gray``              ``read_pointer_seen``      core to ring
+``clear_request``          ``ring_fifo_reset``        core to ring
+``core_busy``              ``core_busy_seen``         core to ring
+``bist_reply``             ``bist_reply_seen``        core to ring
+``select_core``            ``ring_selected``          core to ring
+========================== ========================== ==================
 
-The last row stands for the write clock switch of the FIFO macro, whose
-release and select crossings are taken as one.
+The copy of the read pointer is held at zero while ``ring_fifo_reset`` is
+high. ``ring_fifo_reset`` stands for both the synchronized request and the
+flop behind it that the core reads, because the flop rises at the edge that
+zeroes the ring side. The last row stands for the write clock switch of the
+FIFO macro, whose release and select crossings are taken as one.
 
 FIFO clear
 ~~~~~~~~~~
 
-The model uses the RTL's conditions for the clear handshake and for the
-refusal of pushes. The core's clear state is idle, call
-(``core_needs_clear``) or answer (``clear_ack``).
+The model uses the RTL's conditions for the clear and for the refusal of
+pushes. The core's clear state is WAIT_LOW, WAIT_HIGH, DONE or HOLD, as in
+the specification (Updates, Command FIFO).
 
 ======================= ============================================================
 event or signal         condition
 ======================= ============================================================
-call for a clear        a ring reset sets ``ring_needs_clear``, a core reset moves
-                        the core from idle or call to call, and an accepted BIST
-                        start moves it from idle to call
-request rises           ``!clear_request & (ring_needs_clear | core_needs_seen)
-                        & !clear_ack_seen``, which also clears
-                        ``ring_needs_clear``
-``clear_now``           ``!clear_hold & !clear_ack & clear_request_seen
-                        & !reading``
-ring side zeroes        ``clear_ack_seen & read_pointer_seen = 0``, and the
-                        request falls at the same edge
-acknowledge falls       ``clear_ack & !clear_request_seen
-                        & commit_count_seen = 0``
-``clear_masked``        ``core_needs_clear | clear_request_seen | clear_ack``
-``command_ready``       ``!clear_masked & !reading
-                        & commit_count_seen != started_count``
-``fifo_clearing``       ``ring_needs_clear | clear_request | core_needs_seen
-                        | clear_ack_seen``
+WAIT_LOW to WAIT_HIGH   ``!fifo_reset_seen``
+WAIT_HIGH to DONE       ``fifo_reset_seen & commit_count_seen = 0
+                        & !bist_request_seen``
+DONE to HOLD            a BIST start is accepted
+HOLD to WAIT_LOW        the march has ended
+``clear_request``       WAIT_HIGH
+``core_busy``           any state but DONE
+ring side zeroes        ``ring_fifo_reset`` rises, and the zeroing also drops the
+                        BIST start request
+``command_ready``       ``DONE & !reading & commit_count_seen != started_count``
+``fifo_clearing``       ``ring_fifo_reset | core_busy_seen | ring reset``
 ``push_refused``        ``fifo_clearing | bist_pending | !ring_selected``
 ======================= ============================================================
 
-``clear_now`` zeroes the read pointer and the started count, moves the core
-to answer and disarms the BIST start. The ring side zeroes its write and
-commit pointers, the open command and ``commit_gray``. It does so in every
-cycle that meets the condition, with or without a request, which changes
-nothing in a reachable state but lets the resets settle from any power-up
-state. A ring reset zeroes the pointers and the open command at once, keeps
-``commit_gray`` and ``clear_request``, sets ``ring_needs_clear`` and withdraws
-a BIST start. A core reset zeroes the read pointer and the started count and
-clears ``reading`` and the engine. It keeps an answer and otherwise moves to
-call. ``clear_hold`` covers a BIST from its acceptance to the initialization
-after the march.
+A core reset moves the core to WAIT_LOW and zeroes its read pointer, started
+count, reading state and engine. The read pointer and the started count are
+also zeroed on the move to HOLD. A ring reset drops the open command and
+nothing else on the FIFO.
 
 BIST
 ~~~~
 
 The ring side refuses a start while a command is open, while
 ``read_pointer_seen`` differs from the commit pointer, while a start is
-pending or while ``fifo_clearing`` is set. The core takes a start in READY. It
-accepts when it is armed, ``fifo_empty`` is set and the engine is idle, and
-otherwise replies at once with a refusal. ``clear_now`` and a core reset
-disarm it, and it is armed again when it sees the start request low. An
-accepted start calls for a clear. At the end of the initialization after the
-march the core sets ``reply_due`` and replies once ``fifo_empty`` is set. A
-core reset answers a start that it sees with no test and no refusal. The core
-control has three states in the model (INIT, READY and BIST). The march is
-one step, taken once the ring side has given up the FIFO write clock, and it
+pending or while ``fifo_clearing`` is set. The core takes a start in READY
+with its clear in DONE. It accepts when ``fifo_empty`` is set and the engine
+is idle, and otherwise replies at once with a refusal, which it drops when it
+sees the request low. An accepted start gets no reply, and the clear after
+the march withdraws it. A core reset clears the reply. The core control has
+three states in the model (INIT, READY and BIST). The march is one step,
+taken once the ring side has given up the FIFO write clock, and it
 overwrites every word.
 
 Engine
@@ -244,85 +237,90 @@ Properties
 ~~~~~~~~~~
 
 Each FIFO word holds the number of its command, its index and whether it is
-committed, and it carries two marks for the checks. A word leaves the model
-when the core reads it. A core reset removes every word, because no word
-written before it may be read after it. A ring reset, a ``clear_now`` and a
-ring side zeroing each mark the words present as stale, and the next of these
-events removes the stale words. A committed word may be removed only if it
-was written before a reset, or while a core reset waited for its clear.
+committed, and it carries a mark for the checks. A word leaves the model when
+the core reads it. A core reset removes every word, because no word written
+before it may be read after it. A word written after a core reset and before
+the core's clear reaches DONE is marked, and it may be discarded by the
+ring side's zeroing but never read. The zeroing removes every word.
 
 The model asserts that:
 
-- the core reads only committed words that are still in the model, a header
-  where it expects one and then the following word of the same command;
+- the core reads only committed words that are still in the model, never a
+  marked word, a header where it expects one and then the following word of
+  the same command;
 - the engine executes commands in push order, each once, and only commands
   that the master pushed whole;
-- the ring side never overwrites a committed word that the core has not read;
-- no push reaches the FIFO while the core is in BIST, and neither the BIST
-  acceptance nor the march finds a committed word in the FIFO;
-- a clear removes a committed word only as stated above;
-- from every state the FIFO can drain, with no clear in progress, the core
-  ready, the engine idle and every committed command started;
+- the ring side never overwrites a committed word that the core has not
+  read, unless it is marked;
+- no push reaches the FIFO from a BIST acceptance until the clear after the
+  march is in DONE, and neither the BIST acceptance nor the march finds a
+  committed word in the FIFO;
+- the zeroing removes a committed word only if it is marked;
+- from every state the FIFO can drain, with the core's clear in DONE, the
+  ring side out of its FIFO reset, the core ready, the engine idle and every
+  committed command started;
 - from every state a state can be reached in which pushes are not refused,
   so the ring side takes pushes again after every clear and every BIST.
 
-The last two are liveness properties: every state that the verifier reaches
-must have a path to a state that meets them.
+A ring reset removes no word, so a command committed before it must be
+executed like any other. The last two properties are liveness properties:
+every state that the verifier reaches must have a path to a state that meets
+them.
 
 Results
 -------
 
-The models were run with ``make model`` on four threads, on one thread, and
-on four threads with three resets in a run instead of two (a scratch copy).
-The runs on one thread and with three resets, and the faults put back below,
-were made before the resets were held over several cycles and the run
-started at power-on.
+The models were run with ``make model`` on four threads.
 
 =================================== ======= ========== ============ ======= ========
 run                                 threads states     rules fired  time    result
 =================================== ======= ========== ============ ======= ========
 ``pipeline.m``, ``make model``      4       6,024      30,120       1 s     no error
-``commands.m``, ``make model``      4       3,028,644  18,315,418   40 s    no error
-``commands.m``                      1       2,041,896  12,334,067   44 s    no error
-``commands.m`` with three resets    4       4,116,707  27,032,321   52 s    no error
+``commands.m``, ``make model``      4       3,601,400  24,974,472   48 s    no error
 =================================== ======= ========== ============ ======= ========
 
-Both liveness properties were proved in each run of ``commands.m``. The runs
-of ``commands.m`` on four threads took 0.12 GB with two resets and 0.23 GB with
-three. Translation and compilation add about 7 s to each run.
+Both liveness properties were proved. The run of ``commands.m`` took 0.23 GB,
+and translation and compilation add about 8 s. With pointers and counts at
+any of their eight values at power-on, the run did not end within the five
+minutes (about 90 million states were still waiting for the liveness proof),
+so ``make model`` uses the three values given above.
 
-Each fix in the RTL was taken out again, one at a time, in scratch copies of
-the message model under ``build/model``, and each copy fails. The run is on
-one thread, so the counterexample is the shortest, and a step is one rule.
+Two conditions of the clear were taken out, one at a time, in scratch copies
+under ``build/model``, and each copy fails. The run is on one thread, so the
+counterexample is the shortest, and a step is one rule.
 
-============================================= ======== ===== ========== ==================================================
-fault put back                                case     steps states     failing check
-============================================= ======== ===== ========== ==================================================
-acknowledge falls before the zeroed count     C15      12    68,962     core read a word that is not a committed command
-                                                                        word
-ring reset drops the clear request            C13      11    42,503     core read a word that is not a committed command
-                                                                        word
-core reset drops the acknowledge              C8       14    167,711    clear discarded a command with no reset
-BIST start taken without arming               C16      13    126,604    push reached the FIFO during BIST
-BIST reply at the end of the initialization   C17      20    514,871    clear discarded a command with no reset
-ring side zeroes without a read pointer of 0  C18      22    653,199    BIST accepted with a committed command in the
-                                                                        FIFO
-core clears while it reads a command          C7       9     13,876     core read a word that is not a committed command
-                                                                        word, at the following word
-raising the request keeps                     none     none  1,381,856  both liveness properties (61 s)
-``ring_needs_clear``
-============================================= ======== ===== ========== ==================================================
+========================================== ===== ========== ======================================
+condition taken out                        steps states     failing check
+========================================== ===== ========== ======================================
+WAIT_LOW (a reset or the march moves the   5     130,782    core read a word that is not a
+core straight to WAIT_HIGH)                                 committed command word
+``commit_count_seen = 0`` in WAIT_HIGH     6     310,236    core read a word that is not a
+                                                            committed command word
+========================================== ===== ========== ======================================
 
-On the model with held resets and power-on, a core reset that drops the
-acknowledge (C8) still fails, in 17 steps and 540,792 states on one thread,
-at "clear discarded a command with no reset". A scratch copy that gives the
-clear state and ``clear_request`` a power-on state whenever a side is in
-reset and its synchronizer shows the other side in reset also fails, in 31
-steps on four threads at the same assertion. A later core reset takes the
-power-on state from an old copy of the ring reset and drops an acknowledge
-that the ring side has acted on, which is C8 again. The copy of the other
-side's reset can be stale at any later reset, so such a power-on state is
-not safe with unbounded synchronizer delays.
+Without WAIT_LOW the core takes a FIFO reset copy that is high from before
+its reset as the answer, ends its clear before the ring side has zeroed, and
+reads a count of one for a word that was never written. Without the
+zero-count condition the core ends its clear with a count copied before the
+zeroing and reads at address 0. Both counterexamples start from power-on
+values. Neither copy was run with the power-on values fixed, so the failure
+of a later reset without these conditions is argued, not shown.
+
+Removed by this design
+~~~~~~~~~~~~~~~~~~~~~~
+
+The former message model followed a clear that either side could call and
+the ring side led, with a request, an acknowledge and the core's call. Its
+start states gave ``commit_gray``, ``clear_request``, the core's clear state
+and their synchronizers any value, because those registers had no reset, and
+every attempt to give both sides a reset failed on copies of the other
+side's reset that were stale at a later reset. In the present design a ring
+reset calls for no clear, so the ring side needs no view of the core's reset
+and the core alone decides when a clear starts and ends. The cases C6, C7,
+C8 and C13 to C18 below concern that clear and cannot occur in the present
+RTL, where ``ring_needs_clear``, ``clear_ack``, ``clear_now``, ``reply_due``
+and the arming of BIST starts no longer exist. C7 and C15 have their
+counterparts in the two conditions above.
 
 Decisions
 ---------
@@ -340,19 +338,17 @@ the choices below.
   priority and action therefore need *s* + 2 only if one of them is read
   after cycle 2.
 - A decision that the RTL takes in the first cycle in which it sees a
-  crossed value, such as ``clear_now`` or the core's BIST decision, can come
-  later in the model. This is the same as a slower synchronizer.
+  crossed value, such as the end of the core's clear or its BIST decision,
+  can come later in the model. This is the same as a slower synchronizer.
 - The sweep, the BIST and every crossing take any time. The RTL relies on
   none of them being shorter than another.
 
 What the models leave out
 -------------------------
 
-- The message model allows two resets in a run. A run with three passed,
-  as listed under Results, but is not part of ``make model``. A long reset
-  acts as one reset, because the RTL raises no request while the ring
-  reset is asserted and the core leaves its clear state alone after the
-  first cycle of a core reset.
+- The message model allows two resets in a run. A long reset acts as one
+  reset, because the RTL holds the core's clear in WAIT_LOW while the core
+  reset is asserted, and a ring reset only holds the open command dropped.
 - The cycle model has one node level. Reuse of a node below another node,
   with its parent read two edges earlier, is not modelled. The argument is
   the same as for the bucket below a level-0 node, which is modelled.
@@ -365,9 +361,11 @@ What the models leave out
 - The zeroing of ``commit_gray`` and of ``read_gray`` changes several bits at
   once. The model copies the new value whole, so a copy that mixes old and
   new bits is not modelled. Such a copy reads zero only when every bit has
-  changed, and until then the side that waits for zero stays in the clear.
-- The sticky flags, STATUS and the mirror of core values are not modelled,
-  nor power-up from an unknown state. The drain, switch and restore states of the BIST
+  changed, so the core stays in WAIT_HIGH until then, and the ring side's
+  copy of the read pointer is held at zero through the FIFO reset.
+- Power-on values of pointers and counts are limited to 0, 1 and 2.
+- The sticky flags, STATUS and the mirror of core values are not modelled.
+  The drain, switch and restore states of the BIST
   are merged into one state.
 - Key values and table contents are reduced to the catalogue above. A
   result is checked against the keys of its rule ID, not against its fields.
@@ -472,12 +470,13 @@ under Decisions.
 C8 and C15 to C18 needed a synchronizer slower than the earlier RTL's timing
 allowed. They were found in copies of the model that added, one at a time,
 orders of crossings that the earlier RTL relied on, such as the zeroed count
-reaching the core before the fall of the request. The present RTL relies on
-no such order, and the message model passes with every crossing unbounded.
-Each of C8 and C13 to C18 is removed by one change in the RTL:
+reaching the core before the fall of the request. The ring-led clear was
+first changed once for each of C8 and C13 to C18, as below, and later
+replaced by the clear that only the core starts, in which none of these
+cases can occur.
 
 ==== ========================================================================
-case change that removes it
+case change that removed it from the ring-led clear
 ==== ========================================================================
 C8   a core reset keeps an acknowledge that is up, so the ring side never
      sees the acknowledge fall for a reset and never takes an old
@@ -498,12 +497,11 @@ C18  the ring side zeroes only once it sees a read pointer of zero, so its
      crossed since the clear
 ==== ========================================================================
 
-The planted fault that lets the core clear while it reads a command (C7)
-fails in 9 steps on the present model, as listed under Results. The core
-reads the header of command 1, sees the request of a ring reset, clears, and
-reads the following word at address 0, which the clear discarded. The failing
-assertion is the one in the read of the following word, so the fault shows
-apart from C13.
+On the former message model the planted fault that let the core clear while
+it read a command (C7) failed in 9 steps. The core read the header of
+command 1, saw the request of a ring reset, cleared, and read the following
+word at address 0, which the clear had discarded. In the present design a
+ring reset leaves the core alone.
 
 C13
 ~~~
@@ -543,11 +541,11 @@ reset had to take effect after ``clear_request`` rose and before
 ``clear_ack_seen`` rose, a window of about three to four ring_clk cycles,
 while the core was ready.
 
-In the present RTL the ring reset at step 6 leaves ``clear_request`` high.
-The ring side zeroes ``commit_gray`` once it sees the acknowledge and a read
-pointer of zero, and only then drops the request. The core keeps
-``clear_ack`` until it sees the count at zero, and the reset's own call gives
-a second clear after the first has ended.
+After the change listed for C13, the ring reset at step 6 left
+``clear_request`` high. The ring side zeroed ``commit_gray`` once it saw the
+acknowledge and a read pointer of zero, and only then dropped the request.
+The core kept ``clear_ack`` until it saw the count at zero, and the reset's
+own call gave a second clear after the first had ended.
 
 C14
 ~~~
@@ -576,6 +574,6 @@ The sweep of 260 core_clk cycles hid this unless the ring reset lasted
 longer than the sweep (about 55 ring_clk cycles), because the ring side could
 not raise its request while it was in reset. A ring reset during the clear
 that a BIST held open gave the same failure if it arrived in the two or three
-core_clk cycles before the march ended. The change that removes C13 removes
-this case too, because the ring reset at step 7 no longer ends the request
-that the core answers at step 8.
+core_clk cycles before the march ended. The change for C13 removed this
+case too, because the ring reset at step 7 no longer ended the request that
+the core answered at step 8.
