@@ -170,7 +170,7 @@ if {$sdc_mode eq "flow"} {
 # crossings between ring_clk and core_clk
 if {$functional} {
     set core_side {
-        u_cmd_fifo.u_commit_sync u_cmd_fifo.u_clear_request_sync u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync
+        u_cmd_fifo.u_commit_sync u_cmd_fifo.u_fifo_reset_sync u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync
         u_status_mirror.u_request_sync u_core_control.u_bist_request_sync
     }
     set ring_side {
@@ -181,14 +181,14 @@ if {$functional} {
     set ring_side_stages [get_cells [lmap sync $ring_side { string cat $sync .stage1* }]]
     set held_values [get_cells {u_status_mirror.snapshot* u_core_control.bist_refused*}]
 
-    # The commit count (Gray), the clear request, the write-clock handover, the snapshot request and the BIST
+    # The commit count (Gray), the ring side's FIFO reset, the write-clock handover, the snapshot request and the BIST
     # request enter two-flop synchronizers on core_clk. The bound keeps the skew between the bits of the Gray
     # count under one core_clk period.
     set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
     # ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
     set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
 
-    # The read pointer (Gray), the clear acknowledge, the write-clock release, the snapshot acknowledge and the
+    # The read pointer (Gray), the core's clear request and busy flag, the write-clock release, the snapshot acknowledge and the
     # BIST reply enter two-flop synchronizers on ring_clk, under the same bound.
     set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_side_stages
     # core_clk and ring_clk are asynchronous, so a synchronizer's first stage has no hold relation
