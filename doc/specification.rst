@@ -480,7 +480,11 @@ Every register clock passes one of five clock muxes, which select core_clk,
 or ring_clk for the ring registers, while test_mode is low and the group's
 shift clock while it is high. The four scan groups are vertical bands of the
 core with a quarter of the flops each, group 0 at the west edge with the key
-and result registers. Each group's scan enable, which is also the test enable
+and result registers. They are formed after the first global placement. Each clock
+gate joins one group together with all of its registers, because a copied gate
+would start in its own state and break equivalence, and registers that hang
+directly on a clock mux move between neighbouring groups to make the counts
+exact. The ring registers join the group whose band holds them. Each group's scan enable, which is also the test enable
 of its clock gates, is a flop on the group's shift clock that samples
 test_scan_en, ANDed with test_mode after the flop, so it is low whenever
 test_mode is low. test_mode and test_scan_en change only while test_clk is
