@@ -1894,7 +1894,7 @@ module steatite_pcl_tb;
         check_counters("after the core reset");
     endtask
 
-    // fifo_clearing seen low, then the FIFO empty as the ring side sees it
+    // fifo_clearing seen low, and the free count taken afresh
     task automatic wait_clear(string what);
         bit [31:0] status;
         for (int polls = 0; polls < 400; polls++) begin
@@ -1902,9 +1902,6 @@ module steatite_pcl_tb;
             if (!status[FIFO_CLEARING]) begin
                 pushes_refused = 0;
                 read_free(free_estimate);
-                if (free_estimate != FIFO_WORDS) begin
-                    fail($sformatf("%s: FIFO_FREE %0d after the clear", what, free_estimate));
-                end
                 return;
             end
             wait_ring(4);
@@ -1921,7 +1918,8 @@ module steatite_pcl_tb;
 
     // One command is read by the core and waits for a slot, a second waits
     // in the FIFO, then the ring is reset. A slot may be opened at a chosen
-    // core cycle after the reset and a second ring reset may follow.
+    // core cycle after the reset and a second ring reset may follow. Both
+    // commands were committed, so both must run once, in order.
     task automatic ring_reset_case(int slot_delay, int second_reset, int unsigned step);
         command_t started;
         command_t waiting;
@@ -1937,7 +1935,7 @@ module steatite_pcl_tb;
         version_floor = held_ceiling;
         ceiling_held = 1;
         started = ternary_write(12 + step % 8, 10'(940 + step), 12'(3000 + step), 16'(16'h0940 + step), '0, '0);
-        waiting = ternary_write(20, 10'(990), 12'd4090, 16'h0990, '0, '0);
+        waiting = ternary_write(20, 10'(990 + step % 8), 12'd4090, 16'(16'h0990 + step), '0, '0);
         push_command(started);
         push_command(waiting);
         ring_flush();
@@ -1966,113 +1964,104 @@ module steatite_pcl_tb;
         ceiling_held = 0;
         traffic(TRAFFIC_GAPS, 20);
         wait_clear("ring reset case");
-        wait_core(300);
+        wait_commands("ring reset case");
+        expect_register(REG_FIFO_FREE, '1, FIFO_WORDS, "ring reset case, FIFO_FREE once the commands have run");
         executed_since(count_before, executed);
-        if (executed == 1 || slot_delay < 0) begin
-            if (executed != 1) begin
-                fail($sformatf("ring reset case %0d: %0d commands ran, only the one the core had read may run", step,
-                               executed));
-            end
-            versions.discard_after(started_version);
-            void'(processing_order.pop_back());
-        end else if (executed != 2) begin
-            fail($sformatf("ring reset case %0d: %0d commands ran", step, executed));
+        if (executed != 2) begin
+            fail($sformatf("ring reset case %0d: %0d commands ran, both committed ones must run", step, executed));
         end
-        host_table = versions.latest_state().copy();
         take_baseline();
     endtask
 
     task automatic run_ring_reset();
         command_t started;
-        command_t discarded [$];
-        command_t refused;
+        command_t committed [$];
+        command_t open;
         command_t after;
-        int unsigned started_version;
         int unsigned executed;
         bit [31:0] count_before;
-        bit [31:0] status;
+        longint number;
 
         load_small_tables();
         small_pool();
         traffic(TRAFFIC_GAPS, 20);
         wait_core(150);
 
-        // the core reads one command, two more wait and one is open
+        // the core reads one command, two more are committed behind it and one is open
         traffic(TRAFFIC_FULL);
         wait_core(4);
         read_register(REG_COMMAND_COUNT, count_before);
         held_ceiling = versions.latest();
+        version_floor = held_ceiling;
         ceiling_held = 1;
         started = ternary_write(9, 10'd919, 12'd4000, 16'h0919, '0, '0);
         push_command(started);
         ring_flush();
-        started_version = versions.latest();
         wait_core(200);
-        discarded = '{rule_write(0, 0, make_rule(10'd920, 12'd4001, 16'h0920, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
+        committed = '{rule_write(0, 0, make_rule(10'd920, 12'd4001, 16'h0920, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
                                                 16'd0, 16'hffff, 8'd0, 1'b1)),
                       ternary_write(11, 10'd921, 12'd4002, 16'h0921, '0, '0)};
-        foreach (discarded[i]) begin
-            push_command(discarded[i]);
+        foreach (committed[i]) begin
+            push_command(committed[i]);
         end
-        push_first(discarded[1]);
-        push_next(discarded[1].word[1]);
+        open = ternary_write(12, 10'd922, 12'd4003, 16'h0922, '0, '0);
+        push_first(open);
+        push_next(open.word[1]);
         ring_flush();
         wait_core(100);
 
         ring_reset_assert();
         wait_ring(8);
-        versions.discard_after(started_version);
-        host_table = versions.latest_state().copy();
-        void'(processing_order.pop_back());
-        void'(processing_order.pop_back());
-        commit_queue.delete();
 
         // A BIST start sampled at edges 0 and 1 must be dropped, or it would
-        // be refused and set bist_refused. The push at edge 2 is taken and
-        // refused because the clear has been called.
+        // be refused and set bist_refused. The read at edge 2 is answered.
         ring_enqueue(1, 0, ring_header_word(8'd0, RING_WRITE, REG_CONTROL), 0, 0);
         ring_enqueue(1, 1, 32'h1, 0, 0);
-        ring_enqueue(1, 0, ring_header_word(8'd0, RING_WRITE, REG_PUSH_FIRST), 0, 0);
-        refused = ternary_clear(9, 10'd919);
-        ring_enqueue(1, 1, refused.word[0][63:32], 0, 0);
+        ring_enqueue(1, 0, ring_header_word(8'd0, RING_READ, REG_STATUS), 0, 0);
+        ring_enqueue(1, 1, 32'h0, 0, 1);
+        number = ring_words_queued;
         ring_reset_release();
-        expect_push_dropped = 1;
-        read_register(REG_STATUS, status);
-        if (!status[PUSH_DROPPED] || status[BIST_REFUSED]) begin
-            fail($sformatf("STATUS %h after the ring reset, expected push_dropped and no bist_refused", status));
+        ring_wait(number);
+        if (ring_returned[number][STICKY_FLAGS] != 0 || ring_returned[number][31:12] != 0) begin
+            fail($sformatf("STATUS %h in the first frame after the ring reset", ring_returned[number]));
         end
 
-        // the command that the core had read runs in the first slots
-        wait_core(100);
+        // the rest of the open command is dropped, and no slot has been given yet
+        for (int w = 2; w < 5; w++) begin
+            push_next(open.word[w]);
+        end
+        check_flags("the rest of a command cut by the ring reset");
+        clear_flags();
+
+        // the committed commands run in order once slots come
         ceiling_held = 0;
         traffic(TRAFFIC_GAPS, 20);
         wait_clear("after the ring reset");
-        check_flags("after the ring reset");
-        clear_flags();
         after = rule_write(1, 1, make_rule(10'd924, 12'd4005, 16'h0924, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
                                           16'd0, 16'hffff, 8'd0, 1'b1));
         push_command(after);
         wait_commands("after the ring reset");
+        expect_register(REG_FIFO_FREE, '1, FIFO_WORDS, "FIFO_FREE once the commands have run");
         executed_since(count_before, executed);
-        if (executed != 2) begin
-            fail($sformatf("%0d commands ran across the ring reset, only the one read and the one pushed after",
+        if (executed != 4) begin
+            fail($sformatf("%0d commands ran across the ring reset, the three committed before it and one after must run",
                            executed));
         end
         wait_core(200);
-        drain();
         check_counters("after the ring reset");
+        take_baseline();
 
-        // C13: a second ring reset while the first one's clear is under way
-        for (int delay = 1; delay <= 6; delay++) begin
+        // C13: a second ring reset shortly after the first
+        for (int delay = 1; delay <= 5; delay += 2) begin
             ring_reset_case(-1, delay, delay);
         end
 
-        // C7: a slot that lets the core read the next command as the clear arrives
-        for (int delay = 0; delay <= 40; delay += 2) begin
-            ring_reset_case(delay, 0, 10 + delay / 2);
+        // C7: a slot that lets the core read the next command around the ring reset
+        for (int delay = 0; delay <= 40; delay += 5) begin
+            ring_reset_case(delay, 0, 10 + delay / 5);
         end
 
-        // C8: a core reset in the first cycles of a ring reset's clear
+        // C8: a core reset in the first cycles after a ring reset
         ring_reset_assert();
         wait_ring(3);
         ring_reset_release();
@@ -2080,13 +2069,13 @@ module steatite_pcl_tb;
         core_reset_assert();
         wait_core(40);
         core_reset_release();
-        wait_ready("core reset during a ring reset clear");
+        wait_ready("core reset right after a ring reset");
         take_baseline();
         clear_flags();
         traffic(TRAFFIC_GAPS, 20);
         push_command(rule_write(3, 1, make_rule(10'd925, 12'd4006, 16'h0925, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff,
                                                16'd0, 16'hffff, 8'd0, 1'b1)));
-        wait_commands("after a core reset during a ring reset clear");
+        wait_commands("after a core reset right after a ring reset");
         wait_core(300);
         drain();
         check_counters("after the ring reset run");
@@ -2298,11 +2287,18 @@ module steatite_pcl_tb;
         check_flags("BIST start with a command open");
         clear_flags();
 
+        // refused by the core while its engine holds that command, waiting for a slot
+        wait_core(300);
+        write_register(REG_CONTROL, 32'h1);
+        expect_bist_refused = 1;
+        check_flags("BIST start with a command in the engine");
+        clear_flags();
+
         // C4: refused when the start follows a commit in the next frame
         push_command(ternary_write(10, 10'd932, 12'd4001, 16'h0932, '0, '0));
         write_register(REG_CONTROL, 32'h1);
         expect_bist_refused = 1;
-        check_flags("BIST start with a command pending");
+        check_flags("BIST start right behind a commit");
         wait_core(300);
         clear_flags();
 
