@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package steatite_reference_pkg;
 
     localparam int TERNARY_ENTRIES = 24;

@@ -1822,7 +1822,10 @@ module steatite_pcl_tb;
         ring_flush();
         wait_core(100);
         core_reset_assert();
-        wait_core(100);
+        wait_ring(6);
+        expect_register(REG_STATUS, 32'h1 << FIFO_CLEARING, 32'h1 << FIFO_CLEARING, "STATUS in a core reset");
+        expect_register(REG_FIFO_FREE, '1, 32'h0, "FIFO_FREE in a core reset");
+        wait_core(40);
 
         // the first push after the reset is a following word
         core_reset_release();

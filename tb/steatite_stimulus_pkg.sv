@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package steatite_stimulus_pkg;
 
     import steatite_reference_pkg::*;
