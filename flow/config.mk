@@ -48,6 +48,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY      = 0.55
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/ternary_columns.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
 # repair

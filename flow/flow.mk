@@ -31,7 +31,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SYNTH_INPUTS     = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/protect.tcl flow/pins.tcl flow/scan_swap.tcl \
                         flow/floorplan.tcl flow/preplace.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl
+FLOW_PLACE_INPUTS     = flow/ternary_columns.tcl flow/scan_stitch.tcl flow/place_report.tcl
 
 # a stage's stamp is named by a hash of its inputs and of the stamp before it
 flow_hash = $(firstword $(shell { echo '$(1)'; cat $(2) 2>/dev/null; } | sha1sum))
