@@ -504,9 +504,9 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     "[llength $differ] chains differ in length or output parity from $::env(CHECK_CHAINS) $differ"
 }
 
-# bands: group sizes for balanced chains, groups in order west to east by mean x
-# The ternary entries span the west third, so the groups there overlap. The overlap and each group's
-# share of its own quarter of the flops are reported, not limited.
+# bands: group sizes for balanced chains, groups in order west to east by mean x, and neighbours that overlap
+# by less than one pair of ternary columns, measured between the middle 80% of each group's flops
+set band_overlap_limit 5.0
 set chain_floor [expr {[llength $scan_flops] / 16}]
 set chain_ceiling [expr {($chain_floor * 16 == [llength $scan_flops]) ? $chain_floor : $chain_floor + 1}]
 set all_x [lsort -real [lmap inst $scan_flops { lindex [inst_centre $inst] 0 }]]
@@ -557,6 +557,11 @@ for {set group 0} {$group < 4} {incr group} {
     $group $count $mean $low($group) $high($group) [expr {100.0 * $inside / $count}]]
 }
 set overlaps [lmap group {1 2 3} { format %.1f [expr {max(0.0, $high([expr {$group - 1}]) - $low($group))}] }]
+foreach overlap $overlaps group {1 2 3} {
+  if {$overlap > $band_overlap_limit} {
+    lappend band_faults "groups [expr {$group - 1}] and $group overlap by $overlap um"
+  }
+}
 
 # clock gates stay whole: no copy of a gate for a second group
 set gates 0
@@ -571,7 +576,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $band_faults] == 0}] scan_bands \
-  "[join $bands {; }]; overlaps of neighbours $overlaps um; $gates clock gates, $copies copied; [llength $band_faults] faults [lrange $band_faults 0 3]"
+  "[join $bands {; }]; overlaps of neighbours $overlaps um (limit $band_overlap_limit); $gates clock gates, $copies copied; [llength $band_faults] faults [lrange $band_faults 0 3]"
 
 # groups that the constraints time the ports against: key, result and core reset in group 0, ring in group 3
 set port_group 0
