@@ -130,9 +130,53 @@ clock divider are fixed in the rows next to the pins that they serve:
 - the Johnson counter and the shift and phase clock buffers stand beside
   the test_clk pin at the south-west corner.
 
-The rest of the logic is placed by the timing-driven placer. The ternary
-array settles between the key registers and the tree column, and the
-leaf match in the compare channel, without region constraints.
+The rest of the logic is placed by the timing-driven placer, the ternary
+entries within their columns (below) and the leaf match in the compare
+channel without region constraints.
+
+Ternary array
+-------------
+
+The ternary array is sliced by key bit. Each key bit runs east from its
+register in its own row, across all 24 entries, and each entry is a narrow
+column of its own. Before global placement every entry's cells join an
+exclusive region over the column (``flow/ternary_columns.tcl``), entry 0 at
+the west. An entry's cells are found by name and by connectivity:
+
+- its pattern and field registers and their two clock gates
+  (``u_lookup.u_ternary_array.g_entry[e].u_entry.*``), 297 cells;
+- its compare and quarter-match logic, the fan-in of its four
+  ``match_stage`` registers back to registers, less the key inverters that
+  every entry shares, 116 cells.
+
+The field registers (rule_id, priority, action) go with the pattern
+registers, so that both clock gates of an entry fall in one scan group.
+The match stage, the order registers and the winner select are shared by
+all entries and are left to the placer.
+
+=============================================== ==============
+item                                            value
+=============================================== ==============
+cells of one entry                              125.0 um2
+column height (the core's)                      278.9 um
+width for the area at a density of 0.55         0.82 um
+widest cell (SDFHx1)                            1.35 um
+column width, a flop and five sites             1.620 um
+channel between column pairs                    1.620 um
+pitch of a column pair                          4.860 um
+array, x from                                   5.508 to 62.208 um
+=============================================== ==============
+
+The area would fit in a column of 0.82 um, so the flop sets the width.
+Five sites beside the flop leave room for a compare gate or a tap cell in
+the same row. The columns stand back to back in pairs with a channel as
+wide as a column between pairs. The channels take the key buffers, the
+repair and clock buffers and the shared registers of the array, none of
+which joins a region. Channels of 0.54 um between single columns were
+tried first. The legalizer then moved 1,655 cells by more than 3 um, the
+shared registers out of the array by up to 34 um, and setup at SS fell by
+60 ps. The array starts 0.54 um east of the fixed port registers and ends
+3 um short of the node SRAMs' keep-out.
 
 Power grid
 ----------
@@ -196,13 +240,13 @@ Scan groups
 ~~~~~~~~~~~
 
 The 16 chains must differ in length by at most one flop, so each group
-holds four chains of 727 or 728 flops. Groups 0 and 1 hold 2,912 flops and
-groups 2 and 3 hold 2,908. A clock gate is never split between groups,
+holds four chains of 727 or 728 flops. Of the 11,639 scan flops, group 0
+holds 2,912, group 1 holds 2,911 and groups 2 and 3 hold 2,908 each. A clock gate is never split between groups,
 because a copy of a gate has an enable latch of its own, which the
 equivalence check cannot relate to the original. The groups are formed in
 three steps:
 
-1. the 293 ring registers join the group whose quarter of the flops, by x,
+1. the 292 ring registers join the group whose quarter of the flops, by x,
    holds most of them (group 3), and the ring mux takes that group's shift
    clock;
 2. the clock gates, each with all of its registers, and the ungated core
@@ -216,27 +260,26 @@ three steps:
 Every flop and clock gate is then connected to its group's mux, and every
 SE pin and clock gate test enable to its group's scan enable.
 
-The groups are vertical bands in the east half only. Each of the 24
-ternary entries has one clock gate for its 257 registers, and these are
-spread over the west third of the core at the height of their key bits
-(x from 3 to 55 um). Whole gates therefore cannot be cut at a vertical
-edge, and groups 0, 1 and 2 share that area. Groups 0 and 1 also contain
-almost no ungated flops, so 549 flops from x = 48 to 64 um are passed west
-to fill them.
+The groups are vertical bands of the core. The ternary entries stand in
+columns, so the fill by mean x takes them whole from the west. Entries 0
+to 7 fall in group 0, 8 to 13 in group 1 and 14 to 21 in group 2, and the
+two east columns join group 3 with the tree and compare logic. Groups 0
+to 2 hold few ungated flops, so 185 to 221 of them, from x = 34 to 106 um,
+are passed west into each.
 
 ===== ====== ========== ===================== ==================
 group flops  mean x     middle 80% of x (um)  in its own quarter
 ===== ====== ========== ===================== ==================
-0     2,912  25.2 um    4.3 to 49.1           45%
-1     2,912  27.8 um    11.6 to 45.8          40%
-2     2,908  39.3 um    14.3 to 64.4          42%
-3     2,908  106.0 um   57.1 to 132.5         83%
+0     2,912  15.7 um    4.3 to 22.4           83%
+1     2,911  32.4 um    24.0 to 43.7          76%
+2     2,908  49.6 um    40.2 to 56.7          77%
+3     2,908  108.2 um   59.9 to 132.8         90%
 ===== ====== ========== ===================== ==================
 
-The quarters are cut at x = 21.5, 37.6 and 60.4 um. Neighbouring groups
-overlap by 37.5, 31.4 and 7.3 um, measured between the middle 80% of
-each. Separate bands in the west would need the ternary entries placed in
-columns, each entry's registers within a quarter of the array's width.
+The quarters are cut at x = 22.4, 41.8 and 61.3 um. Neighbouring groups
+overlap by 0.0, 3.5 and 0.0 um, measured between the middle 80% of each
+after detailed placement. An overlap must stay below 5 um, about one pair
+of ternary columns.
 
 Chains
 ~~~~~~
@@ -273,8 +316,9 @@ settings to the floorplan:
   group and a lockup latch at each pass between the ring and core
   subtrees;
 - groups of four chains each, in order from west to east by mean x, with
-  no copied clock gate. The overlap of the groups and each group's share
-  of its own quarter are reported, not limited.
+  no copied clock gate, and neighbouring groups overlapping by less than
+  5 um between the middle 80% of each. Each group's share of its own
+  quarter is reported, not limited.
 
 ``make flow-check`` runs it on the placed design, and
 ``make flow-check-bad`` shows it failing on a bad floorplan
