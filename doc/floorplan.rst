@@ -174,7 +174,7 @@ wide as a column between pairs. The channels take the key buffers, the
 repair and clock buffers and the shared registers of the array, none of
 which joins a region. Channels of 0.54 um between single columns were
 tried first. The legalizer then moved 1,655 cells by more than 3 um, the
-shared registers out of the array by up to 34 um, and setup at SS fell by
+shared registers out of the array by up to 29 um, and setup at SS fell by
 60 ps. The array starts 0.54 um east of the fixed port registers and ends
 3 um short of the node SRAMs' keep-out.
 

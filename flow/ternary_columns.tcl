@@ -93,7 +93,7 @@ set width [expr {max(round(ceil($area_width * $dbu / $site)) * $site, $widest + 
 
 # Columns stand back to back in pairs, with a channel as wide as a column between pairs. The channels take
 # the key buffers, the repair and clock buffers and the array's shared registers, which join no group; a
-# channel narrower than a flop sends those registers out of the array, up to 35 um, in legalization.
+# channel narrower than a flop sends those registers out of the array, up to 29 um, in legalization.
 set channel $width
 set pair_pitch [expr {2 * $width + $channel}]
 
