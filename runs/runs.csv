@@ -16,3 +16,4 @@ r10,final (GDS),-8.3,-207.1,5.3,0,0,8346
 r11,final (GDS),-12.1,-44.4,6.5,0,0,8531
 r12,final (GDS),-10.9,-22.3,9.4,0,0,8625
 r13,detailed placement,0.2,0.0,-2.4,0.099,,6904
+r14,detailed placement,-19.0,-45.9,-2.4,0.094,,6922
