@@ -172,11 +172,12 @@ Five sites beside the flop leave room for a compare gate or a tap cell in
 the same row. The columns stand back to back in pairs with a channel as
 wide as a column between pairs. The channels take the key buffers, the
 repair and clock buffers and the shared registers of the array, none of
-which joins a region. Channels of 0.54 um between single columns were
-tried first. The legalizer then moved 1,655 cells by more than 3 um, the
-shared registers out of the array by up to 29 um, and setup at SS fell by
-60 ps. The array starts 0.54 um east of the fixed port registers and ends
-3 um short of the node SRAMs' keep-out.
+which joins a region. A channel must hold a flop, because the global
+placer spreads free cells over the columns and the legalizer moves them
+to the nearest free site. With channels of 0.54 um between single columns
+it moved the shared registers out of the array by up to 29 um, and setup
+at SS was 60 ps worse. The array starts 0.54 um east of the fixed port
+registers and ends 3 um short of the node SRAMs' keep-out.
 
 Power grid
 ----------
