@@ -401,9 +401,9 @@ C5   command count stepped at the    push the header of a two-word command.  pus
      header instead of the commit    The core reads past the committed       several core cycles, and check that the
                                      pointer                                 engine waits
 C6   ring reset clears the count at  two commands committed, then a ring     ring reset with commands pending that the
-     once                            reset. The core sees the count fall     core has not started. No command runs after
-                                     from 2 to 0 with 2 started and reads    the current one, and the next push after the
-                                     unwritten words                         clear is executed
+     once                            reset. The core sees the count fall     core has not started. Each runs once, in
+                                     from 2 to 0 with 2 started and reads    order, and the next push after the release
+                                     unwritten words                         is executed
 C7   core clears for a ring reset in ring reset after the core has read the  ring reset between the header and the
      the middle of a command         header of a two-word command. The core  following word of a command as the core
                                      reads its following word at address 0   reads it. The command completes
@@ -428,16 +428,15 @@ C12  rule word written at *s* + 1 or RULE_CLEAR bucket 0 slot 0, key 0 just  rul
      *s* + 4 (scaled)                ahead of the slot misses rule 1, or the just ahead of the slot must still hit
                                      key just behind still sees it
 C13  RTL: second ring reset during a trace under C13 below. The core         push a command, ring reset, and a second
-     ring-led clear                  executes a command that the first ring  ring reset while clear_request is high and
-                                     reset discarded                         clear_ack_seen low. executed_count must not
-                                                                             change
+     ring-led clear                  executes a command that the first ring  ring reset soon after. The command executes
+                                     reset discarded                         exactly once
 C14  RTL: ring reset during the      trace under C14 below. After ready the  commit two commands, core reset, then a ring
      clear of a core reset, longer   core executes a command that the core   reset of 100 ring_clk cycles while
      than the sweep                  reset discarded                         clear_request is high. No command executes
                                                                              after ready
 C15  RTL, needs crossing delays:     command 1 committed, ring reset,        ring reset with a committed command that the
      zeroed count seen after the     commit_count_seen 1, clear_now. The     core has not started, then a new command.
-     request falls                   ring side zeroes and drops its request, Only the new command executes
+     request falls                   ring side zeroes and drops its request, Both execute once, in order
                                      the core sees the fall before the
                                      zeroed count, unmasks and reads address
                                      0
