@@ -44,12 +44,13 @@ module steatite_update_engine #(
     localparam logic [3:0] NODE_WRITE = 4'd5;
     localparam logic [3:0] ROOT_WRITE = 4'd6;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         IDLE,
         HEADER,
         BODY,
         LOCATE,
         MAP_READ,
+        MAP_LOAD,
         MAP_CHECK,
         MAP_WRITE,
         SLOT
@@ -106,6 +107,7 @@ module steatite_update_engine #(
     logic        current_tree;
     logic        current_decrement;
     logic        current_fits;
+    logic [63:0] map_data;
     logic [63:0] map_word;
 
     // header fields
@@ -149,7 +151,7 @@ module steatite_update_engine #(
     // an overwrite with the same rule leaves its count as it was, so the
     // increment is not checked against the count before the decrement
     assign current_fits = (on_second && !write_pass && (rule_id == first_rule))
-                       || change_fits(record_of(map_read_data, current_rule[1:0]), current_tree, current_decrement);
+                       || change_fits(record_of(map_data, current_rule[1:0]), current_tree, current_decrement);
 
     // FIFO and map ports
     assign read_request   = ((state == IDLE) && enable && command_ready) || ((state == BODY) && (requests_left != 3'd0));
@@ -225,12 +227,19 @@ module steatite_update_engine #(
                 end
 
                 MAP_READ: begin
-                    state <= MAP_CHECK;
+                    state <= MAP_LOAD;
+                end
+
+                // The map word is registered before it is checked and changed, because the SRAM's access
+                // leaves too little of the cycle for the count update.
+                MAP_LOAD: begin
+                    map_data <= map_read_data;
+                    state    <= MAP_CHECK;
                 end
 
                 // every record is checked before the first is written
                 MAP_CHECK: begin
-                    map_word <= changed_word(map_read_data, current_rule[1:0], current_tree, current_decrement);
+                    map_word <= changed_word(map_data, current_rule[1:0], current_tree, current_decrement);
                     if (write_pass) begin
                         state <= MAP_WRITE;
                     end else if (!current_fits) begin
