@@ -304,6 +304,7 @@ module steatite_pcl #(
 
     steatite_sram_256x64 u_location_map (
         .clk          (group_clk[3]),
+        .test_enable  (scan_enable[3]),
         .read_en      (map_read_en),
         .read_addr    (map_read_addr),
         .read_data    (map_read_data),

@@ -1,5 +1,6 @@
 module steatite_sram_256x64 (
     input  logic        clk,
+    input  logic        test_enable,
 
     input  logic        read_en,
     input  logic [7:0]  read_addr,
@@ -20,6 +21,7 @@ module steatite_sram_256x64 (
 );
 
     logic        chip_enable;
+    logic        memory_clk;
     logic        compare_due;
     logic        expected;
     logic        write_enable;
@@ -32,8 +34,17 @@ module steatite_sram_256x64 (
     assign address      = bist_en ? bist_addr : (write_en ? write_addr : read_addr);
     assign data_in      = bist_en ? {64{bist_data}} : write_data;
 
+    // The macro is clocked through a gate of its own, so that it sees the same gate delay as the gated
+    // registers that launch its address and take its data.
+    steatite_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (chip_enable),
+        .test_enable (test_enable),
+        .gated_clk   (memory_clk)
+    );
+
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (memory_clk),
         .ce_in   (chip_enable),
         .we_in   (write_enable),
         .addr_in (address),

@@ -128,6 +128,7 @@ module steatite_tree_engine (
 
         steatite_sram_256x64 u_memory (
             .clk          (clk),
+            .test_enable  (test_enable),
             .read_en      (stage_valid[2*k]),
             .read_addr    (child_index),
             .read_data    (read_node),
