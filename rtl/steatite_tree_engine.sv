@@ -37,12 +37,21 @@ module steatite_tree_engine (
     logic [7:0]             memory_index;
     logic [63:0]            memory_node;
 
+    // selector i above selector i-1
+    function automatic logic [7:1] ascending_selectors(input logic [63:0] node);
+        logic [7:1] ascending;
+        for (int i = 1; i < 8; i++) begin
+            ascending[i] = node[7*i +: 7] > node[7*(i-1) +: 7];
+        end
+        return ascending;
+    endfunction
+
     // the used selectors form the ascending run from selector 0
-    function automatic logic [7:0] used_selectors(input logic [63:0] node);
+    function automatic logic [7:0] used_selectors(input logic [7:1] ascending);
         logic [7:0] used;
         used[0] = 1'b1;
         for (int i = 1; i < 8; i++) begin
-            used[i] = used[i-1] & (node[7*i +: 7] > node[7*(i-1) +: 7]);
+            used[i] = used[i-1] & ascending[i];
         end
         return used;
     endfunction
@@ -82,7 +91,7 @@ module steatite_tree_engine (
 
     always_ff @(posedge root_clk) begin
         parent_base[0] <= root_node[63:56];
-        parent_high[0] <= high_selects(root_node, used_selectors(root_node));
+        parent_high[0] <= high_selects(root_node, used_selectors(ascending_selectors(root_node)));
         parent_low[0]  <= low_selects(root_node);
     end
 
@@ -115,8 +124,7 @@ module steatite_tree_engine (
         logic [7:0]  child_index;
         logic [63:0] read_node;
         logic [63:0] node_copy;
-        logic [7:0]  read_used;
-        logic [7:1]  used_copy;
+        logic [7:1]  ascending_copy;
 
         steatite_node_select u_select (
             .base        (parent_base[k]),
@@ -145,16 +153,15 @@ module steatite_tree_engine (
             .bist_fail    (bist_fail[k])
         );
 
-        // the selector compare runs in the read cycle, which has room after the SRAM access
-        assign read_used = used_selectors(read_node);
-
+        // Only the selector compares run in the read cycle, after the SRAM access. Their ascending run is
+        // taken in the index cycle, where the high selects wait for the low selects and the key anyway.
         always_ff @(posedge stage_clk[2*k+2]) begin
-            node_copy <= read_node;
-            used_copy <= read_used[7:1];
+            node_copy      <= read_node;
+            ascending_copy <= ascending_selectors(read_node);
         end
 
         assign parent_base[k+1] = node_copy[63:56];
-        assign parent_high[k+1] = high_selects(node_copy, {used_copy, 1'b1});
+        assign parent_high[k+1] = high_selects(node_copy, used_selectors(ascending_copy));
         assign parent_low[k+1]  = low_selects(node_copy);
     end
 
