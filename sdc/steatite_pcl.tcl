@@ -237,13 +237,12 @@ if {$sdc_mode eq "flow"} {
     # test_mode gates each scan output and is static while the chains shift, so this path has no timing.
     set_false_path -from [get_ports test_mode] -to [get_ports {test_scan_out[*]}]
 
-    # A lockup latch hands a chain between the ring and core subtrees of its group, which carry the same
-    # shift clock in the scan modes. With the scan enables low the scan inputs are unused, so the scan path
-    # between core_clk and ring_clk is not real. The scan pins exist once the flow has swapped the flops.
+    # A scan input is selected only with test_scan_en high, in shift mode, where the muxes pass the shift
+    # clocks. Paths into SI pins are therefore timed on the shift clocks alone, which also covers the
+    # lockup latches between the ring and core subtrees. The scan pins exist once the flow has swapped
+    # the flops.
     set scan_inputs [get_pins -quiet */SI]
     if {[llength $scan_inputs] > 0} {
-        set_false_path -from [get_clocks core_clk] -to [get_clocks ring_clk] -through $scan_inputs
-        # the same scan path in the other direction, from the ring subtree into the core subtree
-        set_false_path -from [get_clocks ring_clk] -to [get_clocks core_clk] -through $scan_inputs
+        set_false_path -from [get_clocks {core_clk ring_clk}] -through $scan_inputs
     }
 }
