@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # repair
 export HOLD_SLACK_MARGIN  = 20
 export TNS_END_PERCENT    = 100
+# Scan inputs are repaired apart at a smaller margin: from global route to extraction their hold slack
+# moved by -4.3 ps at the 1st percentile, and most hops between neighbours meet 10 ps unpadded.
+export SCAN_HOLD_SLACK_MARGIN = 10
 
 # reports: the stock metrics time every path before repair, which takes minutes here
 export SKIP_REPORT_METRICS = 1
@@ -69,6 +72,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/route_scan.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route: fillers go in first, so the router sees them, and the clock subtrees are trimmed on

@@ -286,12 +286,16 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_hold.tcl]
+scan_hold_off
 repair_timing_helper
 detailed_placement
 
 # repair resizes the tree a little, so the subtrees are evened out again
 balance_subtrees $muxes
 pad_macro_hold $::env(HOLD_SLACK_MARGIN)
+scan_hold_on
+pad_scan_hold $::env(SCAN_HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
