@@ -224,6 +224,32 @@ the north edge to the ring mux. Each mux feeds the subtree of one scan
 group, and the tree builder balances the five subtrees to one insertion
 delay. The clock gates sit below the muxes.
 
+Each 256x64 SRAM (the four node SRAMs and the location map) is clocked
+through a clock gate of its own, enabled by its chip enable. The registers
+that launch a node SRAM's address and take its data sit behind clock gates
+too, so both sides see a gate delay. The tree builder clocks these gates
+like the register gates. The other SRAMs have no gate. Their clock
+pins are taken off the tree before it is built and hung afterwards on the
+branch whose registers arrive nearest to the mean of the registers that
+launch their worst address paths.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the tree and again at global route, at FF, to a
+margin of 20 ps. Scan inputs are repaired apart, after the rest, to a
+margin of 10 ps, and paths from the scan ports keep 20 ps. A shift hop
+between neighbouring flops on one clock leaf has about 16 ps of hold slack
+at FF (clock-to-QN about 30 ps, less the 5 ps hold time and the 10 ps
+uncertainty), so the common margin padded nearly every scan input. From
+global route to extraction the scan inputs' hold slack moved by -4.3 ps at
+the 1st percentile and by at most -21 ps, on paths with more than 100 ps of
+slack.
+
+The flow's constraints time SI pins on the shift clocks only. A scan input
+is selected only with test_scan_en high, in shift mode, where the muxes pass
+the shift clocks, so the functional clocks carry no path into it.
+
 Scan
 ----
 
