@@ -107,7 +107,6 @@ module steatite_update_engine #(
     logic        current_tree;
     logic        current_decrement;
     logic        current_fits;
-    logic [63:0] map_data;
     logic [63:0] map_word;
 
     // header fields
@@ -151,7 +150,7 @@ module steatite_update_engine #(
     // an overwrite with the same rule leaves its count as it was, so the
     // increment is not checked against the count before the decrement
     assign current_fits = (on_second && !write_pass && (rule_id == first_rule))
-                       || change_fits(record_of(map_data, current_rule[1:0]), current_tree, current_decrement);
+                       || change_fits(record_of(map_word, current_rule[1:0]), current_tree, current_decrement);
 
     // FIFO and map ports
     assign read_request   = ((state == IDLE) && enable && command_ready) || ((state == BODY) && (requests_left != 3'd0));
@@ -231,15 +230,16 @@ module steatite_update_engine #(
                 end
 
                 // The map word is registered before it is checked and changed, because the SRAM's access
-                // leaves too little of the cycle for the count update.
+                // leaves too little of the cycle for the count update. The changed word replaces it in the
+                // same register, which every MAP_WRITE follows directly.
                 MAP_LOAD: begin
-                    map_data <= map_read_data;
+                    map_word <= map_read_data;
                     state    <= MAP_CHECK;
                 end
 
                 // every record is checked before the first is written
                 MAP_CHECK: begin
-                    map_word <= changed_word(map_data, current_rule[1:0], current_tree, current_decrement);
+                    map_word <= changed_word(map_word, current_rule[1:0], current_tree, current_decrement);
                     if (write_pass) begin
                         state <= MAP_WRITE;
                     end else if (!current_fits) begin
