@@ -23,7 +23,7 @@ Results
 ================================== ============ ============ ============
 figure                             r16          r18          r18.2
 ================================== ============ ============ ============
-synthesized cells                  32,789       32,779       32,731
+synthesized cells                  32,789       not kept     32,631
 node SRAM reads, placed            +41 to +73   +101 to      (not
                                    ps           +131 ps      listed)
 placed setup, worst                -8.5 ps      -54.6 ps     -24.9 ps
