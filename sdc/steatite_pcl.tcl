@@ -212,10 +212,21 @@ if {$sdc_mode in {func flow}} {
 }
 if {$sdc_mode eq "bist"} {
     # Ring pushes are refused from the BIST start until its end, so the ring-side write address, data and
-    # enable hold still while core_clk writes the FIFO macro.
-    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ring_clk] -to $fifo_write_pins
+    # enable hold still while core_clk writes the FIFO macro. The bound is one ring_clk period, since these
+    # controls settle from the ring side's own clock before the march begins.
+    set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to $fifo_write_pins
     # the ring-side write controls are static while the march writes the FIFO
     set_false_path -hold -from [get_clocks ring_clk] -to $fifo_write_pins
+}
+
+# scan inputs in the functional modes
+if {$sdc_mode in {func bist}} {
+    set scan_inputs [get_pins -quiet */SI]
+    if {[llength $scan_inputs] > 0} {
+        # test_mode is 0 here, so every group's scan enable is 0 and no SI pin is sampled; the SI setup
+        # checks are cut, and their hold checks stay.
+        set_false_path -setup -from [get_clocks {core_clk ring_clk}] -through $scan_inputs
+    }
 }
 
 # In the flow both the functional and the shift clocks pass the clock muxes. Only one side is selected at a

@@ -64,12 +64,26 @@ reason = "Gray-coded command count and read pointer of the command FIFO, which c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.clear_request", "u_cmd_fifo.clear_ack", "u_cmd_fifo.core_needs_clear",
+from = ["u_cmd_fifo.clear_request", "u_cmd_fifo.core_busy", "u_cmd_fifo.fifo_reset_ack",
         "u_status_mirror.request", "u_status_mirror.acknowledge",
         "u_ring_regs.bist_request", "u_core_control.bist_reply",
         "u_cmd_fifo.u_ram.u_write_clock_switch.ring_release",
         "u_cmd_fifo.u_ram.u_write_clock_switch.u_release_sync.sync_out"]
 reason = "single-bit handshake levels of the FIFO clear, the status mirror, the BIST start and the FIFO write-clock switch"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bist.*"]
+to = ["u_cmd_fifo.u_ram.u_macro.wen_in", "u_cmd_fifo.u_ram.u_macro.waddr_in", "u_cmd_fifo.u_ram.u_macro.wdata_in"]
+modes = ["func"]
+reason = "the march's controls reach the FIFO macro's write pins through the write port select and hold still in functional mode, where ring_clk writes the macro"
+
+[[crossing]]
+scheme = "static"
+from = ["u_cmd_fifo.*", "u_ring_regs.*", "u_ring_node.*"]
+to = ["u_cmd_fifo.u_ram.u_macro.wen_in", "u_cmd_fifo.u_ram.u_macro.waddr_in", "u_cmd_fifo.u_ram.u_macro.wdata_in"]
+modes = ["bist"]
+reason = "pushes are refused from the BIST start until its end, so the ring side's write controls hold still while core_clk writes the macro"
 
 [[crossing]]
 scheme = "qualified"
