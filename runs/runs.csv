@@ -17,6 +17,7 @@ r11,final (GDS),-12.1,-44.4,6.5,0,0,8531
 r12,final (GDS),-10.9,-22.3,9.4,0,0,8625
 r13,detailed placement,0.2,0.0,-2.4,0.099,,6904
 r14,detailed placement,-19.0,-45.9,-2.4,0.094,,6922
+signoff_r12,sign-off (functional case),-2682.9,-39470.0,-65.7,,0,8448
 r15,final (GDS),-2.7,-55.8,6.9,0,0,
 r16,final (GDS),-1.1,-1.1,-9.5,0,0,7828
 r17,global route,-177.7,-1389.2,3.7,0,,
