@@ -89,18 +89,29 @@ eqcheck: $(EQUIV_DIR)/passed
 # sign-off
 SIGNOFF_CORES ?= 4
 
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage
+
 bench:
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 early: $(PLACED_DEF)
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
 
 FLOW_FINAL_TARGET ?= final
 
+# Both IR cases run whole on the same database, then the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check model
+
 signoff:
 	@$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -D ircase=shift --only power,ir
+	failed=0
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) || failed=1
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -D ircase=shift -D workload=test=shift || failed=1
+	for check in $(SIGNOFF_OWN_CHECKS); do
+		$(MAKE) --no-print-directory $$check SCAN_STAGE=final || failed=1
+	done
+	[ $$failed -eq 0 ]
 
 # own checks
 slvt: $(PLACED_DEF)
