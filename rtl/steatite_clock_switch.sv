@@ -3,6 +3,7 @@ module steatite_clock_switch (
     input  logic core_clk,
     input  logic core_reset,
     input  logic select_core,
+    input  logic test_mode,
     output logic clk_out,
     output logic ring_selected,
     output logic core_selected
@@ -12,6 +13,7 @@ module steatite_clock_switch (
     logic ring_release;
     logic ring_gated_clk;
     logic core_gated_clk;
+    logic core_enable;
 
     // core side
     steatite_sync u_ring_seen_sync (
@@ -40,16 +42,21 @@ module steatite_clock_switch (
     );
 
     // gates and merge
+    // In the scan modes both inputs carry the same shift clock and the handshake flops shift with the
+    // chains, so test_mode opens the ring gate and closes the core gate. test_mode changes only while
+    // the clocks are stopped, so it needs no synchronizer here.
+    assign core_enable = core_selected & ~test_mode;
+
     steatite_clock_gate u_ring_gate (
         .clk         (ring_clk),
         .enable      (ring_selected),
-        .test_enable (1'b0),
+        .test_enable (test_mode),
         .gated_clk   (ring_gated_clk)
     );
 
     steatite_clock_gate u_core_gate (
         .clk         (core_clk),
-        .enable      (core_selected),
+        .enable      (core_enable),
         .test_enable (1'b0),
         .gated_clk   (core_gated_clk)
     );

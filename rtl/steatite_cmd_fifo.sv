@@ -26,6 +26,7 @@ module steatite_cmd_fifo (
 
     input  logic        select_core,
     output logic        core_selected,
+    input  logic        test_mode,
 
     input  logic        bist_en,
     input  logic        bist_write,
@@ -300,6 +301,7 @@ module steatite_cmd_fifo (
         .ring_clk      (ring_clk),
         .core_clk      (core_clk),
         .core_reset    (core_reset),
+        .test_mode     (test_mode),
         .select_core   (select_core),
         .ring_selected (ring_selected),
         .core_selected (core_selected),

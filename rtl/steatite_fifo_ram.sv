@@ -2,6 +2,7 @@ module steatite_fifo_ram (
     input  logic        ring_clk,
     input  logic        core_clk,
     input  logic        core_reset,
+    input  logic        test_mode,
 
     input  logic        select_core,
     output logic        ring_selected,
@@ -40,6 +41,7 @@ module steatite_fifo_ram (
         .core_clk      (core_clk),
         .core_reset    (core_reset),
         .select_core   (select_core),
+        .test_mode     (test_mode),
         .clk_out       (write_clk),
         .ring_selected (ring_selected),
         .core_selected (core_selected)

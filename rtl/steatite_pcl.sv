@@ -383,6 +383,7 @@ module steatite_pcl #(
         .read_data         (fifo_read_data),
         .select_core       (select_core),
         .core_selected     (core_selected),
+        .test_mode         (test_mode),
         .bist_en           (bist_en),
         .bist_write        (bist_write),
         .bist_addr         (bist_addr),
