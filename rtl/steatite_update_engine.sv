@@ -83,7 +83,14 @@ module steatite_update_engine #(
             ternary_copies = decrement ? ternary_copies - 5'd1 : ternary_copies + 5'd1;
         end
         changed_word = word;
-        changed_word[16 * position +: 16] = {(ternary_copies != 5'd0) || (tree_copies != 10'd0), tree_copies, ternary_copies};
+
+        // Each record is written through a constant slice, because a slice at 16 * position is written out
+        // in netlists as a part-select at a negative offset, which Verilator reads as zero.
+        for (int i = 0; i < 4; i++) begin
+            if (position == 2'(i)) begin
+                changed_word[16 * i +: 16] = {(ternary_copies != 5'd0) || (tree_copies != 10'd0), tree_copies, ternary_copies};
+            end
+        end
     endfunction
 
     state_t      state;
