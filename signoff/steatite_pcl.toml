@@ -80,7 +80,7 @@ reason = "the march's controls reach the FIFO macro's write pins through the wri
 
 [[crossing]]
 scheme = "static"
-from = ["u_cmd_fifo.*", "u_ring_regs.*", "u_ring_node.*"]
+from = ["u_cmd_fifo.*", "u_ring_regs.*", "u_ring_node.*", "u_ring_reset_sync.*"]
 to = ["u_cmd_fifo.u_ram.u_macro.wen_in", "u_cmd_fifo.u_ram.u_macro.waddr_in", "u_cmd_fifo.u_ram.u_macro.wdata_in"]
 modes = ["bist"]
 reason = "pushes are refused from the BIST start until its end, so the ring side's write controls hold still while core_clk writes the macro"
