@@ -140,8 +140,13 @@ foreach entry $macro_clocks {
 unset_case_analysis [get_ports test_mode]
 
 # The tree builder evens out the core subtrees with buffers ahead of some muxes, where the shift clocks
-# do not pass. Those muxes go back onto the clock port's net, and the delay is made up below them.
+# do not pass. Those muxes go back onto the net of the clock port's buffer, and the delay is made up below them.
 set port_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match core_clk_port_buffer* [[$iterm getInst] getName]]} {
+    set port_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
 foreach mux {u_core_mux0 u_core_mux1 u_core_mux2 u_core_mux3} {
   set input [[$block findInst $mux.u_cell] findITerm A1]
   set net [$input getNet]

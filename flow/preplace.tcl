@@ -154,6 +154,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts [format "clock muxes fixed at %.1f %.1f" [expr {$clock_x + 6.0}] $clock_y]
 
+# core_clk port buffer between the pin and the muxes
+set clock_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net core_clk \
+  -buffer_name core_clk_port_buffer -net_name core_clk_buffered]]
+place_near $clock_buffer [expr {$clock_x + 2.0}] $clock_y
+$clock_buffer setDoNotTouch 1
+puts "core_clk port buffer [$clock_buffer getName] fixed at [format %.1f [expr {$clock_x + 2.0}]] [format %.1f $clock_y]"
+
 # test clock divider and shift clock buffers beside test_clk
 set test_pin [$block findBTerm test_clk]
 lassign [pin_centre $test_pin] test_x test_y

@@ -138,7 +138,9 @@ if {[llength $ring_flops] > $quota($ring_group)} {
 }
 
 # groups filled west to east by mean x, clock gates whole
-# A gate that would overfill a group starts the next one, and the balance below fills the gap.
+# A gate that would overfill a group starts the next one. The group then takes whole units from the west
+# edge of the next one while they fit, and the balance below fills what is left. Filled by ungated flops
+# alone, group 1 took 389 of them, from x = 43 to 109 um, and overlapped group 2 by 8.9 um.
 set units {}
 dict for {gate gated} $gate_flops {
   if {$flop_domain([lindex $gated 0]) == "core"} {
@@ -162,6 +164,7 @@ for {set group 0} {$group < 4} {incr group} {
 }
 set capacity($ring_group) [expr {$quota($ring_group) - [llength $ring_flops]}]
 set group 0
+set placed {}
 foreach unit $units {
   set unit_flops [lindex $unit 1]
   while {$group < 3 && $count($group) + [llength $unit_flops] > $capacity($group)} {
@@ -171,6 +174,27 @@ foreach unit $units {
     set flop_group($inst) $group
   }
   incr count($group) [llength $unit_flops]
+  lappend placed $group
+}
+for {set group 0} {$group < 3} {incr group} {
+  set next [expr {$group + 1}]
+  set looked 0
+  for {set index 0} {$index < [llength $units] && $looked < 8} {incr index} {
+    if {[lindex $placed $index] != $next} {
+      continue
+    }
+    incr looked
+    set unit_flops [lindex $units $index 1]
+    if {[llength $unit_flops] > $capacity($group) - $count($group) || [[lindex $unit_flops 0] isFixed]} {
+      continue
+    }
+    foreach inst $unit_flops {
+      set flop_group($inst) $group
+    }
+    incr count($group) [llength $unit_flops]
+    incr count($next) -[llength $unit_flops]
+    lset placed $index $group
+  }
 }
 foreach inst $ring_flops {
   set flop_group($inst) $ring_group
@@ -211,6 +235,70 @@ foreach move [concat $pushes $pulls] {
     lappend moved_x($to) [lindex $entry 0]
   }
 }
+
+# synchronizer pairs: a first stage's scan output may feed its own second stage alone
+set stem_flop [dict create]
+foreach inst $flops {
+  regexp {^[^$]*} [plain_name $inst] stem
+  dict set stem_flop $stem $inst
+}
+set second_stage [dict create]
+set first_stage [dict create]
+foreach inst $flops {
+  if {![regexp {^(.*_sync)\.stage1(\[\d+\])?\$} [plain_name $inst] -> prefix index]} {
+    continue
+  }
+  set partner ""
+  foreach name [list $prefix.sync_out$index $prefix.stage2$index] {
+    if {[dict exists $stem_flop $name]} {
+      set partner [dict get $stem_flop $name]
+    }
+  }
+  if {$partner == "" || $flop_domain($partner) != $flop_domain($inst) || $flop_gate($partner) != "" || $flop_gate($inst) != ""} {
+    error "scan stitch: [plain_name $inst] has no ungated second stage on its own clock"
+  }
+  dict set second_stage $inst $partner
+  dict set first_stage $partner $inst
+}
+
+# a pair split between groups moves to one of them, and the nearest ungated flop goes the other way
+set regrouped 0
+dict for {first second} $second_stage {
+  if {$flop_group($first) == $flop_group($second)} {
+    continue
+  }
+  set mover $first
+  set partner $second
+  if {[$first isFixed]} {
+    set mover $second
+    set partner $first
+  }
+  if {[$mover isFixed]} {
+    error "scan stitch: both stages of [plain_name $first] are fixed in different groups"
+  }
+  set from $flop_group($mover)
+  set to $flop_group($partner)
+  set back ""
+  set best -1
+  foreach inst $flops {
+    if {$flop_group($inst) != $to || $flop_domain($inst) != "core" || $flop_gate($inst) != "" || [$inst isFixed]
+        || [dict exists $second_stage $inst] || [dict exists $first_stage $inst]} {
+      continue
+    }
+    set distance [expr {abs($flop_x($inst) - $flop_x($mover))}]
+    if {$best < 0 || $distance < $best} {
+      set back $inst
+      set best $distance
+    }
+  }
+  if {$back == ""} {
+    error "scan stitch: group $to has no ungated flop to give group $from"
+  }
+  set flop_group($mover) $to
+  set flop_group($back) $from
+  incr regrouped
+}
+puts "scan stitch: [dict size $second_stage] synchronizer pairs, $regrouped joined across groups"
 
 for {set group 0} {$group < 4} {incr group} {
   set members($group) {}
@@ -317,16 +405,34 @@ proc serpentine_sort {entries direction} {
   return [lmap entry $keyed { lindex $entry 2 }]
 }
 
-proc is_first_stage {inst} {
-  return [regexp {_sync\.stage1(\[\d+\])?\$} [plain_name $inst]]
-}
-
 for {set group 0} {$group < 4} {incr group} {
-  set by_x [lsort -real -index 0 [lmap inst $members($group) { list $flop_x($inst) $inst }]]
-  set start 0
+  set units {}
+  foreach inst $members($group) {
+    if {[dict exists $second_stage $inst]} {
+      continue
+    }
+    set unit [list $inst]
+    if {[dict exists $first_stage $inst]} {
+      set unit [list [dict get $first_stage $inst] $inst]
+    }
+    lappend units [list $flop_x($inst) $unit]
+  }
+  set units [lsort -real -index 0 $units]
   for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
-    set column [lmap entry [lrange $by_x $start [expr {$start + $chain_length($chain) - 1}]] { lindex $entry 1 }]
-    incr start $chain_length($chain)
+    # a pair that would overrun the chain waits for the next, and the next single flop takes its place
+    set column {}
+    while {[llength $column] < $chain_length($chain)} {
+      set room [expr {$chain_length($chain) - [llength $column]}]
+      set pick 0
+      while {$pick < [llength $units] && [llength [lindex $units $pick 1]] > $room} {
+        incr pick
+      }
+      if {$pick == [llength $units]} {
+        error "scan stitch: chain $chain can't be filled to $chain_length($chain) flops"
+      }
+      lappend column {*}[lindex $units $pick 1]
+      set units [lreplace $units $pick $pick]
+    }
     set core_part {}
     set ring_part {}
     foreach inst $column {
@@ -342,18 +448,18 @@ for {set group 0} {$group < 4} {incr group} {
       [serpentine_sort $ring_part -1] \
       [serpentine_sort [lrange $core_part $half end] -1]]
 
-    # no chain ends on a synchronizer's first stage
-    set last [expr {[llength $order] - 1}]
-    set swap $last
-    while {$swap > 0 && [is_first_stage [lindex $order $swap]]} {
-      incr swap -1
+    # every first stage directly ahead of its own second stage
+    set paired {}
+    foreach inst $order {
+      if {[dict exists $second_stage $inst]} {
+        continue
+      }
+      if {[dict exists $first_stage $inst]} {
+        lappend paired [dict get $first_stage $inst]
+      }
+      lappend paired $inst
     }
-    if {$swap != $last} {
-      set moved [lindex $order $swap]
-      lset order $swap [lindex $order $last]
-      lset order $last $moved
-    }
-    set chain_order($chain) $order
+    set chain_order($chain) $paired
   }
 }
 
@@ -412,7 +518,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm Y] connect $out_net
   set pin_box [$scan_out getBBox]
-  place_at $gate [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 2.0}]
+  place_at $gate [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 3.0}]
+
+  # port buffer between the gate and the pin
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$out_net getName] \
+    -buffer_name scan_out_buffer$chain -net_name scan_out_gated$chain]]
+  place_at $buffer [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]
+  $buffer setDoNotTouch 1
   puts $record "$chain\t$group\t$position\ttest_scan_out\[$chain\]\tport\t[expr {$position % 2}]"
 }
 close $record
