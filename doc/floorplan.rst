@@ -150,7 +150,7 @@ the west. An entry's cells are found by name and by connectivity:
   every entry shares, 116 cells.
 
 The field registers (rule_id, priority, action) go with the pattern
-registers, so that both clock gates of an entry fall in one scan group.
+registers, in the entry's column.
 The match stage, the order registers and the winner select are shared by
 all entries and are left to the placer.
 
@@ -194,19 +194,28 @@ M2    horizontal 0.018    0.54        rails on the rows, over M1
 M5    vertical   0.12     5.4         straps, VDD and VSS 0.192 um apart
 M6    horizontal 0.288    5.4         straps, VDD and VSS 0.384 um apart
 M7    vertical   0.544    10.8        straps, VDD and VSS 5.4 um apart
-M8    horizontal 2.0      25          mesh, VDD 2 um below and VSS 2 um above each bump row
-M9    vertical   2.0      25          mesh, VDD 2 um west and VSS 2 um east of each bump column
+M8    horizontal 2.0      6.25        mesh, a VDD and VSS pair 1 um apart
+M9    vertical   2.0      6.25        mesh, a VDD and VSS pair 1 um apart
 ===== ========= ========= =========== ==============================================
 
-Every bump line carries one VDD and one VSS strap on M8 and M9, so each bump
-lands on a strap of its own net within 2 um of its centre, and a second
-pair runs midway between bump lines. 2 um is the widest strap that M8 and
-M9 allow. The mesh reaches into the die's margin, where the VSS strap of
-the bump column at 175 um lies, 1.5 um east of the core. M7 joins the M6 straps to the M8 mesh and takes 10% of the M7
-tracks from signal routing. The M6 to M7 vias are placed at a cut pitch of
-0.078 um and the M8 to M9 vias at 0.114 um, since the default arrays break
-the cut spacing rules. The grid's pins are on M9. Sign-off feeds each rail
-at its own bumps.
+One pair on M8 and one on M9 is centred on every bump line, with the VDD
+strap 1.5 um below or west of the line and the VSS strap 1.5 um above or
+east of it. Every bump therefore lies on the crossing of its own net's M8
+and M9 straps, and sign-off feeds each rail there, at its own bumps. The
+other pairs fill the 50 um between bump lines at a pitch of 6.25 um, so
+the mesh covers 64% of M8 and M9, which carry no signals. 2 um is the widest
+strap that M8 and M9 allow, and 1 um is their spacing at that width. The
+mesh reaches into the die's margin, where the VSS straps of the bump
+column at 175 um and the bump row at 275 um lie.
+
+The pitch is set by the SRAMs. A macro's current rises through the M5 and
+M6 straps above it to M7, which carries it along up to half the M8 pitch
+of its net. On the r12 placement, with one pair every 25 um, the router's
+static analysis found the worst drop of both rails at the rule SRAMs
+(VDD 4.4% at 83 mW), and 1.7% with pairs every 6.25 um. M7 joins the M6 straps to the mesh and takes 10% of the
+M7 tracks from signal routing. The M6 to M7 vias are placed at a cut pitch
+of 0.078 um and the M8 to M9 vias at 0.114 um, since the default arrays
+break the cut spacing rules. The grid's pins are on M9.
 
 Each macro has a grid of its own that joins its M4 supply stripes to the
 M5 straps that cross it.
@@ -218,8 +227,9 @@ analysis. The final report stage sets them to the extraction rules'
 Clocks
 ------
 
-core_clk enters at the middle of the west edge and drives the four core
-muxes, which stand beside the pin with the ring mux. ring_clk comes from
+core_clk enters at the middle of the west edge, passes a port buffer
+(BUFx12, ``core_clk_port_buffer``) fixed 2 um from the pin, and drives the
+four core muxes, which stand beside it with the ring mux. ring_clk comes from
 the north edge to the ring mux. Each mux feeds the subtree of one scan
 group, and the tree builder balances the five subtrees to one insertion
 delay. The clock gates sit below the muxes.
@@ -267,10 +277,10 @@ Scan groups
 ~~~~~~~~~~~
 
 The 16 chains must differ in length by at most one flop, so each group
-holds four chains of 727 or 728 flops. Of the 11,639 scan flops, group 0
-holds 2,912, group 1 holds 2,911 and groups 2 and 3 hold 2,908 each. A clock gate is never split between groups,
-because a copy of a gate has an enable latch of its own, which the
-equivalence check cannot relate to the original. The groups are formed in
+holds four chains of 727 or 728 flops. Of the 11,640 scan flops, groups 0
+and 1 hold 2,912 each and groups 2 and 3 hold 2,908 each. A clock gate is
+never split between groups, because a copy of a gate has an enable latch
+of its own, which the equivalence check cannot relate to the original. The groups are formed in
 three steps:
 
 1. the 292 ring registers join the group whose quarter of the flops, by x,
@@ -278,7 +288,9 @@ three steps:
    clock;
 2. the clock gates, each with all of its registers, and the ungated core
    flops are sorted by mean x and fill the groups from the west. A gate
-   that would overfill a group goes to the next one;
+   that would overfill a group goes to the next one, and the group left
+   short then takes whole units, among the eight westmost of the next
+   group, while they fit;
 3. ungated core flops (those directly on a core mux) are moved between
    neighbouring groups, nearest the shared edge first, until every group
    holds its exact count. Fixed flops, such as the port registers, are
@@ -289,22 +301,23 @@ SE pin and clock gate test enable to its group's scan enable.
 
 The groups are vertical bands of the core. The ternary entries stand in
 columns, so the fill by mean x takes them whole from the west. Entries 0
-to 7 fall in group 0, 8 to 13 in group 1 and 14 to 21 in group 2, and the
-two east columns join group 3 with the tree and compare logic. Groups 0
-to 2 hold few ungated flops, so 185 to 221 of them, from x = 34 to 106 um,
-are passed west into each.
+to 7 fall in group 0, 8 to 14 in group 1 and 15 to 21 in group 2, and the
+two east columns join group 3 with the tree and compare logic. The field
+gates of entries 8 to 10 (38 flops each) stand at the west edge of group 1
+and fill group 0. Groups 0 to 2 hold few ungated flops, so 71 to 304 of
+them, from x = 39 to 102 um, are passed west into each.
 
 ===== ====== ========== ===================== ==================
 group flops  mean x     middle 80% of x (um)  in its own quarter
 ===== ====== ========== ===================== ==================
-0     2,912  15.7 um    4.3 to 22.4           83%
-1     2,911  32.4 um    24.0 to 43.7          76%
-2     2,908  49.6 um    40.2 to 56.7          77%
-3     2,908  108.2 um   59.9 to 132.8         90%
+0     2,912  14.5 um    4.3 to 22.4           83%
+1     2,912  33.1 um    24.3 to 43.4          83%
+2     2,908  51.4 um    41.8 to 64.0          73%
+3     2,908  108.4 um   59.9 to 133.1         86%
 ===== ====== ========== ===================== ==================
 
-The quarters are cut at x = 22.4, 41.8 and 61.3 um. Neighbouring groups
-overlap by 0.0, 3.5 and 0.0 um, measured between the middle 80% of each
+The quarters are cut at x = 22.4, 41.9 and 61.5 um. Neighbouring groups
+overlap by 0.0, 1.6 and 4.1 um, measured between the middle 80% of each
 after detailed placement. An overlap must stay below 5 um, about one pair
 of ternary columns.
 
@@ -316,8 +329,11 @@ the west half of that strip and south through the east half, so both ends
 lie near the scan pins on the south edge. Ring flops of a chain are kept
 together at the north turn. Where a chain passes between the ring and core
 subtrees, a lockup latch (DLLx1, on the launching side's clock) is
-inserted. No chain ends on a synchronizer's first stage. Each
-test_scan_out is driven by an AND2 of the last flop and test_mode. The
+inserted. The first stage of every synchronizer stands directly ahead of
+its own second stage, in the same chain, so its output feeds that flop
+alone. A pair split between groups joins one of them, and the nearest
+ungated flop goes the other way. Each test_scan_out is driven by an AND2
+of the last flop and test_mode, through a port buffer (BUFx2) at the pin. The
 chain order and the inversion at every position (SDFHx1 has only QN) are
 written to ``scan_chains.tsv`` in the run's results, for the scan
 simulation.

@@ -7,20 +7,20 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bump (i, j) sits at (25 + 50 i, 25 + 50 j) from the die's lower-left corner; every bump column and row
-# gets a VDD strap centred 2 um before it and a VSS strap 2 um after it on M9 and M8, and a second pair runs
-# midway between them, since 2 um is the widest strap these layers allow; the mesh may reach into the die's margin,
-# where a bump near the edge has its strap
+# M8 and M9 hold VDD and VSS strap pairs every 6.25 um, one pair centred on each bump line with its
+# VDD strap 1.5 um below or west of the line and its VSS strap 1.5 um above or east. Every bump then sits
+# on a crossing of its own net's straps. The pitch is set by the macros' M7 path: M7 carries their current
+# up to half the M8 pitch, and at a 25 um pitch the rule SRAMs dropped most of the budget there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set mesh_width 2.0
-set mesh_spacing 2.0
-set mesh_pitch 25.0
-set mesh_x [expr {25.0 - 3.0 - $core_left}]
-set mesh_y [expr {25.0 - 3.0 - $core_bottom}]
+set mesh_spacing 1.0
+set mesh_pitch 6.25
+set mesh_x [expr {fmod(25.0 - 1.5 - $core_left, $mesh_pitch)}]
+set mesh_y [expr {fmod(25.0 - 1.5 - $core_bottom, $mesh_pitch)}]
 
 # standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER

@@ -102,20 +102,20 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
 
-# supply: each rail is fed at its own bumps, at the centre of its M9 strap beside the bump
+# supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump
 [power]
 workload = "$workload"
 
 [power.sources]
 VDD = [
-    ["M9", 22.0, 25.0], ["M9", 22.0, 125.0], ["M9", 22.0, 225.0],
-    ["M9", 72.0, 75.0], ["M9", 72.0, 175.0], ["M9", 72.0, 275.0],
-    ["M9", 122.0, 25.0], ["M9", 122.0, 125.0], ["M9", 122.0, 225.0],
-    ["M9", 172.0, 75.0], ["M9", 172.0, 175.0], ["M9", 172.0, 275.0],
+    ["M9", 23.5, 23.5], ["M9", 23.5, 123.5], ["M9", 23.5, 223.5],
+    ["M9", 73.5, 73.5], ["M9", 73.5, 173.5], ["M9", 73.5, 273.5],
+    ["M9", 123.5, 23.5], ["M9", 123.5, 123.5], ["M9", 123.5, 223.5],
+    ["M9", 173.5, 73.5], ["M9", 173.5, 173.5], ["M9", 173.5, 273.5],
 ]
 VSS = [
-    ["M9", 26.0, 75.0], ["M9", 26.0, 175.0], ["M9", 26.0, 275.0],
-    ["M9", 76.0, 25.0], ["M9", 76.0, 125.0], ["M9", 76.0, 225.0],
-    ["M9", 126.0, 75.0], ["M9", 126.0, 175.0], ["M9", 126.0, 275.0],
-    ["M9", 176.0, 25.0], ["M9", 176.0, 125.0], ["M9", 176.0, 225.0],
+    ["M9", 26.5, 76.5], ["M9", 26.5, 176.5], ["M9", 26.5, 276.5],
+    ["M9", 76.5, 26.5], ["M9", 76.5, 126.5], ["M9", 76.5, 226.5],
+    ["M9", 126.5, 76.5], ["M9", 126.5, 176.5], ["M9", 126.5, 276.5],
+    ["M9", 176.5, 26.5], ["M9", 176.5, 126.5], ["M9", 176.5, 226.5],
 ]
