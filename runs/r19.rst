@@ -111,8 +111,11 @@ passes no edge through a clock gate held open by a constant, so it times
 no path into those pins, and it reads the worst shift hold as +37.9 ps at
 SS.
 
-The sign-off electrical and crossings checks were started too and did not
-finish in time, since they wait for the same timing runs. Read from the
+The shift IR case was stopped while it built the gate-level workload, 15
+minutes in, so its figure is still that of the first sign-off (6.27% at
+the FIFO macro). The functional case now finds its worst point at the same
+macro, with 2.39%. The sign-off electrical and crossings checks were
+started too and stopped, since they wait for the same timing runs. Read from the
 routed netlist, core_clk and each test_scan_out meet one buffer alone,
 and each of the 27 synchronizer first stages feeds only its own second
 stage (D through an inverter, and SI). Whether sign-off's port buffer and
