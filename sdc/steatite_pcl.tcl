@@ -219,16 +219,6 @@ if {$sdc_mode eq "bist"} {
     set_false_path -hold -from [get_clocks ring_clk] -to $fifo_write_pins
 }
 
-# scan inputs in the functional modes
-if {$sdc_mode in {func bist}} {
-    set scan_inputs [get_pins -quiet */SI]
-    if {[llength $scan_inputs] > 0} {
-        # test_mode is 0 here, so every group's scan enable is 0 and no SI pin is sampled; the SI setup
-        # checks are cut, and their hold checks stay.
-        set_false_path -setup -from [get_clocks {core_clk ring_clk}] -through $scan_inputs
-    }
-}
-
 # In the flow both the functional and the shift clocks pass the clock muxes. Only one side is selected at a
 # time, so paths between the two sides are not real.
 if {$sdc_mode eq "flow"} {
