@@ -194,6 +194,8 @@ module steatite_pcl_tb;
     int unsigned tag_counter = '0;
     int driven_expected_rule = -1;
     bit workload_keys = '0;
+    bit pool_in_order = '0;
+    int unsigned pool_next = '0;
     pool_entry_t key_pool [$];
     tree_target_t tree_targets [$];
     ternary_target_t ternary_targets [$];
@@ -432,6 +434,12 @@ module steatite_pcl_tb;
                 return (traffic_random.wide() & ~entry.mask) | (entry.value & entry.mask);
             end
             return traffic_random.wide();
+        end
+        if (pool_in_order && key_pool.size() > 0) begin
+            choice = pool_next % key_pool.size();
+            pool_next++;
+            expected_rule = key_pool[choice].expected_rule;
+            return key_pool[choice].key;
         end
         if (key_pool.size() == 0 || traffic_random.below(100) < random_percent) begin
             return traffic_random.wide();
@@ -935,9 +943,12 @@ module steatite_pcl_tb;
         core_rst_n = 1'b0;
         assert_edge = core_edge + 1;
         ready_edge = NEVER_READY;
+        // The reset reaches the result register through the two-flop
+        // synchronizer, so a result may still leave at the two edges from
+        // assert_edge on and never later.
         foreach (pending[i]) begin
             if (pending[i].mode != KEY_NEVER && pending[i].edge_number + LATENCY >= assert_edge) begin
-                pending[i].mode = (pending[i].edge_number + LATENCY <= assert_edge + 4) ? KEY_MAYBE : KEY_NEVER;
+                pending[i].mode = (pending[i].edge_number + LATENCY <= assert_edge + 1) ? KEY_MAYBE : KEY_NEVER;
             end
         end
         push_open = 0;
@@ -1767,6 +1778,19 @@ module steatite_pcl_tb;
         check_flags("after refused first words");
         clear_flags();
 
+        // unknown opcodes whose length field is zero
+        for (int i = 0; i < 2; i++) begin
+            command = ternary_clear(0, 10'd889);
+            command.word[0][63:57] = {(i == 0) ? 4'd0 : 4'd9, 3'd0};
+            push_first(command);
+            check_flags("after an unknown opcode with a length of zero");
+            clear_flags();
+        end
+        read_free(free);
+        if (free != FIFO_WORDS) begin
+            fail($sformatf("FIFO_FREE %0d after first words with a length of zero", free));
+        end
+
         // C5: a header alone must not run, however long the following word takes
         traffic(TRAFFIC_GAPS, 30);
         command = node_write(3, 6, make_node(8'd24, '{3, 4}, random.next()));
@@ -2146,6 +2170,223 @@ module steatite_pcl_tb;
         wait_core(100);
     endtask
 
+    // every key of the pool once, in order, in back-to-back cycles
+    task automatic play_in_order(pool_entry_t entries [$]);
+        drain();
+        key_pool = entries;
+        random_percent = 0;
+        pool_next = 0;
+        pool_in_order = 1;
+        traffic(TRAFFIC_FULL);
+        while (pool_next < entries.size()) begin
+            @(negedge core_clk);
+        end
+        drain();
+        pool_in_order = 0;
+        key_pool.delete();
+    endtask
+
+    function automatic bit [63:0] random_node();
+        int unsigned count;
+        int unsigned width;
+        int unsigned start;
+        int unsigned selector [$];
+        bit taken [128];
+        count = random.between(1, 8);
+        width = 128 >> (2 * random.below(3));
+        start = width * random.below(128 / width);
+        taken = '{default: 0};
+        for (int i = 0; i < count; i++) begin
+            int unsigned pick;
+            pick = start + random.below(width);
+            while (taken[pick]) begin
+                pick = start + (pick + 1 - start) % width;
+            end
+            taken[pick] = 1;
+        end
+        foreach (taken[i]) begin
+            if (taken[i]) begin
+                selector.push_back(i);
+            end
+        end
+        return make_node(8'(random.next()), selector, random.next());
+    endfunction
+
+    // Each slot holds a port rule in a bucket of its own, beside a catch-all
+    // rule of low priority in the next slot. Both port ranges take four
+    // bound pairs in turn, so that every bound bit is seen at 0 and at 1, and
+    // the keys sit on each bound and one bit away from it.
+    task automatic run_port_bounds();
+        pool_entry_t pool [$];
+        bit [15:0] lows [4];
+        bit [15:0] highs [4];
+        bit [15:0] bound;
+        bit [127:0] key;
+        bit [127:0] probe;
+        bit [9:0] identifier [4];
+        lows = '{16'h5555, 16'h2aaa, 16'haaaa, 16'h0001};
+        highs = '{16'haaaa, 16'hd555, 16'hd555, 16'h5555};
+        build_flag_tree();
+        for (int s = 0; s < 4; s++) begin
+            push_command(rule_write(4 + s, (s + 1) % 4, make_rule(10'(10'h3fc + s), 12'd1, 16'(16'he000 + s), 32'h0,
+                                                                  6'd0, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
+                                                                  16'hffff, 8'd0, 1'b1)));
+        end
+        for (int c = 0; c < 4; c++) begin
+            for (int s = 0; s < 4; s++) begin
+                if (c > 0) begin
+                    push_command(rule_clear(4 + s, s, identifier[s]));
+                end
+                identifier[s] = ((c % 2 == 1) ? 10'h155 : 10'h2aa) ^ 10'(s << 4);
+                push_command(rule_write(4 + s, s, make_rule(identifier[s], 12'(3000 + s), 16'(16'hd000 + 16 * c + s),
+                                                            32'h0a0b_0000, 6'd16, 32'h0, 6'd0, lows[c], highs[c],
+                                                            lows[3 - c], highs[3 - c], 8'd17, 1'b0)));
+            end
+            wait_commands("port bounds");
+            pool.delete();
+            for (int s = 0; s < 4; s++) begin
+                key = steer(make_key(32'h0a0b_1234, 32'h0c0d_0001, lows[c], lows[3 - c], 8'd17, 12'd1, 4'd2, 8'h00),
+                            4 + s);
+                for (int b = 0; b < 4; b++) begin
+                    case (b)
+                        0: bound = lows[c];
+                        1: bound = highs[c];
+                        2: bound = lows[3 - c];
+                        default: bound = highs[3 - c];
+                    endcase
+                    for (int i = -2; i < 16; i++) begin
+                        probe = key;
+                        case (i)
+                            -2: probe[((b < 2) ? 48 : 32) +: 16] = bound - 16'd1;
+                            -1: probe[((b < 2) ? 48 : 32) +: 16] = bound + 16'd1;
+                            default: probe[((b < 2) ? 48 : 32) +: 16] = bound ^ (16'd1 << i);
+                        endcase
+                        pool.push_back(pool_key(probe));
+                    end
+                    probe = key;
+                    probe[((b < 2) ? 48 : 32) +: 16] = bound;
+                    pool.push_back(pool_key(probe, identifier[s]));
+                end
+            end
+            play_in_order(pool);
+        end
+        for (int s = 0; s < 4; s++) begin
+            push_command(rule_clear(4 + s, s, identifier[s]));
+        end
+        wait_commands("port bounds cleared");
+    endtask
+
+    // Entry e cares only for key bit e, so a key with two of the low 24 bits
+    // set meets exactly that pair. The first four passes write in ascending
+    // and descending order, with the entry written later winning every pair
+    // and then losing it. The last pass writes in a random order with
+    // priorities from a narrow range, so that many pairs tie and fall to the
+    // rule ID.
+    task automatic run_ternary_pairs();
+        pool_entry_t pool [$];
+        int unsigned order [TERNARY_ENTRIES];
+        bit [11:0] priority_level;
+        bit [127:0] mask;
+        bit [127:0] key;
+        for (int phase = 0; phase < 5; phase++) begin
+            foreach (order[i]) begin
+                order[i] = (phase % 2 == 1) ? TERNARY_ENTRIES - 1 - i : i;
+            end
+            if (phase == 4) begin
+                for (int i = TERNARY_ENTRIES - 1; i > 0; i--) begin
+                    int unsigned j;
+                    int unsigned held;
+                    j = random.below(i + 1);
+                    held = order[i];
+                    order[i] = order[j];
+                    order[j] = held;
+                end
+            end
+            foreach (order[i]) begin
+                mask = '0;
+                mask[order[i]] = 1'b1;
+                if (phase == 4) begin
+                    priority_level = 12'(100 + random.below(6));
+                end else begin
+                    priority_level = 12'(100 + ((phase < 2) ? i : TERNARY_ENTRIES - 1 - i));
+                end
+                push_command(ternary_write(order[i], 10'(870 + 24 * phase + order[i]), priority_level,
+                                           16'(16'h8000 + 256 * phase + order[i]), mask, mask));
+            end
+            wait_commands("ternary pairs");
+            pool.delete();
+            for (int a = 0; a < TERNARY_ENTRIES; a++) begin
+                for (int b = a; b < TERNARY_ENTRIES; b++) begin
+                    key = random.wide();
+                    key[23:0] = '0;
+                    key[a] = 1'b1;
+                    key[b] = 1'b1;
+                    pool.push_back(pool_key(key));
+                end
+            end
+            play_in_order(pool);
+        end
+    endtask
+
+    // every entry cares for every bit, and each key is an entry's value with one bit changed
+    task automatic run_ternary_near_misses();
+        pool_entry_t pool [$];
+        bit [127:0] value [TERNARY_ENTRIES];
+        bit [127:0] key;
+        for (int e = TERNARY_ENTRIES - 1; e >= 0; e--) begin
+            value[e] = random.wide();
+            push_command(ternary_write(e, 10'(990 + e), 12'(200 + e), 16'(16'h9000 + e), value[e], '1));
+        end
+        wait_commands("near-miss entries");
+        pool.delete();
+        for (int e = 0; e < TERNARY_ENTRIES; e++) begin
+            pool.push_back(pool_key(value[e], 990 + e));
+            for (int i = 0; i < 128; i++) begin
+                key = value[e];
+                key[i] = ~key[i];
+                pool.push_back(pool_key(key));
+            end
+        end
+        play_in_order(pool);
+    endtask
+
+    // A random node at every index of every level, with one to eight used
+    // selectors and a run that stops at a random later selector, and a
+    // distinct catch-all rule in every bucket, so that the rule ID of each
+    // result names the bucket that the key reached.
+    task automatic run_tree_sweep();
+        pool_entry_t pool [$];
+        set_pool(pool, 100);
+        traffic(TRAFFIC_GAPS, 30);
+        for (int b = 0; b < 256; b++) begin
+            push_command(rule_write(b, (b + 2) % 4, make_rule(10'(3 * b + 97), 12'(random.below(1000)), 16'(random.next()),
+                                                              32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'hffff, 16'd0,
+                                                              16'hffff, 8'd0, 1'b1)));
+        end
+        push_command(root_write(random_node()));
+        for (int level = 0; level < 4; level++) begin
+            for (int i = 0; i < 256; i++) begin
+                push_command(node_write(level, i, random_node()));
+            end
+        end
+        wait_commands("tree sweep");
+        drain();
+        traffic(TRAFFIC_FULL);
+        wait_core(4000);
+        drain();
+    endtask
+
+    // lookup corners on the empty tables that the march leaves
+    task automatic run_lookup_corners();
+        push_command(rule_clear(7, 1, 10'd961));
+        run_port_bounds();
+        run_ternary_pairs();
+        run_ternary_near_misses();
+        run_tree_sweep();
+        check_flags("after the lookup corners");
+        check_counters("after the lookup corners");
+    endtask
+
     task automatic run_bist();
         bit [31:0] status;
         bit [31:0] count_before;
@@ -2259,6 +2500,7 @@ module steatite_pcl_tb;
         drain();
         check_flags("after BIST");
         check_counters("after BIST");
+        run_lookup_corners();
     endtask
 
     task automatic run_bist_busy();
