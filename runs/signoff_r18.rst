@@ -1,0 +1,52 @@
+signoff_r18: whole sign-off of the closure layout
+=================================================
+
+The closure layout (run r18.2, ``FLOW_RUN=closure``: 24 ternary entries, the
+location map read registered, the 256x64 SRAMs behind their own clock gates,
+setup +3.7 ps at SS and hold +1.9 ps at FF in the flow) was given to the
+sign-off command for the functional IR case with
+``signoff run signoff/steatite_pcl.toml -D run=closure -j 6``. The run
+started on the power grid of r18.2, before the 6.25 um mesh of r19, and took
+well over an hour on a loaded machine. The checks below had reported when
+this record was written. The shift IR case was not run on this layout.
+
+Results
+-------
+
+============== ======= ========================================================================
+check          result  figures and cause
+============== ======= ========================================================================
+lock           pass
+placement      pass    legal, taps within reach
+size           pass    synthesized cells within 1.5 times the 100,000 ceiling
+structure      pass    lockup latches allowed by name
+design         pass
+grid           pass    both supply nets in one piece, fed at their bumps
+lvs            pass    7 of 7 items, SRAMs as black boxes
+routing        pass    no router marker
+power          pass    functional workload on the final netlist
+equiv          pass    routed against synthesized netlist
+rtl            pass    every register, clock and macro input matches the RTL; only the three
+                       stale pending rows failed, and they are removed
+bench          pass    nine runs
+crossings      fail    13 of 17: ``u_ring_reset_sync.stage2`` into the FIFO write enable in
+                       bist (now listed as static), and
+                       ``u_status_mirror.u_acknowledge_sync.stage1`` feeding a lockup latch in
+                       chain 12 (stitched as a pair in r19)
+ir             fail    VDD 11.98% (75.5 mV) at rule SRAM 3, VSS 2.87%, on the old grid; r19
+                       reads 2.39% and 2.0% with the 6.25 um mesh
+============== ======= ========================================================================
+
+Report lines::
+
+  PASS  lvs          7 of 7 items passed, 457 s
+  FAIL  crossings    13 of 17 items passed, 2040 s
+  PASS  equiv        6 of 6 items passed, 2474 s
+  PASS  routing      5 of 5 items passed, 4230 s
+  fail drop/VDD: 11.981 % (at most 2.4), 75.5 mV at u_lookup.u_leaf_match.g_slot[3].u_memory.u_macro
+
+Not reported when this record was written: slack, clocks, electrical, sdc,
+constrained, exceptions, corners, parasitics, gate simulation, coverage,
+mutants, drc and goals. The first sign-off (signoff_r12) gives their figures
+on the r12 layout, and signoff/pending keeps its rows for the items not yet
+judged again.
