@@ -24,3 +24,4 @@ r17,global route,-177.7,-1389.2,3.7,0,,
 r18,final (GDS),-0.5,-3.4,4.6,0,0,7810
 r18.2,final (GDS),3.7,0.0,1.9,0,0,7757
 r19,final (GDS),-1.7,-2.9,-2.5,0,0,7767
+signoff_r18,sign-off (functional case; slack not reported),,,,,,
