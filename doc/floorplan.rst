@@ -120,7 +120,7 @@ Fixed cells
 Before global placement the port registers, the clock muxes and the test
 clock divider are fixed in the rows next to the pins that they serve:
 
-- every register that a key_ or res_ port reaches through at most two cells
+- every register that a ``key_`` or ``res_`` port reaches through at most two cells
   stands in the first free sites of the row at its pin's height, within
   3 um of the pin, so the 268 ps that the port budget leaves covers only the
   pin wire and the register;
@@ -186,17 +186,17 @@ The supplies are VDD and VSS. Bumps lie on a 50 um grid: bump (i, j) is at
 (25 + 50i, 25 + 50j) um from the die's lower-left corner and is VDD where
 i + j is even. The die holds 24 bumps, i from 0 to 3 and j from 0 to 5.
 
-===== ========= ========= =========== ==============================================
-layer direction width (um) pitch (um) role
-===== ========= ========= =========== ==============================================
-M1    horizontal 0.018    0.54        rails on the rows
-M2    horizontal 0.018    0.54        rails on the rows, over M1
-M5    vertical   0.12     5.4         straps, VDD and VSS 0.192 um apart
-M6    horizontal 0.288    5.4         straps, VDD and VSS 0.384 um apart
-M7    vertical   0.544    10.8        straps, VDD and VSS 5.4 um apart
-M8    horizontal 2.0      6.25        mesh, a VDD and VSS pair 1 um apart
-M9    vertical   2.0      6.25        mesh, a VDD and VSS pair 1 um apart
-===== ========= ========= =========== ==============================================
+===== ========== ========== =========== ==============================================
+layer direction  width (um) pitch (um)  role
+===== ========== ========== =========== ==============================================
+M1    horizontal 0.018      0.54        rails on the rows
+M2    horizontal 0.018      0.54        rails on the rows, over M1
+M5    vertical   0.12       5.4         straps, VDD and VSS 0.192 um apart
+M6    horizontal 0.288      5.4         straps, VDD and VSS 0.384 um apart
+M7    vertical   0.544      10.8        straps, VDD and VSS 5.4 um apart
+M8    horizontal 2.0        6.25        mesh, a VDD and VSS pair 1 um apart
+M9    vertical   2.0        6.25        mesh, a VDD and VSS pair 1 um apart
+===== ========== ========== =========== ==============================================
 
 One pair on M8 and one on M9 is centred on every bump line, with the VDD
 strap 1.5 um below or west of the line and the VSS strap 1.5 um above or
