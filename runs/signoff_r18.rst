@@ -29,6 +29,10 @@ equiv          pass    routed against synthesized netlist
 rtl            pass    every register, clock and macro input matches the RTL; only the three
                        stale pending rows failed, and they are removed
 bench          pass    nine runs
+gatesim        pass    18 of 18: the nine runs, BIST among them, on the synthesized and the
+                       routed netlist from three random starts and from all ones
+coverage       pass    lines and branches; only a stale pending row failed, since removed
+mutants        open    24 of 30 over all modules, 19 of 20 in control logic (pending row)
 crossings      fail    13 of 17: ``u_ring_reset_sync.stage2`` into the FIFO write enable in
                        bist (now listed as static), and
                        ``u_status_mirror.u_acknowledge_sync.stage1`` feeding a lockup latch in
@@ -46,7 +50,6 @@ Report lines::
   fail drop/VDD: 11.981 % (at most 2.4), 75.5 mV at u_lookup.u_leaf_match.g_slot[3].u_memory.u_macro
 
 Not reported when this record was written: slack, clocks, electrical, sdc,
-constrained, exceptions, corners, parasitics, gate simulation, coverage,
-mutants, drc and goals. The first sign-off (signoff_r12) gives their figures
+constrained, exceptions, corners, parasitics, drc and goals. The first sign-off (signoff_r12) gives their figures
 on the r12 layout, and signoff/pending keeps its rows for the items not yet
 judged again.
