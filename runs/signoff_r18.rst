@@ -49,7 +49,26 @@ Report lines::
   PASS  routing      5 of 5 items passed, 4230 s
   fail drop/VDD: 11.981 % (at most 2.4), 75.5 mV at u_lookup.u_leaf_match.g_slot[3].u_memory.u_macro
 
-Not reported when this record was written: slack, clocks, electrical, sdc,
-constrained, exceptions, corners, parasitics, drc and goals. The first sign-off (signoff_r12) gives their figures
+drc passed (3 of 3) and goals passed (3 of 3). The timing group did not
+finish: the openroad session for func at SS was still writing its path table
+after 60 minutes, with the machine loaded by other runs, so slack, clocks,
+electrical, sdc, constrained, exceptions, corners and parasitics ended as
+errors, and the verdict is SIGNOFF FAIL. The sessions had written their
+setup and hold reports before that. The worst paths in them (ns) are:
+
+======= ========== ========= ========== =========
+mode    setup SS   setup FF  hold SS    hold FF
+======= ========== ========= ========== =========
+func    -2.6795    -2.4391   -0.0040    -0.0051
+bist    -2.6795    -2.4391   -0.0040    -0.0249
+shift   +0.3788    +0.7215   -0.0911    -0.0691
+capture +0.3788    +0.7215   -0.0911    -0.0691
+======= ========== ========= ========== =========
+
+The func and bist setup misses are the scan data into SI pins seen in
+signoff_r12, and the shift and capture hold misses are the FIFO write pins
+behind the write clock switch, which the RTL now forces to its ring side in
+the scan modes (r19, not judged yet). These figures come from the reports,
+not from the slack check's verdict. The first sign-off (signoff_r12) gives their figures
 on the r12 layout, and signoff/pending keeps its rows for the items not yet
 judged again.
