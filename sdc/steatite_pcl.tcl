@@ -64,10 +64,14 @@ switch $sdc_mode {
 # handshake opens. Holding the unused input of the OR at 0 times the macro on one clock, as the switch does.
 set write_merge u_cmd_fifo.u_ram.u_write_clock_switch.u_merge
 switch $sdc_mode {
-    func -
-    flow {
+    func {
         # functional traffic: ring pushes write the FIFO on ring_clk, and the core-side gate stays shut
         set_case_analysis 0 [get_pins $write_merge/B]
+    }
+    flow {
+        # The flow passes both functional clocks to the macro. The RTL shuts the core-side gate whenever
+        # test_mode is high, so the shift clocks reach the macro on the ring side only.
+        set_sense -type clock -stop_propagation -clocks [get_clocks {test_clk shift_clk*}] [get_pins $write_merge/B]
     }
     bist {
         # the march writes the FIFO on core_clk, and the ring-side gate stays shut
@@ -144,13 +148,34 @@ set_input_delay {*}$outside($clock) -min 0 $ring_inputs
 set_output_delay {*}$outside($clock) -max $budget $ring_outputs
 set_output_delay {*}$outside($clock) -min 0 $ring_outputs
 
+# In the flow the functional ports are also timed against their groups' shift clocks, as the scan modes
+# time them, so that hold repair covers the scan modes' port paths too.
+if {$sdc_mode eq "flow"} {
+    foreach {clock inputs outputs} [list \
+            shift_clk0 [concat $key_ports [get_ports core_rst_n]] $result_ports \
+            shift_clk3 $ring_inputs $ring_outputs] {
+        set_input_delay {*}$outside($clock) -max 2500 -add_delay $inputs
+        set_input_delay {*}$outside($clock) -min 0 -add_delay $inputs
+        set_output_delay {*}$outside($clock) -max 2500 -add_delay $outputs
+        set_output_delay {*}$outside($clock) -min 0 -add_delay $outputs
+    }
+}
+
 # scan ports, bit 4g + c in group g
 foreach group {0 1 2 3} {
     set bits [lmap chain {0 1 2 3} { expr {4 * $group + $chain} }]
     set scan_inputs [get_ports [lmap bit $bits { string cat test_scan_in\[$bit\] }]]
     set scan_outputs [get_ports [lmap bit $bits { string cat test_scan_out\[$bit\] }]]
-    set_input_delay {*}$outside(shift_clk$group) -max 2500 $scan_inputs
-    set_input_delay {*}$outside(shift_clk$group) -min 0 $scan_inputs
+    if {$sdc_mode in {func bist}} {
+        # In the functional modes the shift clocks reach no register and test_scan_en low deselects every
+        # SI pin, so a scan input is held still by the tester. It keeps the key ports' core_clk budget,
+        # which asks the tester for no relation to a stopped shift clock.
+        set_input_delay {*}$outside(core_clk) -max 540 $scan_inputs
+        set_input_delay {*}$outside(core_clk) -min 0 $scan_inputs
+    } else {
+        set_input_delay {*}$outside(shift_clk$group) -max 2500 $scan_inputs
+        set_input_delay {*}$outside(shift_clk$group) -min 0 $scan_inputs
+    }
     set_output_delay {*}$outside(shift_clk$group) -max 2500 $scan_outputs
     set_output_delay {*}$outside(shift_clk$group) -min 0 $scan_outputs
 }
@@ -203,7 +228,18 @@ if {$functional} {
 
 # FIFO macro write port
 set fifo_write_pins [get_pins {u_cmd_fifo.u_ram.u_macro/waddr_in[*] u_cmd_fifo.u_ram.u_macro/wen_in u_cmd_fifo.u_ram.u_macro/wdata_in[*]}]
-if {$sdc_mode in {func flow}} {
+if {$sdc_mode eq "flow"} {
+    # In the flow both write clocks reach the macro, so that the march's writes on core_clk get hold repair
+    # as well as the ring pushes. Each side's controls are timed on their own clock, and the paths from one
+    # side's controls to the other side's clock are bounded as in func and bist.
+    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -through $fifo_write_pins -to [get_clocks ring_clk]
+    # the march controls are static while ring_clk writes the FIFO
+    set_false_path -hold -from [get_clocks core_clk] -through $fifo_write_pins -to [get_clocks ring_clk]
+    set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -through $fifo_write_pins -to [get_clocks core_clk]
+    # the ring-side write controls are static while core_clk writes the FIFO
+    set_false_path -hold -from [get_clocks ring_clk] -through $fifo_write_pins -to [get_clocks core_clk]
+}
+if {$sdc_mode eq "func"} {
     # The march's controls reach the FIFO macro's write pins, which run on ring_clk here. The march starts
     # only after the switch has handed the write clock to core_clk, so they hold still while ring_clk writes.
     set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to $fifo_write_pins
@@ -217,6 +253,20 @@ if {$sdc_mode eq "bist"} {
     set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to $fifo_write_pins
     # the ring-side write controls are static while the march writes the FIFO
     set_false_path -hold -from [get_clocks ring_clk] -to $fifo_write_pins
+}
+
+# Lockup latches in the functional modes. Each joins the ring and core subtrees inside a chain, so in
+# these modes a latch and the register after it run on asynchronous clocks. The chains exist once the
+# layout has stitched them, so the bound is set only where the latches are found.
+if {$sdc_mode in {func bist}} {
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups] > 0} {
+        # Each latch feeds only the SI pin of the next register, which test_scan_en low deselects here;
+        # the bound of one core_clk period is that of every crossing between the two clocks.
+        set_max_delay 833.3 -ignore_clock_latency -from $lockups
+        # the latch and the register after it are on asynchronous clocks here, so there is no hold relation
+        set_false_path -hold -from $lockups
+    }
 }
 
 # In the flow both the functional and the shift clocks pass the clock muxes. Only one side is selected at a
