@@ -53,6 +53,12 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
 # repair
 export HOLD_SLACK_MARGIN  = 20
+# Sign-off's setup slack came within 3 ps of the flow's on the closure layout (r18.2), and r19 ended 1.7 ps
+# short at a port, so repair aims 5 ps past zero.
+export SETUP_SLACK_MARGIN = 5
+# In r19 the hold slack into an SRAM address pin fell from the tree's 20 ps to -2.5 ps once extracted, so the
+# pads behind registers that feed SRAM pins aim for twice the margin.
+export MACRO_HOLD_SLACK_MARGIN = 40
 export TNS_END_PERCENT    = 100
 # Scan inputs are repaired apart at a smaller margin: from global route to extraction their hold slack
 # moved by -4.3 ps at the 1st percentile, and most hops between neighbours meet 10 ps unpadded.

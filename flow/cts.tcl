@@ -298,7 +298,7 @@ detailed_placement
 
 # repair resizes the tree a little, so the subtrees are evened out again
 balance_subtrees $muxes
-pad_macro_hold $::env(HOLD_SLACK_MARGIN)
+pad_macro_hold $::env(MACRO_HOLD_SLACK_MARGIN)
 scan_hold_on
 pad_scan_hold $::env(SCAN_HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) -placement
 detailed_placement

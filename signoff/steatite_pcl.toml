@@ -1,6 +1,8 @@
 include = ["signoff/steatite_pcl.limits.toml", "signoff/ir_$ircase.limits.toml"]
 name = "steatite_pcl-$ircase"
 design = "design.json"
+# the functional modes' timing sessions took about an hour each on the closure layout, at the default time-out
+patience = 3
 
 # the shift case is run with -D ircase=shift -D workload=test=shift, because the workload can't follow
 # ircase by itself; run is the layout flow's FLOW_RUN
