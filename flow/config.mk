@@ -85,4 +85,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # extracted wires
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_balance.tcl
+# Repair on the extracted design aims 5 ps past zero for setup. Hold aims for 3 ps, since on r20 the key
+# port paths stalled at 3.8 ps, timed against both core_clk and shift_clk0, and a margin of 5 ps added 1,300
+# buffers for them; sign-off read hold 1.3 ps below the flow on the closure layout.
+export ROUTE_SETUP_SLACK_MARGIN     = 5
+export ROUTE_HOLD_SLACK_MARGIN      = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

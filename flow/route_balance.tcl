@@ -90,3 +90,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 unset_case_analysis [get_ports test_mode]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+# timing repair on the extracted design
+source [file join [file dirname [info script]] route_repair.tcl]
