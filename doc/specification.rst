@@ -449,7 +449,9 @@ receives a hop count of zero acts on the frame: a read replaces the frame's
 second word with the register's value, and a write writes the second word
 into the register. Every node forwards the header with the hop count less
 one, so one frame reaches exactly one node and the two copies of the block
-need no strap pins. A frame of one word does nothing.
+need no strap pins. A frame of one word does nothing. While ``ring_out_valid``
+is low, ``ring_out_last`` and ``ring_out_data`` hold the values of the last
+word sent, and both are zero after a ring reset.
 
 Core values that the ring reads (status, BIST result, counters) are mirrored
 in the ring domain by a handshake that repeats continuously, so a read is
