@@ -166,16 +166,8 @@ foreach group {0 1 2 3} {
     set bits [lmap chain {0 1 2 3} { expr {4 * $group + $chain} }]
     set scan_inputs [get_ports [lmap bit $bits { string cat test_scan_in\[$bit\] }]]
     set scan_outputs [get_ports [lmap bit $bits { string cat test_scan_out\[$bit\] }]]
-    if {$sdc_mode in {func bist}} {
-        # In the functional modes the shift clocks reach no register and test_scan_en low deselects every
-        # SI pin, so a scan input is held still by the tester. It keeps the key ports' core_clk budget,
-        # which asks the tester for no relation to a stopped shift clock.
-        set_input_delay {*}$outside(core_clk) -max 540 $scan_inputs
-        set_input_delay {*}$outside(core_clk) -min 0 $scan_inputs
-    } else {
-        set_input_delay {*}$outside(shift_clk$group) -max 2500 $scan_inputs
-        set_input_delay {*}$outside(shift_clk$group) -min 0 $scan_inputs
-    }
+    set_input_delay {*}$outside(shift_clk$group) -max 2500 $scan_inputs
+    set_input_delay {*}$outside(shift_clk$group) -min 0 $scan_inputs
     set_output_delay {*}$outside(shift_clk$group) -max 2500 $scan_outputs
     set_output_delay {*}$outside(shift_clk$group) -min 0 $scan_outputs
 }
@@ -253,6 +245,19 @@ if {$sdc_mode eq "bist"} {
     set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to $fifo_write_pins
     # the ring-side write controls are static while the march writes the FIFO
     set_false_path -hold -from [get_clocks ring_clk] -to $fifo_write_pins
+}
+
+# Shift clocks in the functional modes. The chains exist once the layout has stitched them, so the
+# groups are set only where SI pins are found.
+if {$sdc_mode in {func bist}} {
+    if {[llength [get_pins -quiet */SI]] > 0} {
+        # The clock muxes pass either the functional clocks or the shift clocks, never both, so the scan
+        # inputs, timed against the shift clocks, have no relation to the registers that core_clk and
+        # ring_clk load in these modes.
+        set_clock_groups -logically_exclusive \
+            -group [get_clocks {core_clk ring_clk}] \
+            -group [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+    }
 }
 
 # Lockup latches in the functional modes. Each joins the ring and core subtrees inside a chain, so in
