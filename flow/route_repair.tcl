@@ -2,13 +2,20 @@
 # which no margin at the earlier stages covered without taking setup. The routed design is therefore
 # extracted, repaired at both corners on those wires, and the changed nets are routed again.
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_false_path -hold -from [get_ports {test_mode test_scan_en}]
 
 # extracted wires for both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# The written constraints keep the port budgets' reference registers from the tree step, so the source is
+# read again on the extracted design, as sign-off reads it, and the wires once more after its loads.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_ports {test_mode test_scan_en}]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 puts "before repair on extracted wires:"
@@ -26,6 +33,8 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+# hold repair may take setup slack at the key ports, which are timed against both core_clk and shift_clk0
+repair_timing -setup -setup_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -hold_margin 0 -repair_tns 100 -verbose
 detailed_placement
 
 # reroute the nets of every new, moved or resized cell
