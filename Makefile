@@ -19,7 +19,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 
-.PHONY: all synth eqcheck early check bench ci signoff slvt selftest versions clean FORCE
+.PHONY: all synth eqcheck early check bench ci signoff slvt power-sources selftest versions clean FORCE
 
 all: synth
 
@@ -119,7 +119,11 @@ slvt: $(PLACED_DEF)
 
 FLOW_CHECK ?= flow-check
 
-check: slvt $(FLOW_CHECK)
+# the sign-off configuration's bump feeds against the die size
+power-sources:
+	@python3 scripts/power_sources.py --check $(SIGNOFF_CONFIG)
+
+check: slvt power-sources $(FLOW_CHECK)
 
 include tests/checks.mk
 
@@ -127,6 +131,8 @@ include tests/checks.mk
 selftest:
 	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then echo "selftest: slvt_share passed a netlist with too much SLVT"; exit 1; fi
 	echo "selftest: slvt_share refused tests/cases/slvt_heavy.v, as it must"
+	if python3 scripts/power_sources.py --check tests/cases/power_sources_moved.toml; then echo "selftest: power_sources passed a moved feed point"; exit 1; fi
+	echo "selftest: power_sources refused tests/cases/power_sources_moved.toml, as it must"
 	$(MAKE) --no-print-directory flow-check-bad
 
 # continuous integration

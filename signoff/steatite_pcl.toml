@@ -104,7 +104,8 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
 
-# supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump
+# supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump; the block is
+# written by scripts/power_sources.py from the die size, and make check compares the two
 [power]
 workload = "$workload"
 
