@@ -25,3 +25,6 @@ r18,final (GDS),-0.5,-3.4,4.6,0,0,7810
 r18.2,final (GDS),3.7,0.0,1.9,0,0,7757
 r19,final (GDS),-1.7,-2.9,-2.5,0,0,7767
 signoff_r18,sign-off (functional case; slack not reported),,,,,,
+r20,final (GDS),-19.4,-229.2,-4.9,0,0,7783
+r21,final (GDS),-8.8,-25.6,2.6,0,0,7833
+r22,final (GDS),1.7,0.0,3.1,0,0,7835
