@@ -231,6 +231,8 @@ module steatite_pcl_tb;
     bit expect_last = '0;
     bit expect_capture = '0;
     bit [31:0] expect_data = '0;
+    logic sent_last = 1'b0;
+    logic [31:0] sent_data = '0;
 
     // push side prediction
     bit push_open = '0;
@@ -244,6 +246,9 @@ module steatite_pcl_tb;
     bit expect_bist_refused = '0;
     bit [15:0] base_executed = '0;
     bit [15:0] base_flagged = '0;
+    bit reuse_push_low = '0;
+    bit push_low_known = '0;
+    bit [31:0] push_low_value = '0;
 
     // input monitor
     always @(posedge core_clk) begin
@@ -506,6 +511,10 @@ module steatite_pcl_tb;
             end
         end else begin
             ring_in_valid = 1'b0;
+        end
+
+        // last and data change freely while valid is low
+        if (!ring_in_valid) begin
             ring_in_last = traffic_random.chance(50);
             ring_in_data = 32'(traffic_random.next());
         end
@@ -544,7 +553,12 @@ module steatite_pcl_tb;
             end else if (ring_out_valid !== expect_valid) begin
                 fail($sformatf("ring_out_valid %0d at ring edge %0d, expected %0d", ring_out_valid, ring_edge,
                                expect_valid));
-            end else if (expect_valid) begin
+            end else if (!expect_valid) begin
+                if (ring_out_last !== sent_last || ring_out_data !== sent_data) begin
+                    fail($sformatf("ring_out_last %0d and ring_out_data %h at idle ring edge %0d, last sent %0d and %h",
+                                   ring_out_last, ring_out_data, ring_edge, sent_last, sent_data));
+                end
+            end else begin
                 if (ring_out_last !== expect_last) begin
                     fail($sformatf("ring_out_last %0d at ring edge %0d, expected %0d", ring_out_last, ring_edge,
                                    expect_last));
@@ -558,6 +572,15 @@ module steatite_pcl_tb;
                                    expect_data));
                 end
             end
+        end
+
+        // the word that an idle output must hold, zero from a ring reset on
+        if (ring_in_reset) begin
+            sent_last = 1'b0;
+            sent_data = '0;
+        end else if (ring_out_valid === 1'b1) begin
+            sent_last = ring_out_last;
+            sent_data = ring_out_data;
         end
     end
 
@@ -617,6 +640,10 @@ module steatite_pcl_tb;
     function automatic void write_register(bit [7:0] address, bit [31:0] value, bit commit = 0);
         ring_enqueue(1, 0, ring_header_word(8'd0, RING_WRITE, address), 0, 0);
         ring_enqueue(1, 1, value, commit, 0);
+        if (address == REG_PUSH_LOW) begin
+            push_low_known = 1;
+            push_low_value = value;
+        end
     endfunction
 
     // The simulator expands a task at every call, so the heavy ones run in
@@ -743,7 +770,10 @@ module steatite_pcl_tb;
 
     // pushes, with the push side's outcome predicted word by word
     task automatic push_word(bit [63:0] word, bit first, bit commit);
-        write_register(REG_PUSH_LOW, word[31:0]);
+        // PUSH_LOW keeps its value, so long runs of commands leave out a low half that is already there
+        if (!reuse_push_low || !push_low_known || push_low_value != word[31:0]) begin
+            write_register(REG_PUSH_LOW, word[31:0]);
+        end
         write_register(first ? REG_PUSH_FIRST : REG_PUSH_NEXT, word[63:32], commit);
     endtask
 
@@ -973,6 +1003,7 @@ module steatite_pcl_tb;
         @(negedge ring_clk);
         ring_rst_n = 1'b0;
         ring_in_reset = 1;
+        push_low_known = 0;
     endtask
 
     // The driver releases the reset, so that words queued beforehand are
@@ -1822,8 +1853,49 @@ module steatite_pcl_tb;
         wait_core(200);
         clear_flags();
         expect_register(REG_STATUS, STICKY_FLAGS | 32'h1f, 32'h1, "after the final clear");
+        run_copy_limit();
         drain();
         check_counters("FIFO run");
+    endtask
+
+    // A rule written over itself in one slot gains a tree copy each time, so
+    // 1,023 writes take its count to the largest value. The next write is
+    // flagged and leaves the slot as it was, and a clear makes room again.
+    task automatic run_copy_limit();
+        pool_entry_t pool [$];
+        bit [255:0] word;
+        bit [127:0] key;
+        word = make_rule(10'd1000, 12'd4000, 16'h1000, 32'h0, 6'd0, 32'h0, 6'd0, 16'd0, 16'd0, 16'd0, 16'hffff, 8'd0,
+                         1'b1);
+        key = steer(make_key(32'h0a12_3456, 32'h0b12_3456, 16'd0, 16'd80, 8'd6, 12'd5, 4'd1, 8'h00), 29);
+        pool = '{pool_key(key)};
+        set_pool(pool, 50);
+        traffic(TRAFFIC_GAPS, 30);
+        reuse_push_low = 1;
+        for (int i = 0; i < TREE_COPIES_MAX; i++) begin
+            push_command(rule_write(29, 3, word));
+        end
+        wait_commands("a rule written up to its largest tree count");
+        check_flags("at the largest tree count");
+
+        // one write past it, with another action that no lookup may see
+        pool = '{pool_key(key, 1000)};
+        set_pool(pool, 50);
+        word[38:23] = 16'h1001;
+        push_command(rule_write(29, 3, word));
+        wait_commands("a write past the largest tree count");
+        check_flags("after a write past the largest tree count");
+        wait_core(100);
+        clear_flags();
+
+        pool = '{pool_key(key)};
+        set_pool(pool, 50);
+        push_command(rule_clear(29, 3, 10'd1000));
+        push_command(rule_write(29, 3, word));
+        wait_commands("a clear and a write at the largest tree count");
+        check_flags("after a clear and a write at the largest tree count");
+        wait_core(100);
+        reuse_push_low = 0;
     endtask
 
     task automatic run_core_reset();
@@ -2374,6 +2446,113 @@ module steatite_pcl_tb;
         traffic(TRAFFIC_FULL);
         wait_core(4000);
         drain();
+        run_selector_sweep();
+    endtask
+
+    // A node that passes its own index on, since its one used selector
+    // reads key bit 0, which the selector sweep holds low.
+    function automatic bit [63:0] through_node(int unsigned index);
+        return {8'(index), 56'd0};
+    endfunction
+
+    // count ascending selectors on key bits from first_bit up, within one
+    // group of sixteen bits when group is not negative
+    function automatic bit [63:0] sweep_node(steatite_random generator, int unsigned count, int group,
+                                             int unsigned first_bit);
+        int unsigned low;
+        int unsigned high;
+        int unsigned pick;
+        int unsigned selector [$];
+        bit taken [128];
+        low = first_bit;
+        high = 127;
+        if (group >= 0) begin
+            low = (16 * group > first_bit) ? 16 * group : first_bit;
+            high = 16 * group + 15;
+        end
+        taken = '{default: 0};
+        for (int i = 0; i < count; i++) begin
+            pick = low + generator.below(high - low + 1);
+            while (taken[pick]) begin
+                pick = (pick == high) ? low : pick + 1;
+            end
+            taken[pick] = 1;
+        end
+        foreach (taken[i]) begin
+            if (taken[i]) begin
+                selector.push_back(i);
+            end
+        end
+        return make_node(8'(generator.next()), selector, generator.next());
+    endfunction
+
+    // every value of the node's used key bits, at least 64 keys, with the
+    // other bits random; route, when not negative, goes into key bits 4:1
+    function automatic void sweep_keys(steatite_random generator, bit [63:0] node, int route,
+                                       ref pool_entry_t pool [$]);
+        int unsigned count;
+        int unsigned repeats;
+        bit [127:0] key;
+        count = used_selectors(node);
+        repeats = (count >= 6) ? 1 : 64 >> count;
+        for (int r = 0; r < repeats; r++) begin
+            for (int k = 0; k < (1 << count); k++) begin
+                key = generator.wide();
+                for (int i = 0; i < count; i++) begin
+                    key[node[7 * i +: 7]] = k[i];
+                end
+                key[0] = 1'b0;
+                if (route >= 0) begin
+                    key[4:1] = 4'(route);
+                end
+                pool.push_back(pool_key(key));
+            end
+        end
+    endfunction
+
+    // Sixteen node shapes at the root and at each level, over the random
+    // tree: eight used selectors within each group of sixteen key bits, and
+    // runs of one to eight selectors spread over the key, each ended by a
+    // lower selector. The keys take every child index of every shape, and a
+    // wrong index leads to another random node below.
+    task automatic run_selector_sweep();
+        pool_entry_t pool [$];
+        bit [63:0] node [16];
+        int unsigned start;
+        steatite_random generator;
+        generator = new(64'(seed) + 64'd31);
+        reuse_push_low = 1;
+
+        // root, one shape at a time
+        for (int c = 0; c < 16; c++) begin
+            node[c] = sweep_node(generator, (c < 8) ? 8 : c - 7, (c < 8) ? c : -1, 1);
+            push_command(root_write(node[c]));
+            wait_commands("root shapes");
+            pool.delete();
+            sweep_keys(generator, node[c], -1, pool);
+            play_in_order(pool);
+        end
+
+        // Each level takes its shapes side by side. The root reads key bits
+        // 4:1, and the levels above pass the index on.
+        for (int level = 0; level < 4; level++) begin
+            start = generator.below(256);
+            push_command(root_write(make_node(8'(start), '{1, 2, 3, 4}, '0)));
+            for (int c = 0; c < 16; c++) begin
+                for (int above = 0; above < level; above++) begin
+                    push_command(node_write(above, (start + c) % 256, through_node((start + c) % 256)));
+                end
+                node[c] = sweep_node(generator, (c < 8) ? 8 : c - 7, (c < 8) ? c : -1, 5);
+                push_command(node_write(level, (start + c) % 256, node[c]));
+            end
+            wait_commands("node shapes");
+            pool.delete();
+            for (int c = 0; c < 16; c++) begin
+                sweep_keys(generator, node[c], c, pool);
+            end
+            play_in_order(pool);
+        end
+        reuse_push_low = 0;
     endtask
 
     // lookup corners on the empty tables that the march leaves
