@@ -82,6 +82,7 @@
       "+test=ring_reset",
       "+test=bist",
       "+test=bist_busy",
+      "+test=bist_fault +stuck_macro=u_lookup.u_tree_engine.g_level[2].u_memory.u_macro",
       "+test=shift"
     ]
   },

@@ -10,9 +10,23 @@ module fakeram_256x64 (
 
     logic [63:0] mem [256];
 
+    // The top read bit sticks at 1 when +stuck_macro gives this instance's
+    // path below the top, so that a run can check that BIST flags it.
+    string path;
+    string stuck_name;
+    bit    stuck;
+
+    initial begin
+        path = $sformatf("%m");
+        stuck = 1'b0;
+        if ($value$plusargs("stuck_macro=%s", stuck_name) && path.len() > stuck_name.len()) begin
+            stuck = path.substr(path.len() - stuck_name.len() - 1, path.len() - 1) == {".", stuck_name};
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (ce_in) begin
-            rd_out <= mem[addr_in];
+            rd_out <= mem[addr_in] | {stuck, 63'd0};
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end

@@ -13,6 +13,20 @@ module fakeregfile_128x64 (
 
     logic [63:0] mem [128];
 
+    // The top read bit sticks at 1 when +stuck_macro gives this instance's
+    // path below the top, so that a run can check that BIST flags it.
+    string path;
+    string stuck_name;
+    bit    stuck;
+
+    initial begin
+        path = $sformatf("%m");
+        stuck = 1'b0;
+        if ($value$plusargs("stuck_macro=%s", stuck_name) && path.len() > stuck_name.len()) begin
+            stuck = path.substr(path.len() - stuck_name.len() - 1, path.len() - 1) == {".", stuck_name};
+        end
+    end
+
     always_ff @(posedge wclk) begin
         if (wen_in) begin
             mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
@@ -21,7 +35,7 @@ module fakeregfile_128x64 (
 
     always_ff @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= mem[raddr_in];
+            rdata_out <= mem[raddr_in] | {stuck, 63'd0};
         end
     end
 

@@ -2766,6 +2766,48 @@ module steatite_pcl_tb;
         check_counters("after BIST under keys");
     endtask
 
+    // The macro that +stuck_macro names reads its top bit as 1, and the
+    // march must flag that macro alone. The tables stay empty, so the bit
+    // changes no lookup.
+    task automatic run_bist_fault();
+        string macro_path [10];
+        string stuck_name;
+        bit [31:0] expected;
+        bit [31:0] status;
+        bit busy_seen;
+        for (int k = 0; k < 4; k++) begin
+            macro_path[k] = $sformatf("u_lookup.u_tree_engine.g_level[%0d].u_memory.u_macro", k);
+            macro_path[4 + k] = $sformatf("u_lookup.u_leaf_match.g_slot[%0d].u_memory.u_macro", k);
+        end
+        macro_path[8] = "u_location_map.u_macro";
+        macro_path[9] = "u_cmd_fifo.u_ram.u_macro";
+        expected = '0;
+        void'($value$plusargs("stuck_macro=%s", stuck_name));
+        foreach (macro_path[i]) begin
+            expected[i] = macro_path[i] == stuck_name;
+        end
+        if (expected == 0) begin
+            fail($sformatf("+stuck_macro=%s names no macro", stuck_name));
+        end
+
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(300);
+        drain();
+        version_floor = versions.clear_tables();
+        host_table = versions.latest_state().copy();
+        write_register(REG_CONTROL, 32'h1);
+        wait_bist("BIST with a stuck bit", status, busy_seen);
+        if (!busy_seen || status[BIST_PASS]) begin
+            fail($sformatf("STATUS %h after BIST with a stuck bit", status));
+        end
+        expect_register(REG_BIST_RESULT, '1, expected, "BIST_RESULT with a stuck bit");
+        traffic(TRAFFIC_GAPS, 20);
+        wait_core(300);
+        drain();
+        check_flags("after BIST with a stuck bit");
+        check_counters("after BIST with a stuck bit");
+    endtask
+
     task automatic run_shift();
         bit [1:0] phase;
         int unsigned group;
@@ -2899,6 +2941,14 @@ module steatite_pcl_tb;
 
     initial begin
         wait (started);
+        if (test_name == "bist_fault") begin
+            run_bist_fault();
+            finished = 1;
+        end
+    end
+
+    initial begin
+        wait (started);
         if (test_name == "shift") begin
             run_shift();
             finished = 1;
@@ -2944,6 +2994,7 @@ module steatite_pcl_tb;
             "ring_reset",
             "bist",
             "bist_busy",
+            "bist_fault",
             "shift": begin
                 started = 1;
                 wait (finished);
