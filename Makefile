@@ -103,11 +103,14 @@ FLOW_FINAL_TARGET ?= final
 # target fails at the end if any of them failed.
 SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check model
 
+# SIGNOFF_RUN_ARGS passes options such as -j 10 or --record to both runs
+SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_CORES)
+
 signoff:
 	@$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	failed=0
-	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) || failed=1
-	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -D ircase=shift -D workload=test=shift || failed=1
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
 	for check in $(SIGNOFF_OWN_CHECKS); do
 		$(MAKE) --no-print-directory $$check SCAN_STAGE=final || failed=1
 	done
