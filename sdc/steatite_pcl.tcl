@@ -247,16 +247,16 @@ if {$sdc_mode eq "bist"} {
     set_false_path -hold -from [get_clocks ring_clk] -to $fifo_write_pins
 }
 
-# Shift clocks in the functional modes. The chains exist once the layout has stitched them, so the
-# groups are set only where SI pins are found.
+# Scan inputs in the functional modes. Their budgets count from the shift clocks, which reach no register
+# here, and each feeds the SI pin of its chain's first register, which test_scan_en low deselects. The
+# chains exist once the layout has stitched them, so the bound is set only where SI pins are found.
 if {$sdc_mode in {func bist}} {
     if {[llength [get_pins -quiet */SI]] > 0} {
-        # The clock muxes pass either the functional clocks or the shift clocks, never both, so the scan
-        # inputs, timed against the shift clocks, have no relation to the registers that core_clk and
-        # ring_clk load in these modes.
-        set_clock_groups -logically_exclusive \
-            -group [get_clocks {core_clk ring_clk}] \
-            -group [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+        # The bound is one shift_clk period, the scan input's own cycle in shift mode. The arrival counts the
+        # 2,500 ps that the scan budget leaves outside and the shift clock's insertion at its reference register.
+        set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_scan_in[*]}] -to [get_clocks {core_clk ring_clk}]
+        # a scan input is held still while the functional clocks run, so it has no hold relation to them
+        set_false_path -hold -from [get_ports {test_scan_in[*]}] -to [get_clocks {core_clk ring_clk}]
     }
 }
 
