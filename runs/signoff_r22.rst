@@ -44,8 +44,10 @@ among them on both netlists), lines 98.7% and branches 97.8%.
 
 Report lines::
 
-  PASS  slack        72 of 78 items passed, 993 s   (the six failures: pending rows with nothing under them)
-  PASS  crossings    15 of 17 items passed, 1211 s  (the two failures: pending rows with nothing under them)
+  FAIL  slack        72 of 78 items passed, 993 s
+          fail pending/setup/func/*: nothing fails under the pending row steatite_pcl:slack:setup/func/*: remove the row
+  FAIL  crossings    15 of 17 items passed, 1211 s
+          fail pending/unlisted/bist: nothing fails under the pending row steatite_pcl:crossings:unlisted/bist: remove the row
   PASS  gatesim      18 of 18 items passed, 1884 s
   PASS  ir           2 of 2 items passed, 2149 s
   PASS  drc          3 of 3 items passed, 2285 s
