@@ -37,6 +37,12 @@ the core's corner on a multiple of 2.16 um, where the M4 tracks (0.048 um)
 and the rows meet, and gives the die an aspect ratio of 1.600. The outline
 is recomputed whenever the synthesized cell area changes by more than 5%.
 
+At RTL freeze the routed layout r22 measured 7,657 um2 of standard cells
+(32,206 synthesized cells, with scan, clock tree and repair), 177 um2 of taps
+and 14,964 um2 of macros, 22,798 um2 in all. That fills the core to 46.9%.
+At exactly 46% it would need a core of 49,562 um2, 1.9% more than the
+present one and within the 5% above, so the outline stays as it is.
+
 Macros
 ------
 

@@ -495,3 +495,13 @@ stopped. The divider and these four flops are not in the chains.
 There are 16 scan chains, four in each group, balanced to one flop.
 test_scan_in[4\ *g* + *c*] and test_scan_out[4\ *g* + *c*] belong to chain *c*
 of group *g*. test_scan_out is low while test_mode is low.
+
+RTL freeze
+----------
+
+The RTL (rtl/) is frozen at commit 993c9b4. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, given in
+its commit. At the freeze the block measured 22,798 um2 of cells, taps and
+macros in the routed layout, 46.9% of its 174.366 by 278.910 um core, and
+the die outline stays 178.686 by 285.930 um (the floorplan description,
+section Outline, gives the derivation).
