@@ -19,7 +19,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 
-.PHONY: all synth eqcheck early check bench ci signoff slvt power-sources selftest versions clean FORCE
+.PHONY: all synth eqcheck early check bench ci signoff slvt power-sources ir-maps selftest versions clean FORCE
 
 all: synth
 
@@ -121,6 +121,15 @@ slvt: $(PLACED_DEF)
 	@tclsh scripts/slvt_share.tcl $(PLACED_DEF)
 
 FLOW_CHECK ?= flow-check
+
+# IR drop maps of a sign-off run's IR case, drawn from its voltage tables
+IR_CASE ?= func
+IR_LIMIT_PCT = $(if $(filter shift,$(IR_CASE)),3.0,2.4)
+
+ir-maps:
+	@mkdir -p $(BUILD)/ir
+	python3 scripts/ir_map.py $(BUILD)/signoff/$(TOP)-$(IR_CASE)/ir/VDD.voltage.csv $(BUILD)/ir/$(IR_CASE)_VDD.png --limit-pct $(IR_LIMIT_PCT)
+	python3 scripts/ir_map.py $(BUILD)/signoff/$(TOP)-$(IR_CASE)/ir/VSS.voltage.csv $(BUILD)/ir/$(IR_CASE)_VSS.png --limit-pct $(IR_LIMIT_PCT) --ground
 
 # the sign-off configuration's bump feeds against the die size
 power-sources:
