@@ -10,8 +10,9 @@ module fakeram7_256x256 (
 
     logic [255:0] mem [256];
 
-    // The top read bit sticks at 1 when +stuck_macro gives this instance's
-    // path below the top, so that a run can check that BIST flags it.
+    // The top read bit sticks at 1 when +stuck_macro gives the end of this
+    // instance's path, so that a run can check that BIST flags it. The end
+    // alone is compared because a flattened netlist prefixes the names.
     string path;
     string stuck_name;
     bit    stuck;
@@ -20,7 +21,7 @@ module fakeram7_256x256 (
         path = $sformatf("%m");
         stuck = 1'b0;
         if ($value$plusargs("stuck_macro=%s", stuck_name) && path.len() > stuck_name.len()) begin
-            stuck = path.substr(path.len() - stuck_name.len() - 1, path.len() - 1) == {".", stuck_name};
+            stuck = path.substr(path.len() - stuck_name.len(), path.len() - 1) == stuck_name;
         end
     end
 
