@@ -106,8 +106,12 @@ SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check model
 # SIGNOFF_RUN_ARGS passes options such as -j 10 or --record to both runs
 SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_CORES)
 
+# The flow's stage keys hash the synthesized netlist when make reads the makefiles, so synthesis runs in
+# a make of its own first; otherwise a clean checkout keys the layout to a missing netlist and the next
+# make builds it again.
 signoff:
-	@$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	@$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	failed=0
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) $(SIGNOFF_RUN_ARGS) || failed=1
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
