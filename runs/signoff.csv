@@ -1,0 +1,39 @@
+name,figure,value
+steatite_pcl-func,bench_bist_cycles,2848
+steatite_pcl-func,bench_latency_cycles,13
+steatite_pcl-func,bench_lookup_rate_gps,1.20005
+steatite_pcl-func,bench_window_end_ns,12302
+steatite_pcl-func,bench_window_start_ns,7302.2
+steatite_pcl-func,cell_area_um2,7657.21
+steatite_pcl-func,core_area_um2,48632.4
+steatite_pcl-func,die_area_um2,51091.7
+steatite_pcl-func,excepted_endpoints,924
+steatite_pcl-func,exceptions,22
+steatite_pcl-func,hold_slack_ns,0.007769
+steatite_pcl-func,latency_spread_cycles,0
+steatite_pcl-func,max_delays_ns,9.8333
+steatite_pcl-func,period_ns,0.8333
+steatite_pcl-func,power_mw,80.864
+steatite_pcl-func,setup_slack_ns,0.004905
+steatite_pcl-func,synth_cells,32206
+steatite_pcl-func,timed_endpoints,123354
+steatite_pcl-func,wire_length_um,437214
+steatite_pcl-shift,bench_bist_cycles,2848
+steatite_pcl-shift,bench_latency_cycles,13
+steatite_pcl-shift,bench_lookup_rate_gps,1.20005
+steatite_pcl-shift,bench_window_end_ns,12302
+steatite_pcl-shift,bench_window_start_ns,7302.2
+steatite_pcl-shift,cell_area_um2,7657.21
+steatite_pcl-shift,core_area_um2,48632.4
+steatite_pcl-shift,die_area_um2,51091.7
+steatite_pcl-shift,excepted_endpoints,924
+steatite_pcl-shift,exceptions,22
+steatite_pcl-shift,hold_slack_ns,0.007769
+steatite_pcl-shift,latency_spread_cycles,0
+steatite_pcl-shift,max_delays_ns,9.8333
+steatite_pcl-shift,period_ns,0.8333
+steatite_pcl-shift,power_mw,31.6798
+steatite_pcl-shift,setup_slack_ns,0.004905
+steatite_pcl-shift,synth_cells,32206
+steatite_pcl-shift,timed_endpoints,123354
+steatite_pcl-shift,wire_length_um,437214
