@@ -62,4 +62,6 @@ rising 1.25 ns apart, one for each scan group. test_phase[1:0] carries
 shift_clk1 and shift_clk0 to the tester, which times test_scan_in and
 test_scan_out of group *g* against shift clock *g*. The divider is cleared
 while test_mode is low, so the first test_clk edge after test_mode rises is
-group 0's shift edge.
+group 0's shift edge. In functional operation the block does not read
+test_scan_in, and its constraints only bound those paths, so the scan inputs
+may be held at any level.
