@@ -19,7 +19,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 
-.PHONY: all synth eqcheck early check bench ci signoff slvt power-sources ir-maps selftest versions clean FORCE
+.PHONY: all synth equiv early check bench ci signoff slvt power-sources ir-maps selftest versions clean FORCE
 
 all: synth
 
@@ -84,7 +84,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(PLACED_NETLIST) $(SYNTH_LIBS)
 	$(call EQUIVALENCE,$(PLACED_NETLIST),$(EQUIV_DIR))
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/passed
+equiv: $(EQUIV_DIR)/passed
 
 # sign-off
 SIGNOFF_CORES ?= 4
@@ -156,7 +156,7 @@ selftest:
 # time. Each step's output goes to its own log, printed in step order at the end.
 CI_DIR := $(BUILD)/ci
 CI_BENCH_LANE := bench selftest
-CI_FLOW_LANE := synth place eqcheck early check
+CI_FLOW_LANE := synth place equiv early check
 
 ci:
 	@rm -rf $(CI_DIR)

@@ -90,7 +90,7 @@ constrained and exceptions, and all 18 exceptions now match paths.
 Open
 ----
 
-The equivalence check fails on the stitched netlist. ``make eqcheck`` on the
+The equivalence check fails on the stitched netlist. ``make equiv`` on the
 r07 netlist ran out of its 900 s budget (exit 2, INCONCLUSIVE), as it did on
 a stitch of the previous RTL, where 10,061 registers of the reference stayed
 unmatched. The synthesized netlist passes in 23 s. A copy of the earlier

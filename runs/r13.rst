@@ -63,7 +63,7 @@ location map's read data into the update engine, which the grouping does
 not touch. The overlap of r07 is between the full extents of its bands,
 that of r13 between the middle 80% of each group.
 
-``make eqcheck`` on the placed netlist::
+``make equiv`` on the placed netlist::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
     with registers free (not paired one to one), assuming inputs held at constants:
@@ -99,7 +99,7 @@ step           time (s)  lane
 bench          201       bench, then self-tests (1 s)
 synth          19        flow
 place          75        flow
-eqcheck        19        flow
+equiv          19        flow
 early          747       flow
 check          20        flow
 ============== ========= =====================================
