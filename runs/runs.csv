@@ -30,3 +30,4 @@ r21,final (GDS),-8.8,-25.6,2.6,0,0,7833
 r22,final (GDS),1.7,0.0,3.1,0,0,7835
 signoff_r22,sign-off (functional case),4.9,0.0,7.8,,0,7657
 signoff_release,sign-off (both IR cases),4.9,0.0,7.8,,0,7657
+limits_r22,sign-off goals (r22 under revised limits),,,,,,7657

@@ -1,7 +1,7 @@
 # limits of the specification for the receive classifier, one flat level
 kind = "block"
 kit = "asap7"
-cells = 100000   # ceiling: twice the planned 50,000 synthesized cells
+cells = 64000   # ceiling: twice the 32,000 synthesized cells measured at 24 ternary entries
 
 # targets at SS, 0.63 V, 100 C; hold also at FF
 [[corner]]
@@ -101,3 +101,9 @@ max = 20
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 178.686 x 285.930 um (1.6:1), sized for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 51080
+max = 51100
