@@ -29,6 +29,12 @@ proc find_macros {block master pattern count} {
   return $ordered
 }
 
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
 # the lower edge drops to a multiple of 2.16 um, where M4 tracks and rows meet, and the pin edge sits on an M5
 # track, so the pins land on track; a vertical flip needs the lower edge 0.024 um higher; returns the lower edge
 proc place_on_grid {inst x y orient} {
@@ -58,8 +64,7 @@ set fifo_macro [find_macros $block fakeregfile_128x64 {^u_cmd_fifo\.()} 1]
 
 # rule SRAMs: two columns of two in the south-east, pins facing the compare channel between the columns;
 # the upper pair is flipped so that all four address edges meet in the stack's middle row
-set rule_width 33.25
-set rule_height 84.0
+lassign [master_size [lindex $rule_macros 0]] rule_width rule_height
 set compare_channel 24.0
 set stack_gap 1.08
 set east_column [expr {$core_right - $rule_width}]
@@ -74,8 +79,7 @@ set stack_middle [expr {$rule_lower + $rule_height + $stack_gap / 2.0}]
 
 # node SRAMs: one column west of the rule SRAMs, level 0 at the top, pins facing west; each level's read
 # pins (the lowest 18 um) face the next level's address pins, and level 3's face the rule SRAMs' address row
-set node_width 16.72
-set node_height 42.0
+lassign [master_size [lindex $node_macros 0]] node_width node_height
 set node_column [expr {$west_column - $stack_gap - $node_width}]
 set y [expr {$stack_middle - 9.1 + 3 * ($node_height + $stack_gap)}]
 foreach macro $node_macros {
@@ -85,9 +89,10 @@ foreach macro $node_macros {
 
 # map SRAM and command FIFO against the north edge above the rule SRAMs, pins facing a channel under the
 # ring pins that holds the update engine and the ring node
-set fifo_height 33.6
+lassign [master_size $fifo_macro] fifo_width fifo_height
+lassign [master_size $map_macro] map_width map_height
 set north_channel 24.0
 set ring_pin [[$block findBTerm ring_clk] getBBox]
 set north_centre [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2.0 / $dbu}]
-place_on_grid $map_macro [expr {$north_centre - $north_channel / 2.0 - $node_width}] [expr {$core_top - $node_height}] MY
+place_on_grid $map_macro [expr {$north_centre - $north_channel / 2.0 - $map_width}] [expr {$core_top - $map_height}] MY
 place_on_grid $fifo_macro [expr {$north_centre + $north_channel / 2.0}] [expr {$core_top - $fifo_height}] R0

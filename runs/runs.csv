@@ -31,3 +31,4 @@ r22,final (GDS),1.7,0.0,3.1,0,0,7835
 signoff_r22,sign-off (functional case),4.9,0.0,7.8,,0,7657
 signoff_release,sign-off (both IR cases),4.9,0.0,7.8,,0,7657
 limits_r22,sign-off goals (r22 under revised limits),,,,,,7657
+r22_fp,detailed placement (macro sizes from masters; DEF equal to r22),,,,,,
