@@ -89,7 +89,7 @@ equiv: $(EQUIV_DIR)/passed
 # sign-off
 SIGNOFF_CORES ?= 4
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
@@ -101,7 +101,7 @@ FLOW_FINAL_TARGET ?= final
 
 # Both IR cases run whole on the same database, then the project's own checks. Every step runs, and the
 # target fails at the end if any of them failed.
-SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check model
+SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check switch-check model
 
 # SIGNOFF_RUN_ARGS passes options such as -j 10 or --record to both runs
 SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_CORES)
@@ -150,12 +150,13 @@ selftest:
 	if python3 scripts/power_sources.py --check tests/cases/power_sources_moved.toml; then echo "selftest: power_sources passed a moved feed point"; exit 1; fi
 	echo "selftest: power_sources refused tests/cases/power_sources_moved.toml, as it must"
 	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory switch-check-bad
 
 # continuous integration
 # The bench and the self-tests run beside the flow, each lane on four cores, so CI takes the longer lane's
 # time. Each step's output goes to its own log, printed in step order at the end.
 CI_DIR := $(BUILD)/ci
-CI_BENCH_LANE := bench selftest
+CI_BENCH_LANE := bench selftest switch-check
 CI_FLOW_LANE := synth place equiv early check
 
 ci:

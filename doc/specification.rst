@@ -412,6 +412,15 @@ rule SRAMs, the map SRAM and the FIFO. It runs on core_clk. For the FIFO a
 glitch-free clock switch moves the macro's write clock from ring_clk to
 core_clk for the test.
 
+The switch passes the clock through a gate on each side and a two-flop
+synchronizer in each direction. The side that gives the clock up closes its
+gate first, and the other side opens its gate only after it has seen that
+through its synchronizer, so the two gates are never open together. Toward
+the ring the release leaves the core side one core_clk edge after the core
+gate is seen closed. The core control asks for core_clk again only after the
+core side has seen ring_selected high, which its initialization sweep of at
+least 258 cycles ensures after a core reset.
+
 A start is written to CONTROL. The ring side refuses it, and sets
 ``bist_refused``, while a command is open, while the core has not read every
 committed word, while an earlier start is pending or while the FIFO is being

@@ -154,3 +154,40 @@ scan-check: $(VT_CELL_MODELS) $(if $(call given,SCAN_NETLIST)$(call given,SCAN_R
 
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
+
+# write clock switch handover, the switch alone with the kit's gate cells, and its early release copy that must fail
+.PHONY: switch-check switch-check-bad
+
+SWITCH_DIR := $(CHECKS_DIR)/switch
+SWITCH_BENCH := tests/switch/switch_tb.sv
+SWITCH_RTL := rtl/steatite_sync.sv rtl/steatite_clock_gate.sv
+SWITCH_SOURCE := rtl/steatite_clock_switch.sv
+SWITCH_BAD_SOURCE := tests/cases/clock_switch_early_release.sv
+SWITCH_SEED ?= 1
+
+switch-check:
+	@mkdir -p $(SWITCH_DIR)
+	log=$(SWITCH_DIR)/switch.log
+	start=$$SECONDS
+	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_SOURCE) $(SWITCH_BENCH) +seed=$(SWITCH_SEED),$$log) \
+		&& grep -q '^switch check: 0 of' $$log; then
+		grep '^core_clk ' $$log
+		echo "pass switch ($$(grep "^switch check: " $$log | cut -d, -f2- | sed "s/^ //"), $$((SECONDS - start)) s)"
+	else
+		grep -E '^(FAIL |switch check: )' $$log || tail -n 20 $$log
+		echo "fail switch ($$((SECONDS - start)) s, see $$log)"
+		exit 1
+	fi
+
+switch-check-bad:
+	@mkdir -p $(SWITCH_DIR)
+	log=$(SWITCH_DIR)/early_release.log
+	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_BAD_SOURCE) $(SWITCH_BENCH) +seed=$(SWITCH_SEED),$$log); then
+		echo "switch check passed $(SWITCH_BAD_SOURCE)"
+		exit 1
+	elif ! grep -q '^FAIL ring released after the core gate is seen closed' $$log; then
+		echo "switch check did not fail $(SWITCH_BAD_SOURCE) on its early release, see $$log"
+		exit 1
+	else
+		echo "switch check failed $(SWITCH_BAD_SOURCE) on its early release, as it must"
+	fi
