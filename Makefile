@@ -17,6 +17,7 @@ MACROS := fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 -include model/murphi/model.mk
 
 .PHONY: all synth equiv early check bench ci signoff slvt power-sources ir-maps selftest versions clean FORCE
@@ -99,9 +100,10 @@ early: $(PLACED_DEF)
 
 FLOW_FINAL_TARGET ?= final
 
+# The views are built from the routed database, so that the sign-off runs hold the committed ones to them.
 # Both IR cases run whole on the same database, then the project's own checks. Every step runs, and the
 # target fails at the end if any of them failed.
-SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check switch-check model
+SIGNOFF_OWN_CHECKS := reset-x-check scan-check clock-skew check switch-check views-check-bad model
 
 # SIGNOFF_RUN_ARGS passes options such as -j 10 or --record to both runs
 SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_CORES)
@@ -112,6 +114,7 @@ SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_CORES)
 signoff:
 	@$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	$(MAKE) --no-print-directory views
 	failed=0
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) $(SIGNOFF_RUN_ARGS) || failed=1
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1

@@ -104,6 +104,11 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
 
+# views committed for chip integration, held equal to the ones built from the routed database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
 # mutants
 [[mutants.keep]]
 module = "steatite_clock_switch"
