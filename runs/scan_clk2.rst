@@ -24,9 +24,9 @@ cell's type and nothing else). The check failed in 34 s::
     scan check: 2 of 6 checks failed, 11640 flops in 16 chains
     fail stitched (.../6_final_shift2_inverted.v, 19 s, see build/checks/scan/stitched.log)
 
-Shifting alone still passed, since group 2's chains then all move on the
-other edge of the inverted clock together. The capture, whose edges the
-bench places a quarter period apart for the four groups, put group 2's
-edge on the wrong side of group 1's, so four flops of chain 11 that take
-data from group 1 registers captured the new values instead of the old.
+Shifting alone still passed, since group 2's chains all move on the same
+edge of the inverted clock. The inversion moves group 2's capture edge by
+half a shift period, past another group's edge, and four flops of chain 11
+then held values other than their data inputs had at the expected edge.
+Which group feeds them was not traced.
 The unmodified netlist passes the same check in the release sign-off.
