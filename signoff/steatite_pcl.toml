@@ -109,6 +109,14 @@ reason = "in the scan modes the reset synchronizers run on shift clocks and are 
 committed = "views/*.lef"
 built = "build/views/*.lef"
 
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # mutants
 [[mutants.keep]]
 module = "steatite_clock_switch"
