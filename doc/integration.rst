@@ -1,67 +1,433 @@
-Integration notes
-=================
+Steatite-PCL integration notes
+==============================
 
-The chip carries two copies of steatite_pcl, one for the receive direction of
-the 800 Gb/s port and one for transmit. The copies are identical and share no
-signal other than the control ring, clocks and test controls. Ports, registers
-and formats are given in the interface description and the specification.
+steatite_pcl is one flat hard block in ASAP7, 178.686 by 285.930 um, with
+signal routing on M1 to M7 and its power mesh on M8 and M9. The chip carries
+two instances of it: the receive classifier and the transmit classifier,
+which is an exact copy built from the same views. Ports, registers and
+formats are given in Steatite-PCL interface and Steatite-PCL specification,
+and the layout in Steatite-PCL floorplan. Figures below come from the
+recorded sign-off, signoff_release, of layout r22.
 
-Placement and pins
-------------------
+Views
+-----
 
-The key and result pins lie on the west edge, facing the parser and the action
-stage, with key_data in bit order. The result pins, core_clk and core_rst_n sit
-in the middle of that edge. The ring pins lie on the north edge and the test
-pins on the south edge. Signal routing inside the block uses M1 to M7. M8 and
-M9 carry the power mesh, which expects bumps on a 50 um grid over the whole
-block with VDD and VSS alternating (VDD where the bump's column and row indexes
-add up to an even number, counted from the block's lower-left corner).
+The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, and FF at 0.77 V and 0 C. The modes are func (functional
+traffic), bist (the march on core_clk), shift and capture.
 
-Clocks and resets
------------------
+``make views FLOW_RUN=r22`` builds every view from the routed database into
+build/views/. The LEF, Liberty and SDC views are also committed in views/,
+and sign-off holds them equal to the ones it rebuilds.
 
-core_clk runs at 1.2 GHz and ring_clk at 250 MHz, asynchronous to each other.
-Both resets are synchronous, active low and synchronized inside the block, so
-each clock must run while its reset is asserted. After a core reset the block
-drops keys for 260 core_clk cycles while it clears its tables, and the ring
-status shows ready when it accepts keys again.
+================================ =============================================== ========== ===========================
+view                             contents                                        corner or  file
+                                                                                 mode
+================================ =============================================== ========== ===========================
+GDS                              routed layout with metal fill, the file that               steatite_pcl.gds
+                                 sign-off's DRC and LVS read
+netlist                          Verilog without supply ports, for timing and               steatite_pcl.v
+                                 simulation
+netlist with supplies            Verilog with VDD and VSS on every cell, taps               steatite_pcl.pg.v
+                                 and decaps included, fillers left out, for chip
+                                 LVS
+LEF abstract                     outline and site, signal pins on their edges,              steatite_pcl.lef
+                                 VDD and VSS pins on M9 under the bumps,
+                                 obstructions on M1 to M8 and on M9 around the
+                                 supply pins
+Liberty                          timing model of the functional modes, arcs      SS, TT, FF steatite_pcl_func_ss.lib,
+                                 against core_clk and ring_clk                              _tt.lib, _ff.lib
+SPEF                             extracted parasitics                            SS, TT, FF steatite_pcl_ss.spef,
+                                                                                            _tt.spef, _ff.spef
+SDC                              stand-alone constraints of each mode            func,      steatite_pcl_func.sdc,
+                                                                                 bist,      _bist.sdc, _shift.sdc,
+                                                                                 shift,     _capture.sdc
+                                                                                 capture
+================================ =============================================== ========== ===========================
 
-A ring reset drops only a command that is being pushed. Commands that were
-committed before it are kept and executed, and a BIST start that was written
-before it stays pending, so the ring master must not push them again after
-the reset. A core reset discards every command in the FIFO and a pending
-BIST start, and pushes are refused (STATUS.fifo_clearing) until the block
-has cleared its FIFO. In four-state simulation the ring side's FIFO
-registers become known at that first clear, and both resets must then be
-asserted together for at least four ring_clk cycles at power-on.
+The kit's extraction rules hold one RC model, so the three SPEF files carry
+the same parasitics. Each SDC sources nothing. The port budgets' reference
+arrivals, which the block's own constraints take from the built clock tree,
+are written in it as numbers for SS, TT and FF, and the variable
+steatite_pcl_corner (SS by default) selects the corner. Every exception
+carries its reason. The SDC needs a Tcl 8.6 reader.
 
-Key and result budgets
+There is no Liberty model of the scan modes. A timing model relates every
+arc to a clock port, while in shift and capture the registers run on
+shift_clk0 to shift_clk3, which the block divides from test_clk by four and
+staggers by a quarter of the 5 ns shift period. In a model each scan port
+would be checked against every rising edge of test_clk, 1.25 ns apart, with
+the shift clocks' insertion delay but without the division or the group's
+phase, so the 2.5 ns scan budgets would be applied on the wrong edges. The
+parent times the scan ports with the stand-alone shift and capture SDC on
+the netlist and its SPEF.
+
+The model's delay arcs carry no derate, while its setup and hold arcs
+already include the block's 5% derate. The parent applies its own cell
+derate to the model as to any other cell. Read back at SS and FF with that
+derate, key_data[0] and res_valid agreed with flat timing of the routed
+block within 0.7 ps (run views_readback). The model gives test_scan_in setup
+and hold arcs against core_clk and ring_clk, while the block bounds those
+paths at 5,000 ps with no hold check in the functional modes. The parent
+sets the same bound on them.
+
+The SRAM macros have typical timing views only, so every path through an
+SRAM in the Liberty models is an estimate (their late delays are derated by
+10%).
+
+Instances
+---------
+
+The two copies have the same netlist, layout and views, and each has its own
+bumps, SRAMs and scan chains. They are joined by the control ring and may
+share clocks, resets and test controls.
+
+===================================== =============================================================
+signals                               between the two copies
+===================================== =============================================================
+key_*, res_*                          own, the receive copy facing the receive parser and action
+                                      stage and the transmit copy the transmit ones
+core_clk, core_rst_n                  shared or separate, as the chip's clocking decides
+ring_clk, ring_rst_n                  shared, since the ring is reset as a whole with its master
+ring_in_*, ring_out_*                 chained from the master through the first and the second
+                                      copy back to the master
+test_clk, test_mode, test_scan_en     shared
+test_scan_in, test_scan_out           own, 16 chains in each copy
+test_phase                            equal in both copies, so the tester needs it from one only
+VDD, VSS                              own bumps over each copy
+===================================== =============================================================
+
+A ring frame reaches the copy whose position matches its hop count: the
+first copy after the master acts on a count of zero, the second on a count
+of one. No strap pins are needed. Each copy delays every ring word by one
+ring_clk cycle. The ring master must reset with the ring and must not resume
+a frame that a ring reset cut.
+
+With shared test controls both copies shift group *g* on the same test_clk
+edge. Each copy draws that current from its own bumps, so its shift IR
+figure holds for each copy, but the package carries both.
+
+Placement and keep-out
 ----------------------
 
-The parser must deliver key_valid, key_data and key_tag within 540 ps of the
-core_clk edge, measured against the mean clock arrival at the block's
-registers, and the action stage receives res_* 540 ps after the edge. A result
-follows its key by exactly 13 core_clk cycles.
+Both copies are placed unflipped (R0). The power mesh, the bump feeds and
+the IR analysis assume the block's own orientation. A flip would put each
+rail's straps on the other side of its bumps and move the bump sites off
+their 25 um distance from the block's corner.
 
-Control ring
+The chip's bumps must fall on the block's bump sites, at (25 + 50\ *i*,
+25 + 50\ *j*) um from the block's lower-left corner, with VDD where *i* + *j*
+is even. The block's pins lie on M4 and M5 tracks at 0.012 + 0.048\ *k* um
+from the same corner. Where the parent's M4 and M5 tracks have the same
+offset from its own origin, the block's origin must lie on a multiple of
+0.048 um. Both conditions hold for two copies only where their origins
+differ by multiples of 150 um in x and in y (the least common multiple of
+50 um and 0.048 um) and the two offsets, counted in bump pitches, add up to
+an even number.
+
+=================================== ====== ===== ================================================
+ports                               edge   layer placement
+=================================== ====== ===== ================================================
+key_*, res_*, core_clk, core_rst_n  west   M4    191 pins over the core's height, 1.46 um
+                                                 apart, key_data[127] at the top and
+                                                 key_data[0] at the bottom, results and
+                                                 core_clk in the middle
+ring_*                              north  M5    72 um centred at 65% of the width, inputs
+                                                 west
+test_*                              south  M5    test_clk and controls in the west quarter,
+                                                 the ports of group *g* under quarter *g*
+=================================== ====== ===== ================================================
+
+Every pin is 0.4 um long, ends on the die edge and must be reached on its
+own layer from outside. Inside the block the core stands 2.16 um from the
+west and east edges and 3.51 um from the north and south edges, and no cell
+stands in that margin. The parent keeps this keep-out around each copy:
+
+=================== ============================ ==============================================
+keep-out            extent                       reason
+=================== ============================ ==============================================
+parent rows         3 um from the west and east  the halo that the block keeps around its own
+                    edges, 2 um from the north   macros, enough for the router to reach every
+                    and south edges              pin on M4 or M5 without a detour, and small
+                                                 enough for the parser's and action stage's
+                                                 registers to stand close to the west pins
+row segments        at least 14 um long beside   shorter segments get no tap cell
+                    the block, or left empty
+parent wires        none over the block on any   M1 to M7 carry the block's signals and its M5
+                    layer                        to M7 straps, and the M8 and M9 mesh covers
+                                                 64% of each of those layers up to the edge
+parent M8 and M9    1 um from the block's edge   1 um is their spacing at the 2 um strap
+                                                 width. A parent strap that continues one of
+                                                 the block's on the same line may abut it.
+=================== ============================ ==============================================
+
+The block's M8 and M9 strap pairs are centred on the rows and columns of its
+bump sites and repeat every 6.25 um, so a parent mesh built on the same bump
+grid continues them across the edge.
+
+Power
+-----
+
+The supplies are VDD and VSS at 0.63 V (SS). The block is fed only from the
+bumps over it, 12 for each rail in a die of 4 by 6 bump sites. Each bump
+lies on the crossing of its own net's M8 and M9 straps (VDD 1.5 um below
+and west of the bump line, VSS 1.5 um above and east of it), and sign-off
+feeds each rail there. The grid's pins are on M9. Steatite-PCL floorplan,
+section Power grid, gives the layers and the derivation.
+
+The power per mode was measured at SS with the testbench's activity: the
+sustained random workload for functional operation, and for shift a pattern
+that toggles every scan flop in each cycle with every clock gate open.
+
+================================ =============== ===================== ===================== =========
+case                             power           drop, VDD             drop, VSS             limit
+================================ =============== ===================== ===================== =========
+functional workload, full load   80.9 mW (66.1   2.38% (15.0 mV)       1.99% (12.5 mV)       2.4%
+                                 mW in SRAMs)
+scan shift                       31.7 mW         1.70% (10.7 mV)       1.46% (9.2 mV)        3%
+================================ =============== ===================== ===================== =========
+
+Leakage is 1.8 mW in both cases. The drop limit is 3% per rail, applied at
+1.25 times full-load power, so at the measured full load the functional
+limit is 2.4%. The worst drop of both rails and both cases lies at the
+command FIFO's macro, (132.8, 265.3) um. The figures come from the run
+signoff_release and its IR maps.
+
+These drops are measured from ideal sources at the block's own bump feeds.
+The drop between the package and the bumps adds to them and must be held
+within the chip's share of the supply budget.
+
+Clocks
+------
+
+================ ========== ======================= ==================== ================================
+clock            period     uncertainty, setup/hold mean arrival at the  source and use
+                                                    registers, SS/TT/FF
+================ ========== ======================= ==================== ================================
+core_clk         833.3 ps   25 ps / 10 ps           342 / 249 / 197 ps   port, func and bist
+ring_clk         4.0 ns     120 ps / 10 ps          411 / 311 / 252 ps   port, asynchronous to core_clk,
+                                                                         func and bist
+test_clk         1.25 ns    25 ps / 10 ps                                port, shift and capture only
+shift_clk0 to 3  5.0 ns     25 ps / 10 ps           580 to 610 /         test_clk divided by four inside,
+                                                    420 to 443 /         shift and capture
+                                                    330 to 349 ps
+================ ========== ======================= ==================== ================================
+
+The arrivals are measured from the clock pin (from test_clk for the shift
+clocks) in signoff_release, and every port budget below counts from them.
+The parent must therefore balance its own clock to the block's arrival, not
+to the clock pin. The key and result registers lie within 6.1 ps of the
+core_clk mean, and the means of the five clock subtrees (the four groups'
+and the ring's) within 5.1 ps of one another.
+The clocks' jitter and skew outside the block must fit in the uncertainties
+above, which sign-off applied.
+
+Resets and power-on
+-------------------
+
+Both resets are synchronous and active low and are synchronized inside the
+block, each on its own clock, so each clock must run while its reset is
+asserted. At power-on:
+
+1. test_mode and test_scan_en are held low and test_clk is stopped. While
+   test_mode is low the test clock divider is cleared and the clock muxes
+   pass core_clk and ring_clk.
+2. core_clk and ring_clk run, and core_rst_n and ring_rst_n are asserted
+   together for at least four ring_clk cycles. The ring side's FIFO
+   registers have no reset of their own and become known only at the
+   core's first FIFO clear.
+3. ring_rst_n is released, then core_rst_n, as in the testbenches.
+4. Words on the ring in the first two ring_clk cycles after the ring reset
+   ends are dropped, and mirrored core values read as zero for about eight
+   ring_clk cycles.
+5. After the core reset the block drops keys for 260 core_clk cycles while
+   it clears its tables (edges 0 to 259, edge 0 being the first to sample
+   core_rst_n high) and gives no result for them. STATUS.ready shows when it
+   accepts keys. Pushes are refused while STATUS.fifo_clearing is set.
+6. The ring master loads the tables through the command FIFO, and traffic
+   starts.
+
+In a simulation of the chip, test_mode should be pulsed high once with
+test_clk stopped before it settles low. The divider's model is cleared on
+the falling edge of test_mode, which a simulation that starts from random
+values or from zero does not otherwise see.
+
+A later reset of one domain alone is specified in Steatite-PCL
+specification, section Resets and initialization. In short, a ring reset
+drops only a command that is being pushed. Commands committed before it are
+kept and executed, and a BIST start that was written before it stays
+pending, so the ring master must not push them again. A core reset
+discards every command in the FIFO and a pending BIST start, and pushes are
+refused until the block has cleared its FIFO.
+
+Port budgets
 ------------
 
-The two copies sit on one daisy-chained ring with the ring master. A frame
-reaches the copy whose position matches its hop count: the first copy after
-the master acts on a count of zero, the second on a count of one. No strap
-pins are needed. Each copy delays every ring word by one ring_clk cycle. The
-ring master must reset with the ring and must not resume a frame that a ring
-reset cut.
+Every budget is the time that the parent may take outside the block,
+counted from the clock's mean arrival at the block's registers. For an
+input it is the parent's delay from the clock edge to the pin, which must
+lie between 0 ps and the budget. For an output it is the parent's delay
+from the pin to its capturing register, setup included, and the parent's
+hold requirement at the pin may not exceed 0 ps. Every input must be driven
+at least as strongly as a BUFx4_ASAP7_75t_R at the pin, and every output
+may be loaded with at most 10 fF.
 
-Test
+=========================== =============== ============= ======================= ===================
+ports                       modes           clock         inputs, outside         outputs, outside
+=========================== =============== ============= ======================= ===================
+key_*, core_rst_n           func, bist      core_clk      0 to 540 ps
+res_*                       func, bist      core_clk                              540 ps
+ring_rst_n, ring_in_*       func, bist      ring_clk      0 to 1,800 ps
+ring_out_*                  func, bist      ring_clk                              1,800 ps
+test_scan_in[4g + c]        shift, capture  shift_clk *g* 0 to 2,500 ps
+test_scan_out[4g + c]       shift, capture  shift_clk *g*                         2,500 ps
+key_*, core_rst_n           shift, capture  shift_clk0    0 to 2,500 ps
+res_*                       shift, capture  shift_clk0                            2,500 ps
+ring_rst_n, ring_in_*       shift, capture  shift_clk3    0 to 2,500 ps
+ring_out_*                  shift, capture  shift_clk3                            2,500 ps
+test_mode, test_scan_en     every mode      none          constant in each mode
+test_phase                  shift, capture  test_clk                              forwarded clocks
+=========================== =============== ============= ======================= ===================
+
+The periods are 833.3 ps for core_clk, 4.0 ns for ring_clk and 5.0 ns for
+the shift clocks, so the key and result budgets give the parser and the
+action stage 65% of the core cycle. test_phase[0] and test_phase[1] carry
+shift_clk0 and shift_clk1, generated from test_clk.
+
+A result follows its key by exactly 13 core_clk cycles. The key budget
+leaves about 270 ps inside the block from the pin to the first register,
+so the port registers stand within 3 um of their pins.
+
+core_rst_n and ring_rst_n enter two-flop synchronizers, so they may also
+be driven asynchronously. Their budgets matter only where they are driven
+from the block's own clock.
+
+In functional operation the block does not read test_scan_in, and its
+constraints only bound those paths, so the scan inputs may be held at any
+level.
+
+A direct wire from one copy's ring_out to the other copy's ring_in is not
+covered by the two budgets alone. Each side may use 2,200 ps of the 4.0 ns
+period inside its block, so the parent must time that connection with both
+copies' timing models. Where it fails, a register on ring_clk between the
+copies is allowed, because every ring word carries its own valid and last
+bits and frames are addressed by hop count, not by cycle.
+
+BIST
 ----
 
+The march BIST covers all ten SRAMs and is started and read over the ring.
+Keys are dropped during the test, and the test ends with the same table
+initialization as a core reset, so the tables must be loaded again after
+it. Steatite-PCL specification, section BIST, gives the conditions under
+which a start is refused. The start must come while no command is open and
+every committed command has been read by the core (FIFO_FREE reads 128).
+The core also refuses it while its engine still executes a command, and a
+refused start may be written again.
+
+1. Clear the sticky flags: write 0x2 to CONTROL.
+2. Start the test: write 0x1 to CONTROL.
+3. Read STATUS until ready and bist_done are set and bist_busy is clear. If
+   bist_refused is set, the start was refused and no test ran.
+4. Wait 64 ring_clk cycles, the longest age of a mirrored value, then read
+   STATUS.bist_pass and BIST_RESULT. A set bit of BIST_RESULT names the
+   failing macro (Steatite-PCL interface, section Registers).
+
+From the start being accepted to ready the test takes about 2,800 core_clk
+cycles (2,848 in the testbench), about 2.4 us.
+
+The frames for the copy at hop count *n* are:
+
+===================== ========================= ==================
+operation             header                    second word
+===================== ========================= ==================
+write CONTROL         0x\ *nn*\ 200001          0x00000001 or 0x00000002
+read STATUS           0x\ *nn*\ 100000          any, replaced by the value
+read BIST_RESULT      0x\ *nn*\ 100006          any, replaced by the value
+===================== ========================= ==================
+
+Here *nn* is the hop count in hexadecimal. The word order and the header
+fields are given in Steatite-PCL interface, section Ring frames.
+
+Scan test
+---------
+
+The block has full scan in sixteen chains of 727 or 728 flops, four chains
+in each of four groups. test_clk divides by four inside the block into four
+200 MHz shift clocks, one for each group, rising 1.25 ns apart. The stagger
+exists because the package cannot supply every flop shifting on one edge.
+The groups are vertical bands of the core, group 0 at the west edge.
+
+======== ========= ============ ======= =========== ======== =================================
+chain    group     shift clock  flops   ring flops  lockup   scan-out against scan-in
+                                                    latches
+======== ========= ============ ======= =========== ======== =================================
+0 to 3   0         shift_clk0   728     0           0        equal
+4 to 7   1         shift_clk1   728     0           0        equal
+8 to 11  2         shift_clk2   727     0           0        inverted
+12       3         shift_clk3   727     0           0        inverted
+13       3         shift_clk3   727     49          2        inverted
+14       3         shift_clk3   727     226         2        inverted
+15       3         shift_clk3   727     17          2        inverted
+======== ========= ============ ======= =========== ======== =================================
+
+Chain *c* of group *g* runs from test_scan_in[4\ *g* + *c*] to
+test_scan_out[4\ *g* + *c*], 11,640 flops in all. A bit applied in one shift
+period leaves the chain as many periods later as the chain has flops,
+inverted on chains 8 to 15. The lockup latches hold a bit for half a cycle
+where a chain passes between the ring and core subtrees of group 3, and add
+no period. The order of the flops and the inversion at every position are
+in the chain record, scan_chains.tsv, written with the layout.
+
+The divider is a Johnson counter that is cleared while test_mode is low.
+test_phase[1:0] carries shift_clk1 and shift_clk0 to the tester, and
+shift_clk2 and shift_clk3 are their inverses. A shift period is four
+test_clk cycles, and after its *k*\ th rising edge test_phase reads 01, 11,
+10 and 00 for *k* from 1 to 4. Group *g* shifts or captures at edge
+*g* + 1, so group 0 acts first. The tester times test_scan_in and
+test_scan_out of group *g* against shift clock *g*. The scan inputs may
+change up to 2.5 ns after that clock rises, which is when it falls, and the
+scan outputs are valid from its fall to its next rise.
+
+Each group's scan enable is a flop on its shift clock that samples
+test_scan_en, ANDed with test_mode. A group therefore follows test_scan_en
+one period late: it still shifts in the period in which test_scan_en first
+reads low, and captures in the next. The scan simulation on the routed
+netlist, which passes through every chain, runs this sequence:
+
+1. With test_clk stopped, and core_clk and ring_clk held low throughout,
+   raise test_scan_en and then test_mode. test_phase reads 00, and the
+   first test_clk edge is group 0's shift edge.
+2. Load: run shift periods. The simulation, which has no delays, changes
+   the inputs and samples the outputs while test_clk is low before the
+   period's first edge.
+3. Stop test_clk and lower test_scan_en. Run one period, in which every
+   chain shifts once more and takes the last bit of the load.
+4. Stop test_clk and raise test_scan_en. Run one period, in which each
+   group captures on its own edge, group 0 first. A path from one group into
+   a later one sees the value just captured, so test generation must model
+   the four groups as four clocks in this order.
+5. Unload: run shift periods. The last flop of each chain is seen at
+   test_scan_out before the first edge of the first unload period.
+
 test_mode and test_scan_en must change only while test_clk is stopped.
-test_clk divides by four inside the block into four 200 MHz shift clocks,
-rising 1.25 ns apart, one for each scan group. test_phase[1:0] carries
-shift_clk1 and shift_clk0 to the tester, which times test_scan_in and
-test_scan_out of group *g* against shift clock *g*. The divider is cleared
-while test_mode is low, so the first test_clk edge after test_mode rises is
-group 0's shift edge. In functional operation the block does not read
-test_scan_in, and its constraints only bound those paths, so the scan inputs
-may be held at any level.
+When test_mode rises, groups 2 and 3 and the ring registers see one clock
+edge, since their shift clocks rest high. This comes before the load and
+does no harm. After test_mode falls, every register holds scan data, so
+both resets must be asserted before functional use.
+
+Not checked
+-----------
+
+- The sign-off DRC deck ran on 105 of the die's 522 windows, as the sign-off
+  command runs it.
+- LVS traced metal and vias to the cells' pins with no device extraction,
+  since the kit has no LVS deck. The kit has no antenna rules.
+- Every path through an SRAM is an estimate from typical timing views
+  (see Views).
+- The scan sequence was simulated without delays. Its timing rests on the
+  static analysis of the shift and capture modes.
+- The activity for power and IR drop comes from a simulation without cell
+  delays, so glitch power is left out.
+- The two copies were not analysed together, neither for IR drop through
+  the package nor for the timing of the ring between them.
