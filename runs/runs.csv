@@ -34,3 +34,4 @@ limits_r22,sign-off goals (r22 under revised limits),,,,,,7657
 r22_fp,detailed placement (macro sizes from masters; DEF equal to r22),,,,,,
 scan_clk2,scan simulation (routed r22 with shift_clk2 buffer inverted; fails as it must),,,,,,
 views_readback,timing views against flat timing (r22 SS/FF),,,,,,
+signoff_rel10,sign-off release 1.0 (both IR cases),4.9,0.0,7.8,,0,7657
