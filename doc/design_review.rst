@@ -54,7 +54,7 @@ been made on the current design, and with what result.
        and the sign-off configuration names them.
      - bench runs ``test=bist`` and ``test=updates`` on RTL and on the
        synthesized and routed netlists
-     - passed: bench on RTL, and both netlists in gate simulation (signoff_r22)
+     - passed: bench on RTL, and both netlists in gate simulation (signoff_rel10)
    * - R5
      - A five-word commit moves the write pointer by five and three Gray bits
        change at once, so the core can see part of a command.
@@ -91,7 +91,7 @@ been made on the current design, and with what result.
      - high
      - The input register is not gated. Gating starts at cycle 1.
      - placed timing of the key ports at SS
-     - passed: key port setup +4.9 ps at SS in func at sign-off (signoff_r22)
+     - passed: key port setup +4.9 ps at SS in func at sign-off (signoff_rel10)
    * - R9
      - BIST takes the macros from lookups still in flight, leaves stale FIFO
        counts, and a push during BIST writes the FIFO on the wrong clock.
@@ -111,7 +111,7 @@ been made on the current design, and with what result.
        the chains.
      - sign-off timing in shift and capture; scan simulation of the routed
        netlist
-     - passed: scan check on the routed netlist (r22); shift and capture setup +378.0 ps and hold +7.8 ps at sign-off (signoff_r22)
+     - passed: scan check on the routed netlist (r22); shift and capture setup +378.0 ps and hold +7.8 ps at sign-off (signoff_rel10)
    * - R11
      - With five root muxes and no common path, 5% OCV costs 40 ps on every
        path between groups.
@@ -119,7 +119,7 @@ been made on the current design, and with what result.
      - The muxes stand together at the clock entry, the subtrees are
        balanced within 15 ps, and stage budgets keep 40 ps.
      - subtree skew script after the clock tree; sign-off hold at FF
-     - passed: spread 5.1 ps after routing (r22); func hold +7.8 ps at FF at sign-off (signoff_r22)
+     - passed: spread 5.1 ps after routing (r22); func hold +7.8 ps at FF at sign-off (signoff_rel10)
    * - R12
      - In capture the ring subtree arrives about 115 ps before the core
        subtree at FF.
@@ -128,7 +128,7 @@ been made on the current design, and with what result.
        The exception on ring-to-core paths now applies in func and bist only
        (S4).
      - sign-off timing in capture at FF
-     - passed: capture hold +7.8 ps at FF, FIFO write pins included (signoff_r22)
+     - passed: capture hold +7.8 ps at FF, FIFO write pins included (signoff_rel10)
    * - R13
      - Two rules of equal priority give different winners in the array, the
        tree and the merge.
@@ -199,7 +199,7 @@ been made on the current design, and with what result.
      - The asynchronous exception applies in func and bist only. Capture
        times these paths with setup and hold.
      - sign-off timing in capture at FF
-     - passed: capture hold +7.8 ps at FF, FIFO write pins included (signoff_r22)
+     - passed: capture hold +7.8 ps at FF, FIFO write pins included (signoff_rel10)
    * - S5
      - The scan ports are timed against divided clocks that the boundary
        does not show, and the divider can start in any of four states.
@@ -208,7 +208,7 @@ been made on the current design, and with what result.
        and the divider is cleared asynchronously while test_mode is low.
      - bench run ``test=shift`` (phase order from the first test_clk edge);
        sign-off timing of the scan ports
-     - passed: ``test=shift``; scan port timing in shift and capture (signoff_r22)
+     - passed: ``test=shift``; scan port timing in shift and capture (signoff_rel10)
    * - S6
      - BIST overwrites the FIFO under a partly pushed command, which is
        committed afterwards with march data as its header.

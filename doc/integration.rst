@@ -7,7 +7,7 @@ two instances of it: the receive classifier and the transmit classifier,
 which is an exact copy built from the same views. Ports, registers and
 formats are given in Steatite-PCL interface and Steatite-PCL specification,
 and the layout in Steatite-PCL floorplan. Figures below come from the
-recorded sign-off, signoff_release, of layout r22.
+release sign-off, signoff_rel10, of layout r22.
 
 Views
 -----
@@ -191,11 +191,36 @@ Leakage is 1.8 mW in both cases. The drop limit is 3% per rail, applied at
 1.25 times full-load power, so at the measured full load the functional
 limit is 2.4%. The worst drop of both rails and both cases lies at the
 command FIFO's macro, (132.8, 265.3) um. The figures come from the run
-signoff_release and its IR maps.
+signoff_rel10 and its IR maps.
 
 These drops are measured from ideal sources at the block's own bump feeds.
 The drop between the package and the bumps adds to them and must be held
 within the chip's share of the supply budget.
+
+The maps give the worst drop in each 1 um tile on a scale in mV and in
+percent of the supply, up to the case's limit, with the bump feeds of both
+rails, the rail's M8 and M9 straps and the worst spot marked. Grey tiles
+hold no cell pin, as over the SRAMs.
+
+.. figure:: ../runs/signoff_rel10_func_VDD.png
+   :width: 560px
+
+   Functional workload, VDD
+
+.. figure:: ../runs/signoff_rel10_func_VSS.png
+   :width: 560px
+
+   Functional workload, VSS
+
+.. figure:: ../runs/signoff_rel10_shift_VDD.png
+   :width: 560px
+
+   Scan shift, VDD
+
+.. figure:: ../runs/signoff_rel10_shift_VSS.png
+   :width: 560px
+
+   Scan shift, VSS
 
 Clocks
 ------
@@ -214,7 +239,7 @@ shift_clk0 to 3  5.0 ns     25 ps / 10 ps           580 to 610 /         test_cl
 ================ ========== ======================= ==================== ================================
 
 The arrivals are measured from the clock pin (from test_clk for the shift
-clocks) in signoff_release, and every port budget below counts from them.
+clocks) in signoff_rel10, and every port budget below counts from them.
 The parent must therefore balance its own clock to the block's arrival, not
 to the clock pin. The key and result registers lie within 6.1 ps of the
 core_clk mean, and the means of the five clock subtrees (the four groups'
