@@ -117,11 +117,6 @@ built = "build/views/*.lib"
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
-# mutants
-[[mutants.keep]]
-module = "steatite_clock_switch"
-reason = "the second term of the release only adds a core_clk edge of margin before the ring gate opens; launched one edge early, it changes ring_selected only while the FIFO clear still refuses pushes, so no port differs in a simulation without delays. make switch-check times the handover on the switch alone over five clock ratios and random phases, and fails on a copy with the early release"
-
 # supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump; the block is
 # written by scripts/power_sources.py from the die size, and make check compares the two
 [power]
