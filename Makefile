@@ -18,9 +18,10 @@ MACROS := fakeram_256x64 fakeram7_256x256 fakeregfile_128x64
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 
-.PHONY: all synth equiv early check bench ci signoff slvt power-sources ir-maps selftest versions clean FORCE
+.PHONY: all synth equiv early check bench ci signoff signoff-commands slvt power-sources ir-maps selftest versions clean FORCE
 
 all: synth
 
@@ -111,7 +112,17 @@ SIGNOFF_RUN_ARGS ?= -j $(SIGNOFF_CORES)
 # The flow's stage keys hash the synthesized netlist when make reads the makefiles, so synthesis runs in
 # a make of its own first; otherwise a clean checkout keys the layout to a missing netlist and the next
 # make builds it again.
-signoff:
+# every command that the sign-off target runs, checked before its first step
+SIGNOFF_COMMANDS := signoff rumur cc patch python3 tclsh openroad $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+
+signoff-commands:
+	@missing=0
+	for command in $(SIGNOFF_COMMANDS); do
+		if ! command -v $$command > /dev/null; then echo "make signoff needs $$command, which is not installed"; missing=1; fi
+	done
+	[ $$missing -eq 0 ]
+
+signoff: signoff-commands
 	@$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory views
