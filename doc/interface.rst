@@ -19,7 +19,7 @@ key_tag                      in    16     core_clk      returned with the key's 
 res_valid                    out   1      core_clk      a result, 13 cycles after its key
 res_hit                      out   1      core_clk      a rule matched
 res_rule_id                  out   10     core_clk      winning rule, 0 on a miss
-res_action                   out   16     core_clk      winning rule's action, 0 on a miss
+res_action                   out   16     core_clk      winning rule's action; on a miss the miss action (ECO 1), 0 in release 1.0
 res_tag                      out   16     core_clk      the key's tag
 ring_clk                     in    1                    ring clock, 4.0 ns, asynchronous to core_clk
 ring_rst_n                   in    1      ring_clk      ring reset, active low, synchronized inside
@@ -120,6 +120,9 @@ case                                                outcome
 slot write and lookup on one ternary entry          lookups sampled before the slot see every old field, later ones every new field
 slot write and lookup on one node or rule           the same, at the node's or rule SRAM's read edge
 two commands on one rule                            executed in FIFO order, each in its own slot
+MISS_WRITE and a lookup (ECO 1)                     keys sampled before the slot miss with the old action, later ones with the new
+two MISS_WRITEs in a row (ECO 1)                    executed in FIFO order, each in its own slot; the second's action stays
+MISS_WRITE cut by a core reset (ECO 1)              lost; the miss action is zero after the reset
 key_valid high in every cycle                       no slot: commands wait, and the FIFO fills
 push into a full FIFO                               the command is dropped whole; push_dropped and cmd_overflow
 following word with no open command                 dropped; push_dropped

@@ -65,8 +65,11 @@ that is loaded at edge *n* + 13. Results leave in key order. A key that is
 not accepted gives no result.
 
 The result carries ``res_hit``, ``res_rule_id``, ``res_action`` and
-``res_tag``. On a miss ``res_hit``, ``res_rule_id`` and ``res_action`` are
-zero. ``res_tag`` is the key's tag in both cases.
+``res_tag``. On a miss ``res_hit`` and ``res_rule_id`` are zero, and
+``res_action`` is the miss action, a 16-bit register that MISS_WRITE sets and
+a core reset clears. ``res_tag`` is the key's tag in both cases. Release 1.0
+has no miss action and returns ``res_action`` as zero on a miss (see
+`ECO 1: miss action`_).
 
 Priority
 ~~~~~~~~
@@ -196,7 +199,7 @@ bits        header field
 41:34       node index or bucket (tree commands)
 33:32       level (node write) or slot (rule commands)
 31:20       priority (ternary write)
-19:4        action (ternary write)
+19:4        action (ternary write, miss write)
 3:0         reserved, zero
 =========== ========================================================
 
@@ -209,6 +212,7 @@ RULE_WRITE  3      5         rule word bits 255:192, 191:128, 127:64, 63:0
 RULE_CLEAR  4      1         none
 NODE_WRITE  5      2         the node
 ROOT_WRITE  6      2         the node
+MISS_WRITE  7      1         none (ECO 1; refused in release 1.0)
 =========== ====== ========= =============================================
 
 A command whose length field does not equal its opcode's length, or whose
@@ -228,6 +232,9 @@ Each command writes exactly one location and takes one idle slot.
 - RULE_CLEAR writes zero into the bucket's slot. The named rule must have at
   least one tree copy.
 - NODE_WRITE writes a node of level 0 to 3. ROOT_WRITE writes the root.
+- MISS_WRITE writes header bits 19:4 into the miss action. It touches no
+  rule and no map record, and is never flagged. The header's other fields
+  (56:20 and 3:0) are ignored, whatever their value.
 
 A command that breaks one of these conditions, names an entry at or above
 ``TERNARY_ENTRIES``, or would take a count below zero or above its largest
@@ -274,11 +281,13 @@ ternary value, mask and valid       *s* + 1
 ternary rule ID, priority, action   *s* + 2
 node of level *k*                   *s* + 1 + 2\ *k* (sampled by the node SRAM)
 rule word                           *s* + 9 (sampled by the rule SRAM)
+miss action (ECO 1)                 *s* + 12
 =================================== ============================================
 
 A lookup sampled before the slot sees the old contents in every field, and a
 lookup sampled after it sees the new. Each edge in the table is the latest at
-which the write is correct. Because the slot carries no key, a write one edge
+which the write is correct, except the miss action's: the result register
+reads it at edge *n* + 13, so *s* + 13 would also be correct. Because the slot carries no key, a write one edge
 earlier would also be correct, and the update model shows both. The engine starts its next command only
 after the last write of the current one, so every slot reaches each stage
 after every lookup that entered ahead of it, and a node freed by one command
@@ -384,6 +393,10 @@ clear ends (STATUS.fifo_clearing). Words pushed after the reset and before
 that time are taken and then discarded by the clear. After the clear, pushes
 are dropped until a first word arrives.
 
+The miss action is zero from edge 1 on, so every miss of a key accepted
+after the reset returns zero until a MISS_WRITE takes effect. A MISS_WRITE
+whose slot was taken before the reset is lost.
+
 Inside the block, init_clear is held through edge 2, the sweep presents
 index 0 at edge 2 and index 255 at edge 257, and keys are accepted from the
 cycle that ends at edge 260.
@@ -396,7 +409,7 @@ On the FIFO's ring side it only drops an open command, so the write pointer
 returns to the commit pointer and pushes are dropped until a first word.
 Pushes are refused while the ring side is in reset. Commands committed before
 the reset stay in the FIFO and are executed in order, and a BIST start that
-has been sent stays pending. Let edge 0 be the first ring_clk edge that
+has been sent stays pending. The miss action keeps its value. Let edge 0 be the first ring_clk edge that
 samples ring_rst_n high. Words sampled while the node is in reset and at
 edges 0 and 1 are dropped, and the word sampled at edge 2 is taken as a
 header. Mirrored core values read as zero for about eight ring_clk cycles
@@ -504,6 +517,35 @@ stopped. The divider and these four flops are not in the chains.
 There are 16 scan chains, four in each group, balanced to one flop.
 test_scan_in[4\ *g* + *c*] and test_scan_out[4\ *g* + *c*] belong to chain *c*
 of group *g*. test_scan_out is low while test_mode is low.
+
+ECO 1: miss action
+------------------
+
+Release 1.1 adds a programmable action for misses, so that the action stage
+need not test ``res_hit``. The change is made as an ECO on the routed layout
+of release 1.0 (layout r22): the RTL in rtl/ stays frozen, and the change is
+the patch ``eco/rtl.patch``, which make applies to a copy (see the floorplan
+description, section ECO 1). Everything that this specification marks as
+ECO 1 holds for release 1.1 only.
+
+- MISS_WRITE (opcode 7, length 1) carries the action in header bits 19:4.
+  The push side accepts it with a length of 1 and refuses it with any other.
+- It is executed like every other command: the engine claims an idle slot
+  for it, counts it in COMMAND_COUNT and lets go of it at *s* + 10.
+- When the slot is taken, its kind and action are registered beside the
+  merge, and the action is copied into the miss action register at edge
+  *s* + 12, the write rule's edge. The engine reads its next header from
+  *s* + 11 on, so the write never takes a field of the following command.
+- The result register loads ``res_action`` from the miss action on a miss
+  and from the winning rule on a hit. ``res_hit``, ``res_rule_id`` and
+  ``res_tag`` are unchanged.
+- A core reset clears the miss action and any MISS_WRITE in flight. A ring
+  reset does not touch it.
+
+The miss action register, the registered action and the slot's kind are
+clocked from core_clk through clock gates of their own, since the merge and
+result registers are gated by the keys' valid bits and a slot carries no key.
+The miss action's gate also opens during the core reset.
 
 RTL freeze
 ----------
