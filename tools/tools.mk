@@ -41,3 +41,10 @@ endef
 # simulation of RTL or a netlist from unknown state: $(call SIMULATE,top,files,log)
 SIM_THREADS ?= 4
 SIMULATE = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -nospecify $(2) > $(3) 2>&1
+
+# equivalence of two netlists, registers paired by name: $(call NETLIST_EQUIVALENCE,golden,candidate,work folder)
+define NETLIST_EQUIVALENCE
+	TOP='$(TOP)' LIBS='$(SYNTH_LIBS) $(MACRO_LIBS)' CLOCKS='$(EQUIV_CLOCKS)' CONSTANTS='$(EQUIV_CONSTANTS)' \
+	BUDGET_S='$(EQUIV_BUDGET_S)' THREADS='$(EQUIV_THREADS)' \
+	bash tools/equiv_netlists.sh $(1) $(2) $(3)
+endef
