@@ -19,6 +19,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/eco.mk
 -include model/murphi/model.mk
 
 .PHONY: all synth equiv early check bench ci signoff signoff-commands slvt power-sources ir-maps selftest versions clean FORCE

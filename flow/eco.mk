@@ -1,0 +1,69 @@
+# ECO 1 on the routed database of release 1.0: the patched synthesis is compared with the routed netlist,
+# the logic that differs is brought into the database, placed, clocked, stitched, routed and repaired,
+# and the flow's own final steps write the results of run $(ECO_RUN).
+ECO_BASE_RUN ?= r22
+ECO_RUN      := $(ECO_BASE_RUN)_eco1
+ECO_WORK     := $(ECO_DIR)/layout
+ECO_BASE     := $(FLOW_WORK)/results/asap7/steatite_pcl/$(ECO_BASE_RUN)
+ECO_RESULTS  := $(FLOW_WORK)/results/asap7/steatite_pcl/$(ECO_RUN)
+ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/steatite_pcl/$(ECO_RUN)
+
+# new registers are scan flops of the same size and threshold voltage
+ECO_SCAN_MASTERS := $(foreach vt,L R SL,$(foreach size,1 2 3,--scan-master DFFHQNx$(size)_ASAP7_75t_$(vt)=SDFHx$(size)_ASAP7_75t_$(vt)))
+ECO_DIFF = python3 scripts/eco_diff.py --routed $(ECO_BASE)/6_final.v --patched $(ECO_SYNTH_NETLIST) --top $(TOP) \
+	$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach pair,$(EQUIV_CONSTANTS),--const $(pair)) $(ECO_SCAN_MASTERS)
+
+# the group 0 flop whose clock and scan enable the new cells take until the scan stage
+ECO_GROUP_REFERENCE := u_lookup.u_merge.res_valid$$_DFF_P_
+
+ECO_STAGES := diff netlist place scan route
+ECO_SCRIPTS_diff    := scripts/eco_diff.py tools/equiv_netlists.sh
+ECO_SCRIPTS_netlist := flow/eco_netlist.tcl
+ECO_SCRIPTS_place   := flow/eco_place.tcl
+ECO_SCRIPTS_scan    := flow/eco_scan.tcl
+ECO_SCRIPTS_route   := flow/eco_route.tcl
+
+# each stage's stamp holds the hash of its scripts and of the stage before, so content decides what reruns
+$(ECO_WORK)/diff.sha256: $(ECO_SYNTH_NETLIST) FORCE
+	@$(call STAMP,$(ECO_SCRIPTS_diff) $(ECO_SYNTH_NETLIST) $(ECO_BASE)/6_final.v,$(ECO_BASE_RUN))
+
+$(ECO_WORK)/netlist.sha256: $(ECO_WORK)/diff.sha256 FORCE
+	@$(call STAMP,$(ECO_SCRIPTS_netlist) $<,)
+$(ECO_WORK)/place.sha256: $(ECO_WORK)/netlist.sha256 FORCE
+	@$(call STAMP,$(ECO_SCRIPTS_place) $<,)
+$(ECO_WORK)/scan.sha256: $(ECO_WORK)/place.sha256 FORCE
+	@$(call STAMP,$(ECO_SCRIPTS_scan) $<,)
+$(ECO_WORK)/route.sha256: $(ECO_WORK)/scan.sha256 FORCE
+	@$(call STAMP,$(ECO_SCRIPTS_route) $<,)
+
+# logic difference, proved on the edited netlist; points that the proof finds are added once
+$(ECO_WORK)/edits.tcl: $(ECO_WORK)/diff.sha256
+	@rm -rf $(ECO_WORK)/proof_*
+	$(ECO_DIFF) --tcl $@.new --report $(ECO_WORK)/diff.txt --netlist-out $(ECO_WORK)/diff_1.v
+	if ! $(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff_1.v,$(ECO_WORK)/proof_1); then
+		test -s $(ECO_WORK)/proof_1/points.txt
+		$(ECO_DIFF) $$(sed 's/^/--point /' $(ECO_WORK)/proof_1/points.txt) --tcl $@.new --report $(ECO_WORK)/diff.txt \
+			--netlist-out $(ECO_WORK)/diff_2.v
+		$(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff_2.v,$(ECO_WORK)/proof_2)
+	fi
+	cat $(ECO_WORK)/diff.txt | grep -v '^\(changed\|added\|forced\|routed only\) '
+	mv $@.new $@
+
+ECO_ROUTER = ECO_WORK=$(abspath $(ECO_WORK)) ECO_BASE=$(abspath $(ECO_BASE)) \
+	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_RUN) run
+
+# the database with the edits, proved equal to the patched synthesis before placement
+$(ECO_WORK)/eco_1_netlist.odb: $(ECO_WORK)/netlist.sha256 $(ECO_WORK)/edits.tcl
+	@ECO_START_DB=$(abspath $(ECO_BASE))/6_final.odb ECO_EDITS=$(abspath $(ECO_WORK))/edits.tcl \
+		ECO_GROUP_REFERENCE='$(ECO_GROUP_REFERENCE)' \
+		$(ECO_ROUTER) RUN_SCRIPT=$(CURDIR)/flow/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_1_netlist > $(ECO_WORK)/eco_1_netlist.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_1_netlist.log; exit 1; }
+	grep '^eco:' $(ECO_WORK)/eco_1_netlist.log
+	python3 scripts/eco_diff.py --copy-only --routed $(ECO_WORK)/eco_1_netlist.v --top $(TOP) \
+		$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --netlist-out $(ECO_WORK)/eco_1_proof.v
+	$(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/eco_1_proof.v,$(ECO_WORK)/proof_netlist)
+
+.PHONY: eco-diff eco-netlist
+
+eco-diff: $(ECO_WORK)/edits.tcl
+eco-netlist: $(ECO_WORK)/eco_1_netlist.odb
