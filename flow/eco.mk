@@ -67,3 +67,57 @@ $(ECO_WORK)/eco_1_netlist.odb: $(ECO_WORK)/netlist.sha256 $(ECO_WORK)/edits.tcl
 
 eco-diff: $(ECO_WORK)/edits.tcl
 eco-netlist: $(ECO_WORK)/eco_1_netlist.odb
+
+# new cells next to their loads, legalized with every cell of the start locked
+$(ECO_WORK)/eco_2_place.odb: $(ECO_WORK)/place.sha256 $(ECO_WORK)/eco_1_netlist.odb
+	@$(ECO_ROUTER) RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place > $(ECO_WORK)/eco_2_place.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_2_place.log; exit 1; }
+	grep '^eco:' $(ECO_WORK)/eco_2_place.log
+
+.PHONY: eco-place
+eco-place: $(ECO_WORK)/eco_2_place.odb
+
+# new registers on group 0's clock and scan enable, the chains rebalanced across the bands and stitched
+$(ECO_WORK)/eco_3_scan.odb: $(ECO_WORK)/scan.sha256 $(ECO_WORK)/eco_2_place.odb
+	@$(ECO_ROUTER) RUN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl RUN_LOG_NAME_STEM=eco_3_scan > $(ECO_WORK)/eco_3_scan.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_3_scan.log; exit 1; }
+	grep '^eco:' $(ECO_WORK)/eco_3_scan.log
+
+.PHONY: eco-scan
+eco-scan: $(ECO_WORK)/eco_3_scan.odb
+
+# incremental routing and the ECO's own repair, on new and changed cells alone
+$(ECO_WORK)/eco_4_route.odb: $(ECO_WORK)/route.sha256 $(ECO_WORK)/eco_3_scan.odb
+	@$(ECO_ROUTER) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_4_route > $(ECO_WORK)/eco_4_route.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_4_route.log; exit 1; }
+	grep -A1 '^eco:' $(ECO_WORK)/eco_4_route.log
+
+.PHONY: eco-route
+eco-route: $(ECO_WORK)/eco_4_route.odb
+
+# the ECO's own repair on extracted wires, then the router on the changed nets
+ECO_SCRIPTS_repair := flow/eco_repair.tcl
+$(ECO_WORK)/repair.sha256: $(ECO_WORK)/route.sha256 FORCE
+	@$(call STAMP,$(ECO_SCRIPTS_repair) $<,)
+
+$(ECO_WORK)/eco_5_repair.odb: $(ECO_WORK)/repair.sha256 $(ECO_WORK)/eco_4_route.odb
+	@$(ECO_ROUTER) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_5_repair > $(ECO_WORK)/eco_5_repair.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_5_repair.log; exit 1; }
+	grep -A1 '^eco:' $(ECO_WORK)/eco_5_repair.log
+
+.PHONY: eco-repair
+eco-repair: $(ECO_WORK)/eco_5_repair.odb
+
+# the flow's final steps on the ECO's routed database: fill, reports, DEF, netlist and GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/eco_5_repair.odb flow/layer_rc.tcl flow/final_report.tcl
+	@rm -f $(ECO_RESULTS)/6_*
+	$(FLOW_BACKEND_ORFS) FLOW_VARIANT=$(ECO_RUN) do-finish > $(ECO_WORK)/eco_6_final.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_6_final.log; exit 1; }
+	$(FLOW_BACKEND_ORFS) FLOW_VARIANT=$(ECO_RUN) do-gds >> $(ECO_WORK)/eco_6_final.log 2>&1 \
+		|| { tail -n 20 $(ECO_WORK)/eco_6_final.log; exit 1; }
+	$(FLOW_BACKEND_ORFS) FLOW_VARIANT=$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_timing \
+		>> $(ECO_WORK)/eco_6_final.log 2>&1 || { tail -n 20 $(ECO_WORK)/eco_6_final.log; exit 1; }
+	grep -A4 '^worst slack' $(ECO_REPORTS)/6_final_timing.rpt | head -8
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds

@@ -89,6 +89,16 @@ proc eco_special_pin {instance pin net} {
 source $::env(ECO_EDITS)
 puts "eco: [llength $added_cells] cells added, [llength $reconnected] pins reconnected"
 
+# nets whose pins change, for the router
+set touched $reconnected
+foreach name $added_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+
 # logic left driving nothing, back to the registers
 set removed {}
 set candidates [lsort -unique $reconnected]
@@ -131,6 +141,11 @@ while {[llength $candidates]} {
       }
     }
     lappend removed "[$driver getName] [[$driver getMaster] getName]"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] != "NULL" && [$iterm isInputSignal]} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
     odb::dbInst_destroy $driver
     if {[$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -144,6 +159,13 @@ puts "eco: [llength $removed] cells removed"
 set out [open $::env(ECO_WORK)/removed_cells.txt w]
 foreach item $removed {
   puts $out $item
+}
+close $out
+set out [open $::env(ECO_WORK)/netlist_nets.txt w]
+foreach name [lsort -unique $touched] {
+  if {[$block findNet $name] != "NULL"} {
+    puts $out $name
+  }
 }
 close $out
 set out [open $::env(ECO_WORK)/added_cells.txt w]
