@@ -21,8 +21,9 @@ include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk
 -include model/murphi/model.mk
+include eco/model.mk
 
-.PHONY: all synth equiv early check bench ci signoff signoff-commands slvt power-sources ir-maps selftest versions clean FORCE
+.PHONY: all synth equiv early check bench eco-bench ci signoff signoff-commands slvt power-sources ir-maps selftest versions clean FORCE
 
 all: synth
 
@@ -97,6 +98,12 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
+# the ECO's bench, coverage and mutants on the patched sources
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+eco-bench: $(ECO_SRC)/design.json
+	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
+
 early: $(PLACED_DEF)
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
 
@@ -168,11 +175,12 @@ selftest:
 	$(MAKE) --no-print-directory switch-check-bad
 
 # continuous integration
-# The bench and the self-tests run beside the flow, each lane on four cores, so CI takes the longer lane's
-# time. Each step's output goes to its own log, printed in step order at the end.
+# The bench and the self-tests, the ECO's bench and the flow run side by side, each lane on four cores, so
+# CI takes the longest lane's time. Each step's output goes to its own log, printed in step order at the end.
 CI_DIR := $(BUILD)/ci
 CI_BENCH_LANE := bench selftest switch-check
 CI_FLOW_LANE := synth place equiv early check
+CI_ECO_LANE := eco-bench
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -187,12 +195,15 @@ ci:
 	}
 	lane $(CI_BENCH_LANE) &
 	bench_lane=$$!
+	lane $(CI_ECO_LANE) &
+	eco_lane=$$!
 	lane $(CI_FLOW_LANE)
 	wait $$bench_lane || true
+	wait $$eco_lane || true
 
 	passed=0
 	failed=0
-	for step in $(CI_BENCH_LANE) $(CI_FLOW_LANE); do
+	for step in $(CI_BENCH_LANE) $(CI_ECO_LANE) $(CI_FLOW_LANE); do
 		echo "== $$step"
 		cat $(CI_DIR)/$$step.log 2> /dev/null || true
 		result=failed

@@ -123,6 +123,7 @@ two commands on one rule                            executed in FIFO order, each
 MISS_WRITE and a lookup (ECO 1)                     keys sampled before the slot miss with the old action, later ones with the new
 two MISS_WRITEs in a row (ECO 1)                    executed in FIFO order, each in its own slot; the second's action stays
 MISS_WRITE cut by a core reset (ECO 1)              lost; the miss action is zero after the reset
+MISS_WRITE before a BIST run (ECO 1)                the miss action keeps its value through the run
 key_valid high in every cycle                       no slot: commands wait, and the FIFO fills
 push into a full FIFO                               the command is dropped whole; push_dropped and cmd_overflow
 following word with no open command                 dropped; push_dropped

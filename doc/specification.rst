@@ -286,12 +286,15 @@ miss action (ECO 1)                 *s* + 12
 
 A lookup sampled before the slot sees the old contents in every field, and a
 lookup sampled after it sees the new. Each edge in the table is the latest at
-which the write is correct, except the miss action's: the result register
-reads it at edge *n* + 13, so *s* + 13 would also be correct. Because the slot carries no key, a write one edge
+which the write is correct, except the miss action's. The result register
+reads the miss action at edge *n* + 13, so its write is correct at *s* + 12
+and *s* + 13 and at no other edge. Because the slot carries no key, a table write one edge
 earlier would also be correct, and the update model shows both. The engine starts its next command only
-after the last write of the current one, so every slot reaches each stage
+after the last table write of the current one, so every slot reaches each stage
 after every lookup that entered ahead of it, and a node freed by one command
-can be reused by the next.
+can be reused by the next. The miss action is written after that, at *s* +
+12, from a copy of the action that was registered with the slot, and the next
+slot can come no earlier than *s* + 13 (ECO 1).
 
 The host orders its commands so that no lookup misses a rule or sees a
 lower-priority rule win:
@@ -525,7 +528,7 @@ Release 1.1 adds a programmable action for misses, so that the action stage
 need not test ``res_hit``. The change is made as an ECO on the routed layout
 of release 1.0 (layout r22): the RTL in rtl/ stays frozen, and the change is
 the patch ``eco/rtl.patch``, which make applies to a copy (see the floorplan
-description, section ECO 1). Everything that this specification marks as
+description, section ECO 1: layout). Everything that this specification marks as
 ECO 1 holds for release 1.1 only.
 
 - MISS_WRITE (opcode 7, length 1) carries the action in header bits 19:4.
@@ -534,13 +537,15 @@ ECO 1 holds for release 1.1 only.
   for it, counts it in COMMAND_COUNT and lets go of it at *s* + 10.
 - When the slot is taken, its kind and action are registered beside the
   merge, and the action is copied into the miss action register at edge
-  *s* + 12, the write rule's edge. The engine reads its next header from
-  *s* + 11 on, so the write never takes a field of the following command.
+  *s* + 12, the write rule's edge. The engine may load its next header from
+  edge *s* + 12 on, so the action is taken from the registered copy, never
+  from the header.
 - The result register loads ``res_action`` from the miss action on a miss
   and from the winning rule on a hit. ``res_hit``, ``res_rule_id`` and
   ``res_tag`` are unchanged.
 - A core reset clears the miss action and any MISS_WRITE in flight. A ring
-  reset does not touch it.
+  reset does not touch it, and neither does a BIST run, although the BIST
+  run ends with the tables' initialization.
 
 The miss action register, the registered action and the slot's kind are
 clocked from core_clk through clock gates of their own, since the merge and

@@ -576,3 +576,141 @@ that a BIST held open gave the same failure if it arrived in the two or three
 core_clk cycles before the march ended. The change for C13 removed this
 case too, because the ring reset at step 7 no longer ended the request that
 the core answered at step 8.
+
+ECO 1: miss action
+------------------
+
+MISS_WRITE sets the miss action, a 16-bit register that the result register
+reads for every lookup and returns on a miss. The command touches no rule and
+no map record, and it passes the FIFO and the engine as a one-word command,
+which the message model already covers. The message model is therefore
+unchanged. The cycle model of the ECO is the frozen one with the patch
+``eco/murphi.patch``. ``make eco-model`` applies the ECO's patches to a copy
+and runs both models from it, with the translation, compiler options, threads
+and time limit of ``make model``.
+
+Cycle model
+~~~~~~~~~~~
+
+The miss action is a table of one word, with zero as its reset value. A
+lookup carries its slot count past the bucket read to the result register,
+which reads the miss action there. The write comes after the engine has let
+go of the command and has read the next header, so the header register can
+hold the following command at the write. The kind and the action of a
+MISS_WRITE are therefore registered when its slot is taken, and the write
+takes them from there. The engine's header register keeps its command until
+the next header is read, as in the RTL.
+
+============================== ============ ===========
+event                          block        model
+============================== ============ ===========
+last table write (rule word)   *s* + 9      *s* + 3
+engine lets go of the command  *s* + 10     *s* + 3
+next header read               *s* + 11     *s* + 4
+miss action written            *s* + 12     *s* + 5
+miss action read by the result *n* + 13     *n* + 6
+============================== ============ ===========
+
+The model takes the next header to be in the engine from the edge of its
+read. In the RTL the header register is loaded one edge later, at *s* + 12,
+so the model is the stricter of the two. MISS_WRITE goes through the map
+steps in the model, although the engine skips them in the block, so the next
+slot comes at least two edges after the miss action write (*s* + 7), where
+the block allows one (*s* + 13).
+
+A lookup that entered behind the slots of commands 1 to *t* must read the
+action of the last MISS_WRITE among them, or zero if there is none. This is
+checked for every lookup, hit or miss. The liveness property also waits for
+the miss action write of the last command. Only the two new scenarios carry
+lookups past the bucket read, because no command of the other four changes
+the miss action, and those four keep their 6,024 states.
+
+================== ================ ==================================================
+scenario           starting tables  commands, in FIFO order
+================== ================ ==================================================
+miss back to back  empty            MISS_WRITE action 0x11, MISS_WRITE action 0x22
+miss then ternary  empty            MISS_WRITE action 0x11, TERN_WRITE entry 0 with
+                                    rule 3 (value 1, mask 3) and action 0x33
+================== ================ ==================================================
+
+In both scenarios the second header is in the engine when the first
+MISS_WRITE is written, and it carries another action. As in the other
+scenarios, a key or a slot can enter at every edge.
+
+Results
+~~~~~~~
+
+The models were run with ``make eco-model`` on four threads.
+
+=================================== ======= ========== ============ ======= ========
+run                                 threads states     rules fired  time    result
+=================================== ======= ========== ============ ======= ========
+``pipeline.m``, ``make eco-model``  4       18,136     90,680       3 s     no error
+``commands.m``, ``make eco-model``  4       3,601,400  24,974,472   40 s    no error
+=================================== ======= ========== ============ ======= ========
+
+Run alone, miss back to back gives 6,306 states and miss then ternary 5,806.
+Repeat runs of ``commands.m`` took up to 49 s. Translation and compilation
+take 5 to 8 s for each model, and the whole target took 57 to 70 s, the copy
+included.
+
+The faults below were planted in scratch copies of the patched cycle model
+and run on one thread, so each counterexample is the shortest.
+
+========================================== ========= ======= ====================================
+fault                                      block     states  result
+========================================== ========= ======= ====================================
+action taken from the header at the write  *s* + 12  10,436  miss action seen out of slot order
+the same, miss back to back alone          *s* + 12  3,706   miss action seen out of slot order
+the same, miss then ternary alone          *s* + 12  3,706   miss action seen out of slot order
+kind and action taken from the header,     *s* + 12  3,706   miss action seen out of slot order
+miss then ternary alone
+write one edge early                       *s* + 11  6,836   miss action seen out of slot order
+write one edge late                        *s* + 13  18,636  no error
+write two edges late                       *s* + 14  10,436  miss action seen out of slot order
+========================================== ========= ======= ====================================
+
+In the first counterexample keys enter at edges 1 to 3, the slot of the
+first MISS_WRITE at edge 4 and a key at every edge after. The engine lets go
+at edge 7 and reads the header of the second MISS_WRITE at edge 8, the miss
+action is written at edge 9 with 0x22, and the key of edge 5 reads 0x22 at
+edge 11 where 0x11 is due. In the block this is the key at *s* + 1, which
+reads at *s* + 14 the action that the second header gave at *s* + 12. With
+the ternary write behind it, the same fault writes 0x33, and with the kind
+also taken from the header no write is made and the key reads zero.
+
+Unlike the other tables, the miss action cannot be written one edge early,
+because the last key ahead of the slot (*n* = *s* - 1) reads it at
+*s* + 12. The correct edges are *s* + 12 and *s* + 13.
+
+The counterexamples call for these testbench cases, which the testbench of
+release 1.0 does not have:
+
+==== ================================== ================================================
+case fault                              testbench case
+==== ================================== ================================================
+C19  miss action taken from the header  two MISS_WRITEs back to back under keys on every
+     at the write                       cycle but the two slots. Misses between the
+                                        slots return the first action
+C20  the same, ternary write behind     MISS_WRITE, then TERN_WRITE with another action.
+                                        Misses behind the first slot return the first
+                                        action, not the ternary one
+C21  miss action written at *s* + 11    MISS_WRITE under keys on every cycle but its
+                                        slot. A miss just ahead of the slot returns the
+                                        old action
+==== ================================== ================================================
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- The cycle model has no reset, so the clearing of the miss action and of a
+  MISS_WRITE in flight by a core reset is not modelled. Neither is the ring
+  reset, which leaves the miss action alone.
+- The registered action is one register in the block, and it would be lost
+  if the next slot were taken before the write. The block's margin of one
+  edge follows from the engine's steps (header at *s* + 12, slot request at
+  *s* + 13) and is not checked, because the model's margin is two edges.
+- The result register's choice between the rule's action and the miss action
+  is not modelled. The miss action is checked for every lookup instead.
+- Header fields that MISS_WRITE ignores, and actions other than the three in
+  the scenarios, are not modelled.
