@@ -227,12 +227,26 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# registers reached from a port through at most two cells
+# registers reached from a port through at most two cells, and through the buffers that repair adds on a
+# routed design
 proc port_registers {bterm} {
   set registers {}
   set nets [list [$bterm getNet]]
   for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
     set next {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] != ([$bterm getIoType] == "INPUT") && [regexp {^(hold|rebuffer|load_slew|split)} [$inst getName]]} {
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] == "SIGNAL" && [$other getNet] != "NULL"
+                && [$other isOutputSignal] == ([$bterm getIoType] == "INPUT") && [lsearch -exact $nets [$other getNet]] < 0} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
     foreach net $nets {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -359,9 +373,20 @@ proc mux_group {mux} {
   if {[regexp {^u_core_mux(\d)\.} $name -> group]} {
     return $group
   }
-  set shift [driver_of [[$mux findITerm B1] getNet]]
-  if {$shift != "" && [regexp {u_shift_buffer(\d)} [[$shift getInst] getName] -> group]} {
-    return $group
+  # on a routed design the tree's buffers stand between the shift clock's buffer and the ring mux
+  set net [[$mux findITerm B1] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set shift [driver_of $net]
+    if {$shift == ""} {
+      return -1
+    }
+    if {[regexp {u_shift_buffer(\d)} [[$shift getInst] getName] -> group]} {
+      return $group
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[[$shift getInst] getMaster] getName]]} {
+      return -1
+    }
+    set net [[[$shift getInst] findITerm A] getNet]
   }
   return -1
 }
