@@ -36,18 +36,23 @@ $(ECO_WORK)/scan.sha256: $(ECO_WORK)/place.sha256 FORCE
 $(ECO_WORK)/route.sha256: $(ECO_WORK)/scan.sha256 FORCE
 	@$(call STAMP,$(ECO_SCRIPTS_route) $<,)
 
-# logic difference, proved on the edited netlist; points that the proof finds are added once
+# Logic difference, proved on the edited netlist. Points that the proof finds and the patterns missed are
+# added, and the step repeats, at most four times.
 $(ECO_WORK)/edits.tcl: $(ECO_WORK)/diff.sha256
 	@rm -rf $(ECO_WORK)/proof_*
-	$(ECO_DIFF) --tcl $@.new --report $(ECO_WORK)/diff.txt --netlist-out $(ECO_WORK)/diff_1.v
-	if ! $(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff_1.v,$(ECO_WORK)/proof_1); then
-		test -s $(ECO_WORK)/proof_1/points.txt
-		$(ECO_DIFF) $$(sed 's/^/--point /' $(ECO_WORK)/proof_1/points.txt) --tcl $@.new --report $(ECO_WORK)/diff.txt \
-			--netlist-out $(ECO_WORK)/diff_2.v
-		$(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff_2.v,$(ECO_WORK)/proof_2)
-	fi
-	cat $(ECO_WORK)/diff.txt | grep -v '^\(changed\|added\|forced\|routed only\) '
-	mv $@.new $@
+	points=""
+	for round in 1 2 3 4; do
+		$(ECO_DIFF) $$points --tcl $@.new --report $(ECO_WORK)/diff.txt --netlist-out $(ECO_WORK)/diff_$$round.v
+		if $(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff_$$round.v,$(ECO_WORK)/proof_$$round); then
+			grep -v '^\(changed\|added\|forced\|routed only\) ' $(ECO_WORK)/diff.txt
+			mv $@.new $@
+			exit 0
+		fi
+		test -s $(ECO_WORK)/proof_$$round/points.txt
+		points="$$points $$(sed 's/^/--point /' $(ECO_WORK)/proof_$$round/points.txt | tr '\n' ' ')"
+	done
+	echo "eco: the edited netlist is still not proved equal after four rounds"
+	exit 1
 
 ECO_ROUTER = ECO_WORK=$(abspath $(ECO_WORK)) ECO_BASE=$(abspath $(ECO_BASE)) \
 	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_RUN) run
@@ -121,3 +126,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/eco_5_repair.odb flow/layer_rc.tcl flow/
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
+
+# picture of the ECO's layout with the cells that the start lacks marked
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_cells.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_WORK)/marked_cells.txt
+	QT_QPA_PLATFORM=offscreen ECO_WORK=$(abspath $(ECO_WORK)) $(FLOW_ORFS) FLOW_VARIANT=$(ECO_RUN) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=eco_picture
+
+# the sign-off configuration's frozen table, from the cells that the netlist stage removed
+eco-frozen: $(ECO_WORK)/eco_1_netlist.odb
+	python3 scripts/eco_frozen.py $(ECO_WORK)/removed_cells.txt \
+		build/flow/results/asap7/steatite_pcl/$(ECO_BASE_RUN)/6_final.def signoff/$(TOP)_eco_frozen.toml

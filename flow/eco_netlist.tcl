@@ -86,6 +86,13 @@ proc eco_special_pin {instance pin net} {
   }
 }
 
+# cells of the start, for the layout picture
+set out [open $::env(ECO_WORK)/start_cells.txt w]
+foreach inst [$block getInsts] {
+  puts $out [$inst getName]
+}
+close $out
+
 source $::env(ECO_EDITS)
 puts "eco: [llength $added_cells] cells added, [llength $reconnected] pins reconnected"
 

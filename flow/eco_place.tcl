@@ -70,6 +70,15 @@ if {[llength $pending]} {
   error "eco: [llength $pending] new cells have no placed neighbour"
 }
 
+# A new clock gate drives its sixteen registers without a tree below it, so it takes a size that keeps
+# their clock slew under the limit.
+foreach inst $added {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+  }
+}
+
 # Fill cells within 10 um of a new cell's place make room for it, and fill goes back after routing. The
 # rest of the fill stays, so the start's cells keep their places.
 set window [expr {10 * $dbu}]

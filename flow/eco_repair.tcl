@@ -21,38 +21,28 @@ report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_D
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_repair_before.rpt
 report_checks -path_delay max -digits 1 >> $::env(REPORTS_DIR)/eco_repair_before.rpt
 
-# the ECO's cells: new ones, moved flops and every cell on a net whose pins changed
-set changed {}
+# Repair may only buffer the nets whose pins changed and size the ECO's new cells. Every cell of the
+# start is held, so that no start cell moves or changes and the paths that the patch does not touch keep
+# r22's repair.
+set added_cells {}
 set file [open $::env(ECO_WORK)/added_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {
-  dict set changed $name 1
-}
-close $file
-set file [open $::env(ECO_WORK)/moved_flops.txt]
-foreach line [split [string trim [read $file]] "\n"] {
-  dict set changed [lindex $line 0] 1
+  dict set added_cells $name 1
 }
 close $file
 set touched {}
 foreach list {netlist_nets.txt scan_nets.txt} {
   set file [open $::env(ECO_WORK)/$list]
   foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    if {$net != "NULL"} {
+    if {[$block findNet $name] != "NULL"} {
       dict set touched $name 1
-      foreach iterm [$net getITerms] {
-        dict set changed [[$iterm getInst] getName] 1
-      }
     }
   }
   close $file
 }
-
-# Repair reaches only the ECO's cells and nets. The start's other cells and nets are held, so that the
-# paths that the patch does not touch keep r22's repair.
 set held 0
 foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [[$inst getMaster] getType] == "CORE"} {
+  if {![dict exists $added_cells [$inst getName]] && [[$inst getMaster] getType] == "CORE"} {
     $inst setDoNotTouch 1
     incr held
   }
@@ -72,8 +62,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin 0
+# Sign-off found 1 ps of hold missing at SS between the two new gated registers after a 3 ps margin, so the
+# ECO's nets aim for 10 ps, which costs buffers on them alone.
+repair_timing -hold -hold_margin 10 -setup_margin 0
 repair_timing -setup -setup_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -hold_margin 0 -repair_tns 100
 
 # legalize the repair's cells with every other cell locked
@@ -109,10 +102,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Every net of the ECO is routed again from its global route, so that no pin that an earlier stage joined
+# is left off a wire.
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net != "NULL"} {
+    lappend rerouted $net
+  }
+}
+foreach name [dict keys $added_cells] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend rerouted $net
+    }
+  }
+}
 foreach net [lsort -unique $rerouted] {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
 }
 global_route -end_incremental
 foreach inst [$block getInsts] {

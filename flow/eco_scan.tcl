@@ -16,14 +16,33 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# A flop is gated when a clock gate stands between it and its mux, through the tree's buffers.
 proc gated {inst} {
   set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
       return 1
     }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
   }
-  return 0
+  error "eco: the clock of [$inst getName] has no end"
 }
 
 # chains of the start, with each flop's group and domain
@@ -286,7 +305,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set group [expr {$chain / 4}]
   set position 0
   foreach inst $order($chain) {
-    puts $record "$chain\t$group\t$position\t[$inst getName]\t$flop_domain($inst)\t[expr {$position % 2}]"
+    puts $record "$chain\t$group\t$position\t[string map {\\ {}} [$inst getName]]\t$flop_domain($inst)\t[expr {$position % 2}]"
     incr position
   }
   puts $record "$chain\t$group\t$position\ttest_scan_out\[$chain\]\tport\t[expr {$position % 2}]"
@@ -303,7 +322,7 @@ close $out
 set out [open $::env(ECO_WORK)/moved_flops.txt w]
 foreach item $moved {
   lassign $item inst from to
-  puts $out "[$inst getName]\t$from\t$to"
+  puts $out "[string map {\\ {}} [$inst getName]]\t$from\t$to"
 }
 close $out
 

@@ -1,15 +1,14 @@
-include = ["signoff/steatite_pcl.limits.toml", "signoff/ir_$ircase.limits.toml"]
+include = ["signoff/steatite_pcl.limits.toml", "signoff/ir_$ircase.limits.toml", "signoff/steatite_pcl_eco_frozen.toml"]
 name = "steatite_pcl_eco-$ircase"
 design = "build/eco/design.json"
 # the functional modes' timing sessions took about an hour each on the closure layout, at the default time-out
 patience = 3
 
-# ECO 1 on the routed database of release 1.0 (run r22); the shift case is run with -D ircase=shift
+# ECO 1 on the routed database of release 1.0 (run r22, the frozen start); the shift case is run with -D ircase=shift
 # -D workload=test=shift, because the workload can't follow ircase by itself
 [vars]
 ircase = "func"
 workload = "test=workload"
-start = "r22"
 run = "r22_eco1"
 
 [files]
@@ -17,10 +16,6 @@ synth = "build/eco/synth/steatite_pcl.v"
 def = "build/flow/results/asap7/steatite_pcl/$run/6_final.def"
 gds = "build/flow/results/asap7/steatite_pcl/$run/6_final.gds"
 
-# the layout of release 1.0 is the start; only the ECO's cells and the fill around them change
-[frozen]
-start = "build/flow/results/asap7/steatite_pcl/$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # modes, the functional one first
 [[mode]]
