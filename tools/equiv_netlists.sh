@@ -64,10 +64,10 @@ undecided = (report.get("diagnosis") or {}).get("undecided")
 points = []
 for item in failing:
     name = item["golden"]
-    if name.endswith(":data"):
-        points.append(name[:-len(":data")].split("$")[0] + "/D")
-    elif name.endswith(":enable"):
-        points.append(name[:-len(":enable")].split("$")[0] + "/ENA")
+    pins = {"data": "D", "enable": "ENA", "clock": "CLK"}
+    if re.search(r":\w+$", name):
+        register, pin = name.rsplit(":", 1)
+        points.append(register.split("$")[0] + "/" + pins.get(pin, pin))
     elif re.fullmatch(r"[\w\[\]]+", name):
         points.append(name)
     else:
