@@ -2,6 +2,8 @@
 # usage: equiv_netlists.sh GOLDEN CANDIDATE WORK_DIR, with TOP, LIBS, CLOCKS, CONSTANTS (name=value), BUDGET_S and
 # THREADS from the environment. Registers are paired by name. Exit 0 when equal; 1 when points differ, which go to
 # WORK_DIR/points.txt as INSTANCE/PIN (D for a register's data) or a port name; 2 when the proof gives no answer.
+# SWEEP=1 asks for one sweep that lists the points left, which passes when none is left and none undecided,
+# but proves nothing.
 set -euo pipefail
 
 golden=$(realpath -e "$1")
@@ -42,6 +44,9 @@ threads: $THREADS
 report_json: report.json
 log_file: eqcheck.log
 JOB
+if [ "${SWEEP:-0}" = 1 ]; then
+    echo "search: points" >> "$work/job.yaml"
+fi
 
 cd "$work"
 status=0
@@ -75,5 +80,7 @@ for item in failing:
         points.append(f"{instance}/{pin}")
 open(sys.argv[2], "w").write("".join(point + "\n" for point in points))
 print(f"netlist equivalence: {len(points)} points differ, {undecided} undecided")
-sys.exit(1 if points and not undecided else 2)
+if points:
+    sys.exit(1)
+sys.exit(0 if undecided == 0 and "points-left" in report.get("why", "") + str(report.get("reasons")) else 2)
 PYTHON
