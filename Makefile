@@ -130,16 +130,22 @@ signoff-commands:
 	done
 	[ $$missing -eq 0 ]
 
+# The ECO is built on the released layout, FLOW_RUN, and both designs are signed off in both IR cases.
 signoff: signoff-commands
 	@$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco eco-views ECO_BASE_RUN=$(FLOW_RUN)
 	failed=0
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) $(SIGNOFF_RUN_ARGS) || failed=1
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(ECO_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco1 $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(ECO_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco1 -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
 	for check in $(SIGNOFF_OWN_CHECKS); do
 		$(MAKE) --no-print-directory $$check SCAN_STAGE=final || failed=1
 	done
+	$(MAKE) --no-print-directory eco-own-checks ECO_BASE_RUN=$(FLOW_RUN) || failed=1
 	[ $$failed -eq 0 ]
 
 # own checks

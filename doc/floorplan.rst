@@ -372,3 +372,107 @@ settings to the floorplan:
 ``make flow-check`` runs it on the placed design, and
 ``make flow-check-bad`` shows it failing on a bad floorplan
 (``tests/cases/floorplan_bad.def`` with ``tests/cases/floorplan_bad.mk``).
+
+ECO 1: layout
+-------------
+
+The miss action of release 1.1 (see the specification, section ECO 1: miss
+action) is built as an ECO on the routed database of r22, which stays
+buildable as it is. ``make eco`` takes r22's final database and the
+synthesis of the patched RTL (``make eco-synth``, with the frozen script)
+through the stages below, each of which saves a database in
+``build/eco/layout``. The flow's own final steps then write run r22_eco1
+(fill, reports, DEF, netlist, GDS). A stage is rerun only when the content of
+its scripts or of the stage before changes.
+
+======= ======================== ============================================================
+stage   script                   what changes
+======= ======================== ============================================================
+diff    scripts/eco_diff.py      nothing: finds the logic that differs and writes the edits
+netlist flow/eco_netlist.tcl     new cells and nets, reconnected compare points, dead cells removed
+place   flow/eco_place.tcl       new cells placed, fill around them taken out
+scan    flow/eco_scan.tcl        clock, scan enable and scan-in pins of new and moved flops
+route   flow/eco_route.tcl       the changed nets routed again
+repair  flow/eco_repair.tcl      buffers and sizes on the ECO's own cells and nets
+======= ======================== ============================================================
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+The routed netlist of r22 and the patched synthesis are compared at every
+compare point: register data pins, clock gate enables, macro inputs and
+outputs. Both netlists are simulated from the same values at every register
+output, input port and macro output (registers pair by their source name,
+which both syntheses keep), over 12,288 random patterns in three batches
+with a one probability of 0.5, 0.12 and 0.88, and with test_mode and
+test_scan_en held low. A point whose values differ, or that only the patched
+netlist has, is rebuilt from the patched netlist's fan-in cone. The cone
+stops at registers, ports and macros, and at any routed net that carries the
+same values over all patterns and is neither almost always 0 nor almost
+always 1. Of several such nets the one nearest the old cell in the point's
+old cone is taken, so that the buffers that r22's repair put in front of the
+old cell stay in the path.
+
+The edited netlist is then proved equal to the patched synthesis, register
+by register, with the scan inputs held low. The patterns cannot show a
+difference that needs many inputs at once, such as a push of a first word
+that holds a MISS_WRITE header. Every point that the proof reports is added
+and its cone is copied down to registers, ports and macros with no reuse, and
+the proof is run again, at most four times. The database with the edits is
+proved equal to the patched synthesis once more before placement. Cells that
+drive nothing after the reconnection are removed, back to the registers.
+
+Placement
+~~~~~~~~~
+
+Each new cell is placed at the mean of the cells on its nets, its loads
+counted twice, so that registers stand next to their loads. Fill cells within
+10 um of a new cell's place are taken out, every cell of r22 is locked, and
+the detailed placer legalizes the new cells alone. No cell of r22 moves. The
+two new clock gates drive sixteen registers each without a tree below them,
+so they are sized up to ICGx3.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Every new register joins scan group 0, whose band holds the result
+registers. The ungated new flops and the two new gates take the leaf net of
+the nearest ungated flop of group 0, and every new scan enable pin the
+nearest flop's scan enable net, so each new register hangs on group 0's
+subtree. A flop counts as ungated when no clock gate stands between it and
+its mux, traced through the tree's buffers.
+
+The 35 new flops bring the scan flops to 11,675, so the 16 chains hold 729 or
+730 flops. The groups to the west take the longer chains:
+
+===== ======= ============ ============== ===========================
+group start   new          moved          ECO 1
+===== ======= ============ ============== ===========================
+0     2,912   35           27 out         2,920 (4 of 730)
+1     2,912                27 in, 19 out  2,920 (4 of 730)
+2     2,908                19 in, 8 out   2,919 (3 of 730, 1 of 729)
+3     2,908                8 in           2,916 (4 of 729)
+===== ======= ============ ============== ===========================
+
+As in the group formation, the ungated core flops nearest each band edge move
+to the next group east, by their clock and scan enable nets alone: they take
+the nets of the nearest ungated flop of the receiving group. No flop at a
+chain's end, beside a ring flop or a lockup latch, or in a synchronizer
+moves, nor any fixed flop. A moved flop leaves its chain by joining its two
+neighbours. Each new or moved flop is spliced into the shortest chain of its
+group, between the two neighbouring core flops where it adds the least wire,
+never behind a synchronizer's first stage. The chain list is written to the
+run's ``scan_chains.tsv`` for the scan simulation.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Every net whose pins changed loses its wires and is routed again, globally
+and then in detail, with r22's other wires in place. The ECO's own repair
+then works on extracted wires at both corners with the constraints as
+sign-off reads them. Every cell of r22 and every net that the ECO did not
+touch is held, so repair can only buffer the ECO's nets and size its new
+cells, and the paths that the patch does not touch keep r22's repair. Repair
+aims 5 ps past zero for setup and 3 ps for hold, as the flow's repair after
+routing does. Its cells are legalized with every other cell locked, every net
+of the ECO is routed again, and fill goes back.

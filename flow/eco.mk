@@ -36,22 +36,24 @@ $(ECO_WORK)/scan.sha256: $(ECO_WORK)/place.sha256 FORCE
 $(ECO_WORK)/route.sha256: $(ECO_WORK)/scan.sha256 FORCE
 	@$(call STAMP,$(ECO_SCRIPTS_route) $<,)
 
-# Logic difference, proved on the edited netlist. Points that the proof finds and the patterns missed are
-# added, and the step repeats, at most four times.
+# Logic difference. A sweep of the equivalence tool over the edited netlist lists the points that still
+# differ, which the patterns missed. They are added and the step repeats, at most four times, until a sweep
+# finds none. The edited netlist is then proved equal to the patched synthesis.
 $(ECO_WORK)/edits.tcl: $(ECO_WORK)/diff.sha256
-	@rm -rf $(ECO_WORK)/proof_*
+	@rm -rf $(ECO_WORK)/proof_* $(ECO_WORK)/sweep_*
 	points=""
 	for round in 1 2 3 4; do
-		$(ECO_DIFF) $$points --tcl $@.new --report $(ECO_WORK)/diff.txt --netlist-out $(ECO_WORK)/diff_$$round.v
-		if $(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff_$$round.v,$(ECO_WORK)/proof_$$round); then
+		$(ECO_DIFF) $$points --tcl $@.new --report $(ECO_WORK)/diff.txt --netlist-out $(ECO_WORK)/diff.v
+		if SWEEP=1 $(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff.v,$(ECO_WORK)/sweep_$$round); then
+			$(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/diff.v,$(ECO_WORK)/proof)
 			grep -v '^\(changed\|added\|forced\|routed only\) ' $(ECO_WORK)/diff.txt
 			mv $@.new $@
 			exit 0
 		fi
-		test -s $(ECO_WORK)/proof_$$round/points.txt
-		points="$$points $$(sed 's/^/--point /' $(ECO_WORK)/proof_$$round/points.txt | tr '\n' ' ')"
+		test -s $(ECO_WORK)/sweep_$$round/points.txt
+		points="$$points $$(sed 's/^/--point /' $(ECO_WORK)/sweep_$$round/points.txt | tr '\n' ' ')"
 	done
-	echo "eco: the edited netlist is still not proved equal after four rounds"
+	echo "eco: the edited netlist still differs after four rounds"
 	exit 1
 
 ECO_ROUTER = ECO_WORK=$(abspath $(ECO_WORK)) ECO_BASE=$(abspath $(ECO_BASE)) \
@@ -66,7 +68,7 @@ $(ECO_WORK)/eco_1_netlist.odb: $(ECO_WORK)/netlist.sha256 $(ECO_WORK)/edits.tcl
 	grep '^eco:' $(ECO_WORK)/eco_1_netlist.log
 	python3 scripts/eco_diff.py --copy-only --routed $(ECO_WORK)/eco_1_netlist.v --top $(TOP) \
 		$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --netlist-out $(ECO_WORK)/eco_1_proof.v
-	$(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/eco_1_proof.v,$(ECO_WORK)/proof_netlist)
+	$(call NETLIST_EQUIVALENCE,$(ECO_SYNTH_NETLIST),$(ECO_WORK)/eco_1_proof.v,$(ECO_WORK)/proof_database)
 
 .PHONY: eco-diff eco-netlist
 
@@ -137,3 +139,46 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 eco-frozen: $(ECO_WORK)/eco_1_netlist.odb
 	python3 scripts/eco_frozen.py $(ECO_WORK)/removed_cells.txt \
 		build/flow/results/asap7/steatite_pcl/$(ECO_BASE_RUN)/6_final.def signoff/$(TOP)_eco_frozen.toml
+
+# the project's own checks on the ECO: reset and scan simulation, clock subtrees, floorplan and scan
+# targets on the routed design, SLVT share and bump feeds
+ECO_CHECKS_DIR := $(BUILD)/checks_eco
+ECO_VIEWS_DIR  := $(BUILD)/views_eco1
+ECO_OWN_CHECKS := eco-reset-x-check eco-scan-check eco-clock-skew eco-check eco-views-check-bad eco-model
+
+.PHONY: eco-reset-x-check eco-scan-check eco-clock-skew eco-check eco-views eco-views-check-bad eco-own-checks
+
+eco-reset-x-check: $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory reset-x-check RTL='$(ECO_RTL)' RESET_X_NETLIST=$(ECO_SYNTH_NETLIST) \
+		RESET_X_BAD_SOURCE=$(ECO_SRC)/rtl/steatite_ring_node.sv CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-scan-check: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory scan-check SCAN_STAGE=final SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+		SCAN_RECORD=$(ECO_RESULTS)/scan_chains.tsv CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-clock-skew: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_CHECKS_DIR)
+	CLOCK_SKEW_DEF=$(ECO_RESULTS)/6_final.def $(CLOCK_SKEW) | tee $(ECO_CHECKS_DIR)/clock_skew.txt
+
+eco-check: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_CHECKS_DIR)
+	tclsh scripts/slvt_share.tcl $(ECO_RESULTS)/6_final.def | tail -n 1
+	python3 scripts/power_sources.py --check $(ECO_SIGNOFF_CONFIG) | tail -n 1
+	if CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tsv \
+		$(FLOW_CHECK_COMMAND) > $(ECO_CHECKS_DIR)/floorplan.txt 2>&1; then status=0; else status=1; fi
+	grep -v '^\[INFO' $(ECO_CHECKS_DIR)/floorplan.txt
+	exit $$status
+
+# views of release 1.1, from the ECO's routed database
+eco-views: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory views FLOW_RUN=$(ECO_RUN) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-views-check-bad: eco-views
+	@$(MAKE) --no-print-directory views-check-bad FLOW_RUN=$(ECO_RUN) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-own-checks:
+	@failed=0
+	for check in $(ECO_OWN_CHECKS); do
+		$(MAKE) --no-print-directory $$check || failed=1
+	done
+	[ $$failed -eq 0 ]

@@ -37,12 +37,15 @@ proc find_iterm {instance pin} {
 
 # edits written by scripts/eco_diff.py
 set added_cells {}
+# Names keep their brackets escaped, as the start's names are, so that DEF, netlist and parasitics name a
+# new register alike.
 proc eco_cell {name master_name} {
   global block db added_cells
   set master [$db findMaster $master_name]
   if {$master == "NULL"} {
     error "eco: no master $master_name"
   }
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
   odb::dbInst_create $block $master $name
   lappend added_cells $name
 }

@@ -64,9 +64,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN) -repair_tns 100
-# Sign-off found 1 ps of hold missing at SS between the two new gated registers after a 3 ps margin, so the
-# ECO's nets aim for 10 ps, which costs buffers on them alone.
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin 0
 repair_timing -setup -setup_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -hold_margin 0 -repair_tns 100
 
 # legalize the repair's cells with every other cell locked
@@ -80,6 +78,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 dict for {name value} $status {
   [$block findInst $name] setPlacementStatus $value
+}
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
 }
 
 # the nets of every new or resized cell are routed again
@@ -128,12 +133,6 @@ foreach net [lsort -unique $rerouted] {
   $iterm connect $net
 }
 global_route -end_incremental
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 puts "eco: repair added $added cells and resized $resized, [llength [lsort -unique $rerouted]] nets routed again"
 
 filler_placement $::env(FILL_CELLS)
