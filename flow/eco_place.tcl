@@ -130,6 +130,61 @@ if {$moved} {
 }
 check_placement
 
+# Each new gate's registers stand beside their own loads, spread along the result pins, so groups of four
+# registers, sorted by y, get a clock buffer of their own at their centre, as a tree below the gate.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffers {}
+foreach gate $added {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend sinks [list $y $x $iterm]
+    }
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  for {set first 0} {$first < [llength $sinks]} {incr first 4} {
+    set group [lrange $sinks $first [expr {$first + 3}]]
+    set name "[$gate getName]_buffer[expr {$first / 4}]"
+    set buffer [odb::dbInst_create $block $buffer_master [string map {. _} $name]]
+    set net [odb::dbNet_create $block "[$buffer getName]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      lassign $sink sy sx iterm
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + $sx}]
+      set y [expr {$y + $sy}]
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+    $buffer setPlacementStatus PLACED
+    dict set placed [$buffer getName] [list [expr {$x / $count}] [expr {$y / $count}]]
+    lappend buffers $buffer
+  }
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $buffers $inst] < 0 && [$inst isPlaced] && ![$inst isFixed]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+check_placement
+set added [concat $added $buffers]
+puts "eco: [llength $buffers] clock buffers below the new gates"
+
 set distance 0.0
 set farthest 0.0
 foreach inst $added {
@@ -141,5 +196,20 @@ foreach inst $added {
 }
 puts [format "eco: %d cells placed, mean move from their targets %.2f um, largest %.2f um" \
   [llength $added] [expr {$distance / [llength $added]}] $farthest]
+
+set out [open $::env(ECO_WORK)/place_nets.txt w]
+foreach buffer $buffers {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      puts $out [[$iterm getNet] getName]
+    }
+  }
+}
+close $out
+set out [open $::env(ECO_WORK)/added_cells.txt w]
+foreach inst $added {
+  puts $out [$inst getName]
+}
+close $out
 
 write_db $::env(ECO_WORK)/eco_2_place.odb

@@ -31,7 +31,7 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 set touched {}
-foreach list {netlist_nets.txt scan_nets.txt} {
+foreach list {netlist_nets.txt place_nets.txt scan_nets.txt} {
   set file [open $::env(ECO_WORK)/$list]
   foreach name [split [string trim [read $file]] "\n"] {
     if {[$block findNet $name] != "NULL"} {

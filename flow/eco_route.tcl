@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # every net whose pins changed in the netlist and scan stages loses its wires
 set touched {}
-foreach list {netlist_nets.txt scan_nets.txt} {
+foreach list {netlist_nets.txt place_nets.txt scan_nets.txt} {
   set file [open $::env(ECO_WORK)/$list]
   foreach name [split [string trim [read $file]] "\n"] {
     set net [$block findNet $name]

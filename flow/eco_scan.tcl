@@ -72,9 +72,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # new registers: scan flops and clock gates
 set new_flops {}
 set new_gates {}
+set new_cells {}
 set file [open $::env(ECO_WORK)/added_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {
   set inst [$block findInst $name]
+  lappend new_cells $inst
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     lappend new_flops $inst
@@ -117,7 +119,7 @@ foreach inst [concat $new_flops $new_gates] {
   set source [$clock getNet]
   set gate_driven 0
   foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [lsearch -exact $new_gates [$iterm getInst]] >= 0} {
+    if {[$iterm isOutputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
       set gate_driven 1
     }
   }
