@@ -105,6 +105,20 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
 
+# views of release 1.1, held equal to the ones built from the ECO's routed database; its LEF abstract is
+# the one of release 1.0, unchanged
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views_eco1/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/views_eco1/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/views_eco1/*.sdc"
+
 # supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump; the block is
 # written by scripts/power_sources.py from the die size, and make check compares the two
 [power]
@@ -123,3 +137,28 @@ VSS = [
     ["M9", 126.5, 76.5], ["M9", 126.5, 176.5], ["M9", 126.5, 276.5],
     ["M9", 176.5, 26.5], ["M9", 176.5, 126.5], ["M9", 176.5, 226.5],
 ]
+
+# ECO goals on the frozen figures, derived in the ECO's run record (runs/eco1.rst): no start cell moves or
+# changes size; the removed cells are the old logic that the patch leaves dead; the added cells are the
+# patched cones, the new gates' clock buffers, and hold buffers on the rebuilt macro inputs, about five each
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 328
+
+[[goal]]
+figure = "cells_added"
+max = 655
+
+# every rerouted net joins an added, removed or moved cell, and a cell has two to three signal nets
+[[goal]]
+figure = "nets_rerouted_per_changed_cell"
+value = "nets_rerouted / (cells_added + cells_removed + 54)"
+max = 2.0
