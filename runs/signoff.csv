@@ -37,3 +37,23 @@ steatite_pcl-shift,setup_slack_ns,0.004905
 steatite_pcl-shift,synth_cells,32206
 steatite_pcl-shift,timed_endpoints,123354
 steatite_pcl-shift,wire_length_um,437214
+steatite_pcl_eco-func,bench_bist_cycles,2848
+steatite_pcl_eco-func,bench_latency_cycles,13
+steatite_pcl_eco-func,bench_lookup_rate_gps,1.20005
+steatite_pcl_eco-func,bench_window_end_ns,12302
+steatite_pcl_eco-func,bench_window_start_ns,7302.2
+steatite_pcl_eco-func,cell_area_um2,7692.69
+steatite_pcl_eco-func,core_area_um2,48632.4
+steatite_pcl_eco-func,die_area_um2,51091.7
+steatite_pcl_eco-func,excepted_endpoints,924
+steatite_pcl_eco-func,exceptions,22
+steatite_pcl_eco-func,hold_slack_ns,0.002587
+steatite_pcl_eco-func,latency_spread_cycles,0
+steatite_pcl_eco-func,max_delays_ns,9.8333
+steatite_pcl_eco-func,nets_rerouted_per_changed_cell,1.39941
+steatite_pcl_eco-func,period_ns,0.8333
+steatite_pcl_eco-func,power_mw,80.9268
+steatite_pcl_eco-func,setup_slack_ns,0.003257
+steatite_pcl_eco-func,synth_cells,32598
+steatite_pcl_eco-func,timed_endpoints,123716
+steatite_pcl_eco-func,wire_length_um,449400
