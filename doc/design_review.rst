@@ -217,3 +217,133 @@ been made on the current design, and with what result.
        refuses pushes until BIST ends.
      - bench run ``test=bist_busy``; message model
      - passed: ``test=bist_busy``; message model passes
+
+ECO 1
+-----
+
+The plan of ECO 1 (the miss action, made on the routed layout of release
+1.0) was reviewed against the requirements, the specification and the
+interface before its RTL was written (ECO1 to ECO5), and the ECO's detailed
+plan once more by a reviewer who had no part in it (E1 to E6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - ECO1
+     - Groups 0 and 1 hold four chains of 728 flops and groups 2 and 3 four
+       of 727. The new flops beside the merge all land in group 0, which
+       unbalances the chains, and padding flops would be logic added to
+       reach a size.
+     - high
+     - The ungated core flops nearest each band edge move to the next group
+       east by their clock, scan enable and scan-in nets alone, with no cell
+       moved (27, 19 and 8 flops for 35 new ones). The chain list is written
+       anew.
+     - floorplan and scan check on the routed design; scan simulation of
+       the routed netlist through every chain; shift timing at SS and FF
+     - passed: 38 of 38 floorplan and scan items on r22_eco1 (16 chains of 729 and 730); routed scan simulation; shift timing (signoff_eco1)
+   * - ECO2
+     - Every write strobe is decoded from the engine's live header, which
+       holds the next command from *s* + 12. MISS_WRITE 0x0011 followed by
+       MISS_WRITE 0x0022 would make keys sampled between the two slots miss
+       with 0x0022, and a following TERN_WRITE would lose the miss write.
+     - high
+     - The slot's kind and action are registered when the slot is taken,
+       and the miss action is written from that copy at *s* + 12.
+     - bench runs with two MISS_WRITEs back to back and a MISS_WRITE
+       followed by a TERN_WRITE; cycle model with the miss action as a table
+     - passed: ``test=miss``; cycle model passes and fails on a write from the live header
+   * - ECO3
+     - Copying only the changed registers' fan-in cones leaves old logic
+       that ends at macro pins: the FIFO's write enable and address, and the
+       rule SRAMs' enables (opcode 7 decoded to the rule kind, so a MISS_WRITE
+       would write zero into bucket 0, slot 0).
+     - high
+     - The routed netlist and the patched synthesis are compared at every
+       compare point, macro inputs included, and every differing point is
+       rebuilt; the edited database is proved equal before placement.
+     - sign-off equiv and rtl on the ECO; bench run pushing MISS_WRITE into
+       every FIFO word position with no rule slot changed
+     - passed: equiv and rtl on r22_eco1 (signoff_eco1); ``test=miss``
+   * - ECO4
+     - The flow's repair after routing works on every endpoint and legalizes
+       with no cell locked, so on r22 it would change paths that the patch
+       does not touch and move start cells.
+     - medium
+     - The ECO has a repair of its own: every start cell and every untouched
+       net held, start cells locked around legalization, hold repaired by
+       buffers on the ECO's nets.
+     - sign-off frozen placement and the ECO's goals on the frozen figures
+     - passed: frozen 6 of 6, no start cell moved or resized (signoff_eco1)
+   * - ECO5
+     - The merge and result registers run on gated clocks enabled by the key
+       pipeline's valid bits. A slot carries no key, so a miss register on
+       either gate would never be written.
+     - high
+     - The miss action and its registered copy sit behind clock gates of
+       their own on group 0's clock, the miss action's gate enabled by its
+       write strobe or the core reset, with group 0's scan enable as test
+       enable.
+     - bench MISS_WRITE runs in gate simulation; reset X check; clock
+       subtree check
+     - passed: gate simulation 24 of 24, reset X check, subtree spread 4.7 ps (signoff_eco1)
+   * - E1
+     - The ECO first had no test or model change, so MISS_WRITE was never
+       run and mutants of the new logic would survive.
+     - high
+     - The bench and the reference model follow the change as patches in
+       eco/, and the cycle model carries the miss action.
+     - bench runs of the ECO, its coverage and mutants; ``make eco-model``
+     - passed: bench 17 of 17, mutants 28 of 30 and 20 of 20 (signoff_eco1); ``make eco-model``
+   * - E2
+     - Rebuilding the rule SRAMs' control pins from the patched cone reused
+       nets ahead of r22's hold buffers and rebuffers, and the repair then
+       fixed hold on scan hops alone.
+     - high
+     - Of the nets that carry a patched net's values, the one nearest the old
+       cell is reused; the ECO's repair covers setup and hold on every path
+       through its cells and nets.
+     - sign-off setup and hold at SS and FF in every mode
+     - passed: setup +3.3 ps, hold +2.6 ps (signoff_eco1)
+   * - E3
+     - The patterns miss the FIFO's length check, whose difference needs a
+       push of a first word with opcode 7 and length 1 (about 1 pattern in
+       65,000), so the first edit still refused MISS_WRITE.
+     - medium
+     - The proof of the edited netlist names every differing point, which
+       is added with its whole cone, and the step repeats until the proof
+       passes.
+     - the proof in the ECO's diff stage; sign-off equiv
+     - passed: the sweep lists all 34 points; equiv (signoff_eco1)
+   * - E4
+     - Eight registers of r22 (``stage_valid[0]`` to ``[7]``) carry another
+       cell tag in the patched synthesis, so a step that pairs exact names
+       would see them removed and added.
+     - low
+     - Registers pair by their source name, and the diff stops when a
+       register of r22 has no partner in the patched synthesis.
+     - the ECO's diff stage; sign-off equiv
+     - passed: diff stage; equiv (signoff_eco1)
+   * - E5
+     - MISS_WRITE before a BIST run: the BIST run ends with the tables'
+       initialization, and the specification did not say whether the miss
+       action survives it.
+     - low
+     - The specification and interface state that a BIST run leaves the
+       miss action.
+     - bench run ``test=miss_reset`` (MISS_WRITE, a whole BIST run, then misses)
+     - passed: ``test=miss_reset``
+   * - E6
+     - The documents pointed to no ECO section, and the floorplan still gave
+       the release 1.0 chain counts.
+     - low
+     - The floorplan description has a section on ECO 1 with the new counts.
+     - document review
+     - passed: floorplan section ECO 1: layout

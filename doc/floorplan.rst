@@ -429,8 +429,10 @@ Each new cell is placed at the mean of the cells on its nets, its loads
 counted twice, so that registers stand next to their loads. Fill cells within
 10 um of a new cell's place are taken out, every cell of r22 is locked, and
 the detailed placer legalizes the new cells alone. No cell of r22 moves. The
-two new clock gates drive sixteen registers each without a tree below them,
-so they are sized up to ICGx3.
+two new clock gates are sized up to ICGx3. Their registers stand beside
+their loads along the result pins, about 80 um apart, so each gate drives a
+buffer (BUFx4f) for every four of its registers, sorted by y and placed at
+their centre, which is legalized in the same way.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~

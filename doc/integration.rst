@@ -9,6 +9,22 @@ formats are given in Steatite-PCL interface and Steatite-PCL specification,
 and the layout in Steatite-PCL floorplan. Figures below come from the
 release sign-off, signoff_rel10, of layout r22.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on layout r22 (run r22_eco1): a programmable action for
+misses. For the parent two things change. A new command, MISS_WRITE (opcode
+7, one word, the action in header bits 19:4), is pushed over the ring like
+every other command, and on a miss ``res_action`` carries the miss action
+instead of zero. It is zero after a core reset, so a parent that never sends
+MISS_WRITE sees release 1.0's behaviour. Ports, pins, outline, bump sites and
+power grid are unchanged, and the LEF abstract of release 1.1 is byte for
+byte the one of release 1.0. The Liberty models and the stand-alone
+constraints are rebuilt from the ECO's routed database and committed in
+views/eco1/ (``make eco-views`` builds every view into build/views_eco1/).
+Their reference arrivals moved by less than 2 ps. Figures in the rest of
+these notes are release 1.0's unless a figure names release 1.1.
+
 Views
 -----
 

@@ -26,5 +26,5 @@ gui::show {
   foreach name $marked {
     gui::highlight_inst $name 0
   }
-  save_image -width 420 $::env(REPORTS_DIR)/eco_route.png
+  save_image -resolution 0.45 $::env(REPORTS_DIR)/eco_route.png
 } false

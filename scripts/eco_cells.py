@@ -15,13 +15,13 @@ def components(path):
             break
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line) if inside else None
         if match:
-            cells[match.group(1).replace("\\", "")] = match.group(2)
+            cells[match.group(1).replace("\\", "")] = (match.group(1), match.group(2))
     return cells
 
 
 start = components(sys.argv[1])
 final = components(sys.argv[2])
 with open(sys.argv[3], "w") as handle:
-    for name, master in final.items():
+    for name, (written, master) in final.items():
         if name not in start and not re.match(r"(DECAP|FILLER|TAPCELL)", master):
-            handle.write(name + "\n")
+            handle.write(written + "\n")
