@@ -377,6 +377,7 @@ Resets and initialization
 
 Both resets are synchronous and active low. Each passes a two-flop
 synchronizer in its own domain, and its clock must run while it is asserted.
+A reset that is low at one edge of its clock is taken.
 
 Core reset
 ~~~~~~~~~~

@@ -35,3 +35,8 @@ r22_fp,detailed placement (macro sizes from masters; DEF equal to r22),,,,,,
 scan_clk2,scan simulation (routed r22 with shift_clk2 buffer inverted; fails as it must),,,,,,
 views_readback,timing views against flat timing (r22 SS/FF),,,,,,
 signoff_rel10,sign-off release 1.0 (both IR cases),4.9,0.0,7.8,,0,7657
+r22_eco1 (first),ECO final (GDS; gated flops lost their gate in the rebalance),4.1,0.0,4.0,0,0,
+r22_eco1 (loads only),ECO repair (placement at loads alone),-13.2,,0.3,0,0,
+r22_eco1 (held repair),ECO final (GDS; escaped names missing),0.3,0.0,3.6,0,0,
+r22_eco1,ECO final (GDS),0.0,0.0,3.7,0,0,
+signoff_eco1,sign-off of r22_eco1 (both IR cases),3.3,0.0,2.6,,0,7693
