@@ -85,17 +85,17 @@ signoff_eco1):
 ================================ ==================== ====================
 figure                           r22 (signoff_rel10)  r22_eco1
 ================================ ==================== ====================
-setup, func and bist, SS         +4.9 ps              SETUP_FUNC
-setup, shift and capture, SS     +378.0 ps            SETUP_SHIFT
-hold, every mode                 +7.8 ps (FF)         HOLD
-IR drop, functional, VDD         2.38%                IR_FUNC
-IR drop, shift, VDD              1.70%                IR_SHIFT
-power, workload                  80.9 mW              POWER
-cells added                                           CELLS_ADDED
+setup, func and bist, SS         +4.9 ps              +3.3 ps
+setup, shift and capture, SS     +378.0 ps            +381.3 ps
+hold, every mode                 +7.8 ps (FF)         +2.6 ps (FF)
+IR drop, functional, VDD         2.38%                2.38%
+IR drop, shift, VDD              1.70%                not run
+power, workload                  80.9 mW              80.9 mW
+cells added                                           637
 cells removed                                         328
 cells resized, start cells                            0
 cells moved, start cells                              0
-nets rerouted                                         NETS_REROUTED
+nets rerouted                                         1,426
 DRC markers judged               0                    0
 scan chains                      16 of 727 and 728    16 of 729 and 730
 clock subtree spread             5.1 ps               4.7 ps
