@@ -89,7 +89,7 @@ setup, func and bist, SS         +4.9 ps              +3.3 ps
 setup, shift and capture, SS     +378.0 ps            +381.3 ps
 hold, every mode                 +7.8 ps (FF)         +2.6 ps (FF)
 IR drop, functional, VDD         2.38%                2.38%
-IR drop, shift, VDD              1.70%                not run
+IR drop, shift, VDD              1.70%                1.70%
 power, workload                  80.9 mW              80.9 mW
 cells added                                           637
 cells removed                                         328

@@ -57,3 +57,23 @@ steatite_pcl_eco-func,setup_slack_ns,0.003257
 steatite_pcl_eco-func,synth_cells,32598
 steatite_pcl_eco-func,timed_endpoints,123716
 steatite_pcl_eco-func,wire_length_um,449400
+steatite_pcl_eco-shift,bench_bist_cycles,2848
+steatite_pcl_eco-shift,bench_latency_cycles,13
+steatite_pcl_eco-shift,bench_lookup_rate_gps,1.20005
+steatite_pcl_eco-shift,bench_window_end_ns,12302
+steatite_pcl_eco-shift,bench_window_start_ns,7302.2
+steatite_pcl_eco-shift,cell_area_um2,7692.69
+steatite_pcl_eco-shift,core_area_um2,48632.4
+steatite_pcl_eco-shift,die_area_um2,51091.7
+steatite_pcl_eco-shift,excepted_endpoints,924
+steatite_pcl_eco-shift,exceptions,22
+steatite_pcl_eco-shift,hold_slack_ns,0.002587
+steatite_pcl_eco-shift,latency_spread_cycles,0
+steatite_pcl_eco-shift,max_delays_ns,9.8333
+steatite_pcl_eco-shift,nets_rerouted_per_changed_cell,1.39941
+steatite_pcl_eco-shift,period_ns,0.8333
+steatite_pcl_eco-shift,power_mw,31.7208
+steatite_pcl_eco-shift,setup_slack_ns,0.003257
+steatite_pcl_eco-shift,synth_cells,32598
+steatite_pcl_eco-shift,timed_endpoints,123716
+steatite_pcl_eco-shift,wire_length_um,449400

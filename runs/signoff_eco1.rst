@@ -7,14 +7,18 @@ at commit 48203e2, with release 1.1's views built by ``make eco-views``. It
 recorded its figures in runs/signoff.csv and took 41 minutes with twelve
 jobs. The same configuration with ``-D ircase=shift -D workload=test=shift``
 was started next and was cut off unfinished when the machine stopped, so it
-gave no verdict and recorded nothing; the shift case of r22_eco1 is signed
-off only by the release run (runs/signoff_rel11.rst).
+gave no verdict and recorded nothing. It ran again with ``--record`` on a new
+machine, after r22, r22_eco1 and release 1.1's views were rebuilt there from
+a clean build folder at commit c74d1fd (same sources as 48203e2 for the
+layout; the flow's last figures again +1.7 and +3.1 ps for r22, +0.0 and
++3.7 ps for r22_eco1), and took 23 minutes with twelve jobs.
 
 Verdicts::
 
   SIGNOFF PASS steatite_pcl_eco-func: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS steatite_pcl_eco-shift: 30 passed; not applicable: antenna, levels, faults, record
 
-Report lines::
+Report lines of the functional case::
 
   PASS  frozen       6 of 6 items passed, 379 s
   PASS  goals        10 of 10 items passed, 0 s
@@ -40,10 +44,10 @@ setup, shift and capture, SS           +378.0 ps            +381.3 ps
 hold, every mode                       +7.8 ps (FF)         +2.6 ps (FF)
 IR drop, functional, VDD               2.38% (15.0 mV)      2.38% (15.0 mV)
 IR drop, functional, VSS               1.99% (12.5 mV)      1.99% (12.6 mV)
-IR drop, shift, VDD                    1.70% (10.7 mV)      not run
-IR drop, shift, VSS                    1.46% (9.2 mV)       not run
+IR drop, shift, VDD                    1.70% (10.7 mV)      1.70% (10.7 mV)
+IR drop, shift, VSS                    1.46% (9.2 mV)       1.46% (9.2 mV)
 power, workload                        80.9 mW              80.9 mW
-power, shift                           31.7 mW              not run
+power, shift                           31.7 mW              31.7 mW
 standard cell area                     7,657 um2            7,693 um2
 synthesized cells                      32,206               32,598
 mutants, all modules                   29 of 30             28 of 30
@@ -60,6 +64,11 @@ so it now takes its clock from group 3's subtree, and the ECO's repair, which
 aims for 3 ps of hold as the flow's repair after routing does, padded the
 path only to that margin. r22's other paths keep their own margins.
 
-Not run: the release 1.0 configuration on r22 after the FIFO write clock
-switch went back into the mutant draw; the release run from a clean
+In the shift case the same checks passed with the same survivors (19 and
+27), setup +3.3 ps and hold +2.6 ps as in the functional case, since both
+cases sign off the same four modes; only the IR drop and the power workload
+differ.
+
+Not run here: the release 1.0 configuration on r22 after the FIFO write
+clock switch went back into the mutant draw; the release run from a clean
 checkout.
