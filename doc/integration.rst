@@ -22,8 +22,13 @@ power grid are unchanged, and the LEF abstract of release 1.1 is byte for
 byte the one of release 1.0. The Liberty models and the stand-alone
 constraints are rebuilt from the ECO's routed database and committed in
 views/eco1/ (``make eco-views`` builds every view into build/views_eco1/).
-Their reference arrivals moved by less than 2 ps. Figures in the rest of
-these notes are release 1.0's unless a figure names release 1.1.
+Their reference arrivals moved by less than 2 ps. Inside the block the worst
+hold slack fell from +7.8 ps to +2.6 ps at FF, on the update engine's
+``slot_data[65]`` to ``slot_data[129]``, whose capturing flop the chain
+rebalance moved to group 3's clock subtree. A parent that times the block
+flat should check that path first, since a few picoseconds of difference
+between flat and stand-alone timing would use up its margin. Figures in the
+rest of these notes are release 1.0's unless a figure names release 1.1.
 
 Views
 -----

@@ -40,3 +40,4 @@ r22_eco1 (loads only),ECO repair (placement at loads alone),-13.2,,0.3,0,0,
 r22_eco1 (held repair),ECO final (GDS; escaped names missing),0.3,0.0,3.6,0,0,
 r22_eco1,ECO final (GDS),0.0,0.0,3.7,0,0,
 signoff_eco1,sign-off of r22_eco1 (both IR cases; shift rerun after a rebuild),3.3,0.0,2.6,,0,7693
+signoff_rel11,release sign-off of r22 and r22_eco1 (both IR cases; clean checkout of d959a16),3.3,0.0,2.6,,0,7693
