@@ -20,10 +20,11 @@ include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/eco2.mk
 -include model/murphi/model.mk
 include eco/model.mk
 
-.PHONY: all synth equiv early check bench eco-bench ci signoff signoff-commands slvt power-sources ir-maps selftest versions clean FORCE
+.PHONY: all synth equiv early check bench eco-bench ci signoff signoff-rel11 signoff-commands slvt power-sources ir-maps selftest versions clean FORCE
 
 all: synth
 
@@ -130,8 +131,24 @@ signoff-commands:
 	done
 	[ $$missing -eq 0 ]
 
-# The ECO is built on the released layout, FLOW_RUN, and both designs are signed off in both IR cases.
+# Release 1.2 is ECO 2 on ECO 1 on the layout FLOW_RUN: all three layouts are built, and release 1.2's
+# design is signed off in both IR cases, with the project's own checks on it.
+ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
+
 signoff: signoff-commands
+	@$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco eco2 eco2-views ECO_BASE_RUN=$(FLOW_RUN)
+	failed=0
+	signoff run $(ECO2_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco2 $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(ECO2_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco2 -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
+	$(MAKE) --no-print-directory eco2-own-checks ECO_BASE_RUN=$(FLOW_RUN) || failed=1
+	[ $$failed -eq 0 ]
+
+# Releases 1.0 and 1.1 as make signoff took them before release 1.2: release 1.0's design and ECO 1 on it,
+# each in both IR cases, with the own checks on both.
+signoff-rel11: signoff-commands
 	@$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory views
@@ -158,10 +175,12 @@ FLOW_CHECK ?= flow-check
 IR_CASE ?= func
 IR_LIMIT_PCT = $(if $(filter shift,$(IR_CASE)),3.0,2.4)
 
+IR_NAME ?= $(TOP)
+
 ir-maps:
 	@mkdir -p $(BUILD)/ir
-	python3 scripts/ir_map.py $(BUILD)/signoff/$(TOP)-$(IR_CASE)/ir/VDD.voltage.csv $(BUILD)/ir/$(IR_CASE)_VDD.png --limit-pct $(IR_LIMIT_PCT)
-	python3 scripts/ir_map.py $(BUILD)/signoff/$(TOP)-$(IR_CASE)/ir/VSS.voltage.csv $(BUILD)/ir/$(IR_CASE)_VSS.png --limit-pct $(IR_LIMIT_PCT) --ground
+	python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_NAME)-$(IR_CASE)/ir/VDD.voltage.csv $(BUILD)/ir/$(IR_NAME)_$(IR_CASE)_VDD.png --limit-pct $(IR_LIMIT_PCT)
+	python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_NAME)-$(IR_CASE)/ir/VSS.voltage.csv $(BUILD)/ir/$(IR_NAME)_$(IR_CASE)_VSS.png --limit-pct $(IR_LIMIT_PCT) --ground
 
 # the sign-off configuration's bump feeds against the die size
 power-sources:
