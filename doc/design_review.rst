@@ -347,3 +347,71 @@ plan once more by a reviewer who had no part in it (E1 to E6).
      - The floorplan description has a section on ECO 1 with the new counts.
      - document review
      - passed: floorplan section ECO 1: layout
+
+ECO 2
+-----
+
+The plan of ECO 2 (the supply grid at the command FIFO macro, a metal-only
+change on the routed layout of release 1.1) was reviewed against the
+requirements, the floorplan description, the power grid script, the sign-off
+records of releases 1.0 and 1.1, the macro's abstract and the technology LEF
+(M1 to M5). The detailed plan, with the drop split and the strap geometry,
+was given once more to a reviewer who had no part in it (G rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - M1
+     - The plan took the macro's own connection as the cause and set a 2.0%
+       aim before any diagnosis. Functional minus shift drop on VDD is 4.3 mV,
+       which with 1.5 mW of FIFO power bounds the connection's share at about
+       6.5 of the 15.0 mV.
+     - high
+     - The drop is split first, with the macro's real power (5.53 mW
+       functional, 4.39 mW shift, from the run's instance power) and current
+       times resistance per segment. The split puts more than half of the
+       drop in the connection, so the fix is there, and the aim follows from
+       the split.
+     - the split in the run record of r22_eco2; the goals per IR case
+     - open
+   * - M2
+     - A frozen table that names layers fails on every new via, and a plain
+       detailed route moves neighbours, so nets_rerouted would count far more
+       than the blocked nets.
+     - high
+     - Every routing and cut layer is named, with VDD and VSS as the only
+       exceptions. The straps are placed where the router's check finds no
+       signal wire in the way, so no net is blocked and none is routed.
+     - sign-off frozen; goal nets_rerouted at most 2
+     - open
+   * - M3
+     - The record's tolerance on slack is 2% of the period, 16.7 ps, more
+       than release 1.1's +3.3 ps setup and +2.6 ps hold.
+     - high
+     - Goals with release 1.1's sign-off figures as minimums.
+     - goals worst_setup_slack_ns and worst_hold_slack_ns in both IR cases
+     - open
+   * - M4
+     - One goal on ir_drop_pct binds both IR cases, and that figure is the
+       worse rail, so a VSS rise can go unseen.
+     - medium
+     - Goals in an include chosen by the IR case. The run record gives every
+       rail of every case from the sign-off drop lines.
+     - goals per IR case; the record's before-and-after table
+     - open
+   * - M5
+     - The DRC deck samples windows weighted by signal wiring, so the
+       windows over the macro are unlikely to be checked.
+     - medium
+     - The DRC check runs alone with further seeds until every window that
+       holds a new shape has been checked. A window never reached is listed
+       as unchecked.
+     - seeded DRC runs listed in the run record
+     - open

@@ -478,3 +478,79 @@ cells, and the paths that the patch does not touch keep r22's repair. Repair
 aims 5 ps past zero for setup and 3 ps for hold, as the flow's repair after
 routing does. Its cells are legalized with every other cell locked, every net
 of the ECO is routed again, and fill goes back.
+
+ECO 2: supply grid at the command FIFO macro
+--------------------------------------------
+
+Release 1.2 changes only the supply grid over the command FIFO macro, on
+the routed database of release 1.1 (run r22_eco1), which stays buildable as
+it is. ``make eco2`` runs ``flow/eco2_grid.tcl`` on r22_eco1's final
+database and the flow's final steps write run r22_eco2. Metal and vias are
+added to VDD and VSS and nothing else changes: every cell, fill included,
+keeps its place and size, and every signal wire stays where it is.
+
+The macro draws about 8.8 mA in the functional case (5.53 mW, its Liberty
+power with the specification's 1.5 mW added) and 7.0 mA in shift (4.39 mW),
+the largest current of any point of the die for its size. In release 1.1
+all of it rises through one M5 strap of each net, the core strap that
+happens to cross the macro's 8.36 um width. Each of the macro's 44 M4
+stripes of a net meets that strap in one V4 via of two cuts. The strap then
+carries the current to the six M6 rows that cross the macro, and each row
+carries it 2.4 um (VDD) or 3.2 um (VSS) to the nearest M7 strap of its net.
+The split of the drop, in the run record of r22_eco2, puts about 8.2 to 8.5
+mV of the functional VDD drop of 15.0 mV in this connection, of which the
+stripe run and its V4 via take 3.3 to 3.7 mV and the M6 runs 3.2 to 3.3 mV,
+and 6.4 to 6.8 mV in the grid from the M7 strap to the bumps. The grid's
+share comes mostly from the M8 and M9 mesh, which is already at its widest
+strap and tightest pitch, so only the connection can be improved in metal.
+
+New M5 straps therefore cross the macro, one VDD and VSS pair every 1.08
+um, a fifth of the core strap pitch, in the phase of the core strap:
+
+=================== ===================================================
+item                value
+=================== ===================================================
+width               0.12 um, as the core straps
+pitch               1.08 um, VSS 0.192 um east of VDD
+VDD straps (x)      130.98, 133.14, 134.22, 135.30, 136.38 um
+VSS straps (x)      131.172, 133.332, 134.412, 135.492, 136.572 um
+extent (y)          from the M6 row of the net below the macro (246.879
+                    um VDD, 247.263 um VSS) to the top of the core strap
+                    (281.904 um VDD, 281.52 um VSS)
+M4 to M5            one VIA45 (two cuts) on every stripe of the net
+M5 to M6            one bar via (two cuts) on every M6 row of the net
+=================== ===================================================
+
+At this pitch no point of a stripe is more than 0.54 um from a via, and each
+stripe meets six vias instead of one. The new VDD strap at 134.22 um lands
+its M5 to M6 vias 0.24 um from the M7 VDD strap at 134.46 um, and the VSS
+straps at 131.172 and 136.572 um stand 2.1 and 3.3 um from the M7 VSS
+straps at 129.06 and 139.86 um, so most of the current reaches M7 over a
+short M6 run. The existing M6 rows, with their stacks to M7 and M8, carry it
+on.
+
+The straps start 2.0 um inside the macro's west edge. That strip holds the
+M5 wires that reach the macro's pins (x 128.65 to 130.52 um). A pair at
+129.90 um, one pitch further west, would short one of them and break the
+spacing to another, and the router's check of the area finds exactly those
+two nets, so the pair is left out. With it gone the check is clean and no
+signal net has to be rerouted. ``flow/eco2_grid.tcl`` runs that check after
+the change and stops on any violation.
+
+The layout tool's static analysis of the supply grid, with release 1.1's
+instance power, layer resistances and bump feeds, reproduced release 1.1's
+drops at the macro (15.0 and 12.6 mV functional, 10.7 and 9.2 mV shift). On
+the changed grid it gives the macro 8.9 mV (VDD) and 8.1 mV (VSS)
+functional, and 5.9 and 5.6 mV in shift. The block's worst point then moves
+to cell rows near (122.8, 153.4) um, at 12.1 mV (1.92%) and 11.6 mV
+functional, which this change does not touch. These are estimates, and the
+sign-off figures are in the run record. A pitch of 2.16 um gave the macro
+9.4 mV and the same block figure. The finer pitch is kept, since it blocks
+no more wires.
+
+Two other changes were weighed and left out. M6 rows at half the pitch over
+the macro lowered the macro's estimate by another 1.0 mV but not the
+block's worst point, and M6 over the macro carries 42 wire segments of the
+FIFO's pin nets, many of which they would block. A denser M7 grid around
+the macro reaches only M7's share of the grid drop, under 0.8 mV by the
+same analysis with M7's resistance halved.
