@@ -6,11 +6,11 @@ ECO2_RESULTS  := $(FLOW_WORK)/results/asap7/steatite_pcl/$(ECO2_RUN)
 ECO2_REPORTS  := $(FLOW_WORK)/reports/asap7/steatite_pcl/$(ECO2_RUN)
 
 $(ECO2_WORK)/grid.sha256: $(ECO_RESULTS)/6_final.gds FORCE
-	@$(call STAMP,flow/eco2_grid.tcl $(ECO_RESULTS)/6_final.def,$(ECO_RUN))
+	@$(call STAMP,flow/eco2_grid.tcl flow/eco2_straps.tcl $(ECO_RESULTS)/6_final.def,$(ECO_RUN))
 
 $(ECO2_WORK)/eco2_grid.odb: $(ECO2_WORK)/grid.sha256
 	@mkdir -p $(ECO2_RESULTS)
-	ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_START_SDC=$(ECO_RESULTS)/6_final.sdc ECO2_WORK=$(abspath $(ECO2_WORK)) \
+	ECO2_STRAPS=$(CURDIR)/flow/eco2_straps.tcl ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_START_SDC=$(ECO_RESULTS)/6_final.sdc ECO2_WORK=$(abspath $(ECO2_WORK)) \
 		$(FLOW_ORFS) FLOW_VARIANT=$(ECO2_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco2_grid.tcl RUN_LOG_NAME_STEM=eco2_grid \
 		> $(ECO2_WORK)/eco2_grid.log 2>&1 || { tail -n 20 $(ECO2_WORK)/eco2_grid.log; exit 1; }
 	grep '^eco:' $(ECO2_WORK)/eco2_grid.log
