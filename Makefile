@@ -24,7 +24,7 @@ include flow/eco2.mk
 -include model/murphi/model.mk
 include eco/model.mk
 
-.PHONY: all synth equiv early check bench eco-bench ci signoff signoff-rel11 signoff-commands slvt power-sources ir-maps selftest versions clean FORCE
+.PHONY: all synth equiv early check bench eco-bench ci signoff signoff-rel11 signoff-commands slvt power-sources ir-maps ir-estimate ir-split selftest versions clean FORCE
 
 all: synth
 
@@ -181,6 +181,31 @@ ir-maps:
 	@mkdir -p $(BUILD)/ir
 	python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_NAME)-$(IR_CASE)/ir/VDD.voltage.csv $(BUILD)/ir/$(IR_NAME)_$(IR_CASE)_VDD.png --limit-pct $(IR_LIMIT_PCT)
 	python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_NAME)-$(IR_CASE)/ir/VSS.voltage.csv $(BUILD)/ir/$(IR_NAME)_$(IR_CASE)_VSS.png --limit-pct $(IR_LIMIT_PCT) --ground
+
+# The layout tool's static drop analysis on a sign-off run's database and instance power, with the
+# specification's macro power on top, for a grid change (IR_EDIT, a script of straps) before the layout
+# is rebuilt. It gives estimates only: the figures that count are sign-off's.
+IR_RUN_DIR ?= $(BUILD)/signoff/$(IR_NAME)-$(IR_CASE)
+IR_MACRO_MW = $(if $(filter shift,$(IR_CASE)),fakeram7_256x256 0.5 fakeram_256x64 0.5 fakeregfile_128x64 0.5,\
+	fakeram7_256x256 6.0 fakeram_256x64 2.5 fakeregfile_128x64 1.5)
+IR_ESTIMATE_DIR ?= $(BUILD)/ir/estimate_$(IR_CASE)
+
+ir-estimate:
+	@mkdir -p $(IR_ESTIMATE_DIR)
+	for net in VDD VSS; do
+		ESTIMATE_DB=$(IR_RUN_DIR)/layout/final.odb ESTIMATE_POWER=$(IR_RUN_DIR)/power/instances.tsv \
+		ESTIMATE_MACRO_MW='$(IR_MACRO_MW)' ESTIMATE_NET=$$net ESTIMATE_OUT=$(IR_ESTIMATE_DIR) \
+		$(if $(IR_EDIT),ESTIMATE_EDIT=$(IR_EDIT)) $(FLOW_VIEWER) -no_splash -no_init -exit scripts/ir_estimate.tcl \
+			> $(IR_ESTIMATE_DIR)/$$net.log 2>&1 || { tail -n 5 $(IR_ESTIMATE_DIR)/$$net.log; exit 1; }
+		grep -H 'u_cmd_fifo.u_ram.u_macro' $(IR_ESTIMATE_DIR)/$$net.voltage.csv
+		grep 'Worstcase IR drop' $(IR_ESTIMATE_DIR)/$$net.log
+	done
+
+# drop split at the command FIFO macro, from a sign-off run's IR tables and its routed DEF
+IR_DEF ?= $(FLOW_WORK)/results/asap7/steatite_pcl/r22_eco1/6_final.def
+
+ir-split:
+	@python3 scripts/ir_split.py $(IR_RUN_DIR)/ir $(IR_DEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 # the sign-off configuration's bump feeds against the die size
 power-sources:

@@ -497,12 +497,15 @@ happens to cross the macro's 8.36 um width. Each of the macro's 44 M4
 stripes of a net meets that strap in one V4 via of two cuts. The strap then
 carries the current to the six M6 rows that cross the macro, and each row
 carries it 2.4 um (VDD) or 3.2 um (VSS) to the nearest M7 strap of its net.
-The split of the drop, in the run record of r22_eco2, puts about 8.2 to 8.5
-mV of the functional VDD drop of 15.0 mV in this connection, of which the
-stripe run and its V4 via take 3.3 to 3.7 mV and the M6 runs 3.2 to 3.3 mV,
-and 6.4 to 6.8 mV in the grid from the M7 strap to the bumps. The grid's
-share comes mostly from the M8 and M9 mesh, which is already at its widest
-strap and tightest pitch, so only the connection can be improved in metal.
+The split of the drop (the run record of r22_eco2, from release 1.1's
+sign-off) puts 8.2 mV of the functional VDD drop of 15.0 mV in this
+connection (7.9 to 8.5 mV over the six rows), of which the stripe runs with
+their V4 vias take 3.3 to 3.7 mV and the M6 runs 3.1 to 3.3 mV, and 6.8 mV
+in the grid from the M7 strap to the bumps. On VSS the connection holds 8.7
+of 12.6 mV, with longer M6 runs to the M7 VSS strap at 129.06 um. The
+grid's share comes mostly from the M8 and M9 mesh, which is already at its
+widest strap and tightest pitch, so only the connection can be improved in
+metal.
 
 New M5 straps therefore cross the macro, one VDD and VSS pair every 1.08
 um, a fifth of the core strap pitch, in the phase of the core strap:
