@@ -184,7 +184,8 @@ ir-maps:
 
 # The layout tool's static drop analysis on a sign-off run's database and instance power, with the
 # specification's macro power on top, for a grid change (IR_EDIT, a script of straps) before the layout
-# is rebuilt. It gives estimates only: the figures that count are sign-off's.
+# is rebuilt, or with layer resistances scaled (IR_SCALE, such as 'M8 0.5'). It gives estimates only;
+# the figures that count are sign-off's.
 IR_RUN_DIR ?= $(BUILD)/signoff/$(IR_NAME)-$(IR_CASE)
 IR_MACRO_MW = $(if $(filter shift,$(IR_CASE)),fakeram7_256x256 0.5 fakeram_256x64 0.5 fakeregfile_128x64 0.5,\
 	fakeram7_256x256 6.0 fakeram_256x64 2.5 fakeregfile_128x64 1.5)
@@ -195,9 +196,9 @@ ir-estimate:
 	for net in VDD VSS; do
 		ESTIMATE_DB=$(IR_RUN_DIR)/layout/final.odb ESTIMATE_POWER=$(IR_RUN_DIR)/power/instances.tsv \
 		ESTIMATE_MACRO_MW='$(IR_MACRO_MW)' ESTIMATE_NET=$$net ESTIMATE_OUT=$(IR_ESTIMATE_DIR) \
-		$(if $(IR_EDIT),ESTIMATE_EDIT=$(IR_EDIT)) $(FLOW_VIEWER) -no_splash -no_init -exit scripts/ir_estimate.tcl \
+		$(if $(IR_EDIT),ESTIMATE_EDIT=$(IR_EDIT)) $(if $(IR_SCALE),ESTIMATE_SCALE='$(IR_SCALE)') $(FLOW_VIEWER) -no_splash -no_init -exit scripts/ir_estimate.tcl \
 			> $(IR_ESTIMATE_DIR)/$$net.log 2>&1 || { tail -n 5 $(IR_ESTIMATE_DIR)/$$net.log; exit 1; }
-		grep -H 'u_cmd_fifo.u_ram.u_macro' $(IR_ESTIMATE_DIR)/$$net.voltage.csv
+		grep -H '^u_cmd_fifo.u_ram.u_macro,' $(IR_ESTIMATE_DIR)/$$net.voltage.csv
 		grep 'Worstcase IR drop' $(IR_ESTIMATE_DIR)/$$net.log
 	done
 

@@ -415,3 +415,66 @@ was given once more to a reviewer who had no part in it (G rows).
        as unchecked.
      - seeded DRC runs listed in the run record
      - open
+   * - G1
+     - Sign-off's DRC draws windows with a weight that follows signal
+       wiring. The four windows that hold the new shapes (x 129.05 to 138.98
+       um, y 246.49 to 285.93 um) are each drawn by 1 to 3% of seeds, so
+       running further seeds blindly would take about 50 DRC runs.
+     - medium
+     - Each seed's draw is read from the windows it writes before its deck
+       runs, and the DRC check runs whole only for seeds 9, 46 and 237,
+       which together cover the four windows.
+     - the seeded DRC runs listed in the run record of r22_eco2
+     - open
+   * - G2
+     - The release run's record check fails on a configuration that has no
+       recorded row, and make signoff runs only ECO 2's configuration.
+     - medium
+     - One run with ``--record`` in each IR case (signoff_eco2) is committed
+       before the release run.
+     - sign-off record in the release run
+     - open
+   * - G3
+     - The block's worst functional point moves to cell rows the change does
+       not touch (1.92% estimated), so the 2.0% goal cannot show how far the
+       macro's own drop fell, and the shift goal of 1.70% is release 1.1's
+       figure, well above the 1.06% estimated after the change.
+     - low
+     - The shift goal is 1.15%, and the run record quotes the macro's own
+       row of the voltage tables in both cases. Without the new M5 to M6
+       vias the macro stays at 2.37%, which the 2.0% goal catches.
+     - goals per IR case; the record's table of the macro's drop
+     - open
+   * - G4
+     - The description said that no point of a stripe is more than 0.54 um
+       from a via, but the stripes' west 2.3 to 2.5 um lie west of the
+       westmost new via, and the analysis takes each stripe's current in
+       at its centre.
+     - low
+     - The floorplan description states both.
+     - document review
+     - fixed: floorplan section ECO 2
+   * - G5
+     - The estimates given for VSS (7.5 and 5.2 mV) do not match the
+       estimate on the geometry as built (8.1 and 5.6 mV).
+     - low
+     - The figures come from the geometry as built.
+     - ``make ir-estimate`` with the ECO's straps
+     - fixed: floorplan section ECO 2
+   * - G6
+     - The hand-off views are not all unchanged: the straps add coupling to
+       29 signal nets (up to 3.8%, net318) and move the Liberty by up to
+       0.8 ps at SS.
+     - low
+     - The integration notes say that release 1.2 brings its own Liberty
+       and parasitics, and that its LEF abstract is release 1.0's.
+     - sign-off rebuilt (views/eco2/ and the LEF)
+     - fixed: integration notes, section Release 1.2
+   * - G7
+     - Uncommitted testbench and macro model edits in the working tree would
+       enter the ECO's bench through the copy of the sources.
+     - low
+     - The chip enable check is committed on its own as a testbench change,
+       which the benches of every release run. No design file changes.
+     - sign-off bench of both configurations
+     - open

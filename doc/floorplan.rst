@@ -524,13 +524,16 @@ M4 to M5            one VIA45 (two cuts) on every stripe of the net
 M5 to M6            one bar via (two cuts) on every M6 row of the net
 =================== ===================================================
 
-At this pitch no point of a stripe is more than 0.54 um from a via, and each
-stripe meets six vias instead of one. The new VDD strap at 134.22 um lands
-its M5 to M6 vias 0.24 um from the M7 VDD strap at 134.46 um, and the VSS
-straps at 131.172 and 136.572 um stand 2.1 and 3.3 um from the M7 VSS
-straps at 129.06 and 139.86 um, so most of the current reaches M7 over a
-short M6 run. The existing M6 rows, with their stacks to M7 and M8, carry it
-on.
+Each stripe now meets six vias instead of one. East of 130.98 um (VDD) and
+131.172 um (VSS) no point of a stripe is more than 0.57 um from a via,
+while the stripes' west ends, 2.3 to 2.5 um long, still reach the nearest
+via along the stripe. The static analysis takes each stripe's current in at
+the stripe's centre (x 132.82 um), so it shows no drop along that strip.
+The new VDD strap at 134.22 um lands its M5 to M6 vias 0.24 um from the M7
+VDD strap at 134.46 um, and the VSS straps at 131.172 and 136.572 um stand
+2.1 and 3.3 um from the M7 VSS straps at 129.06 and 139.86 um, so most of
+the current reaches M7 over a short M6 run. The existing M6 rows, with
+their stacks to M7 and M8, carry it on.
 
 The straps start 2.0 um inside the macro's west edge. That strip holds the
 M5 wires that reach the macro's pins (x 128.65 to 130.52 um). A pair at

@@ -7,6 +7,14 @@ foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.48
                       M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3} {
   [$tech findLayer $layer] setResistance $ohms
 }
+
+# a layer's share of the drop shows when its resistance is scaled
+if {[info exists ::env(ESTIMATE_SCALE)]} {
+  foreach {layer factor} $::env(ESTIMATE_SCALE) {
+    set layer [$tech findLayer $layer]
+    $layer setResistance [expr {[$layer getResistance] * $factor}]
+  }
+}
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0
 
