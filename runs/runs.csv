@@ -41,3 +41,6 @@ r22_eco1 (held repair),ECO final (GDS; escaped names missing),0.3,0.0,3.6,0,0,
 r22_eco1,ECO final (GDS),0.0,0.0,3.7,0,0,
 signoff_eco1,sign-off of r22_eco1 (both IR cases; shift rerun after a rebuild),3.3,0.0,2.6,,0,7693
 signoff_rel11,release sign-off of r22 and r22_eco1 (both IR cases; clean checkout of d959a16),3.3,0.0,2.6,,0,7693
+r22_eco2 (first geometry),ECO 2 grid stage (stopped: router check names two nets),,,,,2,
+r22_eco2,ECO 2 final (GDS),0.0,0.0,3.7,0,0,
+signoff_eco2,sign-off of r22_eco2 (both IR cases; lock not compared outside the shared tree),3.3,0.0,2.6,,0,7693

@@ -77,3 +77,45 @@ steatite_pcl_eco-shift,setup_slack_ns,0.003257
 steatite_pcl_eco-shift,synth_cells,32598
 steatite_pcl_eco-shift,timed_endpoints,123716
 steatite_pcl_eco-shift,wire_length_um,449400
+steatite_pcl_eco2-func,bench_bist_cycles,2848
+steatite_pcl_eco2-func,bench_latency_cycles,13
+steatite_pcl_eco2-func,bench_lookup_rate_gps,1.20005
+steatite_pcl_eco2-func,bench_window_end_ns,12302
+steatite_pcl_eco2-func,bench_window_start_ns,7302.2
+steatite_pcl_eco2-func,cell_area_um2,7692.69
+steatite_pcl_eco2-func,core_area_um2,48632.4
+steatite_pcl_eco2-func,die_area_um2,51091.7
+steatite_pcl_eco2-func,excepted_endpoints,924
+steatite_pcl_eco2-func,exceptions,22
+steatite_pcl_eco2-func,hold_slack_ns,0.002587
+steatite_pcl_eco2-func,latency_spread_cycles,0
+steatite_pcl_eco2-func,max_delays_ns,9.8333
+steatite_pcl_eco2-func,period_ns,0.8333
+steatite_pcl_eco2-func,power_mw,80.9268
+steatite_pcl_eco2-func,setup_slack_ns,0.003257
+steatite_pcl_eco2-func,synth_cells,32598
+steatite_pcl_eco2-func,timed_endpoints,123716
+steatite_pcl_eco2-func,wire_length_um,449400
+steatite_pcl_eco2-func,worst_hold_slack_ns,0.002587
+steatite_pcl_eco2-func,worst_setup_slack_ns,0.003257
+steatite_pcl_eco2-shift,bench_bist_cycles,2848
+steatite_pcl_eco2-shift,bench_latency_cycles,13
+steatite_pcl_eco2-shift,bench_lookup_rate_gps,1.20005
+steatite_pcl_eco2-shift,bench_window_end_ns,12302
+steatite_pcl_eco2-shift,bench_window_start_ns,7302.2
+steatite_pcl_eco2-shift,cell_area_um2,7692.69
+steatite_pcl_eco2-shift,core_area_um2,48632.4
+steatite_pcl_eco2-shift,die_area_um2,51091.7
+steatite_pcl_eco2-shift,excepted_endpoints,924
+steatite_pcl_eco2-shift,exceptions,22
+steatite_pcl_eco2-shift,hold_slack_ns,0.002587
+steatite_pcl_eco2-shift,latency_spread_cycles,0
+steatite_pcl_eco2-shift,max_delays_ns,9.8333
+steatite_pcl_eco2-shift,period_ns,0.8333
+steatite_pcl_eco2-shift,power_mw,31.7208
+steatite_pcl_eco2-shift,setup_slack_ns,0.003257
+steatite_pcl_eco2-shift,synth_cells,32598
+steatite_pcl_eco2-shift,timed_endpoints,123716
+steatite_pcl_eco2-shift,wire_length_um,449400
+steatite_pcl_eco2-shift,worst_hold_slack_ns,0.002587
+steatite_pcl_eco2-shift,worst_setup_slack_ns,0.003257
