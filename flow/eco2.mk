@@ -15,7 +15,7 @@ $(ECO2_WORK)/eco2_grid.odb: $(ECO2_WORK)/grid.sha256
 		> $(ECO2_WORK)/eco2_grid.log 2>&1 || { tail -n 20 $(ECO2_WORK)/eco2_grid.log; exit 1; }
 	grep '^eco:' $(ECO2_WORK)/eco2_grid.log
 
-.PHONY: eco2-grid eco2 eco2-views eco2-views-check-bad
+.PHONY: eco2-grid eco2 eco2-views eco2-views-check-bad eco2-net-paths
 eco2-grid: $(ECO2_WORK)/eco2_grid.odb
 
 # the flow's final steps on the changed database: reports, DEF, netlist and GDS
@@ -71,3 +71,20 @@ eco2-own-checks:
 		$(MAKE) --no-print-directory $$check || failed=1
 	done
 	[ $$failed -eq 0 ]
+
+# worst setup (SS) and hold (FF) path through each signal net whose extracted capacitance the straps
+# changed, in release 1.1 and in release 1.2, from the flow's own timing of the routed databases
+ECO2_NETS := $(ECO2_WORK)/changed_nets.txt
+
+$(ECO2_NETS): $(ECO2_RESULTS)/6_final.gds scripts/spef_changes.py
+	@python3 scripts/spef_changes.py $(ECO_RESULTS)/6_final.spef $(ECO2_RESULTS)/6_final.spef > $@
+
+eco2-net-paths: $(ECO2_NETS)
+	@for run in $(ECO_RUN) $(ECO2_RUN); do
+		ECO2_NETS=$(abspath $(ECO2_NETS)) ECO2_NET_PATHS=$(abspath $(ECO2_WORK))/net_paths_$$run.txt \
+			$(FLOW_ORFS) FLOW_VARIANT=$$run run RUN_SCRIPT=$(CURDIR)/flow/eco2_net_paths.tcl \
+			RUN_LOG_NAME_STEM=eco2_net_paths > $(ECO2_WORK)/net_paths_$$run.log 2>&1 \
+			|| { tail -n 20 $(ECO2_WORK)/net_paths_$$run.log; exit 1; }
+	done
+	python3 scripts/spef_changes.py --table $(ECO_RESULTS)/6_final.spef $(ECO2_RESULTS)/6_final.spef \
+		$(ECO2_WORK)/net_paths_$(ECO_RUN).txt $(ECO2_WORK)/net_paths_$(ECO2_RUN).txt
