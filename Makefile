@@ -24,7 +24,7 @@ include flow/eco2.mk
 -include model/murphi/model.mk
 include eco/model.mk
 
-.PHONY: all synth equiv early check bench eco-bench ci signoff signoff-rel11 signoff-commands slvt power-sources ir-maps ir-estimate ir-split selftest versions clean FORCE
+.PHONY: all synth equiv early check bench eco-bench eco2-design ci signoff signoff-rel11 signoff-commands slvt power-sources ir-maps ir-estimate ir-split selftest versions clean FORCE
 
 all: synth
 
@@ -104,6 +104,10 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 eco-bench: $(ECO_SRC)/design.json
 	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
+
+# release 1.2 has release 1.1's sources, so its configuration needs only its lock and design checks here
+eco2-design: $(ECO_SRC)/design.json
+	@signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/eco2_design
 
 early: $(PLACED_DEF)
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF)
@@ -231,7 +235,7 @@ selftest:
 CI_DIR := $(BUILD)/ci
 CI_BENCH_LANE := bench selftest switch-check
 CI_FLOW_LANE := synth place equiv early check
-CI_ECO_LANE := eco-bench
+CI_ECO_LANE := eco-bench eco2-design
 
 ci:
 	@rm -rf $(CI_DIR)
