@@ -44,7 +44,7 @@ eco2-views-check-bad: eco2-views
 # the project's own checks on release 1.2: the RTL's reset and model checks are ECO 1's, the rest run on
 # the changed layout
 ECO2_CHECKS_DIR := $(BUILD)/checks_eco2
-ECO2_OWN_CHECKS := eco-reset-x-check eco2-scan-check eco2-clock-skew eco2-check eco2-views-check-bad eco-model
+ECO2_OWN_CHECKS := eco-reset-x-check eco2-scan-check eco2-clock-skew eco2-check eco2-views-check-bad switch-check eco-model
 
 .PHONY: eco2-scan-check eco2-clock-skew eco2-check eco2-own-checks
 
