@@ -380,7 +380,7 @@ was given once more to a reviewer who had no part in it (G rows).
        drop in the connection, so the fix is there, and the aim follows from
        the split.
      - the split in the run record of r22_eco2; the goals per IR case
-     - open
+     - passed: split in runs/eco2.rst (8.2 of 15.0 mV in the connection); functional 1.92% (signoff_eco2)
    * - M2
      - A frozen table that names layers fails on every new via, and a plain
        detailed route moves neighbours, so nets_rerouted would count far more
@@ -390,14 +390,14 @@ was given once more to a reviewer who had no part in it (G rows).
        exceptions. The straps are placed where the router's check finds no
        signal wire in the way, so no net is blocked and none is routed.
      - sign-off frozen; goal nets_rerouted at most 2
-     - open
+     - passed: frozen 28 of 28 and nets_rerouted 2 (signoff_eco2)
    * - M3
      - The record's tolerance on slack is 2% of the period, 16.7 ps, more
        than release 1.1's +3.3 ps setup and +2.6 ps hold.
      - high
      - Goals with release 1.1's sign-off figures as minimums.
      - goals worst_setup_slack_ns and worst_hold_slack_ns in both IR cases
-     - open
+     - passed: +3.257 ps and +2.587 ps, unchanged (signoff_eco2)
    * - M4
      - One goal on ir_drop_pct binds both IR cases, and that figure is the
        worse rail, so a VSS rise can go unseen.
@@ -405,7 +405,7 @@ was given once more to a reviewer who had no part in it (G rows).
      - Goals in an include chosen by the IR case. The run record gives every
        rail of every case from the sign-off drop lines.
      - goals per IR case; the record's before-and-after table
-     - open
+     - passed: goals per case; every rail in runs/eco2.rst (signoff_eco2)
    * - M5
      - The DRC deck samples windows weighted by signal wiring, so the
        windows over the macro are unlikely to be checked.
@@ -414,7 +414,7 @@ was given once more to a reviewer who had no part in it (G rows).
        holds a new shape has been checked. A window never reached is listed
        as unchecked.
      - seeded DRC runs listed in the run record
-     - open
+     - passed: seeds 9, 46 and 237 reach all four windows, no violation
    * - G1
      - Sign-off's DRC draws windows with a weight that follows signal
        wiring. The four windows that hold the new shapes (x 129.05 to 138.98
@@ -425,7 +425,7 @@ was given once more to a reviewer who had no part in it (G rows).
        runs, and the DRC check runs whole only for seeds 9, 46 and 237,
        which together cover the four windows.
      - the seeded DRC runs listed in the run record of r22_eco2
-     - open
+     - passed: seeds 9, 46 and 237, listed in runs/eco2.rst
    * - G2
      - The release run's record check fails on a configuration that has no
        recorded row, and make signoff runs only ECO 2's configuration.

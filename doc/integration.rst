@@ -9,6 +9,32 @@ formats are given in Steatite-PCL interface and Steatite-PCL specification,
 and the layout in Steatite-PCL floorplan. Figures below come from the
 release sign-off, signoff_rel10, of layout r22.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 2 on release 1.1's routed layout (run r22_eco2): five VDD
+and VSS pairs of M5 straps over the command FIFO macro, with their vias, and
+nothing else (Steatite-PCL floorplan, section ECO 2). Logic, netlist, clock
+tree, every cell and its place, ports, pins, outline, bump sites and the M8
+and M9 mesh are release 1.1's, and the LEF abstract is byte for byte release
+1.0's. The static drop at the macro falls from 2.38% to 1.41% (8.9 mV) in
+the functional case, and the block's worst point moves to cell rows west of
+the macro, at 1.92% functional and 1.06% shift (signoff_eco2), so a parent
+that shares out the IR budget between the levels gets more of it back from
+this block.
+
+The straps add capacitance to the signal wires beside and over them. The
+extracted parasitics change on 29 nets (30 in the flow's extraction), by up
+to 3.8% (net318), and the Liberty models move by up to 0.8 ps at SS, 0.5 ps
+at TT and 0.35 ps at FF, so release 1.2 has Liberty models of its own in
+views/eco2/, and its parasitics and every other view come from ``make
+eco2-views`` (build/views_eco2/).
+The stand-alone constraints are release 1.1's. Both netlists are release
+1.1's apart from their first line, and the GDS differs only in VDD's and
+VSS's metal. Release 1.1's worst hold path (``slot_data[65]`` to
+``slot_data[129]``, +2.6 ps at FF) does not pass any of the 29 nets, and the
+advice below on timing it flat stands.
+
 Release 1.1
 -----------
 
