@@ -15,7 +15,7 @@ $(ECO2_WORK)/eco2_grid.odb: $(ECO2_WORK)/grid.sha256
 		> $(ECO2_WORK)/eco2_grid.log 2>&1 || { tail -n 20 $(ECO2_WORK)/eco2_grid.log; exit 1; }
 	grep '^eco:' $(ECO2_WORK)/eco2_grid.log
 
-.PHONY: eco2-grid eco2 eco2-views eco2-views-check-bad eco2-net-paths
+.PHONY: eco2-grid eco2 eco2-views eco2-views-check-bad eco2-net-paths eco2-picture
 eco2-grid: $(ECO2_WORK)/eco2_grid.odb
 
 # the flow's final steps on the changed database: reports, DEF, netlist and GDS
@@ -88,3 +88,8 @@ eco2-net-paths: $(ECO2_NETS)
 	done
 	python3 scripts/spef_changes.py --table $(ECO_RESULTS)/6_final.spef $(ECO2_RESULTS)/6_final.spef \
 		$(ECO2_WORK)/net_paths_$(ECO_RUN).txt $(ECO2_WORK)/net_paths_$(ECO2_RUN).txt
+
+# picture of the macro's surroundings with the new straps
+eco2-picture: $(ECO2_RESULTS)/6_final.gds
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) FLOW_VARIANT=$(ECO2_RUN) run \
+		OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/eco2_picture.tcl RUN_LOG_NAME_STEM=eco2_picture

@@ -77,6 +77,14 @@ After the change the block's worst functional point is in cell rows near
 can take the functional figure below about 1.92%, so the goal is the aim
 of 2.0%. The shift goal is 1.15%, below release 1.1's 1.70%.
 
+.. image:: eco2_grid.png
+   :width: 200px
+   :alt: M5 straps over the command FIFO macro in r22_eco2
+
+The picture (``make eco2-picture``) shows the macro's outline with the six
+VDD and VSS pairs of M5 straps over it, the core pair and the five new ones
+(red), the M6 rows (wide, blue) and the signal wires on M5 and M6.
+
 Failed attempt
 ~~~~~~~~~~~~~~
 
