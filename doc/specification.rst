@@ -464,6 +464,81 @@ not being cleared, so pushes are accepted once it is seen. The test ends
 with the same initialization as a core reset, so the tables restart empty and
 ready returns. From the start being accepted to ready the test takes about 2,800 core_clk cycles.
 
+Memories
+--------
+
+The block contains ten macros. Each SRAM has one chip enable, and the FIFO
+has a read enable and a write enable, one for each of its ports.
+
+=================== =================================================== ================== ===================
+macro               instance                                            type               size
+=================== =================================================== ================== ===================
+node SRAM, level k  u_lookup.u_tree_engine.g_level[k].u_memory.u_macro  fakeram_256x64     256 words of 64 bits
+rule SRAM, slot r   u_lookup.u_leaf_match.g_slot[r].u_memory.u_macro    fakeram7_256x256   256 words of 256 bits
+map SRAM            u_location_map.u_macro                              fakeram_256x64     256 words of 64 bits
+command FIFO        u_cmd_fifo.u_ram.u_macro                            fakeregfile_128x64 128 words of 64 bits
+=================== =================================================== ================== ===================
+
+The SRAMs and the FIFO's read port are clocked by core_clk. The FIFO's write
+port is clocked by ring_clk, and by core_clk during BIST.
+
+Enables
+~~~~~~~
+
+To save power, a macro is enabled only at the edges at which it is read or
+written. Every enable is low at every other edge of its clock while test_mode
+is low. In functional operation, with a key sampled at edge *n* and a slot in
+the input register at edge *s* (see `Idle slots and the write rule`_), the
+enables are high at these edges:
+
+=================== ============================================ ====================================================
+macro               read                                         write
+=================== ============================================ ====================================================
+node SRAM, level k  *n* + 1 + 2\ *k*, for every accepted key     *s* + 1 + 2\ *k*, for every NODE_WRITE of level *k*
+rule SRAM, slot r   *n* + 9, for every accepted key              *s* + 9, for every executed RULE_WRITE or
+                                                                 RULE_CLEAR of slot *r*
+map SRAM            the engine's record reads, below             the engine's record writes, below
+command FIFO        one edge for each word that the engine       one edge for each word that the push side takes
+                    reads
+=================== ============================================ ====================================================
+
+The engine reads the map word that holds a record once to check the record
+and once more to change it, and then writes the word. It checks every record
+of a command before it writes any. A TERN_WRITE over a valid entry therefore
+reads the old rule's word, then the new rule's, then reads and writes the old
+rule's and reads and writes the new rule's, also when both are the same rule.
+Every other TERN_WRITE, TERN_CLEAR, RULE_WRITE and RULE_CLEAR reads its rule's
+word twice and writes it once. A command that the check of a record flags
+stops after the first read of that record. A command that is flagged for its
+entry, for its rule word or because the entry does not hold the named rule
+reads no map word.
+
+The slots of ROOT_WRITE, the ternary commands and MISS_WRITE (ECO 1) enable
+no macro, and a flagged command takes no slot. The FIFO's write port is
+enabled for every word that the push side takes, including the words of a
+command that is later rewound or cut by a ring reset, and never for a dropped
+word. Its read port is enabled once for each word that the engine reads,
+which is every word of a committed command, the header included, whether the
+engine executes or flags the command.
+
+Outside functional operation the enables are high at these edges:
+
+- During a core reset, every node, rule and map SRAM is written at index 0 at
+  every edge from edge *a* + 3, where edge *a* is the first core_clk edge that
+  samples core_rst_n low, through edge 1 of the release (edge 0 is the first
+  that samples it high). The initialization sweep then writes index *i* at
+  edge 2 + *i*, for *i* from 0 to 255. No key and no command access enables a
+  macro after edge *a* + 2.
+- The BIST march reads or writes every node, rule and map SRAM at each of its
+  2,560 edges, at the march's address, and the sweep after the march writes
+  each of them on 256 consecutive edges, index 0 first. The FIFO is enabled
+  at the 1,280 edges of the march whose address is below 128, its read port
+  for the march's reads and its write port, on core_clk, for its writes.
+
+The clock switch on both sides of the march leaves every enable low, and so
+does the drain before it, apart from the reads of keys accepted before the
+start.
+
 Control ring
 ------------
 

@@ -23,7 +23,7 @@
      longint results_since_reset = '0;
      longint hits_since_reset = '0;
      longint count_ternary = '0;
-@@ -272,6 +275,7 @@
+@@ -781,6 +784,7 @@
          end else if (floor_at_idle) begin
              floor_at_idle = 0;
              idle_edge = core_edge;
@@ -31,7 +31,7 @@
              version_floor = idle_floor;
              held_ceiling = idle_floor;
          end
-@@ -358,6 +362,9 @@
+@@ -869,6 +873,9 @@
          seen.hit = res_hit;
          seen.rule_id = res_rule_id;
          seen.action = res_action;
@@ -41,7 +41,7 @@
          low = (record.low > last_version) ? record.low : last_version;
          found = versions.find(record.key, seen, low, record.high, engine);
          if (found < 0) begin
-@@ -985,7 +992,7 @@
+@@ -1511,7 +1518,7 @@
          pushes_refused = 1;
          free_estimate = FIFO_WORDS;
          commit_queue.delete();
@@ -50,7 +50,7 @@
          ceiling_held = 0;
          host_table = versions.latest_state().copy();
      endtask
-@@ -2871,6 +2878,632 @@
+@@ -3400,6 +3407,632 @@
          check_counters("after shift");
      endtask
  
@@ -683,7 +683,7 @@
      // each run in its own process, which keeps the generated code of each one apart
      bit started = '0;
      bit finished = '0;
-@@ -2955,6 +3588,22 @@
+@@ -3484,6 +4117,22 @@
          end
      end
  
@@ -706,7 +706,7 @@
      // scan outputs and the shift clocks stay low in the functional modes
      always @(negedge core_clk) begin
          if (results_checked && test_mode === 1'b0 && (test_scan_out !== 16'h0000 || test_phase !== 2'b00)) begin
-@@ -2995,7 +3644,9 @@
+@@ -3524,7 +4173,9 @@
              "bist",
              "bist_busy",
              "bist_fault",

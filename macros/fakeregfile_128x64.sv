@@ -1,3 +1,5 @@
+`include "macros/steatite_macro_access.svh"
+
 // simulation model with the pins of the macro's LEF and Liberty views
 module fakeregfile_128x64 (
     output logic [63:0] rdata_out,
@@ -19,12 +21,27 @@ module fakeregfile_128x64 (
     string path;
     string stuck_name;
     bit    stuck;
+    int unsigned instance_number;
 
     initial begin
         path = $sformatf("%m");
+        instance_number = steatite_macro_access_pkg::enroll(path);
         stuck = 1'b0;
         if ($value$plusargs("stuck_macro=%s", stuck_name) && path.len() > stuck_name.len()) begin
             stuck = path.substr(path.len() - stuck_name.len(), path.len() - 1) == stuck_name;
+        end
+    end
+
+    // enabled edges of each port, for the testbench
+    always @(posedge wclk) begin
+        if (wen_in !== 1'b0) begin
+            steatite_macro_access_pkg::report(instance_number, 1'b1, $isunknown({wen_in, waddr_in}), waddr_in);
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in !== 1'b0) begin
+            steatite_macro_access_pkg::report(instance_number, 1'b0, $isunknown({ren_in, raddr_in}), raddr_in);
         end
     end
 

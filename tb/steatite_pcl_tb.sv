@@ -250,10 +250,519 @@ module steatite_pcl_tb;
     bit push_low_known = '0;
     bit [31:0] push_low_value = '0;
 
+    // macro enables
+    localparam int MACROS = 10;
+    localparam int MAP_MACRO = 8;
+    localparam int FIFO_MACRO = 9;
+    localparam int MARCH_EDGES = 2560;
+    localparam int SWEEP_EDGES = 256;
+    localparam int SWEEP_WAIT_EDGES = 100;
+    localparam int ACCESS_WAIT_EDGES = 4000;
+    localparam int KEY_HISTORY = 64;
+
+    typedef enum {
+        PHASE_NORMAL,
+        PHASE_RESET,
+        PHASE_MARCH,
+        PHASE_AFTER_MARCH,
+        PHASE_SWEEP
+    } enable_phase_e;
+
+    typedef enum {
+        LOOKUP_NONE,
+        LOOKUP_TAKEN,
+        LOOKUP_OPEN
+    } lookup_e;
+
+    typedef struct packed {
+        bit write;
+        bit [7:0] address;
+    } macro_access_t;
+
+    // Each queue sits in a class and is reached through a handle, because an
+    // array of queues lost entries at push_back and pop_front in Verilator
+    // 5.046.
+    class access_list;
+        macro_access_t items [$];
+    endclass
+
+    string macro_names [MACROS];
+    int macro_of [$];
+    bit macros_found = '0;
+    access_list accesses_due [MACROS];
+    macro_access_t pushes_due [$];
+    longint lookup_edge [KEY_HISTORY];
+    lookup_e lookup_kind [KEY_HISTORY];
+    bit [7:0] lookup_reads [KEY_HISTORY];
+    enable_phase_e enable_phase = PHASE_RESET;
+    longint phase_start = '0;
+    bit reset_due = '0;
+    longint reset_from = '0;
+    longint reset_release = NEVER_READY;
+    longint accept_from = NEVER_READY;
+    longint accept_until = NEVER_READY;
+    longint accept_next = NEVER_READY;
+    bit march_armed = '0;
+    int unsigned fifo_write_pointer = '0;
+    int unsigned fifo_commit_pointer = '0;
+    longint enables_checked = '0;
+
+    initial begin
+        foreach (accesses_due[m]) begin
+            accesses_due[m] = new();
+        end
+        steatite_macro_access_pkg::listening = 1'b1;
+    end
+
+    function automatic macro_access_t macro_access(bit write, int unsigned address);
+        macro_access_t access;
+        access.write = write;
+        access.address = 8'(address);
+        return access;
+    endfunction
+
+    function automatic string access_text(macro_access_t access);
+        string kind;
+        kind = "read";
+        if (access.write) begin
+            kind = "write";
+        end
+        return $sformatf("%s at %0d", kind, access.address);
+    endfunction
+
+    // each model reports its path, which a flattened netlist prefixes
+    function automatic void find_macros();
+        int found [MACROS];
+        string path;
+        string name;
+        for (int k = 0; k < 4; k++) begin
+            macro_names[k] = $sformatf("u_lookup.u_tree_engine.g_level[%0d].u_memory.u_macro", k);
+            macro_names[4 + k] = $sformatf("u_lookup.u_leaf_match.g_slot[%0d].u_memory.u_macro", k);
+        end
+        macro_names[MAP_MACRO] = "u_location_map.u_macro";
+        macro_names[FIFO_MACRO] = "u_cmd_fifo.u_ram.u_macro";
+        found = '{default: 0};
+        foreach (steatite_macro_access_pkg::paths[i]) begin
+            path = steatite_macro_access_pkg::paths[i];
+            macro_of.push_back(-1);
+            for (int m = 0; m < MACROS; m++) begin
+                name = macro_names[m];
+                if (path.len() >= name.len() && path.substr(path.len() - name.len(), path.len() - 1) == name) begin
+                    macro_of[i] = m;
+                    found[m]++;
+                end
+            end
+            if (macro_of[i] < 0) begin
+                fail($sformatf("macro model %s is none of the ten macros", path));
+            end
+        end
+        foreach (found[m]) begin
+            if (found[m] != 1) begin
+                fail($sformatf("%0d macro models end in %s", found[m], macro_names[m]));
+            end
+        end
+        macros_found = 1;
+    endfunction
+
+    // Keys are accepted up to the edge after the first low sample of a reset
+    // and again from the ready edge of its release. Keys in a BIST window may
+    // or may not be accepted, so their reads are judged when the result comes
+    // or is overdue.
+    function automatic void note_lookup(longint edge_number);
+        int slot;
+        slot = int'(edge_number % KEY_HISTORY);
+        lookup_edge[slot] = edge_number;
+        lookup_kind[slot] = LOOKUP_NONE;
+        lookup_reads[slot] = '0;
+        if (edge_number >= accept_next) begin
+            accept_from = accept_next;
+            accept_until = NEVER_READY;
+            accept_next = NEVER_READY;
+        end
+        if (edge_number >= accept_from && edge_number <= accept_until) begin
+            lookup_kind[slot] = bist_window ? LOOKUP_OPEN : LOOKUP_TAKEN;
+        end
+    endfunction
+
+    function automatic lookup_e lookup_of(longint edge_number);
+        int slot;
+        slot = int'(edge_number % KEY_HISTORY);
+        return (edge_number >= 0 && lookup_edge[slot] == edge_number) ? lookup_kind[slot] : LOOKUP_NONE;
+    endfunction
+
+    function automatic void settle_lookup(longint edge_number, bit answered);
+        bit [7:0] reads;
+        int slot;
+        slot = int'(edge_number % KEY_HISTORY);
+        if (lookup_of(edge_number) == LOOKUP_OPEN) begin
+            reads = lookup_reads[slot];
+            if (answered && reads != '1) begin
+                fail($sformatf("the key sampled at edge %0d was answered, but only SRAMs %b read it", edge_number,
+                               reads));
+            end else if (!answered && reads != '0) begin
+                fail($sformatf("the key sampled at edge %0d was dropped, but SRAMs %b read it", edge_number, reads));
+            end
+            lookup_kind[slot] = LOOKUP_NONE;
+        end
+    endfunction
+
+    // FIFO words that the push side takes, and the engine's reads of each committed command
+    function automatic void push_taken(bit first, bit commit);
+        int unsigned address;
+        address = first ? fifo_commit_pointer : fifo_write_pointer;
+        pushes_due.push_back(macro_access(1, address % FIFO_WORDS));
+        fifo_write_pointer = address + 1;
+        if (commit) begin
+            for (int unsigned word = fifo_commit_pointer; word < fifo_write_pointer; word++) begin
+                expect_access(FIFO_MACRO, 0, word % FIFO_WORDS);
+            end
+            fifo_commit_pointer = fifo_write_pointer;
+        end
+    endfunction
+
+    function automatic void expect_access(int macro, bit write, int unsigned address);
+        access_list due;
+        due = accesses_due[macro];
+        due.items.push_back(macro_access(write, address));
+    endfunction
+
+    function automatic void expect_map(bit write, bit [9:0] rule_id);
+        expect_access(MAP_MACRO, write, rule_id[9:2]);
+    endfunction
+
+    // The engine reads a record to check it and again to change it, and
+    // checks every record of a command before it writes any. A command
+    // stops at the record that flags it.
+    function automatic void expect_command(steatite_table tables, command_t command);
+        bit [63:0] header;
+        bit [9:0] id;
+        bit [9:0] old_id;
+        bit [4:0] entry;
+        bit [7:0] index;
+        bit [1:0] place;
+        bit [255:0] word;
+        header = command.word[0];
+        id = header[56:47];
+        entry = header[46:42];
+        index = header[41:34];
+        place = header[33:32];
+        case (header_opcode(header))
+            TERN_WRITE: begin
+                if (entry >= TERNARY_ENTRIES) begin
+                    return;
+                end
+                if (tables.ternary[entry].valid) begin
+                    old_id = tables.ternary[entry].rule_id;
+                    expect_map(0, old_id);
+                    if (tables.ternary_copies(old_id) == 0) begin
+                        return;
+                    end
+                    expect_map(0, id);
+                    if (old_id != id && tables.ternary_copies(id) == TERNARY_COPIES_MAX) begin
+                        return;
+                    end
+                    expect_map(0, old_id);
+                    expect_map(1, old_id);
+                    expect_map(0, id);
+                    expect_map(1, id);
+                end else begin
+                    expect_map(0, id);
+                    if (tables.ternary_copies(id) == TERNARY_COPIES_MAX) begin
+                        return;
+                    end
+                    expect_map(0, id);
+                    expect_map(1, id);
+                end
+            end
+            TERN_CLEAR: begin
+                if (entry >= TERNARY_ENTRIES || !tables.ternary[entry].valid || tables.ternary[entry].rule_id != id) begin
+                    return;
+                end
+                expect_map(0, id);
+                if (tables.ternary_copies(id) == 0) begin
+                    return;
+                end
+                expect_map(0, id);
+                expect_map(1, id);
+            end
+            RULE_WRITE: begin
+                word = {command.word[1], command.word[2], command.word[3], command.word[4]};
+                if (!word[0] || word[10:1] != id) begin
+                    return;
+                end
+                expect_map(0, id);
+                if (tables.tree_copies(id) == TREE_COPIES_MAX) begin
+                    return;
+                end
+                expect_map(0, id);
+                expect_map(1, id);
+                expect_access(4 + int'(place), 1, index);
+            end
+            RULE_CLEAR: begin
+                expect_map(0, id);
+                if (tables.tree_copies(id) == 0) begin
+                    return;
+                end
+                expect_map(0, id);
+                expect_map(1, id);
+                expect_access(4 + int'(place), 1, index);
+            end
+            NODE_WRITE: begin
+                expect_access(int'(place), 1, index);
+            end
+            default: begin
+            end
+        endcase
+    endfunction
+
+    // March C-: w0 up, then r0 w1 and r1 w0 up, r0 w1 and r1 w0 down, then r0 up
+    function automatic macro_access_t march_access(int unsigned step);
+        int unsigned pair;
+        int unsigned index;
+        if (step < 256) begin
+            return macro_access(1, step);
+        end
+        if (step >= MARCH_EDGES - 256) begin
+            return macro_access(0, step - (MARCH_EDGES - 256));
+        end
+        pair = (step - 256) / 2;
+        index = pair % 256;
+        return macro_access(step % 2, (pair < 512) ? index : 255 - index);
+    endfunction
+
+    function automatic void check_access(int macro, bit seen, macro_access_t access, bit due, macro_access_t expected);
+        if (seen && !due) begin
+            fail($sformatf("%s enabled at edge %0d (%s), with nothing due", macro_names[macro], core_edge,
+                           access_text(access)));
+        end else if (!seen && due) begin
+            fail($sformatf("%s not enabled at edge %0d, where a %s is due", macro_names[macro], core_edge,
+                           access_text(expected)));
+        end else if (seen && access != expected) begin
+            fail($sformatf("%s: %s at edge %0d, where a %s is due", macro_names[macro], access_text(access),
+                           core_edge, access_text(expected)));
+        end
+    endfunction
+
+    // an access that no lookup explains must be the engine's next one
+    function automatic void check_command_access(int macro, macro_access_t access, string port);
+        access_list due;
+        due = accesses_due[macro];
+        if (due.items.size() == 0) begin
+            fail($sformatf("%s%s enabled at edge %0d (%s), with no lookup or command access due", macro_names[macro],
+                           port, core_edge, access_text(access)));
+        end else if (due.items[0] != access) begin
+            fail($sformatf("%s%s: %s at edge %0d, where the next command access is a %s", macro_names[macro], port,
+                           access_text(access), core_edge, access_text(due.items[0])));
+            due.items.delete();
+        end else begin
+            void'(due.items.pop_front());
+        end
+    endfunction
+
+    function automatic void check_lookup_macro(int macro, bit seen, macro_access_t access);
+        longint key_edge;
+        bit taken;
+        bit open;
+        key_edge = core_edge - ((macro < 4) ? 1 + 2 * macro : 9);
+        taken = macro < MAP_MACRO && lookup_of(key_edge) == LOOKUP_TAKEN;
+        open = macro < MAP_MACRO && lookup_of(key_edge) == LOOKUP_OPEN;
+        if (seen && !access.write && (taken || open)) begin
+            if (open) begin
+                lookup_reads[key_edge % KEY_HISTORY] |= 8'(1 << macro);
+            end
+        end else if (seen) begin
+            if (taken) begin
+                fail($sformatf("%s: %s at edge %0d, where the key sampled at edge %0d reads it", macro_names[macro],
+                               access_text(access), core_edge, key_edge));
+            end
+            check_command_access(macro, access, "");
+        end else if (taken) begin
+            fail($sformatf("%s not enabled at edge %0d for the key sampled at edge %0d", macro_names[macro], core_edge,
+                           key_edge));
+        end
+    endfunction
+
+    // reports of the last core_clk edge, and the FIFO's ports since the last check
+    function automatic void check_enables();
+        steatite_macro_access_pkg::access_t report;
+        bit seen [MAP_MACRO + 1];
+        macro_access_t access [MAP_MACRO + 1];
+        macro_access_t fifo_reads [$];
+        macro_access_t fifo_writes [$];
+        macro_access_t expected;
+        access_list due;
+        bit all_at_zero;
+        bit required;
+        int macro;
+
+        if (!macros_found) begin
+            find_macros();
+        end
+        seen = '{default: 0};
+        while (steatite_macro_access_pkg::accesses.size() > 0) begin
+            report = steatite_macro_access_pkg::accesses.pop_front();
+            if (results_checked && report.macro < macro_of.size() && macro_of[report.macro] >= 0) begin
+                macro = macro_of[report.macro];
+                if (report.unknown) begin
+                    fail($sformatf("%s has an unknown enable, write enable or address at %0.3f ns", macro_names[macro],
+                                   $realtime));
+                end
+                if (macro == FIFO_MACRO) begin
+                    if (report.write) begin
+                        fifo_writes.push_back(macro_access(1, report.address));
+                    end else begin
+                        fifo_reads.push_back(macro_access(0, report.address));
+                    end
+                end else if (seen[macro]) begin
+                    fail($sformatf("%s enabled twice at edge %0d", macro_names[macro], core_edge));
+                end else begin
+                    seen[macro] = 1;
+                    access[macro] = macro_access(report.write, report.address);
+                end
+            end
+        end
+
+        // the reset's writes start at the third edge, when its commands and lookups are cut
+        if (reset_due && core_edge >= reset_from) begin
+            reset_due = 0;
+            enable_phase = PHASE_RESET;
+            foreach (accesses_due[m]) begin
+                due = accesses_due[m];
+                due.items.delete();
+            end
+            pushes_due.delete();
+        end
+        if (!results_checked) begin
+            return;
+        end
+        enables_checked += fifo_reads.size() + fifo_writes.size();
+        foreach (seen[m]) begin
+            enables_checked += seen[m];
+        end
+
+        // phase changes
+        all_at_zero = 1;
+        foreach (seen[m]) begin
+            all_at_zero &= seen[m] && access[m] == macro_access(1, 0);
+        end
+        if (enable_phase == PHASE_RESET && reset_release != NEVER_READY &&
+            core_edge >= reset_release + 2 + SWEEP_EDGES) begin
+            enable_phase = PHASE_NORMAL;
+        end
+        if (enable_phase == PHASE_MARCH && core_edge >= phase_start + MARCH_EDGES) begin
+            enable_phase = PHASE_AFTER_MARCH;
+            phase_start = core_edge;
+            fifo_write_pointer = 0;
+            fifo_commit_pointer = 0;
+        end
+        if (enable_phase == PHASE_AFTER_MARCH && all_at_zero) begin
+            enable_phase = PHASE_SWEEP;
+            phase_start = core_edge;
+        end else if (enable_phase == PHASE_AFTER_MARCH && core_edge > phase_start + SWEEP_WAIT_EDGES) begin
+            fail($sformatf("no initialization sweep by edge %0d, after the march", core_edge));
+            enable_phase = PHASE_NORMAL;
+        end
+        if (enable_phase == PHASE_SWEEP && core_edge >= phase_start + SWEEP_EDGES) begin
+            enable_phase = PHASE_NORMAL;
+        end
+        if (enable_phase == PHASE_NORMAL && march_armed && all_at_zero) begin
+            enable_phase = PHASE_MARCH;
+            phase_start = core_edge;
+            march_armed = 0;
+        end
+
+        // node, rule and map SRAMs
+        for (int m = 0; m <= MAP_MACRO; m++) begin
+            required = 1;
+            case (enable_phase)
+                PHASE_RESET: begin
+                    if (reset_release == NEVER_READY || core_edge < reset_release + 2) begin
+                        expected = macro_access(1, 0);
+                    end else begin
+                        expected = macro_access(1, core_edge - reset_release - 2);
+                    end
+                end
+                PHASE_MARCH: expected = march_access(core_edge - phase_start);
+                PHASE_SWEEP: expected = macro_access(1, core_edge - phase_start);
+                default: required = 0;
+            endcase
+            if (enable_phase == PHASE_NORMAL) begin
+                check_lookup_macro(m, seen[m], access[m]);
+            end else begin
+                check_access(m, seen[m], access[m], required, expected);
+            end
+        end
+
+        // FIFO ports
+        if (enable_phase == PHASE_MARCH) begin
+            expected = march_access(core_edge - phase_start);
+            required = expected.address < FIFO_WORDS;
+            check_access(FIFO_MACRO, fifo_reads.size() > 0, (fifo_reads.size() > 0) ? fifo_reads[0] : expected,
+                         required && !expected.write, expected);
+            check_access(FIFO_MACRO, fifo_writes.size() > 0, (fifo_writes.size() > 0) ? fifo_writes[0] : expected,
+                         required && expected.write, expected);
+            if (fifo_reads.size() > 1 || fifo_writes.size() > 1) begin
+                fail($sformatf("%s enabled twice at edge %0d", macro_names[FIFO_MACRO], core_edge));
+            end
+        end else begin
+            foreach (fifo_reads[i]) begin
+                check_command_access(FIFO_MACRO, fifo_reads[i], " read port");
+            end
+            foreach (fifo_writes[i]) begin
+                if (pushes_due.size() == 0) begin
+                    fail($sformatf("%s write port enabled by edge %0d (%s), with no push due", macro_names[FIFO_MACRO],
+                                   core_edge, access_text(fifo_writes[i])));
+                end else if (pushes_due[0] != fifo_writes[i]) begin
+                    fail($sformatf("%s write port: %s by edge %0d, where the next push is a %s",
+                                   macro_names[FIFO_MACRO], access_text(fifo_writes[i]), core_edge,
+                                   access_text(pushes_due[0])));
+                    pushes_due.delete();
+                end else begin
+                    void'(pushes_due.pop_front());
+                end
+            end
+        end
+    endfunction
+
+    always @(negedge core_clk) begin
+        check_enables();
+    end
+
+    // every access of the commands pushed so far, before the run ends
+    task automatic wait_command_accesses();
+        int unsigned left;
+        access_list due;
+        for (int edges = 0; edges <= ACCESS_WAIT_EDGES; edges++) begin
+            left = pushes_due.size();
+            foreach (accesses_due[m]) begin
+                due = accesses_due[m];
+                left += due.items.size();
+            end
+            if (left == 0) begin
+                return;
+            end
+            @(negedge core_clk);
+        end
+        if (pushes_due.size() > 0) begin
+            fail($sformatf("%0d pushes never wrote the FIFO, the first a %s", pushes_due.size(),
+                           access_text(pushes_due[0])));
+        end
+        foreach (accesses_due[m]) begin
+            due = accesses_due[m];
+            if (due.items.size() > 0) begin
+                fail($sformatf("%s: %0d command accesses never came, the first a %s", macro_names[m], due.items.size(),
+                               access_text(due.items[0])));
+            end
+        end
+    endtask
+
     // input monitor
     always @(posedge core_clk) begin
         key_record_t record;
         core_edge++;
+        if (key_valid === 1'b1) begin
+            note_lookup(core_edge);
+        end
         if (results_checked && key_valid === 1'b1) begin
             record.edge_number = core_edge;
             record.key = key_data;
@@ -300,6 +809,7 @@ module steatite_pcl_tb;
             outcome.edge_number = record.edge_number;
             outcome.given = 0;
             maybe_outcomes.push_back(outcome);
+            settle_lookup(record.edge_number, 0);
         end
     endfunction
 
@@ -340,6 +850,7 @@ module steatite_pcl_tb;
             outcome.edge_number = record.edge_number;
             outcome.given = 1;
             maybe_outcomes.push_back(outcome);
+            settle_lookup(record.edge_number, 1);
         end
 
         // latency
@@ -594,6 +1105,7 @@ module steatite_pcl_tb;
             return;
         end
         command = commit_queue.pop_front();
+        expect_command(versions.latest_state(), command);
         entry.version = versions.apply(command, executed);
         entry.executed = executed;
         processing_order.push_back(entry);
@@ -643,6 +1155,9 @@ module steatite_pcl_tb;
         if (address == REG_PUSH_LOW) begin
             push_low_known = 1;
             push_low_value = value;
+        end
+        if (address == REG_CONTROL && value[0]) begin
+            march_armed = 1;
         end
     endfunction
 
@@ -783,10 +1298,12 @@ module steatite_pcl_tb;
         if (pushes_refused || header_refused(command.word[0])) begin
             expect_push_dropped = 1;
             push_open = 0;
+            fifo_write_pointer = fifo_commit_pointer;
         end else if (header_length(command.word[0]) > free_estimate) begin
             expect_push_dropped = 1;
             expect_overflow = 1;
             push_open = 0;
+            fifo_write_pointer = fifo_commit_pointer;
         end else begin
             if (push_open) begin
                 expect_push_dropped = 1;
@@ -796,6 +1313,7 @@ module steatite_pcl_tb;
             open_remaining = header_length(command.word[0]) - 1;
             free_estimate -= header_length(command.word[0]);
             push_open = open_remaining != 0;
+            push_taken(1, !push_open);
             if (!push_open) begin
                 commit = 1;
                 commit_queue.push_back(command);
@@ -812,6 +1330,7 @@ module steatite_pcl_tb;
             expect_push_dropped = 1;
         end else begin
             open_remaining--;
+            push_taken(0, open_remaining == 0);
             if (open_remaining == 0) begin
                 push_open = 0;
                 commit = 1;
@@ -973,6 +1492,13 @@ module steatite_pcl_tb;
         core_rst_n = 1'b0;
         assert_edge = core_edge + 1;
         ready_edge = NEVER_READY;
+        reset_from = assert_edge + 3;
+        reset_due = 1;
+        reset_release = NEVER_READY;
+        accept_until = assert_edge + 1;
+        accept_next = NEVER_READY;
+        fifo_write_pointer = 0;
+        fifo_commit_pointer = 0;
         // The reset reaches the result register through the two-flop
         // synchronizer, so a result may still leave at the two edges from
         // assert_edge on and never later.
@@ -995,6 +1521,8 @@ module steatite_pcl_tb;
         core_rst_n = 1'b1;
         release_edge = core_edge + 1;
         ready_edge = release_edge + INIT_EDGES;
+        reset_release = release_edge;
+        accept_next = ready_edge;
         results_since_reset = 0;
         hits_since_reset = 0;
     endtask
@@ -1004,6 +1532,7 @@ module steatite_pcl_tb;
         ring_rst_n = 1'b0;
         ring_in_reset = 1;
         push_low_known = 0;
+        fifo_write_pointer = fifo_commit_pointer;
     endtask
 
     // The driver releases the reset, so that words queued beforehand are
@@ -3003,6 +3532,8 @@ module steatite_pcl_tb;
         endcase
         drain();
         ring_flush();
+        wait_command_accesses();
+        $display("macro enables: %0d enabled edges checked", enables_checked);
 
         if (latency_seen < 0) begin
             fail("no lookup result was seen");
