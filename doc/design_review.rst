@@ -433,7 +433,7 @@ was given once more to a reviewer who had no part in it (G rows).
      - One run with ``--record`` in each IR case (signoff_eco2) is committed
        before the release run.
      - sign-off record in the release run
-     - open
+     - passed: record 23 of 23 in both IR cases (signoff_rel12)
    * - G3
      - The block's worst functional point moves to cell rows the change does
        not touch (1.92% estimated), so the 2.0% goal cannot show how far the
@@ -444,7 +444,7 @@ was given once more to a reviewer who had no part in it (G rows).
        row of the voltage tables in both cases. Without the new M5 to M6
        vias the macro stays at 2.37%, which the 2.0% goal catches.
      - goals per IR case; the record's table of the macro's drop
-     - open
+     - passed: 1.06% against 1.15% (signoff_rel12); the macro's rows in runs/eco2.rst
    * - G4
      - The description said that no point of a stripe is more than 0.54 um
        from a via, but the stripes' west 2.3 to 2.5 um lie west of the
@@ -477,4 +477,4 @@ was given once more to a reviewer who had no part in it (G rows).
      - The chip enable check is committed on its own as a testbench change,
        which the benches of every release run. No design file changes.
      - sign-off bench of both configurations
-     - open
+     - passed: bench and gate simulation with the enable check (signoff_rel12)

@@ -485,7 +485,8 @@ ECO 2: supply grid at the command FIFO macro
 Release 1.2 changes only the supply grid over the command FIFO macro, on
 the routed database of release 1.1 (run r22_eco1), which stays buildable as
 it is. ``make eco2`` runs ``flow/eco2_grid.tcl`` on r22_eco1's final
-database and the flow's final steps write run r22_eco2. Metal and vias are
+database, which adds the straps of ``flow/eco2_straps.tcl``, and the flow's
+final steps write run r22_eco2. Metal and vias are
 added to VDD and VSS and nothing else changes: every cell, fill included,
 keeps its place and size, and every signal wire stays where it is.
 

@@ -19,7 +19,7 @@ tree, every cell and its place, ports, pins, outline, bump sites and the M8
 and M9 mesh are release 1.1's, and the LEF abstract is byte for byte release
 1.0's. The static drop at the macro falls from 2.38% to 1.41% (8.9 mV) in
 the functional case, and the block's worst point moves to cell rows west of
-the macro, at 1.92% functional and 1.06% shift (signoff_eco2), so a parent
+the macro, at 1.92% functional and 1.06% shift (signoff_rel12), so a parent
 that shares out the IR budget between the levels gets more of it back from
 this block.
 

@@ -187,7 +187,9 @@ hold gained up to 0.5 ps, so none of them comes near the block's worst
 paths. Release 1.2's Liberty moves by up to 0.8 ps at SS, 0.5 ps at TT and
 0.35 ps at FF against release 1.1's. rebuilt held the
 committed LEF (release 1.0's, byte for byte), Liberty and constraints of
-release 1.2 to the ones built from r22_eco2 (8 of 8).
+release 1.2 to the ones built from r22_eco2 (8 of 8). The release run from
+a clean checkout, signoff_rel12, repeated every figure of this section, with
+the shift goal at 1.15% (runs/signoff_rel12.rst).
 
 DRC of the change
 -----------------

@@ -44,3 +44,4 @@ signoff_rel11,release sign-off of r22 and r22_eco1 (both IR cases; clean checkou
 r22_eco2 (first geometry),ECO 2 grid stage (stopped: router check names two nets),,,,,2,
 r22_eco2,ECO 2 final (GDS),0.0,0.0,3.7,0,0,
 signoff_eco2,sign-off of r22_eco2 (both IR cases; lock not compared outside the shared tree),3.3,0.0,2.6,,0,7693
+signoff_rel12,release sign-off of r22_eco2 (both IR cases; clean checkout of baed2fd),3.3,0.0,2.6,,0,7693
