@@ -45,8 +45,8 @@ rest, from the M7 strap to the bumps, is the grid's. The rows give::
       279.423  279.552    3.67   0.00   1.01   3.29   0.27       8.23   6.75
 
 The connection holds more than half of every drop, and most of it is in the
-stripe runs with their V4 vias (3.3 to 3.8 mV) and in the M6 runs (3.1 to
-4.6 mV). The grid's share comes mostly from the M8 and M9 mesh: halving one
+stripe runs with their V4 vias (2.6 to 3.8 mV in the functional case) and in
+the M6 runs (3.1 to 4.6 mV). The grid's share comes mostly from the M8 and M9 mesh: halving one
 layer's resistance at a time in the layout tool's analysis of the same
 database lowered the functional VDD drop by 1.9 mV for M8, 1.3 mV for M9
 and 0.4 mV for M7. The mesh is at its widest strap and tightest pitch, so
