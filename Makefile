@@ -52,7 +52,8 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_OUTPUT_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_SDC := sdc/flow.sdc
-SDC_FILES := $(wildcard sdc/*.sdc sdc/*.tcl)
+# the 1.3 GHz grade's constraints (*_1300.sdc) are inputs of the grade alone
+SDC_FILES := $(filter-out %_1300.sdc,$(wildcard sdc/*.sdc sdc/*.tcl))
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(call STAMP,design.json $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\

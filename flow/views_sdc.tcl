@@ -1,7 +1,13 @@
-lassign $argv mode arrivals_dir output
-if {[llength $argv] != 3 || $mode ni {func bist shift capture}} {
-    error "usage: tclsh flow/views_sdc.tcl func|bist|shift|capture ARRIVALS_FOLDER OUTPUT"
+lassign $argv mode arrivals_dir output grade
+if {[llength $argv] == 3} {
+    set grade 1200
 }
+if {[llength $argv] ni {3 4} || $mode ni {func bist shift capture} || $grade ni {1200 1300}} {
+    error "usage: tclsh flow/views_sdc.tcl func|bist|shift|capture ARRIVALS_FOLDER OUTPUT \[1200|1300\]"
+}
+# core_clk's period and the key and result ports' budget of the speed grade, as in the block's constraints
+set core_period [dict get {1200 833.3 1300 769.2} $grade]
+set port_budget [dict get {1200 540 1300 500} $grade]
 set corners {SS TT FF}
 set clocks {core_clk ring_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 
@@ -76,7 +82,7 @@ foreach {clock values} [dict get $reference_arrivals $steatite_pcl_corner] {
 }
 
 # core_clk
-create_clock -name core_clk -period 833.3 [get_ports core_clk]
+create_clock -name core_clk -period @CORE_PERIOD@ [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -173,13 +179,13 @@ emit {func bist} {
 # key and result interface, in group 0
 set key_ports [get_ports {key_valid key_data[*] key_tag[*]}]
 set result_ports [get_ports {res_valid res_hit res_rule_id[*] res_action[*] res_tag[*]}]
-set_input_delay -clock core_clk -max [expr {540 + $launch_late(core_clk)}] $key_ports
+set_input_delay -clock core_clk -max [expr {@PORT_BUDGET@ + $launch_late(core_clk)}] $key_ports
 set_input_delay -clock core_clk -min [expr {0 + $launch_early(core_clk)}] $key_ports
-set_output_delay -clock core_clk -max [expr {540 - $capture_early(core_clk)}] $result_ports
+set_output_delay -clock core_clk -max [expr {@PORT_BUDGET@ - $capture_early(core_clk)}] $result_ports
 set_output_delay -clock core_clk -min [expr {0 - $capture_late(core_clk)}] $result_ports
 
 # core reset, synchronized beside its pin in group 0
-set_input_delay -clock core_clk -max [expr {540 + $launch_late(core_clk)}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -max [expr {@PORT_BUDGET@ + $launch_late(core_clk)}] [get_ports core_rst_n]
 set_input_delay -clock core_clk -min [expr {0 + $launch_early(core_clk)}] [get_ports core_rst_n]
 
 # ring interface, in group 3
@@ -263,19 +269,19 @@ set held_values [get_cells {u_status_mirror.snapshot* u_core_control.bist_refuse
 # The commit count (Gray), the ring side's FIFO reset, the write-clock handover, the snapshot request and
 # the BIST request enter two-flop synchronizers on core_clk. The bound keeps the skew between the bits of
 # the Gray count under one core_clk period.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
+set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
 # ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
 
 # The read pointer (Gray), the core's clear request and busy flag, the write-clock release, the snapshot
 # acknowledge and the BIST reply enter two-flop synchronizers on ring_clk, under the same bound.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_side_stages
+set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from [get_clocks core_clk] -to $ring_side_stages
 # core_clk and ring_clk are asynchronous, so a synchronizer's first stage has no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $ring_side_stages
 
 # The status snapshot and the BIST refusal are loaded before the acknowledge or reply that announces them
 # passes a two-flop synchronizer on ring_clk, so they are stable for two ring_clk periods when taken.
-set_max_delay 833.3 -ignore_clock_latency -from $held_values -to [get_clocks ring_clk]
+set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from $held_values -to [get_clocks ring_clk]
 # the snapshot and the refusal hold still while the ring side samples them
 set_false_path -hold -from $held_values -to [get_clocks ring_clk]
 }
@@ -285,7 +291,7 @@ emit {func} {
 set fifo_write_pins [get_pins {u_cmd_fifo.u_ram.u_macro/waddr_in[*] u_cmd_fifo.u_ram.u_macro/wen_in u_cmd_fifo.u_ram.u_macro/wdata_in[*]}]
 # The march's controls reach the FIFO macro's write pins, which run on ring_clk here. The march starts
 # only after the switch has handed the write clock to core_clk, so they hold still while ring_clk writes.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to $fifo_write_pins
+set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from [get_clocks core_clk] -to $fifo_write_pins
 # the march controls are static while ring_clk writes the FIFO
 set_false_path -hold -from [get_clocks core_clk] -to $fifo_write_pins
 }
@@ -314,11 +320,11 @@ set_false_path -hold -from [get_ports {test_scan_in[*]}] -to [get_clocks {core_c
 # Each latch joins the ring and core subtrees inside a chain, so here a latch and the register after it
 # run on asynchronous clocks. The latch feeds only the next register's SI pin, which test_scan_en low
 # deselects, and the bound of one core_clk period is that of every crossing between the two clocks.
-set_max_delay 833.3 -ignore_clock_latency -from [get_cells scan_lockup_*]
+set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from [get_cells scan_lockup_*]
 # the latch and the register after it are on asynchronous clocks here, so there is no hold relation
 set_false_path -hold -from [get_cells scan_lockup_*]
 }
 
 set channel [open $output w]
-puts -nonewline $channel [string trimright $text \n]\n
+puts -nonewline $channel [string map [list @CORE_PERIOD@ $core_period @PORT_BUDGET@ $port_budget] [string trimright $text \n]]\n
 close $channel

@@ -8,7 +8,7 @@ VIEWS_TIMING_CORNERS := SS TT FF
 VIEWS_TIMING_SDC      = $(foreach mode,$(VIEWS_TIMING_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_TIMING_LIBERTY  = $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_func_$(corner).lib)
 VIEWS_TIMING_INPUTS   = $(VIEWS_TIMING_DATABASE) flow/views_timing.tcl flow/views_timing.mk
-VIEWS_TIMING_SOURCES := $(wildcard sdc/*.sdc sdc/*.tcl)
+VIEWS_TIMING_SOURCES := $(filter-out %_1300.sdc,$(wildcard sdc/*.sdc sdc/*.tcl))
 
 # Each session extracts the wires itself, unless VIEWS_TIMING_SPEF names a SPEF for each corner (% is ss,
 # tt or ff), such as the layout views write. A SPEF in one build and an extraction in the next give the

@@ -1,2 +1,3 @@
+set sdc_grade 1200
 set sdc_mode shift
 source [file join [file dirname [info script]] steatite_pcl.tcl]

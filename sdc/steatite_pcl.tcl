@@ -3,8 +3,17 @@ if {![info exists sdc_mode] || $sdc_mode ni {func bist shift capture flow}} {
 }
 set functional [expr {$sdc_mode in {func bist flow}}]
 
+# Speed grade: the 1.2 GHz block (1200) or its 1.3 GHz grade (1300). core_period is core_clk's period, and
+# every bound of one core period below follows it; port_budget is the key and result ports' delay outside
+# the block, 65% of the period as the specification's budgets give it (section Budgets).
+if {![info exists sdc_grade] || $sdc_grade ni {1200 1300}} {
+    error "steatite_pcl.tcl: set sdc_grade to 1200 or 1300 before sourcing"
+}
+set core_period [dict get {1200 833.3 1300 769.2} $sdc_grade]
+set port_budget [dict get {1200 540 1300 500} $sdc_grade]
+
 # core_clk
-create_clock -name core_clk -period 833.3 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -110,7 +119,7 @@ foreach clock {core_clk ring_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
 # key and result interface, in group 0
 if {$functional} {
     set clock core_clk
-    set budget 540
+    set budget $port_budget
 } else {
     set clock shift_clk0
     set budget 2500
@@ -125,7 +134,7 @@ set_output_delay {*}$outside($clock) -min 0 $result_ports
 # core reset, synchronized beside its pin in group 0
 if {$functional} {
     set clock core_clk
-    set budget 540
+    set budget $port_budget
 } else {
     set clock shift_clk0
     set budget 2500
@@ -201,19 +210,19 @@ if {$functional} {
     # The commit count (Gray), the ring side's FIFO reset, the write-clock handover, the snapshot request and the BIST
     # request enter two-flop synchronizers on core_clk. The bound keeps the skew between the bits of the Gray
     # count under one core_clk period.
-    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
     # ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
     set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
 
     # The read pointer (Gray), the core's clear request and busy flag, the write-clock release, the snapshot acknowledge and the
     # BIST reply enter two-flop synchronizers on ring_clk, under the same bound.
-    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_side_stages
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_side_stages
     # core_clk and ring_clk are asynchronous, so a synchronizer's first stage has no hold relation
     set_false_path -hold -from [get_clocks core_clk] -to $ring_side_stages
 
     # The status snapshot and the BIST refusal are loaded before the acknowledge or reply that announces them
     # passes a two-flop synchronizer on ring_clk, so they are stable for two ring_clk periods when taken.
-    set_max_delay 833.3 -ignore_clock_latency -from $held_values -to [get_clocks ring_clk]
+    set_max_delay $core_period -ignore_clock_latency -from $held_values -to [get_clocks ring_clk]
     # the snapshot and the refusal hold still while the ring side samples them
     set_false_path -hold -from $held_values -to [get_clocks ring_clk]
 }
@@ -224,7 +233,7 @@ if {$sdc_mode eq "flow"} {
     # In the flow both write clocks reach the macro, so that the march's writes on core_clk get hold repair
     # as well as the ring pushes. Each side's controls are timed on their own clock, and the paths from one
     # side's controls to the other side's clock are bounded as in func and bist.
-    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -through $fifo_write_pins -to [get_clocks ring_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -through $fifo_write_pins -to [get_clocks ring_clk]
     # the march controls are static while ring_clk writes the FIFO
     set_false_path -hold -from [get_clocks core_clk] -through $fifo_write_pins -to [get_clocks ring_clk]
     set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -through $fifo_write_pins -to [get_clocks core_clk]
@@ -234,7 +243,7 @@ if {$sdc_mode eq "flow"} {
 if {$sdc_mode eq "func"} {
     # The march's controls reach the FIFO macro's write pins, which run on ring_clk here. The march starts
     # only after the switch has handed the write clock to core_clk, so they hold still while ring_clk writes.
-    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to $fifo_write_pins
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $fifo_write_pins
     # the march controls are static while ring_clk writes the FIFO
     set_false_path -hold -from [get_clocks core_clk] -to $fifo_write_pins
 }
@@ -268,7 +277,7 @@ if {$sdc_mode in {func bist}} {
     if {[llength $lockups] > 0} {
         # Each latch feeds only the SI pin of the next register, which test_scan_en low deselects here;
         # the bound of one core_clk period is that of every crossing between the two clocks.
-        set_max_delay 833.3 -ignore_clock_latency -from $lockups
+        set_max_delay $core_period -ignore_clock_latency -from $lockups
         # the latch and the register after it are on asynchronous clocks here, so there is no hold relation
         set_false_path -hold -from $lockups
     }

@@ -1,0 +1,3 @@
+set sdc_grade 1300
+set sdc_mode flow
+source [file join [file dirname [info script]] steatite_pcl.tcl]
