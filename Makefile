@@ -21,6 +21,7 @@ include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/grade.mk
 -include model/murphi/model.mk
 include eco/model.mk
 

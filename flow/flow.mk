@@ -4,6 +4,11 @@ FLOW_RUN     ?= base
 FLOW_CORES   ?= 4
 FLOW_NETLIST ?= build/synth/steatite_pcl.v
 FLOW_SDC     ?= build/synth/steatite_pcl.sdc
+# the flow's settings, and every file that they read, for the stage keys; a variant's settings include the
+# base ones and change a few
+FLOW_CONFIG        ?= flow/config.mk
+FLOW_CONFIG_INPUTS ?= $(FLOW_CONFIG)
+FLOW_FLOORPLAN_EXTRA ?=
 
 # place-and-route executable, set by the tool include; the picture needs openroad itself
 FLOW_OPENROAD ?= $(shell command -v openroad)
@@ -18,7 +23,7 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_RUN)
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_RUN) \
 	OPENROAD_EXE=$(FLOW_OPENROAD) \
@@ -28,9 +33,9 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # stage inputs
-FLOW_SYNTH_INPUTS     = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk
+FLOW_SYNTH_INPUTS     = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG_INPUTS)
 FLOW_FLOORPLAN_INPUTS = flow/protect.tcl flow/pins.tcl flow/scan_swap.tcl \
-                        flow/floorplan.tcl flow/preplace.tcl flow/pdn.tcl
+                        flow/floorplan.tcl flow/preplace.tcl flow/pdn.tcl $(FLOW_FLOORPLAN_EXTRA)
 FLOW_PLACE_INPUTS     = flow/ternary_columns.tcl flow/scan_stitch.tcl flow/place_report.tcl
 
 # a stage's stamp is named by a hash of its inputs and of the stamp before it
@@ -77,7 +82,7 @@ place-picture: $(FLOW_PLACE_STAMP)
 FLOW_CHECK_COMMAND = FLOW_HOME=$(FLOW_HOME) $(FLOW_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
 
 flow-check: $(FLOW_PLACE_STAMP)
-	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv $(FLOW_CHECK_COMMAND) \
+	if CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG='$(FLOW_CONFIG_INPUTS)' CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv $(FLOW_CHECK_COMMAND) \
 		> $(FLOW_REPORTS)/3_place_check.txt 2>&1; then status=0; else status=1; fi; \
 	grep -v '^\[INFO' $(FLOW_REPORTS)/3_place_check.txt; exit $$status
 

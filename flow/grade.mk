@@ -1,0 +1,37 @@
+# The 1.3 GHz speed grade (release 2.0): release 1.1's RTL, which is the frozen RTL with ECO 1's patch in the
+# copy under build/eco/src, synthesized at the grade's period and laid out as its own flow run on release
+# 1.0's outline, pins and bumps. Each grade target runs make again with the grade's settings, so that the
+# flow's stage keys hash the grade's netlist once it is written.
+GRADE_RUN        ?= g1
+GRADE_DIR        := $(BUILD)/grade
+GRADE_SDC_FILES  := $(wildcard sdc/*_1300.sdc)
+GRADE_SYNTH_DIR  := $(GRADE_DIR)/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_SYNTH_SDC     := $(GRADE_SYNTH_DIR)/$(TOP).sdc
+
+$(GRADE_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/design.json FORCE
+	@$(call STAMP,$(ECO_DIR)/design.json $(ECO_RTL) $(SDC_FILES) $(GRADE_SDC_FILES) tools/synth.tcl tools/tools.mk,\
+		TERNARY_ENTRIES=$(TERNARY_ENTRIES) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE))
+
+$(GRADE_SYNTH_NETLIST): SYNTH_DIR = $(GRADE_SYNTH_DIR)
+$(GRADE_SYNTH_NETLIST): RTL = $(ECO_RTL)
+$(GRADE_SYNTH_NETLIST): SYNTH_SDC = sdc/flow_1300.sdc
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256 $(SYNTH_LIBS)
+	@$(SYNTHESIZE)
+	tclsh scripts/slvt_share.tcl $@ | tee $(GRADE_SYNTH_DIR)/vt_share.txt
+
+$(GRADE_SYNTH_SDC): $(GRADE_SYNTH_NETLIST) $(SDC_FILES) $(GRADE_SDC_FILES)
+	@{ echo "# sdc $$(cat $(SDC_FILES) $(GRADE_SDC_FILES) | sha256sum | cut -c1-16)"; echo 'source $(abspath sdc/flow_1300.sdc)'; } > $@
+
+.PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-picture \
+	grade-route-picture grade-flow-check
+
+grade-synth: $(GRADE_SYNTH_NETLIST) $(GRADE_SYNTH_SDC)
+
+# the layout flow with the grade's netlist, constraints and settings
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_RUN=$(GRADE_RUN) FLOW_CONFIG=flow/config_1300.mk \
+	FLOW_CONFIG_INPUTS='flow/config.mk flow/config_1300.mk' FLOW_FLOORPLAN_EXTRA=flow/eco2_straps.tcl FLOW_CTS_EXTRA=flow/key_clock.tcl \
+	FLOW_NETLIST=$(GRADE_SYNTH_NETLIST) FLOW_SDC=$(GRADE_SYNTH_SDC)
+
+grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-picture grade-route-picture grade-flow-check: grade-synth
+	@$(GRADE_FLOW) $(patsubst grade-%,%,$@)
