@@ -22,6 +22,7 @@ include eco/eco.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/grade.mk
+include flow/grade_signoff.mk
 -include model/murphi/model.mk
 include eco/model.mk
 

@@ -8,7 +8,12 @@ VIEWS_TIMING_CORNERS := SS TT FF
 VIEWS_TIMING_SDC      = $(foreach mode,$(VIEWS_TIMING_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_TIMING_LIBERTY  = $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_func_$(corner).lib)
 VIEWS_TIMING_INPUTS   = $(VIEWS_TIMING_DATABASE) flow/views_timing.tcl flow/views_timing.mk
-VIEWS_TIMING_SOURCES := $(filter-out %_1300.sdc,$(wildcard sdc/*.sdc sdc/*.tcl))
+
+# speed grade of the constraints: 1200, or 1300 for the grade's *_1300.sdc
+VIEWS_GRADE ?= 1200
+VIEWS_GRADE_SUFFIX = $(if $(filter 1300,$(VIEWS_GRADE)),_1300)
+VIEWS_TIMING_SOURCES := $(if $(VIEWS_GRADE_SUFFIX),$(wildcard sdc/*_1300.sdc) sdc/steatite_pcl.tcl,\
+	$(filter-out %_1300.sdc,$(wildcard sdc/*.sdc sdc/*.tcl)))
 
 # Each session extracts the wires itself, unless VIEWS_TIMING_SPEF names a SPEF for each corner (% is ss,
 # tt or ff), such as the layout views write. A SPEF in one build and an extraction in the next give the
@@ -21,6 +26,7 @@ views_timing_spef = $(if $(VIEWS_TIMING_SPEF),$(subst %,$(call views_timing_lowe
 VIEWS_TIMING_SESSION = FLOW_HOME=$(FLOW_HOME) VIEWS_STEP=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
 	VIEWS_OUTPUT=$(4) VIEWS_ODB=$(abspath $(VIEWS_TIMING_DATABASE)) \
 	VIEWS_SPEF=$(abspath $(call views_timing_spef,$(3))) VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(TOP)_$(2).sdc) \
+	VIEWS_MODE_SDC=$(abspath sdc/$(2)$(VIEWS_GRADE_SUFFIX).sdc) \
 	$(FLOW_OPENROAD) -threads $(VIEWS_THREADS) -exit -no_splash flow/views_timing.tcl > $(5) 2>&1 \
 	|| { tail -n 20 $(5); exit 1; }
 
@@ -39,7 +45,7 @@ $(foreach mode,$(VIEWS_TIMING_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),\
 
 # stand-alone constraints of each mode
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(VIEWS_TIMING_CORNERS),$(VIEWS_TIMING_WORK)/%_$(corner).txt) flow/views_sdc.tcl
-	@tclsh flow/views_sdc.tcl $* $(VIEWS_TIMING_WORK) $@
+	@tclsh flow/views_sdc.tcl $* $(VIEWS_TIMING_WORK) $@ $(VIEWS_GRADE)
 
 # functional models at each corner
 define VIEWS_TIMING_MODEL

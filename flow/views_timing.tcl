@@ -77,7 +77,11 @@ proc common_credit {found clock} {
 # reference arrivals under the mode's own constraints, read as sign-off reads them on the built tree
 if {$step eq "arrivals"} {
     set ::clock_tree_built 1
-    source $project/sdc/$mode.sdc
+    set constraints $project/sdc/$mode.sdc
+    if {[info exists ::env(VIEWS_MODE_SDC)] && $::env(VIEWS_MODE_SDC) ne ""} {
+        set constraints $::env(VIEWS_MODE_SDC)
+    }
+    source $constraints
     set_propagated_clock [all_clocks]
 
     set input_setup [credits [all_inputs] max]

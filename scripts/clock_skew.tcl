@@ -75,7 +75,11 @@ if {[catch {
   # Port delays are of no interest here, so the constraints are read as before the tree, which spares the
   # pass over every register that the budgets take.
   set ::clock_tree_built 0
-  read_sdc $project/sdc/func.sdc
+  set constraints $project/sdc/func.sdc
+  if {[info exists ::env(CLOCK_SKEW_SDC)]} {
+    set constraints $::env(CLOCK_SKEW_SDC)
+  }
+  read_sdc $constraints
   set_propagated_clock [all_clocks]
 
   # extracted wires where the design is routed, else the flow's estimate

@@ -164,12 +164,14 @@ SWITCH_RTL := rtl/steatite_sync.sv rtl/steatite_clock_gate.sv
 SWITCH_SOURCE := rtl/steatite_clock_switch.sv
 SWITCH_BAD_SOURCE := tests/cases/clock_switch_early_release.sv
 SWITCH_SEED ?= 1
+# extra plusargs, such as +core_period_ps=769 for the 1.3 GHz grade
+SWITCH_PLUSARGS ?=
 
 switch-check:
 	@mkdir -p $(SWITCH_DIR)
 	log=$(SWITCH_DIR)/switch.log
 	start=$$SECONDS
-	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_SOURCE) $(SWITCH_BENCH) +seed=$(SWITCH_SEED),$$log) \
+	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_SOURCE) $(SWITCH_BENCH) +seed=$(SWITCH_SEED) $(SWITCH_PLUSARGS),$$log) \
 		&& grep -q '^switch check: 0 of' $$log; then
 		grep '^core_clk ' $$log
 		echo "pass switch ($$(grep "^switch check: " $$log | cut -d, -f2- | sed "s/^ //"), $$((SECONDS - start)) s)"

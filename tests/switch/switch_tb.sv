@@ -412,8 +412,18 @@ module switch_tb;
 
     initial begin
         automatic int seed = 1;
+        automatic int core_ps;
         void'($value$plusargs("seed=%d", seed));
         process::self().srandom(seed);
+
+        // a speed grade gives its own core_clk period in place of the 833 ps pairs
+        if ($value$plusargs("core_period_ps=%d", core_ps)) begin
+            foreach (core_periods[i]) begin
+                if (core_periods[i] == 833) begin
+                    core_periods[i] = core_ps;
+                end
+            end
+        end
 
         foreach (core_periods[i]) begin
             repeat (PHASES) begin
