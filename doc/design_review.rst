@@ -478,3 +478,117 @@ was given once more to a reviewer who had no part in it (G rows).
        which the benches of every release run. No design file changes.
      - sign-off bench of both configurations
      - passed: bench and gate simulation with the enable check (signoff_rel12)
+
+Speed grade at 1.3 GHz
+----------------------
+
+The plan of the 1.3 GHz speed grade (release 2.0, see the specification,
+section Speed grades) was reviewed by a reviewer who had no part in it and
+was given the requirements, the plan, the grade's locked limits, the
+released project and a timing probe of r22 at SS. The rows of this section
+are numbered S1 to S5 on their own and are not the S rows of the first
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - The testbench takes the latency (13 cycles) and the miss action's
+       edge (*s* + 12) from the reference model's package and the ECO's
+       model patch, which were outside the lock. A retimed winner-to-merge
+       stage, with MISS_ACTION_EDGE set to 13 in the model patch, keeps the
+       bench, the 13-cycle goal and the 1.3 G/s goal passing while
+       ``res_action`` after a MISS_WRITE moves by one edge.
+     - high
+     - The reference model's package (model/steatite_reference_pkg.sv) and
+       the ECO's model patch (eco/model.patch) join the testbench, the macro
+       models and the ECO's bench patch in the locked set. All five are
+       copied unchanged and compared by sign-off's lock check. The grade
+       keeps every port event at release 1.1's edge.
+     - sign-off lock; bench and gate simulation of the grade with the model
+       and bench unchanged
+     - open until the grade's sign-off run
+   * - S2
+     - Release 1.1's worst functional path, ``key_valid`` to
+       ``stage_valid[0]`` at +3.3 ps (signoff_eco1), loses 24 ps at a 500 ps
+       budget. Its length is hold padding for shift at FF, because the key
+       registers are clocked about 52 ps after shift_clk0's early mean. The
+       padding needs about 167 ps at SS against 161 ps left at 500 ps. SLVT
+       speeds it at FF almost as much as at SS (SS to FF ratio 1.63 against
+       1.74 for LVT on BUFx2), so it gains only about 11 of the 21 ps, and
+       global route read these paths 19 ps too kindly in r20 and r21.
+     - high
+     - For the key and result ports the key registers' clock arrival is
+       tried first: about 14 ps earlier, within the 30 ps port register
+       limit of the clock subtree check, which saves about 35 ps of padding
+       at SS. The bound is written in the constraints and the floorplan
+       description. Port paths are judged only on the extracted design after
+       route repair.
+     - sign-off setup and hold in every mode at SS and FF; clock subtree and
+       port register check (``make clock-skew``)
+     - open: the earlier arrival and its bound are not yet in the
+       constraints or the floorplan description
+   * - S3
+     - The grade was planned as a drop-in, but its new clock tree changes
+       the core_clk arrivals that the parent balances to (342, 249 and
+       197 ps at SS, TT and FF in signoff_rel10) and the ring_clk arrivals,
+       and the full-load power rises from 80.9 mW (signoff_rel10) to an
+       estimated 88 mW at 1.3 GHz. No document
+       stated either. A tree 20 ps shorter at SS turns the parent's 500 ps
+       into 480 ps.
+     - medium
+     - The grade replaces release 1.2 in abstract, pins, function and
+       latency, not in timing. Release 2.0's integration notes give the
+       core_clk and ring_clk arrivals at SS, TT and FF and the supply
+       current beside release 1.2's.
+     - views built from the grade's layout, held by sign-off's rebuilt
+       check; the integration notes
+     - open
+   * - S4
+     - The flow plans SRAM reads at 320 ps and sign-off at about 240 ps, so
+       the probe's 310 failing register endpoints leave out the rule SRAM
+       reads into ``match_stage`` and into the BIST compare. The read into
+       ``match_stage`` has +100 ps on r22, +36 ps at 1.3 GHz with sign-off's
+       derate and about -45 ps with the flow's. Every leaf chain stage from
+       cycle 9 to 12 fails as well, so no neighbouring stage can take logic
+       within the 13 cycles.
+     - medium
+     - The flow keeps planning SRAM reads at 320 ps (flow mode of
+       sdc/steatite_pcl.tcl, late derate 1.47 on the typical view), and
+       sign-off derates the view by 1.10. A path through an SRAM read that
+       closes only at sign-off's figure is listed with both slacks, as an
+       estimate, in the run record and the integration notes. The leaf chain
+       closes by SLVT, placement and clock arrivals, or not at all.
+     - the grade's run records; sign-off slack
+     - open
+   * - S5
+     - The synchronizer, FIFO and lockup latch bounds are set_max_delay
+       833.3 ps, one period at 1.2 GHz, so a grade that changes only the
+       clock signs off a skew of up to 833 ps between the bits of a Gray
+       pointer that moves every 769 ps. The read pointer steps 2, 3, 4 on
+       consecutive core edges (Gray 011, 010, 110). With 800 ps on bit 0
+       and 20 ps on bit 2, ring_clk can sample 111.
+     - low
+     - sdc/steatite_pcl.tcl takes the grade from ``sdc_grade`` (1200 or
+       1300), which each mode's file sets (sdc/func.sdc and its neighbours
+       for 1.2 GHz, sdc/func_1300.sdc and its neighbours for the grade).
+       ``core_period`` (833.3 or 769.2 ps) sets create_clock and every
+       set_max_delay of one core period, which covers the synchronizer and
+       FIFO crossings and the lockup latches. ``port_budget`` (540 or
+       500 ps) sets the key, result and core reset budgets. The views'
+       constraint generator (flow/views_sdc.tcl) takes the same grade.
+     - sign-off crossings and timing of the grade
+     - fixed in the constraints; sign-off open
+
+Detailed closure plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's detailed closure plan is with an independent reviewer, and its
+findings are not yet recorded.

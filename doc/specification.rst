@@ -8,7 +8,8 @@ the same time, and returns the higher-priority hit of the two with the key's
 tag after exactly 13 cycles. An update engine applies commands that arrive
 over a control ring through a two-clock FIFO and makes every table write in a
 cycle that carries no key. The transmit path uses a second copy of the same
-block.
+block. A 1.3 GHz speed grade (release 2.0) keeps release 1.1's function,
+ports and latency and runs core_clk faster (see `Speed grades`_).
 
 The block is one flat level, ``steatite_pcl``, in ASAP7. Ports, registers and
 the outcome of colliding requests are given in the interface description
@@ -573,6 +574,10 @@ test_clk       1.25 ns    port                         shift, capture
 shift_clk0..3  5.0 ns     test_clk divided by four     shift, capture
 ============== ========== ============================ =================
 
+The periods are those of the 1.2 GHz block. The 1.3 GHz grade has a shorter
+core_clk period (see `Speed grades`_) and the same ring_clk, test_clk and
+shift clocks.
+
 A two-flop Johnson counter on test_clk gives four 200 MHz clocks with rising
 edges at 0, 1.25, 2.5 and 3.75 ns after the counter leaves its reset state.
 The counter is cleared asynchronously while test_mode is low, so it needs no
@@ -597,6 +602,57 @@ There are 16 scan chains, four in each group, balanced to one flop.
 test_scan_in[4\ *g* + *c*] and test_scan_out[4\ *g* + *c*] belong to chain *c*
 of group *g*. test_scan_out is low while test_mode is low.
 
+Budgets
+-------
+
+Timing is met for setup at SS (0.63 V, 100 C) and for hold at SS and FF, in
+every mode. Every clock has a hold uncertainty of 10 ps and a setup
+uncertainty of 25 ps, except ring_clk, whose setup uncertainty is 120 ps.
+Paths are timed with 5% OCV. These figures are the same in both speed grades.
+
+Every port budget is the delay outside the block, counted from the mean
+arrival of the port's clock at the block's registers. The key and result
+budgets are 65% of the core_clk period, because the parser's extraction mux
+lands late and the action stage indexes its table in the same cycle. The
+ring ports have 1.8 ns against ring_clk, and the scan ports 2.5 ns against
+their group's shift clock. In the scan modes every other port is also held
+to 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - item
+     - 1.2 GHz block
+     - 1.3 GHz grade
+   * - key_*, res_* and core_rst_n, input and output delay outside the block
+       against core_clk (func and bist)
+     - 540 ps
+     - 500 ps
+   * - left inside the block for pin, wire and register after the setup
+       uncertainty
+     - 268 ps
+     - 244 ps
+   * - maximum delay of the synchronizer and FIFO crossings and the lockup
+       latches, one core_clk period
+     - 833.3 ps
+     - 769.2 ps
+   * - SRAM power in the functional IR case, per 256x256, per 256x64 and for
+       the FIFO
+     - 6.0, 2.5 and 1.5 mW
+     - 6.5, 2.708 and 1.625 mW
+
+The static drop is at most 3% per rail at SS in two cases. The functional
+case is taken at 1.25 times full-load power, so its limit is 2.4% at the
+full load that sign-off measures. In the shift case every scan flop toggles
+in each shift cycle with all clock gates open, the SRAMs add 0.5 mW each,
+and the limit is 3%. The grade's SRAM powers are the 1.2 GHz figures scaled
+by 1.3/1.2.
+
+At most 25% of the cells are SLVT, from the NIC's leakage budget, in both
+grades. The SRAMs have a typical timing view only, so the slack of a path
+through an SRAM read is an estimate.
+
 ECO 1: miss action
 ------------------
 
@@ -605,7 +661,8 @@ need not test ``res_hit``. The change is made as an ECO on the routed layout
 of release 1.0 (layout r22): the RTL in rtl/ stays frozen, and the change is
 the patch ``eco/rtl.patch``, which make applies to a copy (see the floorplan
 description, section ECO 1: layout). Everything that this specification marks as
-ECO 1 holds for release 1.1 only.
+ECO 1 holds for release 1.1 and the releases built on it (1.2 and 2.0), and
+not for release 1.0.
 
 - MISS_WRITE (opcode 7, length 1) carries the action in header bits 19:4.
   The push side accepts it with a length of 1 and refuses it with any other.
@@ -637,3 +694,48 @@ its commit. At the freeze the block measured 22,798 um2 of cells, taps and
 macros in the routed layout, 46.9% of its 174.366 by 278.910 um core, and
 the die outline stays 178.686 by 285.930 um (the floorplan description,
 section Outline, gives the derivation).
+
+Speed grades
+------------
+
+The block is built in two speed grades from one checkout. The 1.2 GHz block
+is releases 1.0 to 1.2. The 1.3 GHz grade, release 2.0, is for parts binned
+at 1.3 GHz and replaces release 1.2 in the parent with no change to the
+parent's floorplan or logic. It is release 1.1's RTL, the frozen RTL with
+ECO 1's patch applied to a copy, synthesized at the grade's period and laid
+out afresh. Only core_clk is faster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25
+
+   * - item
+     - 1.2 GHz block
+     - 1.3 GHz grade
+   * - releases
+     - 1.0, 1.1 and 1.2
+     - 2.0
+   * - core_clk period
+     - 833.3 ps
+     - 769.2 ps (1.30005 GHz)
+   * - sustained lookup rate
+     - at least 1.2 G lookups/s
+     - at least 1.3 G lookups/s
+   * - latency, key to result
+     - 13 core_clk cycles for every key
+     - 13 core_clk cycles for every key
+   * - function
+     - release 1.0's, and with MISS_WRITE from release 1.1
+     - release 1.1's, with MISS_WRITE
+   * - outline, pins, bump sites and LEF abstract
+     - release 1.0's
+     - release 1.0's
+
+Every port event of the grade, the miss action's included, is at release
+1.1's edge, so release 1.1's testbench and reference model check it
+unchanged. An RTL change for the grade is made only for a path that
+synthesis, SLVT cells, placement and clock arrivals cannot close. It is a
+patch on top of ECO 1's, applied to a copy, and it keeps every port's cycle
+behaviour, the latency and every register that the ring reads. The grade's timing model, clock
+arrivals and supply current are its own, and the integration notes give
+them beside release 1.2's.
