@@ -1,13 +1,13 @@
 include tools/layout.mk
 
-FLOW_CTS_EXTRA ?=
+FLOW_ROUTE_EXTRA ?=
 
 FLOW_BACKEND_ORFS = $(FLOW_ORFS) FLOW_CTS_TOOL_ARGS='$(FLOW_CTS_TOOL_ARGS)'
 
 # stage inputs
-FLOW_CTS_INPUTS   = flow/cts_setup.tcl flow/cts.tcl flow/clock_subtrees.tcl flow/scan_hold.tcl $(FLOW_CTS_EXTRA)
+FLOW_CTS_INPUTS   = flow/cts_setup.tcl flow/cts.tcl flow/clock_subtrees.tcl flow/scan_hold.tcl
 FLOW_GRT_INPUTS   = flow/route.tcl flow/route_scan.tcl
-FLOW_ROUTE_INPUTS = flow/detail_route.tcl flow/route_balance.tcl flow/route_repair.tcl
+FLOW_ROUTE_INPUTS = flow/detail_route.tcl flow/route_balance.tcl flow/route_repair.tcl $(FLOW_ROUTE_EXTRA)
 FLOW_FINAL_INPUTS = flow/layer_rc.tcl flow/final_report.tcl
 
 FLOW_CTS_KEY   := $(call flow_hash,$(FLOW_PLACE_KEY) $(FLOW_CTS_TOOL_ARGS),$(FLOW_CTS_INPUTS))

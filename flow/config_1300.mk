@@ -8,8 +8,7 @@ export CTS_SDC_FILE = $(PROJECT_DIR)/sdc/flow_1300.sdc
 # the straps are placed by querying the macro, its stripes and the core grid, after the grid is built
 export POST_PDN_TCL = $(FLOW_DIR)/eco2_straps.tcl
 
-# clock tree: the key registers' leaves are brought forward to the earliest key leaf, within 25 ps of the
-# core_clk mean (the floorplan description, section Speed grade at 1.3 GHz)
-export KEY_CLOCK_TCL     = $(FLOW_DIR)/key_clock.tcl
-export KEY_CLOCK_ADVANCE = 0
-export KEY_CLOCK_BOUND   = 25
+# route repair: the pads between the key ports and their registers become SLVT, whose delay rises less from
+# FF to SS, and hold is repaired again with SLVT cells alone (the floorplan description, section Speed grade
+# at 1.3 GHz)
+export PORT_PADS_TCL = $(FLOW_DIR)/key_pads.tcl

@@ -222,11 +222,6 @@ proc balance_subtrees {muxes} {
 set muxes {u_core_mux0 u_core_mux1 u_core_mux2 u_core_mux3 u_ring_mux}
 balance_subtrees $muxes
 
-# a flow variant may schedule the key registers' clock ahead of their subtree
-if {[info exists ::env(KEY_CLOCK_TCL)]} {
-  source $::env(KEY_CLOCK_TCL)
-}
-
 # The tree builder can leave a clock port that drives a few registers without a tree, which sign-off
 # refuses, so such a port gets one buffer.
 foreach clock [all_clocks] {

@@ -30,8 +30,20 @@ grade-synth: $(GRADE_SYNTH_NETLIST) $(GRADE_SYNTH_SDC)
 
 # the layout flow with the grade's netlist, constraints and settings
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_RUN=$(GRADE_RUN) FLOW_CONFIG=flow/config_1300.mk \
-	FLOW_CONFIG_INPUTS='flow/config.mk flow/config_1300.mk' FLOW_FLOORPLAN_EXTRA=flow/eco2_straps.tcl FLOW_CTS_EXTRA=flow/key_clock.tcl \
+	FLOW_CONFIG_INPUTS='flow/config.mk flow/config_1300.mk' FLOW_FLOORPLAN_EXTRA=flow/eco2_straps.tcl FLOW_ROUTE_EXTRA=flow/key_pads.tcl \
 	FLOW_NETLIST=$(GRADE_SYNTH_NETLIST) FLOW_SDC=$(GRADE_SYNTH_SDC)
 
 grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-picture grade-route-picture grade-flow-check: grade-synth
 	@$(GRADE_FLOW) $(patsubst grade-%,%,$@)
+
+# equivalence of the grade's placed netlist and release 1.1's RTL, with the grade's synthesis as hints
+.PHONY: grade-equiv grade-early
+
+grade-equiv: grade-place
+	@$(GRADE_FLOW) equiv RTL='$(ECO_RTL)' EQUIV_DIR=$(GRADE_DIR)/equiv SYNTH_DIR=$(GRADE_SYNTH_DIR)
+
+# the sign-off command's early checks on the placed design
+grade-early: grade-place
+	@$(MAKE) --no-print-directory grade-design
+	signoff run signoff/$(TOP)_1300.toml -D run=$(GRADE_RUN) -j $(SIGNOFF_CORES) \
+		--early $(FLOW_WORK)/results/asap7/steatite_pcl/$(GRADE_RUN)/3_place.def

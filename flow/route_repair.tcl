@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+
+# a flow variant may rework the pads of the key port paths
+if {[info exists ::env(PORT_PADS_TCL)]} {
+  source $::env(PORT_PADS_TCL)
+}
 # hold repair may take setup slack at the key ports, which are timed against both core_clk and shift_clk0
 repair_timing -setup -setup_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -hold_margin 0 -repair_tns 100 -verbose
 detailed_placement
