@@ -45,8 +45,8 @@ $(LIB_DIR)/%.lib:
 # A stamp is rewritten only when the hash of its inputs changes, so content decides what is rebuilt.
 define STAMP
 	mkdir -p $(@D)
-	{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
-	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	{ printf '%s\n' $(2); sha256sum $(1); } > $@.$$$$.new
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # synthesis
@@ -138,8 +138,9 @@ signoff-commands:
 	done
 	[ $$missing -eq 0 ]
 
-# Release 1.2 is ECO 2 on ECO 1 on the layout FLOW_RUN: all three layouts are built, and release 1.2's
-# design is signed off in both IR cases, with the project's own checks on it.
+# The two designs that ship: release 1.2, which is ECO 2 on ECO 1 on the layout FLOW_RUN, and the 1.3 GHz grade
+# (release 2.0), laid out afresh as GRADE_RUN. Every layout is built, each design is signed off in both IR
+# cases, and the own checks run on both.
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 
 signoff: signoff-commands
@@ -147,10 +148,15 @@ signoff: signoff-commands
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco eco2 eco2-views ECO_BASE_RUN=$(FLOW_RUN)
+	$(MAKE) --no-print-directory grade-final
+	$(MAKE) --no-print-directory grade-views grade-design
 	failed=0
 	signoff run $(ECO2_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco2 $(SIGNOFF_RUN_ARGS) || failed=1
 	signoff run $(ECO2_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco2 -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D run=$(GRADE_RUN) $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D run=$(GRADE_RUN) -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
 	$(MAKE) --no-print-directory eco2-own-checks ECO_BASE_RUN=$(FLOW_RUN) || failed=1
+	$(MAKE) --no-print-directory grade-own-checks || failed=1
 	[ $$failed -eq 0 ]
 
 # Releases 1.0 and 1.1 as make signoff took them before release 1.2: release 1.0's design and ECO 1 on it,
@@ -233,16 +239,20 @@ selftest:
 	$(MAKE) --no-print-directory switch-check-bad
 
 # continuous integration
-# The bench and the self-tests, the ECO's bench and the flow run side by side, each lane on four cores, so
-# CI takes the longest lane's time. Each step's output goes to its own log, printed in step order at the end.
+# The bench and the self-tests, the ECO's bench, release 1.0's flow (the start of releases 1.1 and 1.2) and the
+# grade's flow run side by side, each lane on about four cores, so CI takes the longest lane's time. Each step's
+# output goes to its own log, printed in step order at the end.
 CI_DIR := $(BUILD)/ci
 CI_BENCH_LANE := bench selftest switch-check
 CI_FLOW_LANE := synth place equiv early check
 CI_ECO_LANE := eco-bench eco2-design
+CI_GRADE_LANE := grade-synth grade-place grade-equiv grade-early grade-flow-check
 
 ci:
 	@rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	# the lanes share the unpacked libraries and release 1.1's sources, so these are made first
+	$(MAKE) --no-print-directory $(SYNTH_LIBS) eco-src > $(CI_DIR)/prepare.log 2>&1 || { cat $(CI_DIR)/prepare.log; exit 1; }
 	lane() {
 		for step in "$$@"; do
 			start=$$SECONDS
@@ -255,13 +265,16 @@ ci:
 	bench_lane=$$!
 	lane $(CI_ECO_LANE) &
 	eco_lane=$$!
+	lane $(CI_GRADE_LANE) &
+	grade_lane=$$!
 	lane $(CI_FLOW_LANE)
 	wait $$bench_lane || true
 	wait $$eco_lane || true
+	wait $$grade_lane || true
 
 	passed=0
 	failed=0
-	for step in $(CI_BENCH_LANE) $(CI_ECO_LANE) $(CI_FLOW_LANE); do
+	for step in $(CI_BENCH_LANE) $(CI_ECO_LANE) $(CI_FLOW_LANE) $(CI_GRADE_LANE); do
 		echo "== $$step"
 		cat $(CI_DIR)/$$step.log 2> /dev/null || true
 		result=failed

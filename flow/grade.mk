@@ -2,7 +2,8 @@
 # copy under build/eco/src, synthesized at the grade's period and laid out as its own flow run on release
 # 1.0's outline, pins and bumps. Each grade target runs make again with the grade's settings, so that the
 # flow's stage keys hash the grade's netlist once it is written.
-GRADE_RUN        ?= g1
+# the released layout of the grade
+GRADE_RUN        ?= g4
 GRADE_DIR        := $(BUILD)/grade
 GRADE_SDC_FILES  := $(wildcard sdc/*_1300.sdc)
 GRADE_SYNTH_DIR  := $(GRADE_DIR)/synth
