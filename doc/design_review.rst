@@ -590,5 +590,134 @@ table.
 Detailed closure plan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grade's detailed closure plan is with an independent reviewer, and its
-findings are not yet recorded.
+The detailed closure plan (the order of levers for the leaf chain, the key
+registers' clock arrival and the SLVT budget by group, with the results of
+runs g1 to g3) was given to a second reviewer with no part in it, who worked
+cases from the routed reports, the flow scripts and the Liberty tables. Its
+rows are numbered C1 to C12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - C1
+     - The plan dropped the key clock lever as worth about 0.1 ps per ps. As
+       timed, a key port pad takes 16.5 ps at FF and 40.7 ps at SS (2.47)
+       and the key register's clock branch 172.8 and 245.3 ps (1.42), so an
+       advance of 1 ps at SS frees 0.70 ps of padding at FF, worth 1.74 ps
+       at SS, and gains 0.74 ps net. g2's step, aimed at the earliest key
+       leaf, moved 2 of 18 leaves and the key mean by 1.7 ps, so it did not
+       test the lever. The eight late leaves have about 28 ps to the 30 ps
+       limit.
+     - high
+     - Keep the lever, aim each leaf at its own goal and give the step a
+       way to reach it (a new buffer level or a split branch).
+     - the next run's per-leaf arrivals and per-bit windows
+     - not taken: g4 closed the key ports with SLVT chains alone
+   * - C2
+     - ``key_data[70]`` in g2 had +13.1 ps of setup and -9.5 ps of hold. RVT
+       padding costs 2.47 ps at SS for each ps at FF, so the window was
+       -10.4 ps. The bit failed by the window, not by a pad's granularity.
+     - high
+     - Make the chains SLVT (about +24 ps of window on that bit) and judge
+       each bit by its window.
+     - the run record of g4
+     - fixed in g4
+   * - C3
+     - g3's SLVT step swapped 581 buffers, and hold fell from -5.9 to
+       -21.5 ps. The repair restricted to SLVT buffers still added RVT hold
+       cells (the bar named buffers, not the hold cells), stalled at
+       -7.4 ps and ended at -7.7 ps of hold and 0.0 ps of setup. The step's
+       script was not yet committed.
+     - high
+     - Bar every RVT and LVT cell while hold is repaired, include the hold
+       cells and the input buffers in the chains, alternate hold and setup
+       repair, and commit the step.
+     - the run record of g4 (every cell on the 145 chains SLVT)
+     - fixed in g4 (flow/key_pads.tcl)
+   * - C4
+     - The FIFO write clock switch check fails at 1.3 GHz. After a handover
+       the merged write clock is low for 3 x 769 - 2000 = 307 ps against the
+       check's 385 ps (half a core period). Sign-off does not see it, since
+       the macro's view gives its clock pins only a minimum period. An RTL
+       fix lies outside the grade's rule for RTL changes.
+     - high
+     - Decide in writing: an RTL patch to the switch, or a written
+       argument with the check's failure recorded.
+     - ``make grade-switch-check``
+     - open: a listed miss of the grade (tb/pending)
+   * - C5
+     - About 13 ps of the 33 ps of derate on the shared trunk come from the
+       shift clock's three buffer stages ahead of mux0 (7.6 ps) and mux0's
+       three root pads (5.1 ps), which the tree step added to match a
+       subtree that its estimate priced too high.
+     - medium
+     - Drive mux0's shift input from the shift clock buffer directly, and
+       balance the subtrees on extracted wires.
+     - a full clock-expanded shift hold path on the next run
+     - not taken: the ports closed without it
+   * - C6
+     - The key clock bound was applied at the tree on estimates, while the
+       later balancing steps moved the subtree means by 16.5 to 40 ps, and
+       the own check reads only SS in the functional mode. Sign-off checks
+       port registers at every corner and mode.
+     - medium
+     - Apply and check a scheduled skew on the routed design, and read
+       sign-off's clock items at SS and FF in every mode.
+     - ``make grade-clock-skew``; sign-off clocks
+     - closed by sign-off of g4 (no scheduled skew in g4)
+   * - C7
+     - The SRAM views give a flat 50 ps setup, which neither the flow's
+       1.47 derate nor sign-off's 1.10 touches. Scaled to SS as the cells
+       scale, it would be about 73 ps, so every path into an SRAM pin is
+       about 23 ps optimistic in both.
+     - medium
+     - List the worst path into each macro's address, enable and write
+       data pins with both figures, as estimates.
+     - the run record of the released layout
+     - open
+   * - C8
+     - The routed runs show the leaf chain (cycles 9 to 12) not failing but
+       record no slack for it, and run-to-run spread (the BIST write data
+       path moved from -0.8 to +28.0 ps untouched) is of the same order.
+     - medium
+     - Record the routed slack of each leaf chain stage at SS.
+     - the run record of the released layout
+     - open
+   * - C9
+     - Route repair lets setup go to 0 ps on the hold pass and ends at a
+       3 ps setup margin, inside the 3 ps by which sign-off has differed
+       from the flow, so a clean flow result is no evidence of a sign-off
+       pass.
+     - medium
+     - Judge the key ports by sign-off's figure.
+     - sign-off slack of g4
+     - closed by sign-off of g4
+   * - C10
+     - The SLVT budget counted taps: the own script leaves them out, so the
+       25% cap is about 8,200 cells at synthesis and 9,100 at placement, and
+       the key port group needs about 850, not 2,000.
+     - low
+     - Budget against the script's count.
+     - SLVT share at every stage
+     - fixed in the floorplan description
+   * - C11
+     - The split of SLVT by group can be neither steered nor measured by
+       the flow as set.
+     - low
+     - Measure the share on the key port chains, where it is steered.
+     - the run record of g4
+     - fixed in g4's record
+   * - C12
+     - ``core_rst_n`` and the result ports have the same 500 ps window as
+       the key ports, and the plan does not cover them.
+     - low
+     - Read their sign-off slack.
+     - sign-off slack of g4
+     - closed by sign-off of g4

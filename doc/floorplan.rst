@@ -561,3 +561,83 @@ block's worst point, and M6 over the macro carries 42 wire segments of the
 FIFO's pin nets, many of which they would block. A denser M7 grid around
 the macro reaches only M7's share of the grid drop, under 0.8 mV by the
 same analysis with M7's resistance halved.
+
+Speed grade at 1.3 GHz
+----------------------
+
+The 1.3 GHz grade (release 2.0) is release 1.1's RTL laid out afresh on
+release 1.0's outline, pins, bumps and floorplan, with core_clk at 769.2 ps
+and 500 ps key and result budgets (Steatite-PCL specification, section Speed
+grades). Its flow is the base flow with three changes, set in
+flow/config_1300.mk:
+
+- the grade's constraints (sdc/flow_1300.sdc) for the tree step and every
+  repair;
+- ECO 2's M5 straps over the command FIFO macro, placed after the grid by
+  flow/eco2_straps.tcl, which finds the macro, its stripes and the core
+  straps by query (section ECO 2 gives the geometry);
+- SLVT pad chains on the key port paths after route repair
+  (flow/key_pads.tcl, below).
+
+Macros, bands, fixed cells and keep-outs are release 1.0's. No path of the
+grade's runs showed a wire or placement cause, so none was moved.
+
+Synthesis at 769.2 ps gave 32,718 cells, 120 more than release 1.1's 32,598
+at 833.3 ps, with SLVT on 2.9% of them.
+
+Key port paths
+~~~~~~~~~~~~~~
+
+The key port paths are set by hold in shift mode at FF, not by logic. A
+key port's budget counts from a reference register near shift_clk0's mean
+arrival. The timer credits no common clock path between that register and
+a key register, so the whole 5% derate on the trunk from test_clk to the
+group 0 subtree (33 ps of the 57 ps between the two at FF in run g2) and the
+key leaves' longer branch stand between them. In g1 the hold repair filled
+that gap with RVT buffers, whose SS delay is about 2.47 times their FF delay
+as timed, and 63 of the 68 setup ends that failed were key port paths
+(-12.1 ps), while 106 hold ends on the same paths still failed (-5.9 ps).
+
+Each key bit has a window ``W = S + r H``, with S its setup slack at SS, H
+its hold slack at FF and r the ratio of the pads that hold repair would
+add. A bit with W below zero cannot be closed by padding of that ratio.
+In g2 ``key_data[70]`` had S = +13.1 ps and H = -9.5 ps, so W was -10.4 ps
+with RVT pads. SLVT cells have the lowest ratio in the library (BUFx2 about
+1.73 untimed, against 1.81 for LVT and 1.91 for RVT).
+
+After route repair's hold pass, flow/key_pads.tcl makes every buffer and
+hold cell between each of the 145 key ports and its registers SLVT of the
+same size, bars every RVT and LVT cell, and repairs hold, then setup, three
+times, before the flow's last setup pass. In g4 every one of the 895 cells on
+the 145 chains is SLVT. The smallest window of a key bit in g4 is +24.6 ps
+(``stage_valid[0]``, with r = 1.8), the flow reads +0.6 ps of setup and
++4.4 ps of hold, and sign-off reads +2.7 ps and +6.9 ps (signoff_g4).
+
+The key registers' clock arrival was tried first (run g2): a step after the
+tree moved late key clock leaves onto earlier tree nets, aimed at the
+earliest key leaf. It moved 2 of the 18 leaves, and g2 routed worse than g1
+within the repair's spread. As timed, an advance of 1 ps at SS gains about
+0.74 ps of window, since the leaf branch scales by 1.42 from FF to SS and
+the pads by 2.47, so the lever is real but was not needed once the chains
+were SLVT. No clock skew is scheduled on purpose in the grade: the key and
+result registers lie within 16.9 ps of the core_clk mean (limit 30 ps) and
+the subtree means within 10.5 ps (limit 15 ps) in g4.
+
+SLVT budget
+~~~~~~~~~~~
+
+The cap is 25% of the cells that scripts/slvt_share.tcl counts, which
+leaves out taps and macros: about 8,200 cells at synthesis and 11,500 on the
+routed g4 (46,257 cells). The key port chains take 895 of them. The rest
+comes from repair, which the flow cannot steer by group. g4 ends with 2,336
+SLVT cells, 5.1%.
+
+SRAM paths
+~~~~~~~~~~
+
+The flow plans SRAM reads at 320 ps and sign-off at about 240 ps. In g4
+every read path meets at the flow's figure (worst +12.4 ps, rule SRAM 0's
+read into ``match_stage[0]``), so none closes only at sign-off's. The
+macros' views give a flat 50 ps setup at every pin, which no derate touches,
+so the paths into SRAM pins (worst +1.2 ps in the flow, the level 2 node
+into the level 3 address) are estimates.
