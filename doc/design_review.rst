@@ -514,7 +514,8 @@ table.
        keeps every port event at release 1.1's edge.
      - sign-off lock; bench and gate simulation of the grade with the model
        and bench unchanged
-     - open until the grade's sign-off run
+     - closed by signoff_g4 (lock, bench 17 of 17, gate simulation 24 of
+       24, 13 cycles in every run)
    * - S2
      - Release 1.1's worst functional path, ``key_valid`` to
        ``stage_valid[0]`` at +3.3 ps (signoff_eco1), loses 24 ps at a 500 ps
@@ -533,8 +534,9 @@ table.
        route repair.
      - sign-off setup and hold in every mode at SS and FF; clock subtree and
        port register check (``make clock-skew``)
-     - open: the earlier arrival and its bound are not yet in the
-       constraints or the floorplan description
+     - tried first in g2, with no gain as built (row C1); the key port
+       paths closed in g4 with SLVT pad chains and no scheduled skew, at
+       +2.7 ps setup and +6.9 ps hold in signoff_g4
    * - S3
      - The grade was planned as a drop-in, but its new clock tree changes
        the core_clk arrivals that the parent balances to (342, 249 and
@@ -550,7 +552,8 @@ table.
        current beside release 1.2's.
      - views built from the grade's layout, held by sign-off's rebuilt
        check; the integration notes
-     - open
+     - closed: release 2.0's arrivals and supply current are in the
+       integration notes, section Release 2.0 (signoff_g4)
    * - S4
      - The flow plans SRAM reads at 320 ps and sign-off at about 240 ps, so
        the probe's 310 failing register endpoints leave out the rule SRAM
@@ -567,7 +570,9 @@ table.
        estimate, in the run record and the integration notes. The leaf chain
        closes by SLVT, placement and clock arrivals, or not at all.
      - the grade's run records; sign-off slack
-     - open
+     - closed: in g4 every read meets at the flow's 320 ps, so none closes
+       only at sign-off's figure (runs/g4.rst); paths into SRAM pins stay
+       estimates (row C7)
    * - S5
      - The synchronizer, FIFO and lockup latch bounds are set_max_delay
        833.3 ps, one period at 1.2 GHz, so a grade that changes only the
@@ -585,7 +590,7 @@ table.
        500 ps) sets the key, result and core reset budgets. The views'
        constraint generator (flow/views_sdc.tcl) takes the same grade.
      - sign-off crossings and timing of the grade
-     - fixed in the constraints; sign-off open
+     - closed by signoff_g4 (crossings 15 of 15, slack 72 of 72)
 
 Detailed closure plan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -681,7 +686,8 @@ rows are numbered C1 to C12.
      - List the worst path into each macro's address, enable and write
        data pins with both figures, as estimates.
      - the run record of the released layout
-     - open
+     - listed in runs/g4.rst as estimates (worst +1.2 ps, level 3 address);
+       the flat setup itself stays open
    * - C8
      - The routed runs show the leaf chain (cycles 9 to 12) not failing but
        record no slack for it, and run-to-run spread (the BIST write data
@@ -689,7 +695,9 @@ rows are numbered C1 to C12.
      - medium
      - Record the routed slack of each leaf chain stage at SS.
      - the run record of the released layout
-     - open
+     - fixed in runs/g4.rst (rule SRAM address +5.2 ps, read into
+       ``match_stage`` +12.4 ps, winner +18.1 ps, merge +2.3 ps in the
+       flow)
    * - C9
      - Route repair lets setup go to 0 ps on the hold pass and ends at a
        3 ps setup margin, inside the 3 ps by which sign-off has differed

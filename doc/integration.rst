@@ -9,6 +9,108 @@ formats are given in Steatite-PCL interface and Steatite-PCL specification,
 and the layout in Steatite-PCL floorplan. Figures below come from the
 release sign-off, signoff_rel10, of layout r22.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.3 GHz speed grade of the block (Steatite-PCL
+specification, section Speed grades). Release 1.1's RTL is synthesized at a
+core_clk period of 769.2 ps and laid out afresh, and the grade replaces
+release 1.1 or 1.2 in the parent with no change to the parent's floorplan or
+logic. The function, MISS_WRITE included, the ports, the edge of every port
+event and the latency of 13 core_clk cycles are release 1.1's. Outline, pins
+and bump sites are unchanged, the LEF abstract is byte for byte release
+1.0's, and the power grid is release 1.0's with ECO 2's M5 straps over the
+command FIFO macro.
+
+Only core_clk is faster. The key, result and core_rst_n budgets become
+500 ps, 65% of the shorter period, and every other budget and uncertainty is
+as given in Port budgets and Clocks. The grade has its own Liberty models and
+stand-alone constraints in views/rel20/, and ``make grade-views`` builds
+them with the GDS, both netlists and the SPEF into build/views_grade/.
+
+The figures in this section come from layout g4 and its sign-off runs
+signoff_g4, which passed every check in both IR cases (runs/g4.rst). The
+release commit and the releasing sign-off run are named in the release
+notes.
+
+The grade's clock tree is new. Its mean arrivals at the registers, measured
+from the clock pin (from test_clk for the shift clocks), are earlier than
+release 1.2's by 8 to 11 ps on core_clk and 4 to 6 ps on ring_clk. Every
+port budget counts from these arrivals, so the parent must rebalance
+core_clk and ring_clk to them. A parent left balanced to release 1.2 loses
+about 11 ps of its 500 ps key budget at SS, and as much hold margin on the
+results. Release 1.2's column holds release 1.0's arrivals (signoff_rel10),
+which ECO 1 moved by less than 2 ps.
+
+=============== ========================= =========================
+clock           release 1.2, SS/TT/FF     release 2.0, SS/TT/FF
+                (signoff_rel10)           (signoff_g4)
+=============== ========================= =========================
+core_clk        342 / 249 / 197 ps        331 / 241 / 189 ps
+ring_clk        411 / 311 / 252 ps        405 / 306 / 248 ps
+shift_clk0 to 3 580 to 610 / 420 to 443 / 569 to 617 / 412 to 442 /
+                330 to 349 ps             322 to 345 ps
+=============== ========================= =========================
+
+The key and result registers lie within 19.0 ps of the core_clk mean at SS,
+and the port registers of every clock within 19.5 ps of their clock's mean.
+The table gives the worst port slack at sign-off in func and bist, for the
+outputs from the report's lines and for the inputs from the run's timing
+tables.
+
+======================= ======== ================= =================
+ports                   budget   worst setup, SS   worst hold, FF
+======================= ======== ================= =================
+key_*, core_rst_n       500 ps   +3.2 ps           +26.7 ps
+res_*                   500 ps   +71.7 ps          +53.5 ps
+ring_rst_n, ring_in_*   1,800 ps +1,246 ps         +48.0 ps
+ring_out_*              1,800 ps +1,870 ps         +54.9 ps
+======================= ======== ================= =================
+
+The worst key setup path is ``key_data[101]`` into ``tree_key[101]``. In
+shift and capture every port keeps its 2,500 ps budget, and the worst port
+hold slack is +18.5 ps (``core_rst_n`` at FF).
+
+The power was measured at SS with the testbench's workloads, as for release
+1.0, and the supply current is the power divided by 0.63 V. Every figure
+below rests on the SRAM power of Steatite-PCL specification, section Budgets
+(for the grade 6.5, 2.708 and 1.625 mW in the functional case, and 0.5 mW
+each in shift), and all of them are therefore estimates.
+
+=============================== ================== ==================
+case                            release 1.2        release 2.0
+                                (signoff_rel12)    (signoff_g4)
+=============================== ================== ==================
+functional power                80.9 mW            86.8 mW
+functional supply current       128.4 mA           137.8 mA
+shift power                     31.7 mW            33.1 mW
+shift supply current            50.3 mA            52.6 mA
+leakage, functional and shift   1.8 mW             1.84 and 1.85 mW
+drop, functional, VDD and VSS   1.92% and 1.84%    2.14% and 2.05%
+drop, shift, VDD and VSS        1.06% and 0.97%    1.21% and 1.23%
+=============================== ================== ==================
+
+The leakage in release 1.2's column is release 1.0's (signoff_release),
+because signoff_rel12 does not list leakage. The drop limits are 2.4%
+functional and 3% shift. The grade's worst drops lie at the clock buffer of
+leaf match slot 0's SRAM, (123.5, 88.6) um, on VDD and at a leaf clock
+buffer, (122.8, 111.0) um, on VSS, in both cases (13.5 and 12.9 mV
+functional, 7.6 and 7.7 mV shift).
+
+The worst setup slack is +2.7 ps at SS in func and bist
+(``winner_rule_id[0]`` into ``merged_action[9]``), and the worst hold slack
++6.9 ps at FF in every mode (``u_bist.element[2]`` into the scan input of
+``u_bist.element[0]``). Release 1.2 had +3.3 ps and +2.6 ps (signoff_rel12).
+
+One item is open for the parent and is a listed miss of release 2.0. The
+grade fails its clock switch check (``make grade-switch-check``). At each
+BIST start the command FIFO's write clock is handed over from ring_clk to
+core_clk, and the merged write clock is then low for 308 ps, less than half
+a core period (385 ps). The core side opens its gate three core_clk edges
+after ring_clk's last edge, which leaves 500 ps at 1.2 GHz but 308 ps at
+1.3 GHz. The macro's timing view sets no minimum pulse width, so sign-off does
+not see the short phase.
+
 Release 1.2
 -----------
 

@@ -11,7 +11,41 @@ tb/pending, was empty at releases 1.1 and 1.2.
 Release 2.0: 1.3 GHz speed grade
 --------------------------------
 
-Release 2.0, the 1.3 GHz speed grade, is in progress and not signed off.
+Release 2.0 is a faster grade of release 1.1's function, for a part binned
+at 1.3 GHz: core_clk at 769.2 ps, key and result budgets of 500 ps, and the
+same function (with MISS_WRITE), ports, port events, 13-cycle latency,
+outline, pins, bump sites and LEF abstract as releases 1.1 and 1.2. It
+replaces them in the parent without a change to its floorplan or logic, but
+its timing model, clock arrivals and supply current are its own (the
+integration notes, section Release 2.0). It is layout g4, built by ``make
+grade-final`` from release 1.1's RTL synthesized at 769.2 ps
+(runs/g1.rst, runs/g2.rst, runs/g4.rst; the floorplan description, section
+Speed grade at 1.3 GHz).
+
+The sign-off command passed every check on g4 in both IR cases (signoff_g4):
+setup +2.715 ps and hold +6.851 ps in every mode at SS, TT and FF, static
+drop 2.14% functional and 1.23% shift, 86.8 mW on the functional workload,
+the bench at 1.30005 G/s with 13 cycles in every run, gate simulation with
+BIST on both netlists, 28 of 30 mutants and the views held by rebuilt. Every
+own check passes on g4 but the clock switch check.
+
+Open
+~~~~
+
+- The clock switch check fails at 1.3 GHz (tb/pending). After a handover of
+  the command FIFO's write clock from ring_clk to core_clk, the merged clock
+  is low for 308 ps, against the check's bound of half a core period
+  (385 ps). The core side opens its gate three core edges after ring_clk's
+  last edge, and three periods of 769 ps less half a ring period leave
+  307 ps; at 1.2 GHz they leave 500 ps against 417 ps. The macro's view
+  sets no pulse width, so sign-off does not see it. A fourth core edge was
+  tried in a scratch copy: the low time rises to 1,077 ps, but the check's
+  bound on the handover's length fails and the RTL is no longer release
+  1.1's, which the grade keeps. The grade is not signed off while this stands.
+- Paths into the SRAM pins rest on the views' flat 50 ps setup, which no
+  derate touches, so they are estimates (worst +1.2 ps in the flow, the
+  level 3 node SRAM's address).
+- The release run from a clean checkout has not yet been made.
 
 Release 1.2
 -----------

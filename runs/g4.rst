@@ -50,10 +50,14 @@ first::
   PASS  ir           2 of 2 items passed
   PASS  bench        17 of 17 items passed
   PASS  gatesim      24 of 24 items passed
-  PASS  mutants      2 of 2 items passed
-  PASS  drc          3 of 3 items passed
   ERROR record       0 of 1 items passed
         error run: runs/signoff.csv has no row for steatite_pcl_1300-func
+
+The shift case (``-D ircase=shift -D workload=test=shift -j 11 --record``)
+and the functional case again with ``--record`` then ended::
+
+  SIGNOFF PASS steatite_pcl_1300-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS steatite_pcl_1300-func: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 =============================== ========= ========= =========
 figure                          g1        g3        g4
@@ -66,11 +70,35 @@ SLVT, routed                    2.3%      3.5%      5.1%
 cell area, routed                         7,848 um2 7,863 um2
 =============================== ========= ========= =========
 
-The cell areas include taps. In the functional case sign-off read 86.8 mW
-(71.3 mW in the SRAMs at the specification's figures, 1.8 mW leakage) and a
-drop of 2.14% (13.5 mV) against 2.4%, 28 of 30 mutants caught (20 of 20 in
-control logic), and the core_clk mean arrival at 331, 241 and 189 ps at SS,
-TT and FF.
+The cell areas include taps. Sign-off read 86.8 mW on the functional
+workload (71.3 mW in the SRAMs at the specification's figures, 1.8 mW
+leakage) and 33.1 mW in shift, a static drop of 2.14% VDD and 2.05% VSS
+functional (limit 2.4%) and 1.21% VDD and 1.23% VSS in shift (limit 3%),
+28 of 30 mutants caught (20 of 20 in control logic), lines and branches
+covered 99.0% and 98.2%, and the core_clk mean arrival at 331, 241 and
+189 ps at SS, TT and FF. The worst drop lies at a rule SRAM's clock buffer
+and the leaf clock buffer beside it, (123.5, 88.6) and (122.8, 111.0) um.
+
+.. image:: signoff_g4_func_VDD.png
+   :width: 300px
+
+.. image:: signoff_g4_shift_VSS.png
+   :width: 300px
+
+The own checks on g4 (``make grade-own-checks GRADE_RUN=g4``) passed but
+one: reset X (3 of 3), scan through every chain of the routed netlist
+(16 chains of 729 and 730 flops), clock subtree spread 10.5 ps and port
+registers within 16.9 ps of the core_clk mean, floorplan and scan targets
+(38 of 38), SLVT 5.1%, bump feeds, the LEF check's bad inputs and both
+update models. The clock switch check at 769 ps failed::
+
+  FAIL write clock pulse widths at 153493 ps: clk_out low for 365 ps
+  FAIL write clock pulse widths: 25 faults
+
+The shortest low phase is 308 ps against 385 ps. The cause does not lie in
+the layout (tb/pending, and the release notes, section Release 2.0).
+
+.. image:: g4_route.png
 
 Paths into and out of the SRAMs
 -------------------------------
@@ -88,7 +116,3 @@ estimates::
   command FIFO          into +12.9 ps   read +49.3 ps
   leaf winner stage     +18.1 ps
   merge stage           +2.3 ps
-
-Not run on g4 at this point: the shift case, the own checks and the views'
-readback; the clock switch check fails on the grade whatever the layout
-(tb/pending).

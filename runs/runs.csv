@@ -49,4 +49,4 @@ g1,final (GDS; 1.3 GHz grade),-12.1,-329.7,-5.9,0,0,
 g2,final (GDS; key clock leaves moved),-14.5,-284.7,-9.5,0,0,7822
 g3,final (GDS; SLVT key pads, one hold pass),0.0,0.0,-7.7,0,0,7848
 g4,final (GDS; SLVT key pad chains),0.6,0.0,4.4,0,0,7863
-signoff_g4,sign-off of g4 (functional case; record not yet written),2.7,0.0,6.9,,0,7686
+signoff_g4,sign-off of g4 (both IR cases; functional and shift recorded),2.7,0.0,6.9,,0,7686
