@@ -736,6 +736,14 @@ Every port event of the grade, the miss action's included, is at release
 unchanged. An RTL change for the grade is made only for a path that
 synthesis, SLVT cells, placement and clock arrivals cannot close. It is a
 patch on top of ECO 1's, applied to a copy, and it keeps every port's cycle
-behaviour, the latency and every register that the ring reads. The grade's timing model, clock
-arrivals and supply current are its own, and the integration notes give
-them beside release 1.2's.
+behaviour, the latency and every register that the ring reads. The grade's
+timing model, clock arrivals and supply current are its own, and the
+integration notes give them beside release 1.2's.
+
+One behaviour differs at the grade's period. The command FIFO's write clock
+switch (section BIST) opens the core side's gate three core_clk edges after
+ring_clk's last pulse, which leaves the merged write clock low for at least
+3 x 769.2 ps less half a ring_clk period, about 308 ps, after a handover to
+core_clk. That is shorter than half a core_clk period (385 ps), which the
+switch keeps at 1.2 GHz (500 ps against 417 ps). The macro's view gives a
+minimum period and no pulse width. The grade lists this as an open item.
