@@ -30,8 +30,7 @@ them with the GDS, both netlists and the SPEF into build/views_grade/.
 
 The figures in this section come from layout g4 and its sign-off runs
 signoff_g4, which passed every check in both IR cases (runs/g4.rst). The
-release commit and the releasing sign-off run are named in the release
-notes.
+release run, signoff_rel20 at commit 2e84887, repeated them.
 
 The grade's clock tree is new. Its mean arrivals at the registers, measured
 from the clock pin (from test_clk for the shift clocks), are earlier than

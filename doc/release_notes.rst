@@ -11,6 +11,14 @@ tb/pending, was empty at releases 1.1 and 1.2.
 Release 2.0: 1.3 GHz speed grade
 --------------------------------
 
+Commit 2e84887, layout g4, release run signoff_rel20
+(runs/signoff_rel20.rst). ``make signoff FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j
+14 --release"`` from a clean checkout of 2e84887 rebuilt every layout and
+ended ``SIGNOFF PASS`` for the grade and for release 1.2 in both IR cases,
+with the grade's figures equal to signoff_g4's record. Every own check
+passed on release 1.2 and all but the clock switch check on the grade, so
+the target ended with status 1 and the grade is declared but not signed off.
+
 Release 2.0 is a faster grade of release 1.1's function, for a part binned
 at 1.3 GHz: core_clk at 769.2 ps, key and result budgets of 500 ps, and the
 same function (with MISS_WRITE), ports, port events, 13-cycle latency,
@@ -45,7 +53,6 @@ Open
 - Paths into the SRAM pins rest on the views' flat 50 ps setup, which no
   derate touches, so they are estimates (worst +1.2 ps in the flow, the
   level 3 node SRAM's address).
-- The release run from a clean checkout has not yet been made.
 
 Release 1.2
 -----------

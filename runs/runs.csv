@@ -50,3 +50,4 @@ g2,final (GDS; key clock leaves moved),-14.5,-284.7,-9.5,0,0,7822
 g3,final (GDS; SLVT key pads, one hold pass),0.0,0.0,-7.7,0,0,7848
 g4,final (GDS; SLVT key pad chains),0.6,0.0,4.4,0,0,7863
 signoff_g4,sign-off of g4 (both IR cases; functional and shift recorded),2.7,0.0,6.9,,0,7686
+signoff_rel20,release sign-off of g4 and r22_eco2 (both IR cases; clean checkout of 2e84887; grade's switch check fails),2.7,0.0,6.9,,0,7686
