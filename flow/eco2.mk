@@ -44,9 +44,10 @@ eco2-views-check-bad: eco2-views
 # the project's own checks on release 1.2: the RTL's reset and model checks are ECO 1's, the rest run on
 # the changed layout
 ECO2_CHECKS_DIR := $(BUILD)/checks_eco2
-ECO2_OWN_CHECKS := eco-reset-x-check eco2-scan-check eco2-clock-skew eco2-check eco2-views-check-bad switch-check eco-model
+ECO2_OWN_CHECKS := eco-reset-x-check eco2-scan-check eco2-clock-skew eco2-check eco2-views-check-bad switch-check \
+	eco2-switch-phase eco-model
 
-.PHONY: eco2-scan-check eco2-clock-skew eco2-check eco2-own-checks
+.PHONY: eco2-scan-check eco2-clock-skew eco2-check eco2-switch-phase eco2-own-checks
 
 eco2-scan-check: $(ECO2_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory scan-check SCAN_STAGE=final SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v \
@@ -64,6 +65,11 @@ eco2-check: $(ECO2_RESULTS)/6_final.gds
 		$(FLOW_CHECK_COMMAND) > $(ECO2_CHECKS_DIR)/floorplan.txt 2>&1; then status=0; else status=1; fi
 	grep -v '^\[INFO' $(ECO2_CHECKS_DIR)/floorplan.txt
 	exit $$status
+
+# the switch's write clock low phase after a handover, timed on the layout
+eco2-switch-phase: $(ECO2_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory switch-phase SWITCH_PHASE_RESULTS=$(ECO2_RESULTS) SWITCH_PHASE_SDC=sdc/flow.sdc \
+		CHECKS_DIR=$(ECO2_CHECKS_DIR)
 
 eco2-own-checks:
 	@failed=0

@@ -5,7 +5,7 @@ GRADE_VIEWS_DIR      := $(BUILD)/views_grade
 GRADE_CHECKS_DIR     := $(BUILD)/checks_grade
 
 .PHONY: grade-design grade-views grade-views-check-bad grade-reset-x-check grade-scan-check grade-clock-skew \
-	grade-check grade-switch-check grade-own-checks
+	grade-check grade-switch-check grade-switch-phase grade-switch-phase-bad grade-own-checks
 
 # design description: release 1.1's, with core_clk and the flow's settings of the grade
 GRADE_DESIGN := $(GRADE_DIR)/design.json
@@ -26,7 +26,7 @@ grade-views-check-bad: grade-views
 # own checks
 # The reset check reads release 1.1's sources and the grade's synthesis. The rest run on the routed layout.
 GRADE_OWN_CHECKS := grade-reset-x-check grade-scan-check grade-clock-skew grade-check grade-views-check-bad \
-	grade-switch-check eco-model
+	grade-switch-check grade-switch-phase grade-switch-phase-bad eco-model
 
 grade-reset-x-check: $(GRADE_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory reset-x-check RTL='$(ECO_RTL)' RESET_X_NETLIST=$(GRADE_SYNTH_NETLIST) \
@@ -56,6 +56,17 @@ grade-check: $(GRADE_RESULTS)/6_final.def
 # The testbench's periods are whole picoseconds, so the grade's 769.2 ps is taken down to 769 ps.
 grade-switch-check:
 	@$(MAKE) --no-print-directory switch-check SWITCH_PLUSARGS=+core_period_ps=769 CHECKS_DIR=$(GRADE_CHECKS_DIR)
+
+# The same switch timed on the grade's layout at SS, TT and FF: the grade's constraints hold a minimum delay
+# on the switch's crossing, so that the write clock's low phase after a handover is half a core_clk period.
+grade-switch-phase: $(GRADE_RESULTS)/6_final.def
+	@$(MAKE) --no-print-directory switch-phase SWITCH_PHASE_RESULTS=$(GRADE_RESULTS) SWITCH_PHASE_SDC=sdc/flow_1300.sdc \
+		CHECKS_DIR=$(GRADE_CHECKS_DIR)
+
+# release 1.2's layout, which has no such delay, read under the grade's constraints
+grade-switch-phase-bad: $(ECO2_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory switch-phase-bad SWITCH_PHASE_RESULTS=$(ECO2_RESULTS) SWITCH_PHASE_SDC=sdc/flow_1300.sdc \
+		CHECKS_DIR=$(GRADE_CHECKS_DIR)
 
 grade-own-checks:
 	@failed=0

@@ -193,3 +193,40 @@ switch-check-bad:
 	else
 		echo "switch check failed $(SWITCH_BAD_SOURCE) on its early release, as it must"
 	fi
+
+# write clock low phase after a handover to core_clk, timed on a routed layout at SS, TT and FF, one corner a
+# session: SWITCH_PHASE_RESULTS holds the layout's 6_final.def and 6_final.spef, SWITCH_PHASE_SDC is the flow
+# mode's constraints of its speed grade
+.PHONY: switch-phase switch-phase-bad
+
+SWITCH_PHASE_CORNERS := SS TT FF
+SWITCH_PHASE = FLOW_HOME=$(FLOW_HOME) SWITCH_PHASE_DEF=$(SWITCH_PHASE_RESULTS)/6_final.def \
+	SWITCH_PHASE_SPEF=$(SWITCH_PHASE_RESULTS)/6_final.spef SWITCH_PHASE_SDC=$(abspath $(SWITCH_PHASE_SDC)) \
+	$(FLOW_OPENROAD) -threads 1 -exit -no_splash scripts/switch_phase.tcl
+
+switch-phase:
+	@mkdir -p $(SWITCH_DIR)
+	failed=0
+	for corner in $(SWITCH_PHASE_CORNERS); do
+		log=$(SWITCH_DIR)/phase_$$corner.log
+		SWITCH_PHASE_CORNER=$$corner $(SWITCH_PHASE) > $$log 2>&1 || failed=1
+		grep -E '^(switch phase|PASS|FAIL)' $$log || { tail -n 5 $$log; failed=1; }
+	done
+	[ $$failed -eq 0 ]
+
+# release 1.2's layout under the grade's constraints must fail at FF: its crossing is about 40 ps and
+# 3 x 769.2 ps less half a ring_clk period leaves it short of half a core_clk period
+switch-phase-bad:
+	@mkdir -p $(SWITCH_DIR)
+	log=$(SWITCH_DIR)/phase_bad.log
+	if SWITCH_PHASE_CORNER=FF $(SWITCH_PHASE) > $$log 2>&1; then
+		echo "switch phase check passed $(SWITCH_PHASE_RESULTS) under $(SWITCH_PHASE_SDC) at FF"
+		exit 1
+	elif ! grep -q '^FAIL: switch phase FF$$' $$log; then
+		tail -n 5 $$log
+		echo "switch phase check did not judge $(SWITCH_PHASE_RESULTS) under $(SWITCH_PHASE_SDC), see $$log"
+		exit 1
+	else
+		grep '^switch phase FF: write clock' $$log
+		echo "switch phase check failed $(SWITCH_PHASE_RESULTS) under $(SWITCH_PHASE_SDC) at FF, as it must"
+	fi
