@@ -12,3 +12,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/eco2_straps.tcl
 # FF to SS, and hold is repaired again with SLVT cells alone (the floorplan description, section Speed grade
 # at 1.3 GHz)
 export PORT_PADS_TCL = $(FLOW_DIR)/key_pads.tcl
+
+# Route repair mends slew, capacitance and fanout once more after the timing repairs, with 10% margin on each
+# limit: in g6 a hold buffer at the far end of a 68 fF net to three SRAMs saw 336 ps of slew at SS against
+# the specification's 320 ps (runs/g6.rst).
+export ROUTE_DESIGN_MARGIN = 10

@@ -40,6 +40,12 @@ if {[info exists ::env(PORT_PADS_TCL)]} {
 }
 # hold repair may take setup slack at the key ports, which are timed against both core_clk and shift_clk0
 repair_timing -setup -setup_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -hold_margin 0 -repair_tns 100 -verbose
+# A flow variant may repair slew, capacitance and fanout once more, with a margin in percent of each limit,
+# since a hold buffer placed at the far end of a long net can leave its input over the slew limit, which
+# the timing repairs do not look at.
+if {[info exists ::env(ROUTE_DESIGN_MARGIN)]} {
+  repair_design -slew_margin $::env(ROUTE_DESIGN_MARGIN) -cap_margin $::env(ROUTE_DESIGN_MARGIN) -verbose
+}
 detailed_placement
 
 # reroute the nets of every new, moved or resized cell
