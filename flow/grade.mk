@@ -3,7 +3,7 @@
 # 1.0's outline, pins and bumps. Each grade target runs make again with the grade's settings, so that the
 # flow's stage keys hash the grade's netlist once it is written.
 # the released layout of the grade
-GRADE_RUN        ?= g4
+GRADE_RUN        ?= g7
 GRADE_DIR        := $(BUILD)/grade
 GRADE_SDC_FILES  := $(wildcard sdc/*_1300.sdc)
 GRADE_SYNTH_DIR  := $(GRADE_DIR)/synth

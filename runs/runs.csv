@@ -51,3 +51,7 @@ g3,final (GDS; SLVT key pads, one hold pass),0.0,0.0,-7.7,0,0,7848
 g4,final (GDS; SLVT key pad chains),0.6,0.0,4.4,0,0,7863
 signoff_g4,sign-off of g4 (both IR cases; functional and shift recorded),2.7,0.0,6.9,,0,7686
 signoff_rel20,release sign-off of g4 and r22_eco2 (both IR cases; clean checkout of 2e84887; grade's switch check fails),2.7,0.0,6.9,,0,7686
+g6,final (GDS; minimum delay on the write clock switch's crossing),-0.0,-0.0,4.4,0,0,
+signoff_g6,sign-off of g6 (functional case; stopped after electrical failed on one slew pin),,,,,,
+g7,final (GDS; g6 with slew repair after route repair),-0.0,-0.0,4.4,0,0,
+signoff_g7,sign-off of g7 (both IR cases; functional and shift recorded),1.7,0.0,7.9,,0,7700

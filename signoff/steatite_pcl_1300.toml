@@ -9,7 +9,7 @@ patience = 3
 [vars]
 ircase = "func"
 workload = "test=workload"
-run = "g4"
+run = "g7"
 
 [files]
 synth = "build/flow/results/asap7/steatite_pcl/$run/1_2_yosys.v"

@@ -17,28 +17,28 @@ if {$steatite_pcl_corner ni {SS TT FF}} {
 #             clock       launch late  launch early  capture early  capture late
 set reference_arrivals {
     SS {
-        core_clk   {   356.97    307.62    311.32    353.27}
-        ring_clk   {   427.37    375.56    422.02    380.91}
-        shift_clk0 {   587.41    518.96    518.96    587.41}
-        shift_clk1 {   606.38    535.66    535.66    606.38}
-        shift_clk2 {   593.77    525.12    525.12    593.77}
-        shift_clk3 {   605.77    536.40    536.40    605.77}
+        core_clk   {   357.49    307.43    332.04    332.88}
+        ring_clk   {   427.69    376.15    419.09    384.75}
+        shift_clk0 {   588.68    520.04    520.04    588.68}
+        shift_clk1 {   607.70    536.85    536.85    607.70}
+        shift_clk2 {   595.62    526.79    526.79    595.62}
+        shift_clk3 {   603.26    534.14    534.14    603.26}
     }
     TT {
-        core_clk   {   258.59    223.23    240.15    241.67}
-        ring_clk   {   321.80    283.31    318.04    287.07}
-        shift_clk0 {   430.03    380.33    380.33    430.03}
-        shift_clk1 {   441.99    391.12    391.12    441.99}
-        shift_clk2 {   437.50    387.60    387.60    437.50}
-        shift_clk3 {   448.10    397.43    397.43    448.10}
+        core_clk   {   258.75    223.26    225.85    256.16}
+        ring_clk   {   322.14    283.80    315.92    290.02}
+        shift_clk0 {   431.26    381.36    381.36    431.26}
+        shift_clk1 {   442.98    392.01    392.01    442.98}
+        shift_clk2 {   438.96    388.93    388.93    438.96}
+        shift_clk3 {   446.18    395.71    395.71    446.18}
     }
     FF {
-        core_clk   {   202.65    176.02    178.00    200.67}
-        ring_clk   {   260.23    229.48    255.28    234.43}
-        shift_clk0 {   341.16    302.24    302.24    341.16}
-        shift_clk1 {   349.78    310.18    310.18    349.78}
-        shift_clk2 {   348.43    309.32    309.32    348.43}
-        shift_clk3 {   358.39    318.45    318.45    358.39}
+        core_clk   {   203.28    175.43    177.41    201.30}
+        ring_clk   {   260.65    229.87    257.84    232.68}
+        shift_clk0 {   342.36    303.27    303.27    342.36}
+        shift_clk1 {   350.56    310.88    310.88    350.56}
+        shift_clk2 {   349.73    310.54    310.54    349.73}
+        shift_clk3 {   356.85    317.08    317.08    356.85}
     }
 }
 foreach {clock values} [dict get $reference_arrivals $steatite_pcl_corner] {
@@ -149,61 +149,46 @@ set_input_delay -clock shift_clk0 -min [expr {0 + $launch_early(shift_clk0)}] $s
 #             port               clock           max       min
 set output_delays {
     SS {
-        ring_out_data[0]   {ring_clk     1385.80   -388.74}
-        ring_out_data[1]   {ring_clk     1385.80   -388.74}
-        ring_out_data[2]   {ring_clk     1385.80   -388.74}
-        ring_out_data[3]   {ring_clk     1372.82   -375.75}
-        ring_out_data[4]   {ring_clk     1385.80   -388.74}
-        ring_out_data[5]   {ring_clk     1381.54   -384.48}
-        ring_out_data[6]   {ring_clk     1381.54   -384.48}
-        ring_out_data[7]   {ring_clk     1385.80   -388.74}
-        ring_out_data[8]   {ring_clk     1381.54   -384.48}
-        ring_out_data[9]   {ring_clk     1372.82   -375.75}
-        ring_out_data[10]  {ring_clk     1381.54   -384.48}
-        ring_out_data[11]  {ring_clk     1381.54   -384.48}
-        ring_out_data[13]  {ring_clk     1381.54   -384.48}
-        ring_out_data[14]  {ring_clk     1381.54   -384.48}
-        ring_out_data[16]  {ring_clk     1372.82   -375.75}
-        ring_out_data[18]  {ring_clk     1372.82   -375.75}
-        ring_out_data[20]  {ring_clk     1381.54   -384.48}
-        ring_out_data[24]  {ring_clk     1372.82   -375.75}
-        ring_out_data[28]  {ring_clk     1381.54   -384.48}
-        ring_out_data[29]  {ring_clk     1372.82   -375.75}
+        ring_out_data[0]   {ring_clk     1385.19   -389.03}
+        ring_out_data[1]   {ring_clk     1385.19   -389.03}
+        ring_out_data[2]   {ring_clk     1385.19   -389.03}
+        ring_out_data[4]   {ring_clk     1385.19   -389.03}
+        ring_out_data[5]   {ring_clk     1377.38   -381.22}
+        ring_out_data[6]   {ring_clk     1377.38   -381.22}
+        ring_out_data[7]   {ring_clk     1385.19   -389.03}
+        ring_out_data[8]   {ring_clk     1377.38   -381.22}
     }
     TT {
-        ring_out_data[0]   {ring_clk     1487.76   -292.87}
-        ring_out_data[1]   {ring_clk     1487.76   -292.87}
-        ring_out_data[2]   {ring_clk     1487.76   -292.87}
-        ring_out_data[3]   {ring_clk     1478.40   -283.50}
-        ring_out_data[4]   {ring_clk     1487.76   -292.87}
-        ring_out_data[5]   {ring_clk     1484.62   -289.72}
-        ring_out_data[6]   {ring_clk     1484.62   -289.72}
-        ring_out_data[7]   {ring_clk     1487.76   -292.87}
-        ring_out_data[8]   {ring_clk     1484.62   -289.72}
-        ring_out_data[9]   {ring_clk     1478.40   -283.50}
-        ring_out_data[10]  {ring_clk     1484.62   -289.72}
-        ring_out_data[11]  {ring_clk     1484.62   -289.72}
-        ring_out_data[13]  {ring_clk     1484.62   -289.72}
-        ring_out_data[14]  {ring_clk     1484.62   -289.72}
-        ring_out_data[16]  {ring_clk     1478.40   -283.50}
-        ring_out_data[18]  {ring_clk     1478.40   -283.50}
-        ring_out_data[20]  {ring_clk     1484.62   -289.72}
-        ring_out_data[24]  {ring_clk     1478.40   -283.50}
-        ring_out_data[28]  {ring_clk     1484.62   -289.72}
-        ring_out_data[29]  {ring_clk     1478.40   -283.50}
+        ring_out_data[0]   {ring_clk     1487.24   -293.18}
+        ring_out_data[1]   {ring_clk     1487.24   -293.18}
+        ring_out_data[2]   {ring_clk     1487.24   -293.18}
+        ring_out_data[4]   {ring_clk     1487.24   -293.18}
+        ring_out_data[5]   {ring_clk     1481.46   -287.40}
+        ring_out_data[6]   {ring_clk     1481.46   -287.40}
+        ring_out_data[7]   {ring_clk     1487.24   -293.18}
+        ring_out_data[8]   {ring_clk     1481.46   -287.40}
     }
     FF {
-        ring_out_data[0]   {ring_clk     1547.23   -236.94}
-        ring_out_data[1]   {ring_clk     1547.23   -236.94}
-        ring_out_data[2]   {ring_clk     1547.23   -236.94}
-        ring_out_data[4]   {ring_clk     1547.23   -236.94}
-        ring_out_data[7]   {ring_clk     1547.23   -236.94}
-        ring_out_data[10]  {ring_clk     1540.12   -229.83}
-        ring_out_data[11]  {ring_clk     1540.12   -229.83}
-        ring_out_data[13]  {ring_clk     1540.12   -229.83}
-        ring_out_data[14]  {ring_clk     1539.77   -229.48}
-        ring_out_data[20]  {ring_clk     1542.83   -232.54}
-        ring_out_data[28]  {ring_clk     1542.83   -232.54}
+        ring_out_data[0]   {ring_clk     1546.80   -237.32}
+        ring_out_data[1]   {ring_clk     1546.80   -237.32}
+        ring_out_data[2]   {ring_clk     1546.80   -237.32}
+        ring_out_data[3]   {ring_clk     1539.51   -230.03}
+        ring_out_data[4]   {ring_clk     1546.80   -237.32}
+        ring_out_data[5]   {ring_clk     1544.29   -234.81}
+        ring_out_data[6]   {ring_clk     1544.29   -234.81}
+        ring_out_data[7]   {ring_clk     1546.80   -237.32}
+        ring_out_data[8]   {ring_clk     1544.29   -234.81}
+        ring_out_data[9]   {ring_clk     1539.51   -230.03}
+        ring_out_data[10]  {ring_clk     1544.29   -234.81}
+        ring_out_data[11]  {ring_clk     1544.29   -234.81}
+        ring_out_data[13]  {ring_clk     1544.29   -234.81}
+        ring_out_data[14]  {ring_clk     1544.29   -234.81}
+        ring_out_data[16]  {ring_clk     1539.51   -230.03}
+        ring_out_data[18]  {ring_clk     1539.51   -230.03}
+        ring_out_data[20]  {ring_clk     1544.29   -234.81}
+        ring_out_data[24]  {ring_clk     1539.51   -230.03}
+        ring_out_data[28]  {ring_clk     1544.29   -234.81}
+        ring_out_data[29]  {ring_clk     1539.51   -230.03}
     }
 }
 foreach {port values} [dict get $output_delays $steatite_pcl_corner] {
@@ -229,8 +214,14 @@ set held_values [get_cells {u_status_mirror.snapshot* u_core_control.bist_refuse
 # the BIST request enter two-flop synchronizers on core_clk. The bound keeps the skew between the bits of
 # the Gray count under one core_clk period.
 set_max_delay 769.2 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
-# ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
+# ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation, except the
+# write-clock switch's, whose minimum delay keeps the merged write clock low for half a core_clk period after
+# a handover to core_clk: 3 x core_period - 2000 ps + (this delay) + 10 ps uncertainty is half a period
+# + 50 ps, which covers the core gate's rise at the merge ahead of the ring gate's fall by up to 50 ps.
+set switch_stage [get_cells u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync.stage1*]
+set other_stages [get_cells [lmap sync $core_side { string cat $sync .stage1* }] -filter "full_name != [get_full_name $switch_stage]"]
+set_false_path -hold -from [get_clocks ring_clk] -to $other_stages
+set_min_delay 117.0 -from [get_clocks ring_clk] -to [get_pins -of_objects $switch_stage -filter "lib_pin_name == D"]
 
 # The read pointer (Gray), the core's clear request and busy flag, the write-clock release, the snapshot
 # acknowledge and the BIST reply enter two-flop synchronizers on ring_clk, under the same bound.

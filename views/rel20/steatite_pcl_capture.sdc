@@ -19,26 +19,26 @@ set reference_arrivals {
     SS {
         core_clk   {     0.00      0.00      0.00      0.00}
         ring_clk   {     0.00      0.00      0.00      0.00}
-        shift_clk0 {   463.24    346.91    409.21    400.94}
-        shift_clk1 {   454.25    344.24    403.20    395.29}
-        shift_clk2 {   445.98    338.29    395.19    389.08}
-        shift_clk3 {   483.68    377.05    409.06    451.67}
+        shift_clk0 {   464.23    347.44    409.80    401.87}
+        shift_clk1 {   455.02    345.43    404.39    396.06}
+        shift_clk2 {   444.59    337.37    394.90    387.06}
+        shift_clk3 {   482.93    378.61    410.47    451.07}
     }
     TT {
         core_clk   {     0.00      0.00      0.00      0.00}
         ring_clk   {     0.00      0.00      0.00      0.00}
-        shift_clk0 {   335.90    254.54    298.14    292.30}
-        shift_clk1 {   328.96    253.53    290.74    291.75}
-        shift_clk2 {   324.72    249.97    289.83    284.86}
-        shift_clk3 {   355.21    280.01    302.65    332.57}
+        shift_clk0 {   336.48    255.06    298.69    292.85}
+        shift_clk1 {   330.08    254.34    295.44    288.98}
+        shift_clk2 {   323.39    248.96    289.43    282.92}
+        shift_clk3 {   355.07    280.97    303.51    332.53}
     }
     FF {
         core_clk   {     0.00      0.00      0.00      0.00}
         ring_clk   {     0.00      0.00      0.00      0.00}
-        shift_clk0 {   263.49    202.08    235.09    230.48}
-        shift_clk1 {   258.82    201.95    232.98    227.79}
-        shift_clk2 {   256.09    199.78    229.82    226.05}
-        shift_clk3 {   282.28    225.36    242.60    265.04}
+        shift_clk0 {   264.15    202.27    235.31    231.11}
+        shift_clk1 {   259.75    202.90    233.92    228.73}
+        shift_clk2 {   254.62    198.60    229.23    223.99}
+        shift_clk3 {   282.76    225.72    242.89    265.59}
     }
 }
 foreach {clock values} [dict get $reference_arrivals $steatite_pcl_corner] {
@@ -143,29 +143,28 @@ set_input_delay -clock shift_clk0 -min [expr {0 + $launch_early(shift_clk0)}] $s
 #             port               clock           max       min
 set output_delays {
     SS {
-        test_scan_out[3]   {shift_clk0   2076.84   -386.99}
-        test_scan_out[6]   {shift_clk1   2102.43   -400.92}
-        test_scan_out[12]  {shift_clk3   2066.96   -427.69}
-        test_scan_out[13]  {shift_clk3   2056.59   -417.33}
-        test_scan_out[14]  {shift_clk3   2066.96   -427.69}
-        test_scan_out[15]  {shift_clk3   2066.96   -427.69}
+        test_scan_out[6]   {shift_clk1   2101.13   -401.59}
+        test_scan_out[10]  {shift_clk2   2086.23   -368.18}
+        test_scan_out[12]  {shift_clk3   2050.38   -411.92}
+        test_scan_out[13]  {shift_clk3   2065.32   -426.86}
+        test_scan_out[14]  {shift_clk3   2065.32   -426.86}
+        test_scan_out[15]  {shift_clk3   2065.32   -426.86}
     }
     TT {
-        test_scan_out[2]   {shift_clk0   2192.80   -283.23}
-        test_scan_out[6]   {shift_clk1   2197.37   -279.87}
-        test_scan_out[12]  {shift_clk3   2180.21   -315.43}
-        test_scan_out[13]  {shift_clk3   2172.72   -307.94}
-        test_scan_out[14]  {shift_clk3   2180.21   -315.43}
-        test_scan_out[15]  {shift_clk3   2180.21   -315.43}
+        test_scan_out[2]   {shift_clk0   2192.14   -283.67}
+        test_scan_out[6]   {shift_clk1   2208.35   -292.78}
+        test_scan_out[12]  {shift_clk3   2168.78   -304.82}
+        test_scan_out[13]  {shift_clk3   2179.15   -315.19}
+        test_scan_out[14]  {shift_clk3   2179.15   -315.19}
+        test_scan_out[15]  {shift_clk3   2179.15   -315.19}
     }
     FF {
-        test_scan_out[2]   {shift_clk0   2258.27   -223.83}
-        test_scan_out[5]   {shift_clk1   2260.89   -221.66}
-        test_scan_out[6]   {shift_clk1   2269.94   -230.72}
-        test_scan_out[12]  {shift_clk3   2232.19   -239.83}
-        test_scan_out[13]  {shift_clk3   2244.07   -251.72}
-        test_scan_out[14]  {shift_clk3   2244.07   -251.72}
-        test_scan_out[15]  {shift_clk3   2244.07   -251.72}
+        test_scan_out[4]   {shift_clk1   2259.30   -221.95}
+        test_scan_out[6]   {shift_clk1   2268.91   -231.55}
+        test_scan_out[12]  {shift_clk3   2231.84   -240.32}
+        test_scan_out[13]  {shift_clk3   2243.64   -252.12}
+        test_scan_out[14]  {shift_clk3   2243.64   -252.12}
+        test_scan_out[15]  {shift_clk3   2243.64   -252.12}
     }
 }
 foreach {port values} [dict get $output_delays $steatite_pcl_corner] {
