@@ -489,6 +489,13 @@ released project and a timing probe of r22 at SS. The rows of this section
 are numbered S1 to S5 on their own and are not the S rows of the first
 table.
 
+The rows name the runs on g4, on which release 2.0 was first declared.
+Release 2.0's layout is now g7 (runs/g6.rst, runs/g7.rst): g4 with a
+minimum delay on the write clock switch's crossing and one more slew repair
+after route repair. Its sign-off, signoff_g7, passed every check in both IR
+cases, the ones that the rows cite among them, with setup at +1.7 ps in
+place of g4's +2.7 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 20 12

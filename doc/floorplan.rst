@@ -577,10 +577,17 @@ flow/config_1300.mk:
   flow/eco2_straps.tcl, which finds the macro, its stripes and the core
   straps by query (section ECO 2 gives the geometry);
 - SLVT pad chains on the key port paths after route repair
-  (flow/key_pads.tcl, below).
+  (flow/key_pads.tcl, below);
+- one more repair of slew, capacitance and fanout at the end of route
+  repair, with 10% margin on each limit (ROUTE_DESIGN_MARGIN, below).
+
+The grade's constraints also hold a minimum delay on the write clock
+switch's crossing (below), which the flow's hold repair builds.
 
 Macros, bands, fixed cells and keep-outs are release 1.0's. No path of the
-grade's runs showed a wire or placement cause, so none was moved.
+grade's runs showed a wire or placement cause, so none was moved. Release
+2.0 is run g7; g4, on which it was first declared, differs from it only by
+the two later changes.
 
 Synthesis at 769.2 ps gave 32,718 cells, 120 more than release 1.1's 32,598
 at 833.3 ps, with SLVT on 2.9% of them.
@@ -611,7 +618,9 @@ same size, bars every RVT and LVT cell, and repairs hold, then setup, three
 times, before the flow's last setup pass. In g4 every one of the 895 cells on
 the 145 chains is SLVT. The smallest window of a key bit in g4 is +24.6 ps
 (``stage_valid[0]``, with r = 1.8), the flow reads +0.6 ps of setup and
-+4.4 ps of hold, and sign-off reads +2.7 ps and +6.9 ps (signoff_g4).
++4.4 ps of hold, and sign-off reads +2.7 ps and +6.9 ps (signoff_g4); in g7
+the flow reads -0.0 ps and +4.4 ps, and sign-off +1.7 ps and +7.9 ps
+(signoff_g7).
 
 The key registers' clock arrival was tried first (run g2): a step after the
 tree moved late key clock leaves onto earlier tree nets, aimed at the
@@ -621,7 +630,7 @@ within the repair's spread. As timed, an advance of 1 ps at SS gains about
 the pads by 2.47, so the lever is real but was not needed once the chains
 were SLVT. No clock skew is scheduled on purpose in the grade: the key and
 result registers lie within 16.9 ps of the core_clk mean (limit 30 ps) and
-the subtree means within 10.5 ps (limit 15 ps) in g4.
+the subtree means within 10.5 ps (limit 15 ps) in g4 and in g7.
 
 SLVT budget
 ~~~~~~~~~~~
@@ -630,7 +639,7 @@ The cap is 25% of the cells that scripts/slvt_share.tcl counts, which
 leaves out taps and macros: about 8,200 cells at synthesis and 11,500 on the
 routed g4 (46,257 cells). The key port chains take 895 of them. The rest
 comes from repair, which the flow cannot steer by group. g4 ends with 2,336
-SLVT cells, 5.1%.
+SLVT cells, 5.1%, and g7 with 2,185 of 46,456, 4.7%.
 
 SRAM paths
 ~~~~~~~~~~
@@ -641,3 +650,39 @@ read into ``match_stage[0]``), so none closes only at sign-off's. The
 macros' views give a flat 50 ps setup at every pin, which no derate touches,
 so the paths into SRAM pins (worst +1.2 ps in the flow, the level 2 node
 into the level 3 address) are estimates.
+
+Write clock switch crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a handover of the command FIFO's write clock to core_clk, the merged
+clock's low phase is 3 x 769.2 ps less half a ring_clk period (307.6 ps)
+plus d - c - h, the crossing from ring_selected into the switch's core-side
+first stage (ring_selected's earliest arrival, less the stage's latest clock
+arrival and its hold time), plus g, the core gate's rising edge at the merge
+less the ring gate's falling one (the specification, section Speed grades).
+In g4 the crossing was an inverter and one hold cell, and the low phase
+timed at FF was 365.7 ps against half a core_clk period, 384.6 ps
+(runs/g6.rst). The grade's constraints set a minimum delay of 117 ps on the
+crossing, from ring_clk to that stage's D pin, in place of the crossings'
+hold false path: half a core_clk period less 307.6 ps, plus 40 ps, so that
+with core_clk's 10 ps hold uncertainty the low phase is at least half a
+period for any g down to -50 ps. g is -15 to -10 ps in g7, where the two
+gates and the merge lie within a few um of each other. Route repair built
+the crossing as three BUFx2, two HB2xp67 and a BUFx4 behind the inverter,
+and ``make grade-switch-phase`` times the low phase at 446.3 ps at FF,
+508.2 ps at TT and 606.9 ps at SS (g7). The bound of the crossing's setup,
+one core_clk period without clock latency, leaves 352 ps at SS. This is a
+delay on the data of one crossing, not a clock arrival: no clock skew is
+scheduled.
+
+Slew after route repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In g6 route repair put a hold cell (hold19840) at the far end of a 68 fF
+net that a BUFx6f drives to four SRAM data pins, and its input saw 336 ps of
+slew at SS in sign-off against the specification's 320 ps (runs/g6.rst).
+The timing repairs do not look at slew, so route repair now ends, in the
+grade only, with one more repair of slew, capacitance and fanout with 10%
+margin on each limit (ROUTE_DESIGN_MARGIN in flow/config_1300.mk). In g7 it
+resized 21 cells, and the worst slew is 290 ps at SS in the flow's
+extraction. Release 1.0's flow does not set it, so r22 is built as before.

@@ -28,9 +28,15 @@ as given in Port budgets and Clocks. The grade has its own Liberty models and
 stand-alone constraints in views/rel20/, and ``make grade-views`` builds
 them with the GDS, both netlists and the SPEF into build/views_grade/.
 
-The figures in this section come from layout g4 and its sign-off runs
-signoff_g4, which passed every check in both IR cases (runs/g4.rst). The
-release run, signoff_rel20 at commit 2e84887, repeated them.
+The figures in this section come from layout g7 and its sign-off runs
+signoff_g7, which passed every check in both IR cases (runs/g7.rst). Release
+2.0 was first declared on layout g4 (signoff_g4, runs/g4.rst); g7 adds a
+minimum delay on the write clock switch's crossing and one more slew repair
+(the floorplan description, section Speed grade at 1.3 GHz), and its clock
+arrivals equal g4's within 0.5 ps. The grade's stand-alone constraints
+carry that minimum delay: 117 ps from ring_clk to the D pin of
+``u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync.stage1``, in place
+of the hold false path that the other first stages keep.
 
 The grade's clock tree is new. Its mean arrivals at the registers, measured
 from the clock pin (from test_clk for the shift clocks), are earlier than
@@ -43,16 +49,16 @@ which ECO 1 moved by less than 2 ps.
 
 =============== ========================= =========================
 clock           release 1.2, SS/TT/FF     release 2.0, SS/TT/FF
-                (signoff_rel10)           (signoff_g4)
+                (signoff_rel10)           (signoff_g7)
 =============== ========================= =========================
 core_clk        342 / 249 / 197 ps        331 / 241 / 189 ps
 ring_clk        411 / 311 / 252 ps        405 / 306 / 248 ps
-shift_clk0 to 3 580 to 610 / 420 to 443 / 569 to 617 / 412 to 442 /
-                330 to 349 ps             322 to 345 ps
+shift_clk0 to 3 580 to 610 / 420 to 443 / 569 to 617 / 411 to 442 /
+                330 to 349 ps             321 to 344 ps
 =============== ========================= =========================
 
-The key and result registers lie within 19.0 ps of the core_clk mean at SS,
-and the port registers of every clock within 19.5 ps of their clock's mean.
+The key and result registers lie within 18.0 ps of the core_clk mean at SS,
+and the port registers of every clock within 20.2 ps of their clock's mean.
 The table gives the worst port slack at sign-off in func and bist, for the
 outputs from the report's lines and for the inputs from the run's timing
 tables.
@@ -60,15 +66,15 @@ tables.
 ======================= ======== ================= =================
 ports                   budget   worst setup, SS   worst hold, FF
 ======================= ======== ================= =================
-key_*, core_rst_n       500 ps   +3.2 ps           +26.7 ps
-res_*                   500 ps   +71.7 ps          +53.5 ps
-ring_rst_n, ring_in_*   1,800 ps +1,246 ps         +48.0 ps
-ring_out_*              1,800 ps +1,870 ps         +54.9 ps
+key_*, core_rst_n       500 ps   +1.7 ps           +27.3 ps
+res_*                   500 ps   +71.3 ps          +52.3 ps
+ring_rst_n, ring_in_*   1,800 ps +1,249 ps         +45.3 ps
+ring_out_*              1,800 ps +1,865 ps         +54.9 ps
 ======================= ======== ================= =================
 
-The worst key setup path is ``key_data[101]`` into ``tree_key[101]``. In
+The worst key setup path is ``key_data[117]`` into ``tree_key[117]``. In
 shift and capture every port keeps its 2,500 ps budget, and the worst port
-hold slack is +18.5 ps (``core_rst_n`` at FF).
+hold slack is +18.4 ps (``core_rst_n`` at FF).
 
 The power was measured at SS with the testbench's workloads, as for release
 1.0, and the supply current is the power divided by 0.63 V. Every figure
@@ -78,37 +84,43 @@ each in shift), and all of them are therefore estimates.
 
 =============================== ================== ==================
 case                            release 1.2        release 2.0
-                                (signoff_rel12)    (signoff_g4)
+                                (signoff_rel12)    (signoff_g7)
 =============================== ================== ==================
-functional power                80.9 mW            86.8 mW
-functional supply current       128.4 mA           137.8 mA
+functional power                80.9 mW            86.7 mW
+functional supply current       128.4 mA           137.7 mA
 shift power                     31.7 mW            33.1 mW
-shift supply current            50.3 mA            52.6 mA
-leakage, functional and shift   1.8 mW             1.84 and 1.85 mW
-drop, functional, VDD and VSS   1.92% and 1.84%    2.14% and 2.05%
-drop, shift, VDD and VSS        1.06% and 0.97%    1.21% and 1.23%
+shift supply current            50.3 mA            52.5 mA
+leakage, functional and shift   1.8 mW             1.83 and 1.84 mW
+drop, functional, VDD and VSS   1.92% and 1.84%    2.14% and 2.02%
+drop, shift, VDD and VSS        1.06% and 0.97%    1.21% and 1.21%
 =============================== ================== ==================
 
 The leakage in release 1.2's column is release 1.0's (signoff_release),
 because signoff_rel12 does not list leakage. The drop limits are 2.4%
 functional and 3% shift. The grade's worst drops lie at the clock buffer of
 leaf match slot 0's SRAM, (123.5, 88.6) um, on VDD and at a leaf clock
-buffer, (122.8, 111.0) um, on VSS, in both cases (13.5 and 12.9 mV
-functional, 7.6 and 7.7 mV shift).
+buffer, (122.8, 111.0) um, on VSS, in both cases (13.5 and 12.8 mV
+functional, 7.6 and 7.6 mV shift).
 
-The worst setup slack is +2.7 ps at SS in func and bist
-(``winner_rule_id[0]`` into ``merged_action[9]``), and the worst hold slack
-+6.9 ps at FF in every mode (``u_bist.element[2]`` into the scan input of
-``u_bist.element[0]``). Release 1.2 had +3.3 ps and +2.6 ps (signoff_rel12).
+The worst setup slack is +1.7 ps at SS in func and bist
+(``key_data[117]`` into ``tree_key[117]``), and the worst hold slack
++7.9 ps at FF in every mode (``u_update_engine.header[51]`` into the scan
+input of ``header[7]``). Release 1.2 had +3.3 ps and +2.6 ps (signoff_rel12).
 
 One item is open for the parent and is a listed miss of release 2.0. The
-grade fails its clock switch check (``make grade-switch-check``). At each
-BIST start the command FIFO's write clock is handed over from ring_clk to
-core_clk, and the merged write clock is then low for 308 ps, less than half
-a core period (385 ps). The core side opens its gate three core_clk edges
-after ring_clk's last edge, which leaves 500 ps at 1.2 GHz but 308 ps at
-1.3 GHz. The macro's timing view sets no minimum pulse width, so sign-off does
-not see the short phase.
+grade fails its clock switch check (``make grade-switch-check``), which
+simulates the switch's RTL with ideal clocks. At each BIST start the command
+FIFO's write clock is handed over from ring_clk to core_clk, and with ideal
+clocks the merged write clock is then low for 308 ps, less than half a core
+period (385 ps): the core side opens its gate on the third core_clk edge
+after it takes ring_selected low, which leaves 500 ps at 1.2 GHz but 308 ps
+at 1.3 GHz. The grade's constraints hold a minimum delay of 117 ps on that
+crossing, inside the block, so that timed on g7 the low phase is at least
+446.3 ps at FF, 508.2 ps at TT and 606.9 ps at SS (``make
+grade-switch-phase``). The parent need not do anything for it, but a flat
+timing run at the top that reads the block's netlist must keep that minimum
+delay from the grade's stand-alone constraints. The macro's timing view sets
+no minimum pulse width, so sign-off does not judge the phase.
 
 Release 1.2
 -----------

@@ -11,13 +11,11 @@ tb/pending, was empty at releases 1.1 and 1.2.
 Release 2.0: 1.3 GHz speed grade
 --------------------------------
 
-Commit 2e84887, layout g4, release run signoff_rel20
-(runs/signoff_rel20.rst). ``make signoff FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j
-14 --release"`` from a clean checkout of 2e84887 rebuilt every layout and
-ended ``SIGNOFF PASS`` for the grade and for release 1.2 in both IR cases,
-with the grade's figures equal to signoff_g4's record. Every own check
-passed on release 1.2 and all but the clock switch check on the grade, so
-the target ended with status 1 and the grade is declared but not signed off.
+Declared at the commit that adds this section, layout g7; its release run
+follows. Release 2.0 was first declared at commit 2e84887 on layout g4
+(release run signoff_rel20, runs/signoff_rel20.rst), with the same single
+own check failing; g7 replaces g4 after three attempts on that check
+(runs/g6.rst, runs/g7.rst).
 
 Release 2.0 is a faster grade of release 1.1's function, for a part binned
 at 1.3 GHz: core_clk at 769.2 ps, key and result budgets of 500 ps, and the
@@ -25,34 +23,58 @@ same function (with MISS_WRITE), ports, port events, 13-cycle latency,
 outline, pins, bump sites and LEF abstract as releases 1.1 and 1.2. It
 replaces them in the parent without a change to its floorplan or logic, but
 its timing model, clock arrivals and supply current are its own (the
-integration notes, section Release 2.0). It is layout g4, built by ``make
+integration notes, section Release 2.0). It is layout g7, built by ``make
 grade-final`` from release 1.1's RTL synthesized at 769.2 ps
-(runs/g1.rst, runs/g2.rst, runs/g4.rst; the floorplan description, section
-Speed grade at 1.3 GHz).
+(runs/g1.rst, runs/g2.rst, runs/g4.rst, runs/g6.rst, runs/g7.rst; the
+floorplan description, section Speed grade at 1.3 GHz).
 
-The sign-off command passed every check on g4 in both IR cases (signoff_g4):
-setup +2.715 ps and hold +6.851 ps in every mode at SS, TT and FF, static
-drop 2.14% functional and 1.23% shift, 86.8 mW on the functional workload,
-the bench at 1.30005 G/s with 13 cycles in every run, gate simulation with
-BIST on both netlists, 28 of 30 mutants and the views held by rebuilt. Every
-own check passes on g4 but the clock switch check.
+The sign-off command passed every check on g7 in both IR cases (signoff_g7,
+recorded): setup +1.653 ps and hold +7.890 ps in every mode at SS, TT and
+FF, static drop 2.14% functional and 1.21% shift, 86.7 mW on the
+functional workload, the bench at 1.30005 G/s with 13 cycles in every run,
+gate simulation with BIST on both netlists, 28 of 30 mutants and the views
+held by rebuilt. Every own check passes on g7 but the switch check.
+
+Changes since the first declaration (g4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's constraints set a minimum delay of 117 ps from ring_clk on the
+  crossing into the write clock switch's core-side first stage, in place of
+  the crossings' hold false path there, and the flow's hold repair builds it
+  (the specification, section Speed grades). The 1.2 GHz constraints and
+  their stand-alone SDC are unchanged byte for byte.
+- Route repair of the grade ends with one more repair of slew, capacitance
+  and fanout with 10% margin, after g6 left one pin at 336 ps of slew
+  against 320 ps.
+- ``make grade-switch-phase`` times the write clock's low phase after a
+  handover on the routed layout at SS, TT and FF, and
+  ``make grade-switch-phase-bad`` shows it failing on release 1.2's layout
+  read under the grade's constraints. Release 1.2's own checks run it too
+  (``eco2-switch-phase``: 535.3 ps at FF against 416.6 ps).
+- Setup at sign-off fell from +2.715 ps (g4) to +1.653 ps, on
+  ``key_data[117]``; hold rose from +6.851 ps to +7.890 ps.
 
 Open
 ~~~~
 
-- The clock switch check fails at 1.3 GHz (tb/pending). After a handover of
-  the command FIFO's write clock from ring_clk to core_clk, the merged clock
-  is low for 308 ps, against the check's bound of half a core period
-  (385 ps). The core side opens its gate three core edges after ring_clk's
-  last edge, and three periods of 769 ps less half a ring period leave
-  307 ps; at 1.2 GHz they leave 500 ps against 417 ps. The macro's view
-  sets no pulse width, so sign-off does not see it. A fourth core edge was
-  tried in a scratch copy: the low time rises to 1,077 ps, but the check's
-  bound on the handover's length fails and the RTL is no longer release
-  1.1's, which the grade keeps. The grade is not signed off while this stands.
+- The switch check fails at 1.3 GHz (tb/pending). It simulates the switch's
+  RTL with ideal clocks, where after a handover of the command FIFO's write
+  clock from ring_clk to core_clk the merged clock is low for 308 ps, against
+  the check's bound of half a core period (385 ps): the core gate opens on
+  the third core edge after the core side takes ring_selected low, and three
+  periods of 769 ps less half a ring period leave 307 ps (at 1.2 GHz 500 ps
+  against 417 ps). The macro's view sets no pulse width, so sign-off does
+  not judge it. Three attempts were made. A fourth core edge (a third
+  synchronizer stage, in a scratch copy) raises the low phase to 1,077 ps,
+  but the check's bound on the handover's length fails and the RTL is no
+  longer release 1.1's, which the grade keeps. Timed on g4, the low phase
+  was 365.7 ps at FF. With the minimum delay on the crossing, g7's low phase
+  timed at SS, TT and FF is at least 446.3 ps, 61.7 ps over the bound, but
+  the RTL check cannot see a delay of the layout and stays failing, so the
+  grade is not signed off while this stands.
+- Setup at sign-off is +1.653 ps, the key port paths' margin.
 - Paths into the SRAM pins rest on the views' flat 50 ps setup, which no
-  derate touches, so they are estimates (worst +1.2 ps in the flow, the
-  level 3 node SRAM's address).
+  derate touches, so they are estimates.
 
 Release 1.2
 -----------

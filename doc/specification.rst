@@ -740,10 +740,21 @@ behaviour, the latency and every register that the ring reads. The grade's
 timing model, clock arrivals and supply current are its own, and the
 integration notes give them beside release 1.2's.
 
-One behaviour differs at the grade's period. The command FIFO's write clock
-switch (section BIST) opens the core side's gate three core_clk edges after
-ring_clk's last pulse, which leaves the merged write clock low for at least
-3 x 769.2 ps less half a ring_clk period, about 308 ps, after a handover to
-core_clk. That is shorter than half a core_clk period (385 ps), which the
-switch keeps at 1.2 GHz (500 ps against 417 ps). The macro's view gives a
-minimum period and no pulse width. The grade lists this as an open item.
+One behaviour differs at the grade's period. After a handover of the
+command FIFO's write clock to core_clk (section BIST), the ring gate's last
+pulse ends half a ring_clk period after the ring_clk edge that drops
+ring_selected, and the core gate opens on the third core_clk edge after the
+one at which the core side's first synchronizer stage takes ring_selected
+low. With ideal clocks the merged write clock is then low for 3 x 769.2 ps
+less half a ring_clk period, about 308 ps, after the handover: shorter than
+half a core_clk period (385 ps), which the switch keeps at 1.2 GHz (500 ps
+against 417 ps). The grade's constraints therefore set a minimum delay of
+117 ps on the crossing from ring_selected into that first stage, timed as a
+hold check of the stage from ring_clk with core_clk's 10 ps hold
+uncertainty: half a core_clk period less 307.6 ps, plus 40 ps. With the
+stage's clock arrival and hold time counted, the low phase is then at least
+half a core_clk period plus 50 ps less the lead of the core gate's rising
+edge over the ring gate's falling one at the merge, which is 9 to 15 ps on
+the grade's layout. The switch's own check runs on the RTL with ideal clocks
+and still reads 308 ps, and the grade lists it as an open item. The macro's
+view gives a minimum period and no pulse width.
