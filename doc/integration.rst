@@ -29,7 +29,8 @@ stand-alone constraints in views/rel20/, and ``make grade-views`` builds
 them with the GDS, both netlists and the SPEF into build/views_grade/.
 
 The figures in this section come from layout g7 and its sign-off runs
-signoff_g7, which passed every check in both IR cases (runs/g7.rst). Release
+signoff_g7, which passed every check in both IR cases (runs/g7.rst); the
+release run, signoff_rel20b at commit b684092, repeated them. Release
 2.0 was first declared on layout g4 (signoff_g4, runs/g4.rst); g7 adds a
 minimum delay on the write clock switch's crossing and one more slew repair
 (the floorplan description, section Speed grade at 1.3 GHz), and its clock

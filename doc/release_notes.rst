@@ -11,11 +11,17 @@ tb/pending, was empty at releases 1.1 and 1.2.
 Release 2.0: 1.3 GHz speed grade
 --------------------------------
 
-Declared at the commit that adds this section, layout g7; its release run
-follows. Release 2.0 was first declared at commit 2e84887 on layout g4
-(release run signoff_rel20, runs/signoff_rel20.rst), with the same single
-own check failing; g7 replaces g4 after three attempts on that check
-(runs/g6.rst, runs/g7.rst).
+Commit b684092, layout g7, release run signoff_rel20b
+(runs/signoff_rel20b.rst). ``make signoff FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j
+14 --release"`` from a clean checkout of b684092 rebuilt every layout and
+ended ``SIGNOFF PASS`` for the grade and for release 1.2 in both IR cases,
+with the grade's figures equal to signoff_g7's record. Every own check
+passed on release 1.2 and all but the switch check on the grade, so the
+target ended with status 1 and the grade is declared but not signed off.
+Release 2.0 was first declared at commit 2e84887 on layout g4 (release run
+signoff_rel20, runs/signoff_rel20.rst), with the same single own check
+failing; g7 replaces g4 after three attempts on that check (runs/g6.rst,
+runs/g7.rst).
 
 Release 2.0 is a faster grade of release 1.1's function, for a part binned
 at 1.3 GHz: core_clk at 769.2 ps, key and result budgets of 500 ps, and the

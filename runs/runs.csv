@@ -55,3 +55,4 @@ g6,final (GDS; minimum delay on the write clock switch's crossing),-0.0,-0.0,4.4
 signoff_g6,sign-off of g6 (functional case; stopped after electrical failed on one slew pin),,,,,,
 g7,final (GDS; g6 with slew repair after route repair),-0.0,-0.0,4.4,0,0,
 signoff_g7,sign-off of g7 (both IR cases; functional and shift recorded),1.7,0.0,7.9,,0,7700
+signoff_rel20b,release sign-off of g7 and r22_eco2 (both IR cases; clean checkout of b684092; grade's RTL switch check fails),1.7,0.0,7.9,,0,7700
