@@ -227,7 +227,10 @@ rebalance moved to another clock subtree. ECO 1's repair aims for 3 ps of
 hold, as the flow's does; a larger margin on its paths would have needed
 another logic ECO round and release run, which was not made, and ECO 2 left
 the path as it was. The integration notes tell the parent to check that
-path in flat timing.
+path in flat timing. The sign-off command's notes on closing put the hold
+that flat timing at a top reads worse than the block alone at 4 to 6 ps on
+this kit, so release 1.2's margin may not be enough there; release 2.0 has
++7.9 ps (signoff_g7).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
