@@ -139,7 +139,7 @@ signoff-commands:
 	[ $$missing -eq 0 ]
 
 # The two designs that ship: release 1.2, which is ECO 2 on ECO 1 on the layout FLOW_RUN, and the 1.3 GHz grade
-# (release 2.0), laid out afresh as GRADE_RUN. Every layout is built, each design is signed off in both IR
+# (release 2.1), laid out afresh as GRADE_RUN. Every layout is built, each design is signed off in both IR
 # cases, and the own checks run on both.
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 
