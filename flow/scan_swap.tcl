@@ -49,8 +49,25 @@ proc clock_group {iterm mux_group} {
   return -1
 }
 
-# each group's scan enable: the net of that name, else the one net that is not tied off on the test enables of
-# the group's clock gates
+# The write clock switch's ring gate takes test_mode on its test enable, which synthesis may buffer.
+proc from_test_mode {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver == "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# each group's scan enable: the net of that name, else the one net that is not tied off or test_mode on the test
+# enables of the group's clock gates
 for {set group 0} {$group < 4} {incr group} {
   set named {}
   foreach net [$block getNets] {
@@ -64,7 +81,8 @@ for {set group 0} {$group < 4} {incr group} {
         && [clock_group [$inst findITerm CLK] $mux_group] == $group} {
       set net [[$inst findITerm SE] getNet]
       set driver [driver_of $net]
-      if {$driver != "" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver != "" && ![string match TIE* [[[$driver getInst] getMaster] getName]]
+          && ![from_test_mode $net]} {
         lappend gated $net
       }
     }

@@ -9,25 +9,6 @@ if {[llength $argv] ni {3 4} || $mode ni {func bist shift capture} || $grade ni 
 set core_period [dict get {1200 833.3 1300 769.2} $grade]
 set port_budget [dict get {1200 540 1300 500} $grade]
 set corners {SS TT FF}
-# hold on the core-side first stages: none at 1.2 GHz; at the grade, a minimum delay on the write-clock
-# switch's crossing, as in the block's constraints (sdc/steatite_pcl.tcl gives the derivation)
-if {$grade == 1200} {
-    set core_side_hold [string trim {
-# ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
-} \n]
-} else {
-    set core_side_hold [string trim [string map [list @SWITCH_MIN_DELAY@ [format %.1f [expr {$core_period / 2 - (3 * $core_period - 2000) + 40}]]] {
-# ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation, except the
-# write-clock switch's, whose minimum delay keeps the merged write clock low for half a core_clk period after
-# a handover to core_clk: 3 x core_period - 2000 ps + (this delay) + 10 ps uncertainty is half a period
-# + 50 ps, which covers the core gate's rise at the merge ahead of the ring gate's fall by up to 50 ps.
-set switch_stage [get_cells u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync.stage1*]
-set other_stages [get_cells [lmap sync $core_side { string cat $sync .stage1* }] -filter "full_name != [get_full_name $switch_stage]"]
-set_false_path -hold -from [get_clocks ring_clk] -to $other_stages
-set_min_delay @SWITCH_MIN_DELAY@ -from [get_clocks ring_clk] -to [get_pins -of_objects $switch_stage -filter "lib_pin_name == D"]
-}] \n]
-}
 set clocks {core_clk ring_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 
 # arrival tables, from the rows that flow/views_timing.tcl measures at each corner
@@ -289,7 +270,8 @@ set held_values [get_cells {u_status_mirror.snapshot* u_core_control.bist_refuse
 # the BIST request enter two-flop synchronizers on core_clk. The bound keeps the skew between the bits of
 # the Gray count under one core_clk period.
 set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
-@CORE_SIDE_HOLD@
+# ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
 
 # The read pointer (Gray), the core's clear request and busy flag, the write-clock release, the snapshot
 # acknowledge and the BIST reply enter two-flop synchronizers on ring_clk, under the same bound.
@@ -344,5 +326,5 @@ set_false_path -hold -from [get_cells scan_lockup_*]
 }
 
 set channel [open $output w]
-puts -nonewline $channel [string map [list @CORE_PERIOD@ $core_period @PORT_BUDGET@ $port_budget @CORE_SIDE_HOLD@ $core_side_hold] [string trimright $text \n]]\n
+puts -nonewline $channel [string map [list @CORE_PERIOD@ $core_period @PORT_BUDGET@ $port_budget] [string trimright $text \n]]\n
 close $channel

@@ -103,6 +103,14 @@ foreach macro {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
     set_timing_derate -cell_delay -late $sram_late_derate [get_lib_cells */$macro]
 }
+# The views' setup at the SRAM pins is a flat 50 ps from the typical view. At the grade the flow plans those
+# checks as it plans the reads, with the same derate (about 73.5 ps), so that paths into the address, enable
+# and write data pins are not laid out on a figure about 23 ps kinder than SS.
+if {$sdc_mode eq "flow" && $sdc_grade == 1300} {
+    foreach macro {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64} {
+        set_timing_derate -cell_check -late $sram_late_derate [get_lib_cells */$macro]
+    }
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -212,26 +220,7 @@ if {$functional} {
     # count under one core_clk period.
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_side_stages
     # ring_clk and core_clk are asynchronous, so a synchronizer's first stage has no hold relation
-    if {$sdc_grade == 1200} {
-        set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
-    } else {
-        set switch_stage [get_cells u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync.stage1*]
-        set_false_path -hold -from [get_clocks ring_clk] \
-            -to [get_cells [lmap sync $core_side { string cat $sync .stage1* }] -filter "full_name != [get_full_name $switch_stage]"]
-        # Write-clock handover at the grade. Once ring_selected falls on a ring_clk edge, the ring gate ends its
-        # last pulse half a ring_clk period after that edge, and the core gate opens on the third core_clk edge
-        # after the one at which the switch's core-side first stage takes ring_selected low. The merged write
-        # clock is then low for 3 x core_period - 2000 ps + (d - c - h) + g: d is ring_selected's arrival at
-        # that stage, c its clock arrival, h its hold time (the latest that it can still take the change) and
-        # g the core gate's rising edge at the merge less the ring gate's falling one (-15 to -9 ps measured
-        # on the grade's layout). At the grade's period the first term is 307.6 ps, short of half a core
-        # period (384.6 ps). This minimum delay on the crossing (a hold check of that stage from ring_clk,
-        # with core_clk's 10 ps hold uncertainty) holds d - c - h at half a period - (3 x core_period - 2000 ps)
-        # + 40 ps or more, so the low phase is at least half a core_clk period for any g down to -50 ps. The
-        # specification gives the bound (section Speed grades).
-        set_min_delay [expr {$core_period / 2 - (3 * $core_period - 2000) + 40}] -from [get_clocks ring_clk] \
-            -to [get_pins -of_objects $switch_stage -filter "lib_pin_name == D"]
-    }
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_side_stages
 
     # The read pointer (Gray), the core's clear request and busy flag, the write-clock release, the snapshot acknowledge and the
     # BIST reply enter two-flop synchronizers on ring_clk, under the same bound.
