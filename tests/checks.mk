@@ -155,43 +155,57 @@ scan-check: $(VT_CELL_MODELS) $(if $(call given,SCAN_NETLIST)$(call given,SCAN_R
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
 
-# write clock switch handover, the switch alone with the kit's gate cells, and its early release copy that must fail
+# write clock switch handover, the switch alone with the kit's gate cells, and a copy that must fail
 .PHONY: switch-check switch-check-bad
 
 SWITCH_DIR := $(CHECKS_DIR)/switch
 SWITCH_BENCH := tests/switch/switch_tb.sv
 SWITCH_RTL := rtl/steatite_sync.sv rtl/steatite_clock_gate.sv
 SWITCH_SOURCE := rtl/steatite_clock_switch.sv
-SWITCH_BAD_SOURCE := tests/cases/clock_switch_early_release.sv
+# ring_clk registers between ring_selected and the core-side synchronizer: none in releases 1.x
+SWITCH_RING_REGISTERS := 0
 SWITCH_SEED ?= 1
 # extra plusargs, such as +core_period_ps=769 for the 1.3 GHz grade
 SWITCH_PLUSARGS ?=
+SWITCH_RUN = +seed=$(SWITCH_SEED) +ring_registers=$(SWITCH_RING_REGISTERS) $(SWITCH_PLUSARGS)
+
+# the bad copy and the rule that it must fail; with SWITCH_BAD_ALONE=1 every other rule must pass
+SWITCH_BAD_SOURCE := tests/cases/clock_switch_early_release.sv
+SWITCH_BAD_NAME := early_release
+SWITCH_BAD_RULE := ring released after the core gate is seen closed
+SWITCH_BAD_ALONE :=
 
 switch-check:
 	@mkdir -p $(SWITCH_DIR)
 	log=$(SWITCH_DIR)/switch.log
 	start=$$SECONDS
-	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_SOURCE) $(SWITCH_BENCH) +seed=$(SWITCH_SEED) $(SWITCH_PLUSARGS),$$log) \
+	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_SOURCE) $(SWITCH_BENCH) $(SWITCH_RUN),$$log) \
 		&& grep -q '^switch check: 0 of' $$log; then
 		grep '^core_clk ' $$log
-		echo "pass switch ($$(grep "^switch check: " $$log | cut -d, -f2- | sed "s/^ //"), $$((SECONDS - start)) s)"
+		echo "pass switch ($(SWITCH_SOURCE), $$(grep "^switch check: " $$log | cut -d, -f2- | sed "s/^ //"), $$((SECONDS - start)) s)"
 	else
 		grep -E '^(FAIL |switch check: )' $$log || tail -n 20 $$log
-		echo "fail switch ($$((SECONDS - start)) s, see $$log)"
+		echo "fail switch ($(SWITCH_SOURCE), $$((SECONDS - start)) s, see $$log)"
 		exit 1
 	fi
 
 switch-check-bad:
 	@mkdir -p $(SWITCH_DIR)
-	log=$(SWITCH_DIR)/early_release.log
-	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_BAD_SOURCE) $(SWITCH_BENCH) +seed=$(SWITCH_SEED),$$log); then
-		echo "switch check passed $(SWITCH_BAD_SOURCE)"
+	log=$(SWITCH_DIR)/$(SWITCH_BAD_NAME).log
+	start=$$SECONDS
+	if $(call SIMULATE,switch_tb,$(KIT_CELL_MODELS) $(SWITCH_RTL) $(SWITCH_BAD_SOURCE) $(SWITCH_BENCH) $(SWITCH_RUN),$$log); then
+		echo "switch check passed $(SWITCH_BAD_SOURCE), see $$log"
 		exit 1
-	elif ! grep -q '^FAIL ring released after the core gate is seen closed' $$log; then
-		echo "switch check did not fail $(SWITCH_BAD_SOURCE) on its early release, see $$log"
+	fi
+	grep -E '^FAIL .*: [0-9]+ faults$$' $$log || true
+	if ! grep -q '^FAIL $(SWITCH_BAD_RULE): ' $$log; then
+		echo "switch check did not fail $(SWITCH_BAD_SOURCE) on $(SWITCH_BAD_RULE), see $$log"
+		exit 1
+	elif [ -n "$(SWITCH_BAD_ALONE)" ] && ! grep -q '^switch check: 1 of' $$log; then
+		echo "switch check failed $(SWITCH_BAD_SOURCE) on other rules than $(SWITCH_BAD_RULE), see $$log"
 		exit 1
 	else
-		echo "switch check failed $(SWITCH_BAD_SOURCE) on its early release, as it must"
+		echo "switch check failed $(SWITCH_BAD_SOURCE) on $(SWITCH_BAD_RULE), as it must ($$((SECONDS - start)) s)"
 	fi
 
 # write clock low phase after a handover to core_clk, timed on a routed layout at SS, TT and FF, one corner a

@@ -4,7 +4,7 @@ module switch_tb;
 
     localparam int ROUND_TRIPS = 60;
     localparam int PHASES = 3;
-    localparam int RESET_ONE_IN = 8;
+    localparam int RESET_ONE_IN = 4;
     localparam int CORE_HOLD_MAX = 40;
 
     logic ring_clk = 1'b0;
@@ -47,6 +47,16 @@ module switch_tb;
         declare("core selected after ring_selected is seen low");
         declare("core released at select_core low or reset");
         declare("handover finishes");
+        declare("core reset inside each handover");
+    end
+
+    // ring_clk registers between ring_selected and the core-side synchronizer
+    int ring_registers;
+
+    initial begin
+        if (!$value$plusargs("ring_registers=%d", ring_registers) || ring_registers < 0) begin
+            $fatal(1, "switch check needs +ring_registers=N");
+        end
     end
 
     // clocks
@@ -87,8 +97,8 @@ module switch_tb;
     // taken at that edge or the next. sampled() gives both values in that case.
     longint release_times [$];
     bit     release_values [$];
-    longint ring_selected_times [$];
-    bit     ring_selected_values [$];
+    longint crossing_times [$];
+    bit     crossing_values [$];
 
     function automatic bit [1:0] sampled(ref longint times [$], ref bit values [$], input longint at);
         bit [1:0] result = 2'b00;
@@ -116,18 +126,52 @@ module switch_tb;
     // expected release, from the ports
     // The ring side may be released only at a core edge that samples core_selected already low, or in
     // reset. A release launched at the edge where core_selected falls is the fault to catch.
-    bit release_expected = 1'b0;
+    bit     release_expected = 1'b0;
+    longint release_rise = -1;
+    int     ring_edges_after_release = 0;
 
     always @(posedge core_clk) begin
         automatic bit release_next = (core_reset === 1'b1) || (select_core === 1'b0 && core_selected === 1'b0);
         if (release_next != release_expected) begin
             record(release_times, release_values, release_next);
         end
+        if (release_next && !release_expected) begin
+            release_rise = $time;
+            ring_edges_after_release = 0;
+        end
         release_expected = release_next;
     end
 
+    // A ring edge at the same instant as the release's rise samples the value from before it, so only later
+    // edges are counted.
+    always @(posedge ring_clk) begin
+        if ($time > release_rise) begin
+            ring_edges_after_release++;
+        end
+    end
+
+    // input of the core-side synchronizer, rebuilt from ring_selected and ring_clk
+    bit ring_stages [$];
+    bit crossing_value = 1'b0;
+
     always @(ring_selected) begin
-        record(ring_selected_times, ring_selected_values, ring_selected === 1'b1);
+        if (ring_registers == 0) begin
+            crossing_value = ring_selected === 1'b1;
+            record(crossing_times, crossing_values, crossing_value);
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_registers > 0) begin
+            ring_stages.push_front(ring_selected === 1'b1);
+            while (ring_stages.size() > ring_registers) begin
+                void'(ring_stages.pop_back());
+            end
+            if (ring_stages.size() == ring_registers && ring_stages[ring_registers - 1] != crossing_value) begin
+                crossing_value = ring_stages[ring_registers - 1];
+                record(crossing_times, crossing_values, crossing_value);
+            end
+        end
     end
 
     int to_core = 0;
@@ -188,8 +232,8 @@ module switch_tb;
     end
 
     // core side, checked between core edges
-    // core_selected after a core edge is select_core, outside reset, while ring_selected was low as
-    // the synchronizer sampled it two edges earlier.
+    // core_selected after a core edge is select_core, outside reset, while the synchronizer's input was low
+    // as it sampled it two edges earlier.
     longint core_edges [3] = '{-1, -1, -1};
     bit     core_selected_before;
     bit     core_select_sampled;
@@ -211,7 +255,7 @@ module switch_tb;
 
     always @(negedge core_clk) begin
         if (checking) begin
-            automatic bit [1:0] ring_seen = sampled(ring_selected_times, ring_selected_values, core_edges[2]);
+            automatic bit [1:0] ring_seen = sampled(crossing_times, crossing_values, core_edges[2]);
 
             if ((core_gate_rise == core_edges[0]) != core_selected_before) begin
                 fault("core gate follows core_selected", $sformatf("core_selected was %b before the core edge at %0d ps, gate pulsed %b",
@@ -227,13 +271,38 @@ module switch_tb;
             end else if (!ring_seen[!core_selected]) begin
                 if (core_selected) begin
                     fault("core selected after ring_selected is seen low",
-                        $sformatf("core_selected is high after the core edge at %0d ps, but ring_selected was high at the edge at %0d ps", core_edges[0], core_edges[2]));
+                        $sformatf("core_selected is high after the core edge at %0d ps, but the ring side was selected at the edge at %0d ps", core_edges[0], core_edges[2]));
                 end else begin
                     fault("handover finishes",
-                        $sformatf("core_selected still low after the core edge at %0d ps, though ring_selected was low at the edge at %0d ps", core_edges[0], core_edges[2]));
+                        $sformatf("core_selected still low after the core edge at %0d ps, though the ring side was released at the edge at %0d ps", core_edges[0], core_edges[2]));
                 end
             end
         end
+    end
+
+    // core resets inside a handover
+    // A reset counts when its first core edge comes after the edge that sampled the change of select_core,
+    // and before core_selected or ring_selected takes it up.
+    int ring_to_core_resets = 0;
+    int core_to_ring_resets = 0;
+    bit reset_before = 1'b0;
+    bit select_before = 1'b0;
+    bit to_core_started = 1'b0;
+    bit to_ring_started = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (checking && core_reset === 1'b1 && !reset_before) begin
+            if (to_core_started && core_selected === 1'b0) begin
+                ring_to_core_resets++;
+            end
+            if (to_ring_started && ring_selected === 1'b0) begin
+                core_to_ring_resets++;
+            end
+        end
+        reset_before = core_reset === 1'b1;
+        to_core_started = !reset_before && select_core === 1'b1 && core_selected === 1'b0;
+        to_ring_started = !reset_before && select_core === 1'b0 && ring_selected === 1'b0 && (select_before || to_ring_started);
+        select_before = select_core === 1'b1;
     end
 
     // gated clocks and the merged write clock
@@ -303,47 +372,76 @@ module switch_tb;
     // stimulus
     int resets = 0;
 
+    typedef enum {NO_RESET, RESET_TO_CORE, RESET_CORE_HOLDS, RESET_TO_RING, RESET_RING_HOLDS} reset_case_t;
+
     task automatic wait_core(input int cycles);
         repeat (cycles) @(posedge core_clk);
     endtask
 
-    // A core reset drops select_core, as the core control does, and is followed by a pause because the
-    // core control raises select_core again only after its initialization. A withdrawal still in the
-    // ring synchronizer settles in that time.
-    task automatic pulse_reset(input int limit);
+    function automatic longint ring_edge_after(input longint at);
+        longint next_edge = ring_edge_last;
+        while (next_edge <= at) begin
+            next_edge += ring_period;
+        end
+        return next_edge;
+    endfunction
+
+    // A core reset drops select_core, as the core control does. The caller raises select_core again as soon
+    // as wait_ring_selected allows.
+    task automatic pulse_reset();
         core_reset <= 1'b1;
         select_core <= 1'b0;
         wait_core($urandom_range(4, 1));
         core_reset <= 1'b0;
-        wait_core(limit);
         resets++;
     endtask
 
-    // select_core may rise only once the core side has seen ring_selected high, three core edges after it
-    // rose; otherwise the core side selects itself while the ring gate still passes pulses. The core
-    // control keeps this by its initialization after every run and reset.
+    // select_core may rise only once the core side reads the ring as running. That takes ring_selected high
+    // with nothing but the release left in the ring synchronizer (two ring edges after the release last
+    // rose, since a reset in a handover to the core can leave a withdrawal there), then one ring edge for each
+    // register ahead of the core-side synchronizer, then three core edges. With a shorter wait the core gate
+    // opens while ring_selected is still high. The core control keeps this by its initialization after every
+    // run and reset. The wait looks at falling core edges, after the release model has taken the rising one.
     task automatic wait_ring_selected(input int limit);
         int cycles = 0;
-        while (ring_selected !== 1'b1 && cycles < limit) begin
-            @(posedge core_clk);
+        @(negedge core_clk);
+        while ((ring_selected !== 1'b1 || ring_edges_after_release < 2) && cycles < limit) begin
+            @(negedge core_clk);
             cycles++;
         end
+        repeat (ring_registers) @(posedge ring_clk);
         wait_core(3);
     endtask
 
     task automatic round_trip(input int limit);
         int cycles;
-        int reset_step = ($urandom_range(RESET_ONE_IN - 1) == 0) ? $urandom_range(3, 1) : 0;
+        int edges;
+        longint first;
+        longint crossing;
+        longint ring_rise;
+        reset_case_t reset_case = NO_RESET;
+
+        if ($urandom_range(RESET_ONE_IN - 1) == 0) begin
+            reset_case = reset_case_t'($urandom_range(RESET_RING_HOLDS, RESET_TO_CORE));
+        end
 
         // ring to core
         select_core <= 1'b1;
-        cycles = 0;
-        if (reset_step == 1) begin
-            wait_core($urandom_range(limit));
-            pulse_reset(limit);
+
+        // The reset lands at a core edge from the one after select_core is sampled up to the one at which
+        // core_selected would rise, where the reset wins.
+        if (reset_case == RESET_TO_CORE) begin
+            @(posedge core_clk);
+            first = $time;
+            crossing = ring_edge_after(first) + (1 + ring_registers) * ring_period;
+            edges = (crossing - first) / core_period + 3;
+            wait_core($urandom_range(edges - 1));
+            pulse_reset();
             wait_ring_selected(limit);
             return;
         end
+
+        cycles = 0;
         while (core_selected !== 1'b1 && cycles < limit) begin
             @(posedge core_clk);
             cycles++;
@@ -351,19 +449,35 @@ module switch_tb;
 
         // core side holds the write clock
         wait_core($urandom_range(CORE_HOLD_MAX, 1));
-        if (reset_step == 2) begin
-            pulse_reset(limit);
+        if (reset_case == RESET_CORE_HOLDS) begin
+            pulse_reset();
             wait_ring_selected(limit);
             return;
         end
 
         // core to ring
         select_core <= 1'b0;
-        if (reset_step == 3) begin
-            wait_core($urandom_range(limit));
-            pulse_reset(limit);
+
+        // The reset lands at a core edge from the one after select_core is sampled low up to the last one
+        // before ring_selected rises.
+        if (reset_case == RESET_TO_RING) begin
+            @(posedge core_clk);
+            first = $time;
+            ring_rise = ring_edge_after(first + core_period) + ring_period;
+            edges = (ring_rise - 1 - first) / core_period;
+            wait_core($urandom_range(edges - 1));
+            pulse_reset();
+            wait_ring_selected(limit);
+            return;
         end
+
         wait_ring_selected(limit);
+        if (reset_case == RESET_RING_HOLDS) begin
+            wait_core($urandom_range(limit));
+            pulse_reset();
+            wait_ring_selected(limit);
+            return;
+        end
         wait_core($urandom_range(limit));
     endtask
 
@@ -384,8 +498,8 @@ module switch_tb;
         ring_offset = $urandom_range(ring_ps - 1);
         clocks_running = 1;
 
-        // waits are bounded well above the three ring edges and three core edges of a handover
-        limit = 4 * (ring_ps / core_ps + 1) + 8;
+        // waits are bounded well above the ring edges and three core edges of a handover
+        limit = (4 + ring_registers) * (ring_ps / core_ps + 1) + 8;
 
         core_reset = 1'b1;
         select_core = 1'b0;
@@ -434,6 +548,10 @@ module switch_tb;
         if (to_core < ROUND_TRIPS || to_ring < ROUND_TRIPS) begin
             fault("handover finishes", $sformatf("only %0d handovers to the core and %0d to the ring", to_core, to_ring));
         end
+        if (ring_to_core_resets == 0 || core_to_ring_resets == 0) begin
+            fault("core reset inside each handover", $sformatf("%0d resets inside a handover to the core and %0d inside one to the ring",
+                ring_to_core_resets, core_to_ring_resets));
+        end
 
         begin
             automatic int failed = 0;
@@ -445,8 +563,8 @@ module switch_tb;
                     failed++;
                 end
             end
-            $display("switch check: %0d of %0d checks failed, %0d handovers to the core, %0d to the ring, %0d core resets",
-                failed, check_names.size(), to_core, to_ring, resets);
+            $display("switch check: %0d of %0d checks failed, %0d handovers to the core, %0d to the ring, %0d core resets (%0d inside a handover to the core, %0d inside one to the ring), %0d ring_clk registers ahead of the core-side synchronizer",
+                failed, check_names.size(), to_core, to_ring, resets, ring_to_core_resets, core_to_ring_resets, ring_registers);
             if (failed != 0) begin
                 $error("switch check failed");
             end
