@@ -239,11 +239,11 @@ selftest:
 	$(MAKE) --no-print-directory switch-check-bad
 
 # continuous integration
-# The bench and the self-tests, the ECO's bench, release 1.0's flow (the start of releases 1.1 and 1.2) and the
-# grade's flow run side by side, each lane on about four cores, so CI takes the longest lane's time. Each step's
-# output goes to its own log, printed in step order at the end.
+# The bench, the self-tests and the switch checks, the ECO's bench, release 1.0's flow (the start of releases 1.1
+# and 1.2) and the grade's flow on its patched RTL run side by side, each lane on about four cores, so CI takes
+# the longest lane's time. Each step's output goes to its own log, printed in step order at the end.
 CI_DIR := $(BUILD)/ci
-CI_BENCH_LANE := bench selftest switch-check
+CI_BENCH_LANE := bench selftest switch-check grade-switch-check grade-switch-check-bad
 CI_FLOW_LANE := synth place equiv early check
 CI_ECO_LANE := eco-bench eco2-design
 CI_GRADE_LANE := grade-synth grade-place grade-equiv grade-early grade-flow-check
@@ -251,8 +251,8 @@ CI_GRADE_LANE := grade-synth grade-place grade-equiv grade-early grade-flow-chec
 ci:
 	@rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	# the lanes share the unpacked libraries and release 1.1's sources, so these are made first
-	$(MAKE) --no-print-directory $(SYNTH_LIBS) eco-src > $(CI_DIR)/prepare.log 2>&1 || { cat $(CI_DIR)/prepare.log; exit 1; }
+	# the lanes share the unpacked libraries and release 1.1's and the grade's sources, so these are made first
+	$(MAKE) --no-print-directory $(SYNTH_LIBS) eco-src grade-src > $(CI_DIR)/prepare.log 2>&1 || { cat $(CI_DIR)/prepare.log; exit 1; }
 	lane() {
 		for step in "$$@"; do
 			start=$$SECONDS

@@ -4,12 +4,13 @@ design = "build/grade/design.json"
 # the functional modes' timing sessions took about an hour each on the closure layout, at the default time-out
 patience = 3
 
-# The 1.3 GHz grade of release 1.1's function, laid out afresh as the flow run $run. The shift case is run
-# with -D ircase=shift -D workload=test=shift, because the workload can't follow ircase by itself.
+# The 1.3 GHz grade of release 1.1's function, with the grade's write clock switch, laid out afresh as the flow
+# run $run. The shift case is run with -D ircase=shift -D workload=test=shift, because the workload can't
+# follow ircase by itself.
 [vars]
 ircase = "func"
 workload = "test=workload"
-run = "g7"
+run = "g8"
 
 [files]
 synth = "build/flow/results/asap7/steatite_pcl/$run/1_2_yosys.v"
@@ -70,7 +71,7 @@ from = ["u_cmd_fifo.clear_request", "u_cmd_fifo.core_busy", "u_cmd_fifo.fifo_res
         "u_status_mirror.request", "u_status_mirror.acknowledge",
         "u_ring_regs.bist_request", "u_core_control.bist_reply",
         "u_cmd_fifo.u_ram.u_write_clock_switch.ring_release",
-        "u_cmd_fifo.u_ram.u_write_clock_switch.u_release_sync.sync_out"]
+        "u_cmd_fifo.u_ram.u_write_clock_switch.ring_release_mirror"]
 reason = "single-bit handshake levels of the FIFO clear, the status mirror, the BIST start and the FIFO write-clock switch"
 
 [[crossing]]
@@ -104,18 +105,18 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the reset synchronizers run on shift clocks and are loaded through the chains, and the reset ports are timed against their group's shift clock"
 
-# Views of release 2.0, held equal to the ones built from the grade's routed database. The parent keeps
+# Views of release 2.1, held equal to the ones built from the grade's routed database. The parent keeps
 # its floorplan, so the grade's abstract must equal release 1.0's.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/views_grade/*.lef"
 
 [[rebuilt]]
-committed = "views/rel20/*.lib"
+committed = "views/rel21/*.lib"
 built = "build/views_grade/*.lib"
 
 [[rebuilt]]
-committed = "views/rel20/*.sdc"
+committed = "views/rel21/*.sdc"
 built = "build/views_grade/*.sdc"
 
 # supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump; the block is
