@@ -663,7 +663,9 @@ rows are numbered C1 to C12.
      - Decide in writing: an RTL patch to the switch, or a written
        argument with the check's failure recorded.
      - ``make grade-switch-check``
-     - open: a listed miss of the grade (tb/pending)
+     - closed on layout g8 by the switch's RTL patch (section Write
+       clock switch of the grade, rows W1 to W5): the switch check passes
+       on the grade's RTL and the timed check on layout g8 (runs/g8.rst)
    * - C5
      - About 13 ps of the 33 ps of derate on the shared trunk come from the
        shift clock's three buffer stages ahead of mux0 (7.6 ps) and mux0's
@@ -736,3 +738,90 @@ rows are numbered C1 to C12.
      - Read their sign-off slack.
      - sign-off slack of g4
      - closed by sign-off of g4
+
+Write clock switch of the grade (release 2.1)
+---------------------------------------------
+
+The plan to fix the grade's write clock switch in its RTL (the
+specification, section Speed grades, subsection Write clock switch) was
+given to a reviewer with the requirements, the released project and
+release 2.0's records, who worked cases through the change by reading. The
+new structure held in every case worked: both handovers, a core reset in
+the middle of a handover, a ring reset alone, scan on shift_clk3, the new
+register's setup and the BIST window's cycle count. The five findings lay
+in the checks and configuration around it. Each row's state names the run
+of layout g8 (runs/g8.rst) that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - W1
+     - The switch check's stimulus lets select_core rise three core edges
+       after ring_selected rises. With the new register the core side
+       still reads the ring as running, so the core gate opens while
+       ring_selected is high, and "gates never open together" fails.
+     - high
+     - The stimulus's wait before select_core rises again is the settle
+       time plus one ring_clk edge for each ring_clk register ahead of the
+       core side's synchronizer, then three core_clk edges.
+     - ``make grade-switch-check``
+     - passed on the grade's RTL at 769 ps with one register
+   * - W2
+     - One model of the core side's sampling cannot pass both RTLs: written
+       for the new structure, release 1.2's RTL fails "core selected after
+       ring_selected is seen low" on every handover.
+     - high
+     - One parameter of the switch check, the number of ring_clk registers
+       ahead of the core side's synchronizer (0 for releases 1.x, 1 for
+       the grade), which each make target sets and which the check
+       requires.
+     - ``make switch-check`` (release 1.2's RTL at 833 ps),
+       ``make grade-switch-check`` (the grade's RTL at 769 ps) and
+       ``make grade-switch-check-bad`` (the unpatched RTL at 769 ps, which
+       must fail on the write clock's pulse widths alone)
+     - all three as required
+   * - W3
+     - The timed check computes 3 x core period - ring period / 2 +
+       crossing + gates; without the minimum delay the patched layout
+       would read about 366 ps at FF and fail, and a formula keyed to the
+       grade would let its bad input pass.
+     - high
+     - The timed check counts the ring_clk registers that it finds by query
+       between u_release_sync and the core side's first stage, adds one
+       ring_clk period for each, and checks that the crossing's path
+       starts at the last of them.
+     - ``make grade-switch-phase`` and ``make grade-switch-phase-bad``
+     - passed on g8 (one register found; at least 4337.5 ps at FF);
+       release 1.2's layout under the grade's constraints fails (no
+       register found)
+   * - W4
+     - The grade's sign-off configuration names u_release_sync's output as
+       the source of the switch's crossing; on the patched netlist the
+       source is the new register, so the crossings check fails.
+     - low
+     - The grade's configuration names ring_release_mirror as that
+       crossing's source.
+     - sign-off crossings on the grade
+     - passed in signoff_g8
+   * - W5
+     - The grade's rule and the specification allow RTL changes only for
+       paths in the timing reports, and the low phase is in none. A reset
+       of the new register to 1 on the ring's reset would let a ring reset
+       alone during the march close the core gate's way back.
+     - low
+     - The specification allows this one RTL change for the grade, with the
+       failing switch check as its reason, and the new register has no
+       reset, like the synchronizer stages around it.
+     - the specification, section Speed grades; the bench's ring resets
+       on the grade
+     - specification written; the patch adds no reset and the switch has
+       no ring reset input (read in the RTL); the bench passed in
+       signoff_g8, whether one of its ring resets falls inside a march was
+       not read

@@ -565,7 +565,8 @@ same analysis with M7's resistance halved.
 Speed grade at 1.3 GHz
 ----------------------
 
-The 1.3 GHz grade (release 2.0) is release 1.1's RTL laid out afresh on
+The 1.3 GHz grade (release 2.1) is release 1.1's RTL with the write clock
+switch's patch, laid out afresh on
 release 1.0's outline, pins, bumps and floorplan, with core_clk at 769.2 ps
 and 500 ps key and result budgets (Steatite-PCL specification, section Speed
 grades). Its flow is the base flow with three changes, set in
@@ -581,13 +582,15 @@ flow/config_1300.mk:
 - one more repair of slew, capacitance and fanout at the end of route
   repair, with 10% margin on each limit (ROUTE_DESIGN_MARGIN, below).
 
-The grade's constraints also hold a minimum delay on the write clock
-switch's crossing (below), which the flow's hold repair builds.
+In the grade's flow mode alone, the constraints also derate the SRAM
+macros' setup check as they derate the reads (below).
 
 Macros, bands, fixed cells and keep-outs are release 1.0's. No path of the
 grade's runs showed a wire or placement cause, so none was moved. Release
-2.0 is run g7; g4, on which it was first declared, differs from it only by
-the two later changes.
+2.1 is run g8, laid out with g7's levers and settings from the synthesis of
+the grade's patched RTL. Release 2.0 was run g7, and g4, on which it was
+first declared, differs from g7 by g7's minimum delay on the switch's
+crossing, which g8 no longer has, and its slew repair, which g8 keeps.
 
 Synthesis at 769.2 ps gave 32,718 cells, 120 more than release 1.1's 32,598
 at 833.3 ps, with SLVT on 2.9% of them.
@@ -647,33 +650,36 @@ SRAM paths
 The flow plans SRAM reads at 320 ps and sign-off at about 240 ps. In g4
 every read path meets at the flow's figure (worst +12.4 ps, rule SRAM 0's
 read into ``match_stage[0]``), so none closes only at sign-off's. The
-macros' views give a flat 50 ps setup at every pin, which no derate touches,
-so the paths into SRAM pins (worst +1.2 ps in the flow, the level 2 node
-into the level 3 address) are estimates.
+macros' views give a flat 50 ps setup at every pin, which sign-off's derate
+does not touch; scaled to SS as the cells scale it would be about 73.5 ps.
+From g8 on, the grade's flow mode derates that setup check by the reads'
+1.47 (sdc/steatite_pcl.tcl), so the flow plans the paths into address,
+enable and write data pins on the SS-like figure; sign-off still judges the
+flat one. ``make grade-sram-setup`` lists the worst path into each macro's
+pin groups at SS with both figures (runs/g8.rst); in g8 all of them meet
+with the derate, the worst at +4.0 ps (leaf match slot 1's write data).
+They are estimates, since the macros have a typical view only.
 
 Write clock switch crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a handover of the command FIFO's write clock to core_clk, the merged
-clock's low phase is 3 x 769.2 ps less half a ring_clk period (307.6 ps)
-plus d - c - h, the crossing from ring_selected into the switch's core-side
-first stage (ring_selected's earliest arrival, less the stage's latest clock
-arrival and its hold time), plus g, the core gate's rising edge at the merge
-less the ring gate's falling one (the specification, section Speed grades).
-In g4 the crossing was an inverter and one hold cell, and the low phase
-timed at FF was 365.7 ps against half a core_clk period, 384.6 ps
-(runs/g6.rst). The grade's constraints set a minimum delay of 117 ps on the
-crossing, from ring_clk to that stage's D pin, in place of the crossings'
-hold false path: half a core_clk period less 307.6 ps, plus 40 ps, so that
-with core_clk's 10 ps hold uncertainty the low phase is at least half a
-period for any g down to -50 ps. g is -15 to -10 ps in g7, where the two
-gates and the merge lie within a few um of each other. Route repair built
-the crossing as three BUFx2, two HB2xp67 and a BUFx4 behind the inverter,
-and ``make grade-switch-phase`` times the low phase at 446.3 ps at FF,
-508.2 ps at TT and 606.9 ps at SS (g7). The bound of the crossing's setup,
-one core_clk period without clock latency, leaves 352 ps at SS. This is a
-delay on the data of one crossing, not a clock arrival: no clock skew is
-scheduled.
+The grade's switch registers ring_selected once more on ring_clk ahead of
+the core-side synchronizer (the specification, section Speed grades). The
+merged write clock's low phase after a handover to core_clk is then 3 x
+769.2 ps plus half a ring_clk period (4307.6 ps), plus d - c - h, the
+crossing from that register into the core-side first stage, plus g, the
+core gate's rising edge at the merge less the ring gate's falling one.
+``make grade-switch-phase`` finds the register by query and times the low
+phase on g8 at 4337.5 ps at FF, 4355.2 ps at TT and 4382.8 ps at SS,
+against half a core_clk period (384.6 ps). The crossing has the hold false
+path of every synchronizer's first stage, as at 1.2 GHz; its setup bound,
+one core_clk period without clock latency, is unchanged.
+
+Release 2.0 (g4, g7) had release 1.1's switch, whose low phase is 3 x
+769.2 ps less half a ring_clk period (307.6 ps) plus the same terms. g4
+timed 365.7 ps at FF, and g7 carried a minimum delay of 117 ps on the
+crossing, which route repair built as hold cells, for 446.3 ps at FF
+(runs/g6.rst, runs/g7.rst). That delay is gone from the constraints.
 
 Slew after route repair
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,8 +8,25 @@ runs/runs.csv, and the recorded figures are in runs/signoff.csv. The limits
 are those of the targets table in README.rst. The pending list, now
 tb/pending, was empty at releases 1.1 and 1.2.
 
+Release 2.1: the grade's write clock switch (not declared)
+----------------------------------------------------------
+
+Release 2.1 is to be the 1.3 GHz grade with its write clock switch fixed in
+the RTL: ring_selected registered once more on ring_clk ahead of the
+core-side synchronizer (grade/rtl.patch, on top of ECO 1's, for the grade
+only; the specification, section Speed grades), laid out as g8 without the
+minimum delay on the crossing (runs/g8.rst). It is not declared: the
+grade's scan check fails on g8's routed netlist (tb/pending), and its shift
+IR case, update model, integration notes and release run are still to
+run. Releases 1.0 to 1.2 keep their RTL, and r22_eco2's views were rebuilt
+byte for byte in this work.
+
 Release 2.0: 1.3 GHz speed grade
 --------------------------------
+
+Release 2.0 is commit b684092. A release number names one commit; its first
+declaration, at commit 2e84887 on layout g4, was withdrawn, and a change
+after b684092 takes the next number.
 
 Commit b684092, layout g7, release run signoff_rel20b
 (runs/signoff_rel20b.rst). ``make signoff FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j
@@ -17,7 +34,9 @@ Commit b684092, layout g7, release run signoff_rel20b
 ended ``SIGNOFF PASS`` for the grade and for release 1.2 in both IR cases,
 with the grade's figures equal to signoff_g7's record. Every own check
 passed on release 1.2 and all but the switch check on the grade, so the
-target ended with status 1 and the grade is declared but not signed off.
+target failed, and the grade is declared but not signed off. make itself
+exits with status 2 for a failed target; this note and the run record
+first said 1.
 Release 2.0 was first declared at commit 2e84887 on layout g4 (release run
 signoff_rel20, runs/signoff_rel20.rst), with the same single own check
 failing; g7 replaces g4 after three attempts on that check (runs/g6.rst,

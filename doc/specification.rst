@@ -8,7 +8,7 @@ the same time, and returns the higher-priority hit of the two with the key's
 tag after exactly 13 cycles. An update engine applies commands that arrive
 over a control ring through a two-clock FIFO and makes every table write in a
 cycle that carries no key. The transmit path uses a second copy of the same
-block. A 1.3 GHz speed grade (release 2.0) keeps release 1.1's function,
+block. A 1.3 GHz speed grade (release 2.1) keeps release 1.1's function,
 ports and latency and runs core_clk faster (see `Speed grades`_).
 
 The block is one flat level, ``steatite_pcl``, in ASAP7. Ports, registers and
@@ -437,7 +437,9 @@ through its synchronizer, so the two gates are never open together. Toward
 the ring the release leaves the core side one core_clk edge after the core
 gate is seen closed. The core control asks for core_clk again only after the
 core side has seen ring_selected high, which its initialization sweep of at
-least 258 cycles ensures after a core reset.
+least 258 cycles ensures after a core reset. The grade's switch synchronizes
+a copy of ring_selected registered once more on ring_clk (section `Speed
+grades`_).
 
 A start is written to CONTROL. The ring side refuses it, and sets
 ``bist_refused``, while a command is open, while the core has not read every
@@ -661,7 +663,7 @@ need not test ``res_hit``. The change is made as an ECO on the routed layout
 of release 1.0 (layout r22): the RTL in rtl/ stays frozen, and the change is
 the patch ``eco/rtl.patch``, which make applies to a copy (see the floorplan
 description, section ECO 1: layout). Everything that this specification marks as
-ECO 1 holds for release 1.1 and the releases built on it (1.2 and 2.0), and
+ECO 1 holds for release 1.1 and the releases built on it (1.2, 2.0 and 2.1), and
 not for release 1.0.
 
 - MISS_WRITE (opcode 7, length 1) carries the action in header bits 19:4.
@@ -699,11 +701,13 @@ Speed grades
 ------------
 
 The block is built in two speed grades from one checkout. The 1.2 GHz block
-is releases 1.0 to 1.2. The 1.3 GHz grade, release 2.0, is for parts binned
+is releases 1.0 to 1.2. The 1.3 GHz grade, release 2.1, is for parts binned
 at 1.3 GHz and replaces release 1.2 in the parent with no change to the
 parent's floorplan or logic. It is release 1.1's RTL, the frozen RTL with
-ECO 1's patch applied to a copy, synthesized at the grade's period and laid
-out afresh. Only core_clk is faster.
+ECO 1's patch applied to a copy, with one more patch on top, of the command
+FIFO's write clock switch (below), synthesized at the grade's period and
+laid out afresh. Only core_clk is faster. Release 2.0, declared before the
+switch's patch, had release 1.1's switch unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +718,7 @@ out afresh. Only core_clk is faster.
      - 1.3 GHz grade
    * - releases
      - 1.0, 1.1 and 1.2
-     - 2.0
+     - 2.1 (2.0 without the switch's patch)
    * - core_clk period
      - 833.3 ps
      - 769.2 ps (1.30005 GHz)
@@ -727,6 +731,10 @@ out afresh. Only core_clk is faster.
    * - function
      - release 1.0's, and with MISS_WRITE from release 1.1
      - release 1.1's, with MISS_WRITE
+   * - write clock switch, ring_clk registers ahead of the core side's
+       synchronizer
+     - none: the core side synchronizes ring_selected
+     - one: ring_selected registered once more on ring_clk
    * - outline, pins, bump sites and LEF abstract
      - release 1.0's
      - release 1.0's
@@ -734,27 +742,84 @@ out afresh. Only core_clk is faster.
 Every port event of the grade, the miss action's included, is at release
 1.1's edge, so release 1.1's testbench and reference model check it
 unchanged. An RTL change for the grade is made only for a path that
-synthesis, SLVT cells, placement and clock arrivals cannot close. It is a
-patch on top of ECO 1's, applied to a copy, and it keeps every port's cycle
-behaviour, the latency and every register that the ring reads. The grade's
-timing model, clock arrivals and supply current are its own, and the
-integration notes give them beside release 1.2's.
+synthesis, SLVT cells, placement and clock arrivals cannot close, with one
+exception, the write clock switch's patch, made because the switch's own
+check fails on release 1.1's RTL at the grade's period with ideal clocks,
+where no layout lever reaches it. That is the one RTL change that the grade
+has beyond a path in its timing reports. Each change is a patch on top of
+ECO 1's, applied to a copy for the grade only, and it keeps every port's
+cycle behaviour, the latency and every register that the ring reads.
+Releases 1.0 to 1.2 keep their RTL. The grade's timing model, clock
+arrivals and supply current are its own, and the integration notes give
+them beside release 1.2's.
 
-One behaviour differs at the grade's period. After a handover of the
-command FIFO's write clock to core_clk (section BIST), the ring gate's last
-pulse ends half a ring_clk period after the ring_clk edge that drops
-ring_selected, and the core gate opens on the third core_clk edge after the
-one at which the core side's first synchronizer stage takes ring_selected
-low. With ideal clocks the merged write clock is then low for 3 x 769.2 ps
-less half a ring_clk period, about 308 ps, after the handover: shorter than
-half a core_clk period (385 ps), which the switch keeps at 1.2 GHz (500 ps
-against 417 ps). The grade's constraints therefore set a minimum delay of
-117 ps on the crossing from ring_selected into that first stage, timed as a
-hold check of the stage from ring_clk with core_clk's 10 ps hold
-uncertainty: half a core_clk period less 307.6 ps, plus 40 ps. With the
-stage's clock arrival and hold time counted, the low phase is then at least
-half a core_clk period plus 50 ps less the lead of the core gate's rising
-edge over the ring gate's falling one at the merge, which is 9 to 15 ps on
-the grade's layout. The switch's own check runs on the RTL with ideal clocks
-and still reads 308 ps, and the grade lists it as an open item. The macro's
-view gives a minimum period and no pulse width.
+Write clock switch
+~~~~~~~~~~~~~~~~~~
+
+The switch (section BIST) hands the command FIFO's write clock between
+ring_clk and core_clk. Each side samples the other on its own rising clock
+edges only:
+
+- The ring side samples ring_release, a core_clk register, through the
+  two-flop synchronizer u_release_sync on ring_clk rising edges. Its output
+  is ring_selected, which enables the ring gate and refuses pushes while it
+  is low.
+- The core side samples a ring_clk signal through the two-flop synchronizer
+  u_ring_seen_sync on core_clk rising edges. In releases 1.x that signal is
+  ring_selected itself. In the grade it is ring_release_mirror, ring_selected
+  registered once more on a ring_clk rising edge. core_selected, which
+  enables the core gate, rises on the first core_clk edge at which
+  select_core is high and the synchronizer's output is low.
+
+Each gate latches its enable while its clock is low, so a gate's last
+pulse is the one that begins at the edge on which its enable falls.
+
+Handover to core_clk (select_core rises). ring_release falls on the next
+core_clk edge, and ring_selected falls on a ring_clk edge R, the second
+ring_clk edge after that. The ring gate's last pulse ends half a ring_clk
+period after R. The core side's first stage takes the change at a core_clk
+edge c1, the first after R in releases 1.x and the first after R plus one
+ring_clk period in the grade; core_selected rises on the second core_clk
+edge after c1, and the core gate passes its first pulse on the third. With
+ideal clocks, and ring_clk's period of 4000 ps, the merged write clock is
+therefore low after the handover for at least
+
+- 3 x core period - 2000 ps in releases 1.x: 500 ps at 833.3 ps, against
+  half a core_clk period (416.7 ps); and 307.6 ps at 769.2 ps, short of
+  half a core_clk period (384.6 ps), which is why release 1.1's switch
+  fails at the grade's period;
+- 2000 ps + 3 x core period in the grade: 4307.6 ps at 769.2 ps, at any
+  core_clk period.
+
+Handover to ring_clk (select_core falls). core_selected falls on the next
+core_clk edge e1, so the core gate's last pulse ends half a core_clk period
+after e1, and ring_release rises on e2, one core_clk edge after e1. The
+ring side's first stage takes it at the first ring_clk edge after e2,
+ring_selected rises on the next one, and the ring gate passes its first
+pulse on the ring_clk edge after that, so the merged clock is low for at
+least half a core_clk period plus two ring_clk periods. This direction is
+the same in both structures, except that in the grade the core side sees
+ring_selected high one ring_clk period later (about 4 ns). The core control
+waits on core_selected in SWITCH and RESTORE, and raises select_core again
+only after a new BIST start, at least the initialization sweep's 258 cycles
+after a core reset, so no count of the design changes.
+
+A core reset alone, in the middle of either handover, sets core_selected
+low and ring_release high on the next core_clk edge. The core gate's last
+pulse ends half a core_clk period after that edge, and the ring gate opens
+only after ring_release has passed u_release_sync, at least two ring_clk
+edges later, so the gates are never open together. The core control then
+holds select_core low through its initialization sweep, by which time the
+core side has seen ring_selected high again. A ring reset alone does not
+reach the switch: its synchronizers and the grade's ring_release_mirror
+have no reset, so the switch and the core side go on as they were and a
+handover in progress finishes. The new register has no reset for that
+reason: a reset to either level would let a ring reset alone change what
+the core side sees of the ring gate.
+
+The macro's view gives a minimum period and no pulse width, so sign-off
+does not judge the low phase. The project's own checks do: the switch
+check simulates the switch's RTL with ideal clocks and is told the number
+of ring_clk registers ahead of the core side's synchronizer (0 for
+releases 1.x, 1 for the grade), and the timed check reads the low phase on
+a routed layout at SS, TT and FF, counting those registers by query.

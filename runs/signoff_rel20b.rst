@@ -11,8 +11,10 @@ the functional and the shift IR case, and then every own check on both
 designs. The final DEFs of r22, r22_eco2 and g7 are byte for byte the ones
 built in the working tree.
 
-The target took 74 minutes (04:09 to 05:23). It ended with status 1, from
-the grade's switch check, the one row of tb/pending.
+The target took 74 minutes (04:09 to 05:23). Its recipe failed (make
+reported Error 1 for it) from the grade's switch check, the one row of
+tb/pending, and make itself exited with status 2; this record first said
+status 1.
 
 Verdicts::
 
