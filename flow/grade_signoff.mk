@@ -17,7 +17,7 @@ $(GRADE_DESIGN): $(GRADE_SRC)/design.json scripts/grade_design.py
 grade-design: $(GRADE_DESIGN)
 
 # views of release 2.1, timed under the grade's constraints
-grade-views:
+grade-views: grade-final
 	@$(MAKE) --no-print-directory views FLOW_RUN=$(GRADE_RUN) VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_GRADE=1300
 
 grade-views-check-bad: grade-views
@@ -32,23 +32,25 @@ grade-reset-x-check: $(GRADE_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory reset-x-check RTL='$(GRADE_RTL)' RESET_X_NETLIST=$(GRADE_SYNTH_NETLIST) \
 		RESET_X_BAD_SOURCE=$(GRADE_SRC)/rtl/steatite_ring_node.sv CHECKS_DIR=$(GRADE_CHECKS_DIR)
 
-grade-scan-check:
+# Each check on the routed layout brings the grade's flow up to date first (a no-op when it is), so that the
+# chain record, which the placement stage writes, and the routed netlist come from one run of the flow.
+grade-scan-check: grade-final
 	@$(MAKE) --no-print-directory scan-check SCAN_STAGE=final SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v \
 		SCAN_RECORD=$(GRADE_RESULTS)/scan_chains.tsv CHECKS_DIR=$(GRADE_CHECKS_DIR)
 
-grade-clock-skew: $(GRADE_RESULTS)/6_final.def
+grade-clock-skew: grade-final
 	@mkdir -p $(GRADE_CHECKS_DIR)
-	CLOCK_SKEW_DEF=$< CLOCK_SKEW_SDC=$(abspath sdc/func_1300.sdc) $(CLOCK_SKEW) | tee $(GRADE_CHECKS_DIR)/clock_skew.txt
+	CLOCK_SKEW_DEF=$(GRADE_RESULTS)/6_final.def CLOCK_SKEW_SDC=$(abspath sdc/func_1300.sdc) $(CLOCK_SKEW) | tee $(GRADE_CHECKS_DIR)/clock_skew.txt
 
 # every part runs, and the target fails at the end if one of them failed
 GRADE_CHECK_CONFIG := flow/config.mk flow/config_1300.mk
 
-grade-check: $(GRADE_RESULTS)/6_final.def
+grade-check: grade-final
 	@mkdir -p $(GRADE_CHECKS_DIR)
 	failed=0
-	tclsh scripts/slvt_share.tcl $< | tail -n 1 || failed=1
+	tclsh scripts/slvt_share.tcl $(GRADE_RESULTS)/6_final.def | tail -n 1 || failed=1
 	python3 scripts/power_sources.py --check $(GRADE_SIGNOFF_CONFIG) | tail -n 1 || failed=1
-	if ! CHECK_DEF=$< CHECK_CONFIG='$(GRADE_CHECK_CONFIG)' CHECK_CHAINS=$(GRADE_RESULTS)/scan_chains.tsv \
+	if ! CHECK_DEF=$(GRADE_RESULTS)/6_final.def CHECK_CONFIG='$(GRADE_CHECK_CONFIG)' CHECK_CHAINS=$(GRADE_RESULTS)/scan_chains.tsv \
 		$(FLOW_CHECK_COMMAND) > $(GRADE_CHECKS_DIR)/floorplan.txt 2>&1; then failed=1; fi
 	grep -v '^\[INFO' $(GRADE_CHECKS_DIR)/floorplan.txt
 	[ $$failed -eq 0 ]
@@ -72,7 +74,7 @@ grade-switch-check-bad: $(ECO_SRC)/design.json
 
 # The same switch timed on the grade's layout at SS, TT and FF. The check finds by query the ring_clk register
 # that the grade adds ahead of the core-side first stage, which gives the low phase one ring_clk period more.
-grade-switch-phase: $(GRADE_RESULTS)/6_final.def
+grade-switch-phase: grade-final
 	@$(MAKE) --no-print-directory switch-phase SWITCH_PHASE_RESULTS=$(GRADE_RESULTS) SWITCH_PHASE_SDC=sdc/flow_1300.sdc \
 		CHECKS_DIR=$(GRADE_CHECKS_DIR)
 
@@ -93,7 +95,7 @@ grade-own-checks:
 # are estimates, for the run record; sign-off judges the flat setup.
 .PHONY: grade-sram-setup
 
-grade-sram-setup: $(GRADE_RESULTS)/6_final.def
+grade-sram-setup: grade-final
 	@mkdir -p $(GRADE_CHECKS_DIR)
 	FLOW_HOME=$(FLOW_HOME) SRAM_SETUP_DEF=$(GRADE_RESULTS)/6_final.def SRAM_SETUP_SPEF=$(GRADE_RESULTS)/6_final.spef \
 		SRAM_SETUP_SDC=$(abspath sdc/flow_1300.sdc) SRAM_SETUP_CORNER=SS \
