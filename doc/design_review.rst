@@ -809,7 +809,7 @@ of layout g8 (runs/g8.rst) that covers it.
      - The grade's configuration names ring_release_mirror as that
        crossing's source.
      - sign-off crossings on the grade
-     - passed in signoff_g8
+     - passed in signoff_g8, both IR cases
    * - W5
      - The grade's rule and the specification allow RTL changes only for
        paths in the timing reports, and the low phase is in none. A reset
@@ -823,5 +823,6 @@ of layout g8 (runs/g8.rst) that covers it.
        on the grade
      - specification written; the patch adds no reset and the switch has
        no ring reset input (read in the RTL); the bench passed in
-       signoff_g8, whether one of its ring resets falls inside a march was
-       not read
+       signoff_g8, whose BIST run asserts a ring reset within two ring_clk
+       cycles of a BIST start and printed that the march ran, so that ring
+       reset fell inside a march (read in the bench's source and log)

@@ -9,11 +9,115 @@ formats are given in Steatite-PCL interface and Steatite-PCL specification,
 and the layout in Steatite-PCL floorplan. Figures below come from the
 release sign-off, signoff_rel10, of layout r22.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.3 GHz speed grade with its write clock switch fixed in
+the RTL (Steatite-PCL specification, section Speed grades), laid out afresh
+as layout g8. It replaces release 2.0 in the parent, as release 2.0 replaced
+release 1.1 or 1.2: function, MISS_WRITE included, ports, port events, the
+latency of 13 core_clk cycles, outline, pins, bump sites and the power grid
+are release 2.0's, and the LEF abstract is byte for byte release 1.0's.
+core_clk runs at 769.2 ps, and the key, result and core_rst_n budgets are
+500 ps; every other budget and uncertainty is as given in Port budgets and
+Clocks. Release 2.1 has its own Liberty models and stand-alone constraints
+in views/rel21/, which ``make grade-views`` builds with the GDS, both
+netlists and the SPEF into build/views_grade/.
+
+One register is new. The write clock switch of the command FIFO registers
+ring_selected once more on ring_clk (``ring_release_mirror``, a rising-edge
+flop with no reset) and synchronizes that register into core_clk, so that
+after a handover to core_clk the merged write clock stays low for about a
+ring_clk period more than before (at least 4337.5 ps on the layout at FF,
+against 385 ps, half a core period). The handover happens at each BIST
+start and end, inside the block. The parent sees it only in the march's
+length: the bench's BIST run takes 2,855 core_clk cycles against release
+2.0's 2,850 (signoff_g8 and signoff_g7), about one ring_clk period more. Release 2.0's
+minimum delay of 117 ps on the switch's crossing is gone: the first stage
+of ``u_cmd_fifo.u_ram.u_write_clock_switch.u_ring_seen_sync`` has the hold
+false path of every other first stage again, and the stand-alone
+constraints of views/rel21/ carry no minimum delay. A flat timing run at the
+top needs nothing for the switch.
+
+The figures in this section come from the sign-off runs of g8 in both IR
+cases, signoff_g8 (runs/g8.rst). Release 1.2's figures of clock arrivals
+and ports come from a timing-only run of the sign-off command on r22_eco2 in
+the same session (eco2_slack, runs/g8.rst), read in the same way; its power
+and drop figures from signoff_rel12.
+
+The mean arrivals below are the means of the sign-off timing's arrivals at
+the clock pins of each clock's registers and macros, measured from the clock
+port (from test_clk for the shift clocks, in shift mode). The grade's tree
+is new and its core_clk arrivals are 1.5 to 3.5 ps later than release 1.2's,
+its ring_clk arrivals 6 to 11 ps later. Every port budget counts from these
+arrivals, so the parent balances core_clk and ring_clk to them.
+
+=============== ========================= =========================
+clock           release 1.2, SS/TT/FF     release 2.1, SS/TT/FF
+                (eco2_slack)              (signoff_g8)
+=============== ========================= =========================
+core_clk        343.2 / 250.2 / 197.6 ps  346.7 / 252.3 / 199.1 ps
+ring_clk        411.3 / 310.9 / 252.6 ps  422.4 / 319.0 / 258.9 ps
+shift_clk0 to 3 579 to 611 / 420 to 445 / 600 to 618 / 436 to 452 /
+                330 to 351 ps             340 to 358 ps
+=============== ========================= =========================
+
+The key and result registers of release 2.1 lie within 18.7 ps of the
+core_clk mean at SS, 13.2 ps at TT and 11.4 ps at FF, and the ring port
+registers within 1.2 ps of ring_clk's (sign-off's port skew items, limits
+38.5 ps and 200 ps). The table gives the worst port slack at sign-off in
+func and bist (the two modes read equal), from the run's timing tables.
+
+======================= =============== ================= =================
+ports                   budget          worst setup, SS   worst hold, FF
+                        (1.2; 2.1)      (1.2; 2.1)        (1.2; 2.1)
+======================= =============== ================= =================
+key_*, core_rst_n       540; 500 ps     +3.3; +2.6 ps     +33.0; +30.4 ps
+res_*                   540; 500 ps     +109.1; +53.3 ps  +55.7; +55.8 ps
+ring_rst_n, ring_in_*   1,800 ps        +1,125; +1,195 ps +79.4; +58.9 ps
+ring_out_*              1,800 ps        +1,859; +1,873 ps +55.8; +53.2 ps
+======================= =============== ================= =================
+
+Release 2.1's worst key setup path is ``key_data[118]`` into
+``u_lookup.u_key_pipeline.key[118]`` (+2.64 ps at SS), and its worst result
+setup path ``res_tag[5]`` (+53.3 ps). Its worst hold slack in every mode is
++8.54 ps at FF, inside the block, on the command FIFO's reset synchronizer
+(``u_cmd_fifo.u_fifo_reset_sync.stage1`` into the scan input of
+``sync_out``).
+
+The power was measured at SS with the testbench's workloads, and the supply
+current is the power divided by 0.63 V. Every figure rests on the SRAM
+power of Steatite-PCL specification, section Budgets, so all of them are
+estimates.
+
+=============================== ================== ==================
+case                            release 1.2        release 2.1
+                                (signoff_rel12)    (signoff_g8)
+=============================== ================== ==================
+functional power                80.9 mW            88.1 mW
+functional supply current       128.4 mA           139.8 mA
+shift power                     31.7 mW            34.0 mW
+shift supply current            50.3 mA            54.0 mA
+leakage, functional and shift   1.8 mW             2.05 and 2.07 mW
+drop, functional, VDD and VSS   1.92% and 1.84%    1.86% and 1.98%
+drop, shift, VDD and VSS        1.06% and 0.97%    1.18% and 1.09%
+=============================== ================== ==================
+
+The leakage in release 1.2's column is release 1.0's (signoff_release). The
+drop limits are 2.4% functional and 3% shift. Release 2.1's worst drops lie
+at the clock buffer of leaf match slot 1's SRAM, (123.4, 88.6) um, on VDD
+(11.7 mV) and at a leaf clock buffer, (82.1, 75.3) um, on VSS (12.5 mV) in
+the functional case, and at the command FIFO macro's clock buffer,
+(125.1, 280.8) um, on VDD (7.4 mV) and the same leaf clock buffer on VSS
+(6.9 mV) in shift.
+
+No item is open for the parent.
+
 Release 2.0
 -----------
 
-Release 2.0 is the 1.3 GHz speed grade of the block (Steatite-PCL
-specification, section Speed grades). Release 1.1's RTL is synthesized at a
+Release 2.0, which release 2.1 replaces, is the 1.3 GHz speed grade of the
+block (Steatite-PCL specification, section Speed grades). Release 1.1's RTL is synthesized at a
 core_clk period of 769.2 ps and laid out afresh, and the grade replaces
 release 1.1 or 1.2 in the parent with no change to the parent's floorplan or
 logic. The function, MISS_WRITE included, the ports, the edge of every port

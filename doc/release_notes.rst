@@ -8,18 +8,96 @@ runs/runs.csv, and the recorded figures are in runs/signoff.csv. The limits
 are those of the targets table in README.rst. The pending list, now
 tb/pending, was empty at releases 1.1 and 1.2.
 
-Release 2.1: the grade's write clock switch (not declared)
-----------------------------------------------------------
+Release 2.1: the grade's write clock switch
+-------------------------------------------
 
-Release 2.1 is to be the 1.3 GHz grade with its write clock switch fixed in
-the RTL: ring_selected registered once more on ring_clk ahead of the
-core-side synchronizer (grade/rtl.patch, on top of ECO 1's, for the grade
-only; the specification, section Speed grades), laid out as g8 without the
-minimum delay on the crossing (runs/g8.rst). It is not declared: the
-grade's scan check fails on g8's routed netlist (tb/pending), and its shift
-IR case, update model, integration notes and release run are still to
-run. Releases 1.0 to 1.2 keep their RTL, and r22_eco2's views were rebuilt
-byte for byte in this work.
+Release 2.1 is the commit that declares it, whose hash the record of its
+release run names (runs/signoff_rel21.rst, written after the run). Layout
+g8, signed off in both IR cases by signoff_g8 (runs/g8.rst, recorded), with
+every own check passing on it.
+
+Release 2.1 is the 1.3 GHz speed grade of release 2.0 with the write clock
+switch fixed at its cause, in the RTL: the switch registers ring_selected
+once more on ring_clk (``ring_release_mirror``, a rising-edge flop with no
+reset) and feeds that register, not ring_selected, to the core-side
+synchronizer, so that the core side sees the ring gate closed only after its
+last pulse has ended (grade/rtl.patch, on top of ECO 1's patch in a copy for
+the grade only; the specification, section Speed grades). This is the one
+RTL change that the grade allows beyond release 1.1's RTL. Function, ports,
+port events, 13-cycle latency, outline, pins, bump sites and LEF abstract
+are release 2.0's; the timing models, clock arrivals and supply current are
+its own (the integration notes, section Release 2.1). Releases 1.0 to 1.2
+keep their RTL, layouts, views and sign-off, and r22_eco2's views rebuild
+byte for byte.
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The switch's RTL patch, above. With ideal clocks the merged write clock is
+  now low for 2000 ps + 3 x core period after a handover to core_clk
+  (4316 ps in the switch check at 769 ps), against 3 x core period -
+  2000 ps (308 ps) before.
+- The grade's constraints drop release 2.0's 117 ps minimum delay on the
+  switch's crossing; its first stage has the crossings' hold false path
+  again, as at 1.2 GHz. In the grade's flow mode alone the SRAM macros'
+  setup check is derated by 1.47, as the reads are; every path into a
+  macro's address, enable and write data pins meets with it (worst +4.0 ps,
+  leaf match slot 1's write data; runs/g8.rst lists each group with both
+  figures, as estimates).
+- The switch check takes the number of ring_clk registers ahead of the
+  core-side synchronizer (0 for releases 1.x, 1 for the grade), and has
+  core resets inside each handover. The timed check finds those registers
+  by query. The grade's sign-off configuration names ring_release_mirror as
+  the crossing's source. The grade's checks on the routed layout bring the
+  grade's flow up to date first.
+- Layout g8 from the patched synthesis (32,614 cells), with g7's levers and
+  settings.
+
+Figures
+~~~~~~~
+
+signoff_g8, both IR cases: setup +2.64 ps at SS (``key_data[118]``) and
+hold +8.54 ps at FF in every mode, static drop 1.98% functional (VSS) and
+1.18% shift (VDD), 88.1 mW functional and 34.0 mW shift, the bench at
+1.30005 G/s with 13 cycles in every run, crossings 15 of 15, 22 timing
+exceptions, lines and branches covered 99.0% and 98.2%, 28 of 30 mutants
+and 20 of 20 in control logic, the views held by rebuilt, and the LEF
+abstract equal to release 1.0's. Own checks (``make grade-own-checks``):
+the switch check passes on the grade's RTL and fails on the unpatched RTL
+as its bad input; the timed low phase after a handover reads 4382.8, 4355.2
+and 4337.5 ps at SS, TT and FF against 384.6 ps, and release 1.2's layout
+under the grade's constraints fails at 343.0 ps as its bad input; scan
+through every chain of the routed netlist, reset X, clock subtree spread
+8.8 ps, floorplan and scan targets 38 of 38, SLVT 11.4%, bump feeds, the
+LEF check's bad inputs and both update models pass.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The two survivors of releases 1.1 to 2.0 (numbered 19 and 27 in the
+grade's draw): the inverted input of the shift_clk2 buffer, which no RTL run
+can see and the routed scan simulation catches, and the switch's release
+toward the ring launched one core_clk edge early, which no port of the
+block shows and ``make switch-check`` catches (see Release 1.1). The
+control draw set mutant 91 aside by the sign-off command's rule for a RAM's
+idle pins.
+
+Open and not checked
+~~~~~~~~~~~~~~~~~~~~
+
+tb/pending holds no row. Setup at sign-off is +2.64 ps, the key port
+paths' margin, and hold +8.54 ps, inside the 4 to 6 ps by which flat timing
+at a top has read worse than a block alone on this kit only with 2.5 ps to
+spare. Paths into the SRAM pins rest on the views' flat 50 ps setup at
+sign-off, so they are estimates; the flow plans them with the derate.
+After a core reset in the middle of a handover the switch relies on the
+core control's initialization (about 258 core_clk cycles) before
+select_core rises again; the switch itself has no guard for it (found by
+reasoning, and the switch check's reset cases pass). In the session that
+first built g8 the scan check failed on a routed netlist and chain record
+that very likely came from different placement runs; on the rebuild it
+passes (runs/g8.rst). Besides these, the limits common to every release
+(below) hold.
 
 Release 2.0: 1.3 GHz speed grade
 --------------------------------

@@ -56,5 +56,6 @@ signoff_g6,sign-off of g6 (functional case; stopped after electrical failed on o
 g7,final (GDS; g6 with slew repair after route repair),-0.0,-0.0,4.4,0,0,
 signoff_g7,sign-off of g7 (both IR cases; functional and shift recorded),1.7,0.0,7.9,,0,7700
 signoff_rel20b,release sign-off of g7 and r22_eco2 (both IR cases; clean checkout of b684092; grade's RTL switch check fails),1.7,0.0,7.9,,0,7700
-g8,final (GDS; patched write clock switch; SRAM setup derate in the flow; scan record broken after the clock tree stage),0.1,0.0,3.6,0,0,
-signoff_g8,sign-off of g8 (functional case; recorded),2.6,0.0,8.5,,0,
+g8,final (GDS; patched write clock switch; SRAM setup derate in the flow; rebuilt from committed files with the same figures; scan record followed),0.1,0.0,3.6,0,0,
+signoff_g8,sign-off of g8 (both IR cases; functional and shift recorded),2.6,0.0,8.5,,0,7722
+eco2_slack,timing-only sign-off run of r22_eco2 (arrivals and port slack for the integration notes),3.3,0.0,2.6,,,

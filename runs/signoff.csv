@@ -55,24 +55,24 @@ steatite_pcl_1300-func,setup_slack_ns,0.00264
 steatite_pcl_1300-func,synth_cells,32614
 steatite_pcl_1300-func,timed_endpoints,123726
 steatite_pcl_1300-func,wire_length_um,439515
-steatite_pcl_1300-shift,bench_bist_cycles,2850
+steatite_pcl_1300-shift,bench_bist_cycles,2855
 steatite_pcl_1300-shift,bench_latency_cycles,13
 steatite_pcl_1300-shift,bench_lookup_rate_gps,1.30005
 steatite_pcl_1300-shift,bench_window_end_ns,11894.9
 steatite_pcl_1300-shift,bench_window_start_ns,7279.7
-steatite_pcl_1300-shift,cell_area_um2,7699.77
+steatite_pcl_1300-shift,cell_area_um2,7721.67
 steatite_pcl_1300-shift,core_area_um2,48632.4
 steatite_pcl_1300-shift,die_area_um2,51091.7
 steatite_pcl_1300-shift,excepted_endpoints,924
-steatite_pcl_1300-shift,exceptions,23
-steatite_pcl_1300-shift,hold_slack_ns,0.00789
+steatite_pcl_1300-shift,exceptions,22
+steatite_pcl_1300-shift,hold_slack_ns,0.00854
 steatite_pcl_1300-shift,max_delays_ns,9.7692
 steatite_pcl_1300-shift,period_ns,0.7692
-steatite_pcl_1300-shift,power_mw,33.0863
-steatite_pcl_1300-shift,setup_slack_ns,0.001653
-steatite_pcl_1300-shift,synth_cells,32708
-steatite_pcl_1300-shift,timed_endpoints,123716
-steatite_pcl_1300-shift,wire_length_um,442781
+steatite_pcl_1300-shift,power_mw,34.0199
+steatite_pcl_1300-shift,setup_slack_ns,0.00264
+steatite_pcl_1300-shift,synth_cells,32614
+steatite_pcl_1300-shift,timed_endpoints,123726
+steatite_pcl_1300-shift,wire_length_um,439515
 steatite_pcl_eco-func,bench_bist_cycles,2848
 steatite_pcl_eco-func,bench_latency_cycles,13
 steatite_pcl_eco-func,bench_lookup_rate_gps,1.20005
