@@ -11,10 +11,14 @@ tb/pending, was empty at releases 1.1 and 1.2.
 Release 2.1: the grade's write clock switch
 -------------------------------------------
 
-Release 2.1 is the commit that declares it, whose hash the record of its
-release run names (runs/signoff_rel21.rst, written after the run). Layout
-g8, signed off in both IR cases by signoff_g8 (runs/g8.rst, recorded), with
-every own check passing on it.
+Commit 66c0d48, layout g8, release run signoff_rel21
+(runs/signoff_rel21.rst). ``make signoff FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j
+14 --release"`` from a clean checkout of 66c0d48 rebuilt every layout and
+ended ``SIGNOFF PASS`` for the grade and for release 1.2 in both IR cases,
+with the grade's figures equal to signoff_g8's record and release 1.2's to
+signoff_rel12's. Every own check passed on both designs, and make exited
+with status 0. A change to the grade after 66c0d48 takes the next release
+number; the commits after it change only records and documents.
 
 Release 2.1 is the 1.3 GHz speed grade of release 2.0 with the write clock
 switch fixed at its cause, in the RTL: the switch registers ring_selected

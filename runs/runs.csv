@@ -59,3 +59,4 @@ signoff_rel20b,release sign-off of g7 and r22_eco2 (both IR cases; clean checkou
 g8,final (GDS; patched write clock switch; SRAM setup derate in the flow; rebuilt from committed files with the same figures; scan record followed),0.1,0.0,3.6,0,0,
 signoff_g8,sign-off of g8 (both IR cases; functional and shift recorded),2.6,0.0,8.5,,0,7722
 eco2_slack,timing-only sign-off run of r22_eco2 (arrivals and port slack for the integration notes),3.3,0.0,2.6,,,
+signoff_rel21,release sign-off of g8 and r22_eco2 (both IR cases; clean checkout of 66c0d48; every own check passes; make status 0),2.6,0.0,8.5,,0,7722
