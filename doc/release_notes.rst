@@ -6,7 +6,7 @@ passed it with ``--release`` from a clean checkout of that commit. A figure
 names the run it comes from: the run records are in runs/, the run table is
 runs/runs.csv, and the recorded figures are in runs/signoff.csv. The limits
 are those of the targets table in README.rst. The pending list, now
-tb/pending, was empty at releases 1.1 and 1.2.
+tb/pending, was empty at releases 1.1, 1.2 and 2.1.
 
 Release 2.1: the grade's write clock switch
 -------------------------------------------
