@@ -226,8 +226,9 @@ module reset_x_tb;
         core_rst_n = 1'b1;
         core_released = 1;
 
-        // the ring drops what it samples in the first cycles after its release
-        repeat (4) @(negedge ring_clk);
+        // The ring drops what it samples at edges 0 and 1 after its release, so
+        // the first read's header is sampled at edge 2, the first edge allowed.
+        repeat (1) @(negedge ring_clk);
         while (!(ready_seen && core_edge > LAST_KEY_EDGE + LATENCY + 2)) begin
             read_status();
             if (core_edge > READY_EDGE + MIRROR_RING_CYCLES * 5 && !ready_seen) begin
