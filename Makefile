@@ -23,10 +23,11 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/grade.mk
 include flow/grade_signoff.mk
+include flow/eco3.mk
 -include model/murphi/model.mk
 include eco/model.mk
 
-.PHONY: all synth equiv early check bench eco-bench eco2-design ci signoff signoff-rel11 signoff-commands slvt power-sources ir-maps ir-estimate ir-split selftest versions clean FORCE
+.PHONY: all synth equiv early check bench eco-bench eco2-design ci signoff signoff-rel21 signoff-rel11 signoff-commands slvt power-sources ir-maps ir-estimate ir-split selftest versions clean FORCE
 
 all: synth
 
@@ -138,12 +139,31 @@ signoff-commands:
 	done
 	[ $$missing -eq 0 ]
 
-# The two designs that ship: release 1.2, which is ECO 2 on ECO 1 on the layout FLOW_RUN, and the 1.3 GHz grade
-# (release 2.1), laid out afresh as GRADE_RUN. Every layout is built, each design is signed off in both IR
-# cases, and the own checks run on both.
+# The two designs that ship: release 1.3, which is ECO 3 on ECO 2 on ECO 1 on the layout FLOW_RUN, and release
+# 2.2, which is ECO 3 on the 1.3 GHz grade's layout GRADE_RUN. Every layout is built, each design is signed off
+# in both IR cases, and the own checks run on both.
+signoff: signoff-commands
+	@$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco eco2 ECO_BASE_RUN=$(FLOW_RUN)
+	$(MAKE) --no-print-directory eco3 eco3-views eco3-design ECO_BASE_RUN=$(FLOW_RUN)
+	$(MAKE) --no-print-directory grade-final
+	$(MAKE) --no-print-directory grade-eco3 grade-eco3-views grade-eco3-design
+	failed=0
+	signoff run $(ECO3_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco3 $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(ECO3_SIGNOFF_CONFIG) -D run=$(FLOW_RUN)_eco3 -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(GRADE_ECO3_SIGNOFF_CONFIG) -D run=$(GRADE_RUN)_eco3 $(SIGNOFF_RUN_ARGS) || failed=1
+	signoff run $(GRADE_ECO3_SIGNOFF_CONFIG) -D run=$(GRADE_RUN)_eco3 -D ircase=shift -D workload=test=shift $(SIGNOFF_RUN_ARGS) || failed=1
+	$(MAKE) --no-print-directory eco3-own-checks ECO_BASE_RUN=$(FLOW_RUN) || failed=1
+	$(MAKE) --no-print-directory grade-eco3-own-checks || failed=1
+	[ $$failed -eq 0 ]
+
+# Releases 1.2 and 2.1 as make signoff took them before ECO 3: ECO 2 on ECO 1 on FLOW_RUN, and the grade's
+# layout GRADE_RUN, each in both IR cases, with the own checks on both.
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 
-signoff: signoff-commands
+signoff-rel21: signoff-commands
 	@$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory eco-synth
@@ -239,13 +259,14 @@ selftest:
 	$(MAKE) --no-print-directory switch-check-bad
 
 # continuous integration
-# The bench, the self-tests and the switch checks, the ECO's bench, release 1.0's flow (the start of releases 1.1
-# and 1.2) and the grade's flow on its patched RTL run side by side, each lane on about four cores, so CI takes
-# the longest lane's time. Each step's output goes to its own log, printed in step order at the end.
+# The bench, the self-tests and the switch checks, the benches of releases 1.1 and 1.3, release 1.0's flow (the
+# start of releases 1.1 to 1.3) and the grade's flow on its patched RTL run side by side, each lane on about four
+# cores, so CI takes the longest lane's time. Each step's output goes to its own log, printed in step order at
+# the end.
 CI_DIR := $(BUILD)/ci
 CI_BENCH_LANE := bench selftest switch-check grade-switch-check grade-switch-check-bad
 CI_FLOW_LANE := synth place equiv early check
-CI_ECO_LANE := eco-bench eco2-design
+CI_ECO_LANE := eco-bench eco2-design eco3-bench
 CI_GRADE_LANE := grade-synth grade-place grade-equiv grade-early grade-flow-check
 
 ci:

@@ -29,7 +29,7 @@ ECO_SYNTH_DIR     := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/design.json FORCE
-	@$(call STAMP,$(ECO_DIR)/design.json $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\
+	@$(call STAMP,$(ECO_DIR)/design.json $(ECO_RTL) $(SDC_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk,\
 		TERNARY_ENTRIES=$(TERNARY_ENTRIES) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE))
 
 $(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)

@@ -10,7 +10,9 @@ ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/steatite_pcl/$(ECO_RUN)
 
 # new registers are scan flops of the same size and threshold voltage
 ECO_SCAN_MASTERS := $(foreach vt,L R SL,$(foreach size,1 2 3,--scan-master DFFHQNx$(size)_ASAP7_75t_$(vt)=SDFHx$(size)_ASAP7_75t_$(vt)))
-ECO_DIFF = python3 scripts/eco_diff.py --routed $(ECO_BASE)/6_final.v --patched $(ECO_SYNTH_NETLIST) --top $(TOP) \
+# the prefix of new cell and net names, which sets them apart from every ECO before
+ECO_PREFIX ?= eco1_
+ECO_DIFF = python3 scripts/eco_diff.py --routed $(ECO_BASE)/6_final.v --patched $(ECO_SYNTH_NETLIST) --top $(TOP) --prefix $(ECO_PREFIX) \
 	$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach pair,$(EQUIV_CONSTANTS),--const $(pair)) $(ECO_SCAN_MASTERS)
 
 # the group 0 flop whose clock and scan enable the new cells take until the scan stage
@@ -25,7 +27,7 @@ ECO_SCRIPTS_route   := flow/eco_route.tcl
 
 # each stage's stamp holds the hash of its scripts and of the stage before, so content decides what reruns
 $(ECO_WORK)/diff.sha256: $(ECO_SYNTH_NETLIST) FORCE
-	@$(call STAMP,$(ECO_SCRIPTS_diff) $(ECO_SYNTH_NETLIST) $(ECO_BASE)/6_final.v,$(ECO_BASE_RUN))
+	@$(call STAMP,$(ECO_SCRIPTS_diff) $(ECO_SYNTH_NETLIST) $(ECO_BASE)/6_final.v,$(ECO_BASE_RUN) $(ECO_PREFIX))
 
 $(ECO_WORK)/netlist.sha256: $(ECO_WORK)/diff.sha256 FORCE
 	@$(call STAMP,$(ECO_SCRIPTS_netlist) $<,)

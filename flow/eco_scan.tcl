@@ -215,8 +215,12 @@ for {set group 0} {$group < 3} {incr group} {
     }
     lappend moved [list $inst $group $next]
   }
-  puts [format "eco: %d flops move from group %d to group %d, x %.2f to %.2f um" $flow($group) $group $next \
-    [lindex [lindex $chosen end] 0] [lindex [lindex $chosen 0] 0]]
+  if {[llength $chosen]} {
+    puts [format "eco: %d flops move from group %d to group %d, x %.2f to %.2f um" $flow($group) $group $next \
+      [lindex [lindex $chosen end] 0] [lindex [lindex $chosen 0] 0]]
+  } else {
+    puts "eco: no flop moves from group $group to group $next"
+  }
 }
 
 # take the moved flops out of their chains: the next flop's scan input takes the moved one's
