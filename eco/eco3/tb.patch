@@ -1,16 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -86,7 +86,9 @@
-       "+test=bist_fault +stuck_macro=u_lookup.u_tree_engine.g_level[2].u_memory.u_macro",
-       "+test=shift",
-       "+test=miss",
--      "+test=miss_reset"
-+      "+test=miss_reset",
-+      "+test=bist_ring_reset",
-+      "+test=bist_refused"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/tb/steatite_pcl_tb.sv
 +++ b/tb/steatite_pcl_tb.sv
 @@ -4033,6 +4033,299 @@
@@ -313,7 +300,16 @@
      // each run in its own process, which keeps the generated code of each one apart
      bit started = '0;
      bit finished = '0;
-@@ -4133,6 +4426,22 @@
+@@ -4081,6 +4374,8 @@
+         wait (started);
+         if (test_name == "ring_reset") begin
+             run_ring_reset();
++            run_bist_ring_reset();
++            run_bist_refused();
+             finished = 1;
+         end
+     end
+@@ -4133,6 +4428,22 @@
          end
      end
  
@@ -336,7 +332,7 @@
      // scan outputs and the shift clocks stay low in the functional modes
      always @(negedge core_clk) begin
          if (results_checked && test_mode === 1'b0 && (test_scan_out !== 16'h0000 || test_phase !== 2'b00)) begin
-@@ -4175,7 +4484,9 @@
+@@ -4175,7 +4486,9 @@
              "bist_fault",
              "shift",
              "miss",
