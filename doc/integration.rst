@@ -9,6 +9,50 @@ formats are given in Steatite-PCL interface and Steatite-PCL specification,
 and the layout in Steatite-PCL floorplan. Figures below come from the
 release sign-off, signoff_rel10, of layout r22.
 
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 and 2.2 are ECO 3 on releases 1.2 and 2.1 (Steatite-PCL
+specification, section ECO 3), on their routed layouts (r22_eco3 and
+g8_eco3). Each replaces its predecessor in the parent with no change to the
+parent's floorplan, logic or timing. Ports, port events, the latency, the
+outline, pins, bump sites and the power grid are unchanged, and the LEF
+abstract is release 1.0's byte for byte. The parent sees the change only at
+the ring: STATUS.bist_refused keeps a refusal through a ring reset, so the
+BIST procedure ends with the start's outcome after a ring reset too (section
+BIST). Release 1.3's Liberty models and stand-alone constraints are in
+views/eco3/ and release 2.2's in views/rel22/, which ``make eco3-views`` and
+``make grade-eco3-views`` build with the GDS, both netlists and the SPEF
+into build/views_eco3/ and build/views_grade_eco3/.
+
+The figures come from the sign-off runs signoff_eco3 and signoff_g8_eco3 in
+both IR cases (runs/eco3.rst). The clock arrivals equal those of releases
+1.2 and 2.1 in section Release 2.1 to 0.1 ps, and the worst port slack of
+each port group to 0.5 ps, so the tables there hold for releases 1.3 and
+2.2. Setup is +3.257 ps and +2.64 ps at SS, and hold +2.587 ps and
++8.54 ps at FF, as in releases 1.2 and 2.1.
+
+The power was measured at SS with the testbench's workloads, and the supply
+current is the power divided by 0.63 V. Every figure rests on the SRAM
+power of Steatite-PCL specification, section Budgets, so all of them are
+estimates. Each equals its predecessor's in section Release 2.1 to the
+digits given, and release 2.2's worst points lie where release 2.1's do.
+
+=============================== ================== ==================
+case                            release 1.3        release 2.2
+                                (signoff_eco3)     (signoff_g8_eco3)
+=============================== ================== ==================
+functional power                80.9 mW            88.1 mW
+functional supply current       128.4 mA           139.8 mA
+shift power                     31.7 mW            34.0 mW
+shift supply current            50.3 mA            54.0 mA
+leakage, functional and shift   1.81 and 1.82 mW   2.05 and 2.07 mW
+drop, functional, VDD and VSS   1.92% and 1.84%    1.86% and 1.98%
+drop, shift, VDD and VSS        1.06% and 0.97%    1.18% and 1.09%
+=============================== ================== ==================
+
+No item is open for the parent.
+
 Release 2.1
 -----------
 
@@ -517,7 +561,8 @@ Resets and power-on
 
 Both resets are synchronous and active low and are synchronized inside the
 block, each on its own clock, so each clock must run while its reset is
-asserted. At power-on:
+asserted. core_rst_n is taken when it is low at one core_clk edge, and
+ring_rst_n must be low for at least two ring_clk edges. At power-on:
 
 1. test_mode and test_scan_en are held low and test_clk is stopped. While
    test_mode is low the test clock divider is cleared and the clock muxes
@@ -528,8 +573,8 @@ asserted. At power-on:
    core's first FIFO clear.
 3. ring_rst_n is released, then core_rst_n, as in the testbenches.
 4. Words on the ring in the first two ring_clk cycles after the ring reset
-   ends are dropped, and mirrored core values read as zero for about eight
-   ring_clk cycles.
+   ends are dropped, and mirrored core values read as zero until the first
+   mirror load (Steatite-PCL specification, section Ring reset).
 5. After the core reset the block drops keys for 260 core_clk cycles while
    it clears its tables (edges 0 to 259, edge 0 being the first to sample
    core_rst_n high) and gives no result for them. STATUS.ready shows when it
@@ -617,8 +662,11 @@ refused start may be written again.
 
 1. Clear the sticky flags: write 0x2 to CONTROL.
 2. Start the test: write 0x1 to CONTROL.
-3. Read STATUS until ready and bist_done are set and bist_busy is clear. If
-   bist_refused is set, the start was refused and no test ran.
+3. Read STATUS until bist_refused is set, or until ready and bist_done are
+   set and bist_busy is clear. If bist_refused is set, the start was refused
+   and no test ran, and a bist_done beside it is that of an earlier run. In
+   releases 1.3 and 2.2 this holds across a ring reset at any time after the
+   start, and the master keeps reading STATUS after the reset.
 4. Wait 64 ring_clk cycles, the longest age of a mirrored value, then read
    STATUS.bist_pass and BIST_RESULT. A set bit of BIST_RESULT names the
    failing macro (Steatite-PCL interface, section Registers).
@@ -642,32 +690,55 @@ fields are given in Steatite-PCL interface, section Ring frames.
 Scan test
 ---------
 
-The block has full scan in sixteen chains of 727 or 728 flops, four chains
-in each of four groups. test_clk divides by four inside the block into four
-200 MHz shift clocks, one for each group, rising 1.25 ns apart. The stagger
-exists because the package cannot supply every flop shifting on one edge.
-The groups are vertical bands of the core, group 0 at the west edge.
+The block has full scan in sixteen chains, four in each of four groups.
+test_clk divides by four inside the block into four 200 MHz shift clocks,
+one for each group, rising 1.25 ns apart. The stagger exists because the
+package cannot supply every flop shifting on one edge. The groups are
+vertical bands of the core, group 0 at the west edge. The chains of each
+release that ships follow, printed by ``scripts/chain_table.py`` from the
+chain record and the routed netlist of its layout.
 
-======== ========= ============ ======= =========== ======== =================================
+Release 1.3 (layout r22_eco3, whose chains are those of releases 1.1 and
+1.2), 11,675 flops in chains of 729 and 730:
+
+======== ========= ============ ======= =========== ======== =========================
 chain    group     shift clock  flops   ring flops  lockup   scan-out against scan-in
                                                     latches
-======== ========= ============ ======= =========== ======== =================================
-0 to 3   0         shift_clk0   728     0           0        equal
-4 to 7   1         shift_clk1   728     0           0        equal
-8 to 11  2         shift_clk2   727     0           0        inverted
-12       3         shift_clk3   727     0           0        inverted
-13       3         shift_clk3   727     49          2        inverted
-14       3         shift_clk3   727     226         2        inverted
-15       3         shift_clk3   727     17          2        inverted
-======== ========= ============ ======= =========== ======== =================================
+======== ========= ============ ======= =========== ======== =========================
+0 to 3   0         shift_clk0   730     0           0        equal
+4 to 7   1         shift_clk1   730     0           0        equal
+8 to 10  2         shift_clk2   730     0           0        equal
+11       2         shift_clk2   729     0           0        inverted
+12       3         shift_clk3   729     0           0        inverted
+13       3         shift_clk3   729     49          2        inverted
+14       3         shift_clk3   729     226         2        inverted
+15       3         shift_clk3   729     17          2        inverted
+======== ========= ============ ======= =========== ======== =========================
+
+Release 2.2 (layout g8_eco3, whose chains are those of release 2.1), 11,676
+flops in chains of 729 and 730:
+
+======== ========= ============ ======= =========== ======== =========================
+chain    group     shift clock  flops   ring flops  lockup   scan-out against scan-in
+                                                    latches
+======== ========= ============ ======= =========== ======== =========================
+0 to 3   0         shift_clk0   730     0           0        equal
+4 to 7   1         shift_clk1   730     0           0        equal
+8 to 11  2         shift_clk2   730     0           0        equal
+12       3         shift_clk3   729     0           0        inverted
+13       3         shift_clk3   729     73          2        inverted
+14       3         shift_clk3   729     205         2        inverted
+15       3         shift_clk3   729     15          2        inverted
+======== ========= ============ ======= =========== ======== =========================
 
 Chain *c* of group *g* runs from test_scan_in[4\ *g* + *c*] to
-test_scan_out[4\ *g* + *c*], 11,640 flops in all. A bit applied in one shift
-period leaves the chain as many periods later as the chain has flops,
-inverted on chains 8 to 15. The lockup latches hold a bit for half a cycle
-where a chain passes between the ring and core subtrees of group 3, and add
-no period. The order of the flops and the inversion at every position are
-in the chain record, scan_chains.tsv, written with the layout.
+test_scan_out[4\ *g* + *c*]. A bit applied in one shift period leaves the
+chain as many periods later as the chain has flops, inverted on the chains
+of an odd number of flops, as the tables give. The lockup latches hold a bit
+for half a cycle where a chain passes between the ring and core subtrees of
+group 3, and add no period. The order of the flops and the inversion at
+every position are in the chain record, scan_chains.tsv, written with the
+layout.
 
 The divider is a Johnson counter that is cleared while test_mode is low.
 test_phase[1:0] carries shift_clk1 and shift_clk0 to the tester, and

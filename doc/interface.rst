@@ -29,7 +29,7 @@ ring_in_data                 in    32     ring_clk      the word
 ring_out_valid               out   1      ring_clk      a ring word leaves
 ring_out_last                out   1      ring_clk      last word of its frame
 ring_out_data                out   32     ring_clk      the word
-test_clk                     in    1                    test clock, 1.25 ns, scan only
+test_clk                     in    1                    test clock, 1.25 ns, scan only; it may run or stop while test_mode is low, and is then ignored
 test_mode                    in    1      static        1 in shift and capture
 test_scan_en                 in    1      static        1 to shift, 0 to capture
 test_scan_in                 in    16     shift_clk     chain inputs, bit 4g + c for chain c of group g
@@ -82,8 +82,8 @@ address name           access meaning
 ======= ============== ====== =====================================================
 0x00    STATUS         RO     state and sticky flags, below
 0x01    CONTROL        WO     bit 0 starts BIST, bit 1 clears the sticky flags
-0x02    FIFO_FREE      RO     bits 7:0: free FIFO words as the ring side sees them
-0x03    PUSH_LOW       WO     bits 31:0 of the next FIFO word
+0x02    FIFO_FREE      RO     bits 7:0: free FIFO words as the ring side sees them; an open command's words count as used
+0x03    PUSH_LOW       WO     bits 31:0 of the next FIFO word, kept until written again or a ring reset
 0x04    PUSH_FIRST     WO     bits 63:32; pushes the word as the first of a command
 0x05    PUSH_NEXT      WO     bits 63:32; pushes the word as a following word
 0x06    BIST_RESULT    RO     bits 9:0: fail bit of each macro, below
@@ -100,16 +100,20 @@ bit   name             meaning
 0     ready            keys are accepted
 1     bist_busy        a BIST run is in progress
 2     bist_done        a BIST run has ended since the core reset, no start is pending and the FIFO is not being cleared
-3     bist_pass        the last BIST run passed on every macro
+3     bist_pass        the last BIST run since the core reset passed on every macro
 4     fifo_clearing    the core is clearing the FIFO or the ring side is in reset, and pushes are refused
 8     push_dropped     sticky: a pushed word was dropped or refused
 9     cmd_overflow     sticky: a command did not fit in the free space
 10    cmd_error        sticky: the engine flagged a command
-11    bist_refused     sticky: a BIST start was refused
+11    bist_refused     sticky: a BIST start was refused; cleared by CONTROL bit 1, and by a ring reset only while the core is busy, as with both resets at power-on (ECO 3)
 ===== ================ =============================================================
 
 BIST_RESULT bits 3:0 are node levels 0 to 3, bits 7:4 rule slots 0 to 3, bit
-8 the map and bit 9 the FIFO.
+8 the map and bit 9 the FIFO, for the last BIST run since the core reset.
+A core reset clears BIST_RESULT and STATUS.bist_pass.
+
+LOOKUP_COUNT, HIT_COUNT and COMMAND_COUNT restart only at a core reset, and
+a BIST run leaves them.
 
 Requests that meet
 ------------------
@@ -134,7 +138,8 @@ key during BIST or before ready                     dropped, no result
 command cut by a core reset                         its words are discarded; pushes are dropped until a first word
 command cut by a ring reset                         the open command is discarded, and pushes are dropped until a first word
 commands committed before a ring reset              kept and executed in order
-BIST start pending at a ring reset                  stays pending and is decided by the core
+BIST start pending at a ring reset                  stays pending and is decided by the core; a refusal sets bist_refused, also when the core's reply comes before or during the reset (ECO 3)
+CONTROL written with bits 0 and 1                   the flags are cleared, then the start is decided; a refused start leaves bist_refused set
 first key after a core reset                        dropped up to edge 259 after core_rst_n is sampled high, accepted from edge 260
 first frame after a ring reset                      words in the first two ring_clk cycles after the release are dropped
 first push after a ring reset                       refused while the ring side is in reset, then taken only as a first word

@@ -8,7 +8,7 @@ the same time, and returns the higher-priority hit of the two with the key's
 tag after exactly 13 cycles. An update engine applies commands that arrive
 over a control ring through a two-clock FIFO and makes every table write in a
 cycle that carries no key. The transmit path uses a second copy of the same
-block. A 1.3 GHz speed grade (release 2.1) keeps release 1.1's function,
+block. A 1.3 GHz speed grade (releases 2.1 and 2.2) keeps release 1.1's function,
 ports and latency and runs core_clk faster (see `Speed grades`_).
 
 The block is one flat level, ``steatite_pcl``, in ASAP7. Ports, registers and
@@ -220,7 +220,8 @@ A command whose length field does not equal its opcode's length, or whose
 opcode is not in the table, is refused at the push of its first word (see
 `Command FIFO`_).
 
-Each command writes exactly one location and takes one idle slot.
+Each command writes exactly one location and takes one idle slot. Every
+command ignores the header fields that its opcode does not use.
 
 - TERN_WRITE writes every field of the entry and sets its valid bit. If the
   entry was valid, the rule that it held loses one ternary copy.
@@ -234,8 +235,7 @@ Each command writes exactly one location and takes one idle slot.
   least one tree copy.
 - NODE_WRITE writes a node of level 0 to 3. ROOT_WRITE writes the root.
 - MISS_WRITE writes header bits 19:4 into the miss action. It touches no
-  rule and no map record, and is never flagged. The header's other fields
-  (56:20 and 3:0) are ignored, whatever their value.
+  rule and no map record, and is never flagged.
 
 A command that breaks one of these conditions, names an entry at or above
 ``TERNARY_ENTRIES``, or would take a count below zero or above its largest
@@ -323,7 +323,8 @@ the low half, and a write of the high half to ``PUSH_FIRST`` or
   fit in the free space, is dropped, and the rest of the command with it.
 - A following word with no open command is dropped.
 - A first word while a command is open drops the open command, which is
-  rewound to the committed pointer, and starts the new one.
+  rewound to the committed pointer, and starts the new one, whose fit is
+  checked after the rewind.
 - When the last word of a command is written, the command is committed.
 - Every dropped word sets ``push_dropped``; a command that did not fit also
   sets ``cmd_overflow``.
@@ -378,13 +379,15 @@ Resets and initialization
 
 Both resets are synchronous and active low. Each passes a two-flop
 synchronizer in its own domain, and its clock must run while it is asserted.
-A reset that is low at one edge of its clock is taken.
+core_rst_n is taken when it is low at one core_clk edge. ring_rst_n must be
+low for at least two ring_clk edges.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset discards every rule and every command in the FIFO. Results of
-keys in the pipeline are not given. When the reset ends, an initialization
+A core reset discards every rule and every command in the FIFO. The result
+register gives no result after edge *a* + 1, where edge *a* is the first
+core_clk edge that samples core_rst_n low. When the reset ends, an initialization
 sweep of 256 cycles writes zero into every word of the four node SRAMs, the
 four rule SRAMs and the map SRAM, and the ternary valid bits and the root are
 cleared. Let edge 0 be the first core_clk edge that samples core_rst_n high.
@@ -409,18 +412,19 @@ cycle that ends at edge 260.
 Ring reset
 ~~~~~~~~~~
 
-A ring reset clears the ring node and every ring register and sticky flag.
-On the FIFO's ring side it only drops an open command, so the write pointer
-returns to the commit pointer and pushes are dropped until a first word.
-Pushes are refused while the ring side is in reset. Commands committed before
-the reset stay in the FIFO and are executed in order, and a BIST start that
-has been sent stays pending. The miss action keeps its value. Let edge 0 be the first ring_clk edge that
-samples ring_rst_n high. Words sampled while the node is in reset and at
-edges 0 and 1 are dropped, and the word sampled at edge 2 is taken as a
-header. Mirrored core values read as zero for about eight ring_clk cycles
-after the release. The ring master resets with the ring and does not resume
-a frame that the reset cut. The core side of the FIFO, the engine, the
-lookups and the tables are not touched.
+A ring reset clears the ring node and every ring register and sticky flag
+but ``bist_refused`` (section `BIST`_, ECO 3). On the FIFO's ring side it
+only drops an open command, so the write pointer returns to the commit
+pointer and pushes are dropped until a first word. Pushes are refused while
+the ring side is in reset. Commands committed before the reset stay in the
+FIFO and are executed in order, and a BIST start that has been sent stays
+pending. The miss action keeps its value. Let edge 0 be the first ring_clk
+edge that samples ring_rst_n high. Words sampled while the node is in reset
+and at edges 0 and 1 are dropped, and the word sampled at edge 2 is taken as
+a header. Mirrored core values read as zero until the first mirror load, at
+most eight ring_clk cycles after edge 0. The ring master resets with the
+ring and does not resume a frame that the reset cut. The core side of the
+FIFO, the engine, the lookups and the tables are not touched.
 
 BIST
 ----
@@ -453,9 +457,14 @@ start (``bist_refused``) unless its side of the FIFO holds no command and the
 engine is idle, and it answers a refusal by a four-phase reply. An accepted
 start gets no reply. The core moves its FIFO clear to HOLD, and the clear
 that runs after the march withdraws the request on the ring side. A ring
-reset leaves a pending start alone. A core reset ends a BIST run with no
-result, and its clear withdraws a pending start with no test and no
-refusal.
+reset leaves a pending start alone, and the start's outcome can be read
+after the reset: an accepted start ends with ``bist_done``, and a refusal
+sets ``bist_refused`` also when the core's reply arrives before or during
+the reset. ``bist_refused`` is cleared by CONTROL bit 1, and by a ring reset
+only while the ring side sees ``core_busy`` high, as it does when both
+resets are asserted together at power-on (ECO 3). A core reset, its FIFO
+clear and the end of a BIST run leave it. A core reset ends a BIST run with no result, and its
+clear withdraws a pending start with no test and no refusal.
 
 Once a start is accepted, keys are dropped, the pipeline drains, and every
 macro runs the test at once with solid backgrounds: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0).
@@ -561,7 +570,9 @@ Core values that the ring reads (status, BIST result, counters) are mirrored
 in the ring domain by a handshake that repeats continuously, so a read is
 answered within its frame. A mirrored value is at most 64 ring_clk cycles
 old. STATUS.cmd_error is set when the mirrored flagged count changes to a
-value other than zero, but not at the first mirror load after a ring reset.
+value other than zero, but not at the first mirror load after a ring reset,
+so a command flagged while the ring is in reset, or before that load, raises
+only the flagged count.
 Write-only registers read as zero.
 
 Clocking and test
@@ -663,8 +674,8 @@ need not test ``res_hit``. The change is made as an ECO on the routed layout
 of release 1.0 (layout r22): the RTL in rtl/ stays frozen, and the change is
 the patch ``eco/rtl.patch``, which make applies to a copy (see the floorplan
 description, section ECO 1: layout). Everything that this specification marks as
-ECO 1 holds for release 1.1 and the releases built on it (1.2, 2.0 and 2.1), and
-not for release 1.0.
+ECO 1 holds for release 1.1 and the releases built on it (1.2, 1.3, 2.0, 2.1 and
+2.2), and not for release 1.0.
 
 - MISS_WRITE (opcode 7, length 1) carries the action in header bits 19:4.
   The push side accepts it with a length of 1 and refuses it with any other.
@@ -687,6 +698,19 @@ clocked from core_clk through clock gates of their own, since the merge and
 result registers are gated by the keys' valid bits and a slot carries no key.
 The miss action's gate also opens during the core reset.
 
+ECO 3: BIST refusal kept through a ring reset
+---------------------------------------------
+
+Releases 1.3 and 2.2 keep ``bist_refused`` through a ring reset, so that a
+start left pending by the reset ends with an outcome that the ring can read
+(sections `Ring reset`_ and `BIST`_). The change is made as an ECO on the
+routed layouts of release 1.2 (r22_eco2) and release 2.1 (g8), with the
+patch ``eco/eco3/rtl.patch`` on top of the patches of each, applied to a copy
+(the floorplan description, section ECO 3: layout). It changes the reset of
+one register, the flag's, which the ring reset now clears only while the core
+is busy. Everything that this specification marks as ECO 3 holds for releases
+1.3 and 2.2 only.
+
 RTL freeze
 ----------
 
@@ -701,12 +725,13 @@ Speed grades
 ------------
 
 The block is built in two speed grades from one checkout. The 1.2 GHz block
-is releases 1.0 to 1.2. The 1.3 GHz grade, release 2.1, is for parts binned
-at 1.3 GHz and replaces release 1.2 in the parent with no change to the
-parent's floorplan or logic. It is release 1.1's RTL, the frozen RTL with
-ECO 1's patch applied to a copy, with one more patch on top, of the command
-FIFO's write clock switch (below), synthesized at the grade's period and
-laid out afresh. Only core_clk is faster. Release 2.0, declared before the
+is releases 1.0 to 1.3. The 1.3 GHz grade, releases 2.1 and 2.2, is for parts
+binned at 1.3 GHz and replaces release 1.2 or 1.3 in the parent with no
+change to the parent's floorplan or logic. It is release 1.1's RTL, the
+frozen RTL with ECO 1's patch applied to a copy, with one more patch on top,
+of the command FIFO's write clock switch (below), synthesized at the grade's
+period and laid out afresh as release 2.1. Release 2.2 is ECO 3 on that
+layout. Only core_clk is faster. Release 2.0, declared before the
 switch's patch, had release 1.1's switch unchanged.
 
 .. list-table::
@@ -717,8 +742,8 @@ switch's patch, had release 1.1's switch unchanged.
      - 1.2 GHz block
      - 1.3 GHz grade
    * - releases
-     - 1.0, 1.1 and 1.2
-     - 2.1 (2.0 without the switch's patch)
+     - 1.0 to 1.3
+     - 2.1 and 2.2 (2.0 without the switch's patch)
    * - core_clk period
      - 833.3 ps
      - 769.2 ps (1.30005 GHz)
@@ -729,8 +754,9 @@ switch's patch, had release 1.1's switch unchanged.
      - 13 core_clk cycles for every key
      - 13 core_clk cycles for every key
    * - function
-     - release 1.0's, and with MISS_WRITE from release 1.1
-     - release 1.1's, with MISS_WRITE
+     - release 1.0's, with MISS_WRITE from release 1.1 and ECO 3 from
+       release 1.3
+     - release 1.1's, with MISS_WRITE, and ECO 3 from release 2.2
    * - write clock switch, ring_clk registers ahead of the core side's
        synchronizer
      - none: the core side synchronizes ring_selected
@@ -745,13 +771,14 @@ unchanged. An RTL change for the grade is made only for a path that
 synthesis, SLVT cells, placement and clock arrivals cannot close, with one
 exception, the write clock switch's patch, made because the switch's own
 check fails on release 1.1's RTL at the grade's period with ideal clocks,
-where no layout lever reaches it. That is the one RTL change that the grade
-has beyond a path in its timing reports. Each change is a patch on top of
+where no layout lever reaches it. Apart from ECO 3, which both grades take,
+that is the one RTL change that the grade has beyond a path in its timing
+reports. Each change is a patch on top of
 ECO 1's, applied to a copy for the grade only, and it keeps every port's
 cycle behaviour, the latency and every register that the ring reads.
-Releases 1.0 to 1.2 keep their RTL. The grade's timing model, clock
-arrivals and supply current are its own, and the integration notes give
-them beside release 1.2's.
+Releases 1.0 to 1.3 keep the frozen RTL with their ECO patches. The
+grade's timing model, clock arrivals and supply current are its own, and the
+integration notes give them beside those of the 1.2 GHz block.
 
 Write clock switch
 ~~~~~~~~~~~~~~~~~~
