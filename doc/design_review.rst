@@ -826,3 +826,62 @@ of layout g8 (runs/g8.rst) that covers it.
        signoff_g8, whose BIST run asserts a ring reset within two ring_clk
        cycles of a BIST start and printed that the march ran, so that ring
        reset fell inside a march (read in the bench's source and log)
+
+ECO 3: BIST refusal kept through a ring reset
+---------------------------------------------
+
+The first form of ECO 3, in which the FIFO reset cleared ``bist_refused``
+in place of the ring reset, was given to a reviewer with the requirements,
+the specification, the interface, the integration notes, the patch and the
+RTL around it. The reviewer worked cases through it by reading and in a
+bench of their own at the ring ports. The ring reset cases held: with the
+core's refusal placed 1 to 10 ring_clk cycles before or inside ring resets
+of 2, 3 and 16 edges, every run read the refusal afterwards. The three
+findings below changed the mechanism to the one that ships, in which a ring
+reset clears the flag only while the core is busy and the FIFO reset leaves
+it (the specification, section BIST). Each row's state names the run of
+layouts r22_eco3 and g8_eco3 (runs/eco3.rst) that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - Both resets are asserted for 8 ring_clk cycles and released, and
+       STATUS is read in the first frame allowed (header at edge 2). The
+       FIFO reset comes one edge too late to clear the flag, so STATUS reads
+       0x00000X10, and after scan the flag keeps its shifted value.
+     - medium
+     - A ring reset clears the flag while the ring side sees ``core_busy``
+       high, as it does with both resets asserted together. The reset check
+       reads STATUS in the first frame allowed.
+     - ``make eco3-reset-x-check`` and ``make grade-eco3-reset-x-check``;
+       bench run ``test=ring_reset`` (both resets with the flag set)
+     - passed on both designs; the reset check at the first frame fails on
+       the first form (0x00000X10), which the earlier check passed
+   * - E2
+     - A start refused with a command open, then a core reset alone: STATUS
+       reads 0x000 after the clear, where release 1.2 read 0x801. The same
+       loss follows a start refused during the clear after a core reset,
+       and a second start refused during a BIST run, whose end clears it.
+     - medium
+     - The FIFO reset no longer clears the flag. Only CONTROL bit 1 and a
+       ring reset while the core is busy do.
+     - bench run ``test=ring_reset`` (each of the three cases)
+     - passed on RTL and on both routed netlists
+   * - E3
+     - The rule that clears ``bist_refused`` stood in seven places across
+       the three documents, and two of them left the flag out of lists
+       that the first form put it in.
+     - low
+     - The rule is stated once in each document: the specification,
+       section BIST; the interface, STATUS bit 11; the integration notes,
+       BIST procedure, step 3 for the outcome.
+     - reading the three documents
+     - written

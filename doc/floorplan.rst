@@ -692,3 +692,41 @@ grade only, with one more repair of slew, capacitance and fanout with 10%
 margin on each limit (ROUTE_DESIGN_MARGIN in flow/config_1300.mk). In g7 it
 resized 21 cells, and the worst slew is 290 ps at SS in the flow's
 extraction. Release 1.0's flow does not set it, so r22 is built as before.
+
+ECO 3: layout
+-------------
+
+Releases 1.3 and 2.2 keep ``bist_refused`` through a ring reset (the
+specification, section ECO 3). The change is built as an ECO on the routed
+databases of release 1.2 (r22_eco2) and release 2.1 (g8), which stay
+buildable as they are. ``make eco3`` and ``make grade-eco3`` run ECO 1's
+stages and scripts (section ECO 1: layout) in a make of their own, with the
+start's final database, the synthesis of its sources with ECO 3's patch on
+top (at the grade's period for g8), the work folders ``build/eco3`` and
+``build/grade_eco3``, and the name prefix ``eco3_``. The flow's final steps
+then write runs r22_eco3 and g8_eco3.
+
+The difference is one compare point, the data pin of
+``u_ring_regs.bist_refused_flag``, whose cone cleared the flag with the ring
+reset and now clears it with the ring reset and the ring side's
+``core_busy`` together. The netlist stage gives the pin a new cone, two
+gates on r22_eco2 and seven on g8, where the start's cone shares less with
+the patched synthesis, and removes the old gates with the three hold buffers
+that stood between them and the flop, which drive nothing once the pin is
+reconnected. The edited database is proved equal to the patched synthesis
+before placement. No flop is added, so the scan stage moves no flop and
+writes the start's chain record unchanged. The router takes the nets whose
+pins changed, 6 on r22_eco2 and 24 on g8, and the ECO's repair adds and
+resizes nothing on either.
+
+================================ ============ ============
+figure, the flow's final report  r22_eco3     g8_eco3
+================================ ============ ============
+cells added, removed             2, 4         7, 6
+start cells moved or resized     none         none
+worst setup slack, SS            +0.0 ps      +0.1 ps
+worst hold slack, FF             +3.7 ps      +3.6 ps
+================================ ============ ============
+
+Both slacks equal the start's in the flow's final report. Sign-off's figures
+are in the run record (runs/eco3.rst).

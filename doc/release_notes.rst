@@ -6,7 +6,87 @@ passed it with ``--release`` from a clean checkout of that commit. A figure
 names the run it comes from: the run records are in runs/, the run table is
 runs/runs.csv, and the recorded figures are in runs/signoff.csv. The limits
 are those of the targets table in README.rst. The pending list, now
-tb/pending, was empty at releases 1.1, 1.2 and 2.1.
+tb/pending, was empty at releases 1.1, 1.2, 2.1, 1.3 and 2.2.
+
+Releases 1.3 and 2.2: BIST refusal kept through a ring reset
+------------------------------------------------------------
+
+Layouts r22_eco3 (release 1.3) and g8_eco3 (release 2.2), declared and not
+yet signed off: the release run, ``make signoff`` with ``--release`` from a
+clean checkout of the declaring commit, has not been run yet. The sign-off runs signoff_eco3 and
+signoff_g8_eco3 ended ``SIGNOFF PASS`` for both designs in both IR cases,
+with their figures recorded, and ``make eco3-own-checks`` and ``make
+grade-eco3-own-checks`` passed every own check (runs/eco3.rst).
+
+Releases 1.2 and 2.1 lose the outcome of a BIST start that the core refuses
+just before or during a ring reset: the ring reset cleared
+``bist_refused``, so STATUS never showed the refusal, or showed an earlier
+run's pass. ECO 3 mends it in the RTL (eco/eco3/rtl.patch, on top of each
+release's patches in a copy): CONTROL bit 1 clears the flag, and a ring
+reset clears it only while the ring side sees ``core_busy`` high, as with
+both resets at power-on (the specification, sections BIST and ECO 3). The
+change is an ECO on each release's routed database, run with ECO 1's
+stages (the floorplan description, section ECO 3: layout). Function,
+ports, port events, latency, outline, pins, bump sites, power grid and LEF
+abstract are those of releases 1.2 and 2.1, and so are the clock arrivals
+and port slack to 0.5 ps (the integration notes, section Releases 1.3 and
+2.2). Each has its own views (views/eco3/, views/rel22/).
+
+Changes
+~~~~~~~
+
+- eco/eco3/rtl.patch: the flag's reset, with ``core_busy_seen`` brought
+  from the command FIFO to the ring registers.
+- eco/eco3/tb.patch: the bench's ring reset run goes on with refused starts
+  around ring resets and the cases that keep or clear the flag; it fails on
+  release 1.2's sources with 15 errors. The reset check reads STATUS in the
+  first frame that the ring allows.
+- ``make eco3`` and ``make grade-eco3`` (ECO 1's stages on r22_eco2 and g8):
+  r22_eco3 adds 2 cells and removes 4, g8_eco3 adds 7 and removes 6, no
+  start cell moves or changes size, and the chain records are the starts'.
+  ECO 1's scan stage no longer stops on a group that moves no flop.
+- Sign-off configurations with [frozen] tables on the starts and goals: no
+  start cell moved or resized, the counts of added and removed cells, and
+  the start's worst setup and hold slack as floors. ``make signoff`` signs
+  off releases 1.3 and 2.2, and ``make signoff-rel21`` releases 1.2 and 2.1.
+
+Figures
+~~~~~~~
+
+signoff_eco3 and signoff_g8_eco3, both IR cases: setup +3.257 and
++2.640 ps at SS, hold +2.587 and +8.542 ps at FF, static drop 1.92% and
+1.98% functional and 1.06% and 1.18% in shift, 80.9 and 88.1 mW functional
+and 31.7 and 34.0 mW shift,
+the bench at 1.2001 and 1.30005 G/s with 13 cycles in every run, gate
+simulation 24 of 24, lines and branches covered 99.0% and 98.2%, 28 of 30
+mutants and 20 of 20 in control logic, 32,639 and 32,531 synthesized cells,
+the views held by rebuilt, and the LEF abstract equal to release 1.0's.
+Every figure but the synthesized cells equals that of signoff_rel12 and
+signoff_g8. Utilization is 47.0% on both, from the runs' 7,692.5 and
+7,721.7 um2 of cells as in section Figures by release.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Those of releases 1.1 to 2.1 (numbers 19 and 27 in both draws): the
+inverted input of the shift_clk2 buffer, which the routed scan simulation
+catches, and the switch's early release toward the ring, which ``make
+switch-check`` catches.
+
+Open and not checked
+~~~~~~~~~~~~~~~~~~~~
+
+tb/pending holds no row. The weaknesses of release 2.1 (below) stay on both
+designs: the switch after a core reset in the middle of a handover, the
+key ports' setup margins, and the SRAM pins' flat setup. A ring reset
+during a BIST run or a FIFO clear clears a refusal that is already set, as
+the rule says, and no test covers it. The clear at power-on rests on the
+ring reset overlapping ``core_busy`` on the ring side, three ring_clk edges
+in the bench with both resets asserted for four cycles; a ring reset that
+ends before the core is busy leaves the flag unknown until CONTROL bit 1 is
+written (by reasoning). The bench's ring reset task still predicts that a
+ring reset clears the flag, and the ECO 3 cases set the prediction back
+case by case.
 
 Release 2.1: the grade's write clock switch
 -------------------------------------------

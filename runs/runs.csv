@@ -60,3 +60,11 @@ g8,final (GDS; patched write clock switch; SRAM setup derate in the flow; rebuil
 signoff_g8,sign-off of g8 (both IR cases; functional and shift recorded),2.6,0.0,8.5,,0,7722
 eco2_slack,timing-only sign-off run of r22_eco2 (arrivals and port slack for the integration notes),3.3,0.0,2.6,,,
 signoff_rel21,release sign-off of g8 and r22_eco2 (both IR cases; clean checkout of 66c0d48; every own check passes; make status 0),2.6,0.0,8.5,,0,7722
+r22_eco3 (first form),ECO 3 final (GDS; the FIFO reset cleared the flag; replaced after the review),0.0,0.0,3.7,0,0,
+g8_eco3 (first form),ECO 3 final (GDS; the FIFO reset cleared the flag; replaced after the review),0.1,0.0,3.6,0,0,
+r22_eco3,ECO 3 final (GDS; a ring reset clears the flag only while the core is busy),0.0,0.0,3.7,0,0,
+g8_eco3,ECO 3 final (GDS; a ring reset clears the flag only while the core is busy),0.1,0.0,3.6,0,0,
+pre_eco3,sign-off of r22_eco3 without the function group (every check run passes; goals lack the bench's figures),3.3,0.0,2.6,,0,7693
+pre_grade_eco3,sign-off of g8_eco3 without the function group (every check run passes; goals lack the bench's figures),2.6,0.0,8.5,,0,7722
+signoff_eco3,sign-off of r22_eco3 (both IR cases; functional and shift recorded),3.3,0.0,2.6,,0,7693
+signoff_g8_eco3,sign-off of g8_eco3 (both IR cases; functional and shift recorded),2.6,0.0,8.5,,0,7722
