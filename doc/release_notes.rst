@@ -11,12 +11,16 @@ tb/pending, was empty at releases 1.1, 1.2, 2.1, 1.3 and 2.2.
 Releases 1.3 and 2.2: BIST refusal kept through a ring reset
 ------------------------------------------------------------
 
-Layouts r22_eco3 (release 1.3) and g8_eco3 (release 2.2), declared and not
-yet signed off: the release run, ``make signoff`` with ``--release`` from a
-clean checkout of the declaring commit, has not been run yet. The sign-off runs signoff_eco3 and
-signoff_g8_eco3 ended ``SIGNOFF PASS`` for both designs in both IR cases,
-with their figures recorded, and ``make eco3-own-checks`` and ``make
-grade-eco3-own-checks`` passed every own check (runs/eco3.rst).
+Commit 7071fa3, layouts r22_eco3 (release 1.3) and g8_eco3 (release 2.2),
+release run signoff_rel13 (runs/signoff_rel13.rst). ``make signoff
+FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j 14 --release"`` from a clean checkout of
+7071fa3 rebuilt every layout and ended ``SIGNOFF PASS`` for both releases in
+both IR cases, with the figures of signoff_eco3's and signoff_g8_eco3's
+records. Every own check passed on both designs, and make exited with
+status 0. A change to either design after 7071fa3 takes the next release
+number; the commits after it change only records and documents. CI of
+7071fa3 on a clean clone with an empty HOME: 18 passed, 0 failed, in about
+19 minutes.
 
 Releases 1.2 and 2.1 lose the outcome of a BIST start that the core refuses
 just before or during a ring reset: the ring reset cleared

@@ -26,6 +26,17 @@ form that ships, CONTROL bit 1 clears the flag, and a ring reset clears it
 only while the ring side's synchronized ``core_busy`` is high, as it is with
 both resets asserted together at power-on. The FIFO reset leaves it.
 
+The other requests that outlive a ring reset were read for the same fault
+in the RTL. Commands committed before the reset are executed after it, and
+each one's outcome is counted in COMMAND_COUNT, executed or flagged, which
+the ring reset leaves; cmd_error is not set for a command flagged while the
+ring is in reset or before the first mirror load, which the specification
+now says (section Control ring). A MISS_WRITE's action stays in the miss
+action register and shows on res_action. An accepted start ends with the
+core's bist_done and BIST_RESULT, which are mirrored again after the reset.
+None of them reports its outcome only through state that the ring reset
+clears, so ECO 3 changes the refusal alone.
+
 The bench's ring reset run goes on with two new parts: refused starts with
 ring resets of 4, 9, 12 and 16 edges placed 1 to 5 ring_clk cycles after the
 start, with and without an earlier run, and a refusal read before a ring

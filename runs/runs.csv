@@ -68,3 +68,4 @@ pre_eco3,sign-off of r22_eco3 without the function group (every check run passes
 pre_grade_eco3,sign-off of g8_eco3 without the function group (every check run passes; goals lack the bench's figures),2.6,0.0,8.5,,0,7722
 signoff_eco3,sign-off of r22_eco3 (both IR cases; functional and shift recorded),3.3,0.0,2.6,,0,7693
 signoff_g8_eco3,sign-off of g8_eco3 (both IR cases; functional and shift recorded),2.6,0.0,8.5,,0,7722
+signoff_rel13,release sign-off of r22_eco3 and g8_eco3 (both IR cases; clean checkout of 7071fa3; every own check passes; make status 0),3.3,0.0,2.6,,0,7693
