@@ -98,7 +98,8 @@ equiv: $(EQUIV_DIR)/passed
 # sign-off
 SIGNOFF_CORES ?= 4
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# the faults check plants each [[fault]] of the configuration in a copy of the project and runs its test there
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 bench:
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
@@ -259,12 +260,12 @@ selftest:
 	$(MAKE) --no-print-directory switch-check-bad
 
 # continuous integration
-# The bench, the self-tests and the switch checks, the benches of releases 1.1 and 1.3, release 1.0's flow (the
-# start of releases 1.1 to 1.3) and the grade's flow on its patched RTL run side by side, each lane on about four
-# cores, so CI takes the longest lane's time. Each step's output goes to its own log, printed in step order at
-# the end.
+# The bench, the ring hop check, the self-tests and the switch checks, the benches of releases 1.1 and 1.3,
+# release 1.0's flow (the start of releases 1.1 to 1.3) and the grade's flow on its patched RTL run side by side,
+# each lane on about four cores, so CI takes the longest lane's time. Each step's output goes to its own log,
+# printed in step order at the end.
 CI_DIR := $(BUILD)/ci
-CI_BENCH_LANE := bench selftest switch-check grade-switch-check grade-switch-check-bad
+CI_BENCH_LANE := bench ring-hop-check selftest switch-check grade-switch-check grade-switch-check-bad
 CI_FLOW_LANE := synth place equiv early check
 CI_ECO_LANE := eco-bench eco2-design eco3-bench
 CI_GRADE_LANE := grade-synth grade-place grade-equiv grade-early grade-flow-check

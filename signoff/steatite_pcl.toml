@@ -117,6 +117,15 @@ built = "build/views/*.lib"
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
 
+# faults that the tests must catch: a ring node that compares its hop count with zero without bit 31, so that
+# a frame sent at a hop count of 128 acts as if it were addressed to it. The ring hop check sends a read and
+# writes at every count from 1 to 255, and the read at 128 comes back with its data word replaced.
+[[fault]]
+name = "ring_node_hop_bit31"
+patch = "tests/cases/ring_node_hop_bit31.patch"
+command = "make ring-hop-check"
+says = "FAIL read data word kept at counts 1 to 255"
+
 # supply: each rail is fed at its own bumps, where its M9 and M8 straps cross under the bump; the block is
 # written by scripts/power_sources.py from the die size, and make check compares the two
 [power]

@@ -137,3 +137,14 @@ VSS = [
     ["M9", 126.5, 76.5], ["M9", 126.5, 176.5], ["M9", 126.5, 276.5],
     ["M9", 176.5, 26.5], ["M9", 176.5, 126.5], ["M9", 176.5, 226.5],
 ]
+
+# faults that the tests must catch: a ring node that compares its hop count with zero without bit 31, so that
+# a frame sent at a hop count of 128 acts as if it were addressed to it. The ring hop check sends a read and
+# writes at every count from 1 to 255, and the read at 128 comes back with its data word replaced.
+# The fault is planted in the frozen RTL, and the build remakes release 2.1's sources from it.
+[[fault]]
+name = "ring_node_hop_bit31"
+patch = "tests/cases/ring_node_hop_bit31.patch"
+build = "make grade-design"
+command = "make ring-hop-check RING_HOP_DESIGN=build/grade/design.json"
+says = "FAIL read data word kept at counts 1 to 255"

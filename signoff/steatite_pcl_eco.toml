@@ -162,3 +162,14 @@ max = 655
 figure = "nets_rerouted_per_changed_cell"
 value = "nets_rerouted / (cells_added + cells_removed + 54)"
 max = 2.0
+
+# faults that the tests must catch: a ring node that compares its hop count with zero without bit 31, so that
+# a frame sent at a hop count of 128 acts as if it were addressed to it. The ring hop check sends a read and
+# writes at every count from 1 to 255, and the read at 128 comes back with its data word replaced.
+# The fault is planted in the frozen RTL, and the build remakes release 1.1's sources from it.
+[[fault]]
+name = "ring_node_hop_bit31"
+patch = "tests/cases/ring_node_hop_bit31.patch"
+build = "make eco-src"
+command = "make ring-hop-check RING_HOP_DESIGN=build/eco/design.json"
+says = "FAIL read data word kept at counts 1 to 255"

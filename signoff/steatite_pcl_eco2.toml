@@ -179,3 +179,14 @@ min = 0.003257
 figure = "worst_hold_slack_ns"
 value = "min(hold_slack_func_FF_ns, hold_slack_bist_FF_ns, hold_slack_shift_FF_ns, hold_slack_capture_FF_ns, hold_slack_func_SS_ns, hold_slack_shift_SS_ns)"
 min = 0.002587
+
+# faults that the tests must catch: a ring node that compares its hop count with zero without bit 31, so that
+# a frame sent at a hop count of 128 acts as if it were addressed to it. The ring hop check sends a read and
+# writes at every count from 1 to 255, and the read at 128 comes back with its data word replaced.
+# The fault is planted in the frozen RTL, and the build remakes release 1.2's sources from it.
+[[fault]]
+name = "ring_node_hop_bit31"
+patch = "tests/cases/ring_node_hop_bit31.patch"
+build = "make eco-src"
+command = "make ring-hop-check RING_HOP_DESIGN=build/eco/design.json"
+says = "FAIL read data word kept at counts 1 to 255"

@@ -1,6 +1,6 @@
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: reset-x-check scan-check
+.PHONY: reset-x-check scan-check ring-hop-check
 
 # cell and macro models
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -154,6 +154,28 @@ scan-check: $(VT_CELL_MODELS) $(if $(call given,SCAN_NETLIST)$(call given,SCAN_R
 
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
+
+# hop counts on the ring at the block's ports, on the sources of a design description (design.json, or an
+# ECO's or the grade's under build/), at its first clock's period; the sign-off faults check plants a ring node
+# that ignores bit 31 of the count (tests/cases/ring_node_hop_bit31.patch), on which it must fail
+RING_HOP_DIR := $(CHECKS_DIR)/ring_hop
+RING_HOP_BENCH := tests/ring/ring_hop_tb.sv
+RING_HOP_DESIGN ?= design.json
+RING_HOP_LOG = $(RING_HOP_DIR)/$(subst /,_,$(RING_HOP_DESIGN)).log
+
+ring-hop-check: $(VT_CELL_MODELS)
+	@mkdir -p $(RING_HOP_DIR)
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RING_HOP_DESIGN))
+	period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(RING_HOP_DESIGN))
+	status=0
+	$(call SIMULATE,ring_hop_tb,$(CELL_MODELS) $$files $(RING_HOP_BENCH) +period_ns=$$period,$(RING_HOP_LOG)) || status=1
+	grep -E '^(FAIL |ring hop check: )' $(RING_HOP_LOG) || true
+	if [ $$status -eq 0 ] && grep -q '^ring hop check: 0 of' $(RING_HOP_LOG); then
+		echo "ring hop check passed on the sources of $(RING_HOP_DESIGN) at core_clk $$period ns"
+	else
+		echo "ring hop check failed on the sources of $(RING_HOP_DESIGN), see $(RING_HOP_LOG)"
+		exit 1
+	fi
 
 # write clock switch handover, the switch alone with the kit's gate cells, and a copy that must fail
 .PHONY: switch-check switch-check-bad
