@@ -150,8 +150,14 @@ been made on the current design, and with what result.
      - low
      - Every node forwards every word, decrements the count, and acts only
        on a received count of zero.
-     - bench run ``test=ring`` with hop counts 0 and 1
-     - passed: ``test=ring``
+     - bench run ``test=ring`` with hop counts 0, 1, 2 and 255; ``make
+       ring-hop-check`` with reads and writes at every count from 0 to 255
+       (128 differs from zero in bit 31 alone), which the sign-off faults
+       check must see fail on a node that compares bits 30:24 alone
+       (tests/cases/ring_node_hop_bit31.patch)
+     - passed: ``test=ring`` and ``make ring-hop-check``; the planted node
+       fails the ring hop check on the sources of all six sign-off
+       configurations, releases 1.0 to 1.3, 2.1 and 2.2 (runs/ring_hop.rst)
    * - R16
      - A SYNC command was planned to protect freed nodes, which later slots
        already protect.

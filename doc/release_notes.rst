@@ -8,6 +8,22 @@ runs/runs.csv, and the recorded figures are in runs/signoff.csv. The limits
 are those of the targets table in README.rst. The pending list, now
 tb/pending, was empty at releases 1.1, 1.2, 2.1, 1.3 and 2.2.
 
+Ring hop check after releases 1.3 and 2.2
+-----------------------------------------
+
+Commit 0445592 adds a test and changes no design, so releases 1.3 and 2.2
+are those declared at 7071fa3. The locked bench sends ring frames at hop
+counts 0, 1, 2 and 255 only, so a ring node that compared bits 30:24 of the
+count with zero, instead of bits 31:24, passed it: 128 is the one count
+that tells the two apart. ``make ring-hop-check`` (tests/ring/ring_hop_tb.sv)
+sends a read and writes at every count from 0 to 255 on a release's sources
+and checks the forwarded words, STATUS and FIFO_FREE at the ports. Every
+sign-off configuration plants that node as a fault
+(tests/cases/ring_node_hop_bit31.patch), which the check must catch, and CI
+runs the faults check with the bench's (runs/ring_hop.rst). The check runs
+on RTL alone: the gate-level runs use the locked bench, which has no frame
+at 128.
+
 Releases 1.3 and 2.2: BIST refusal kept through a ring reset
 ------------------------------------------------------------
 
@@ -18,7 +34,7 @@ FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j 14 --release"`` from a clean checkout of
 both IR cases, with the figures of signoff_eco3's and signoff_g8_eco3's
 records. Every own check passed on both designs, and make exited with
 status 0. A change to either design after 7071fa3 takes the next release
-number; the commits after it change only records and documents. CI of
+number; the commits after it change only records, documents and tests. CI of
 7071fa3 on a clean clone with an empty HOME: 18 passed, 0 failed, in about
 19 minutes.
 
