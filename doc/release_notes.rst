@@ -22,7 +22,11 @@ sign-off configuration plants that node as a fault
 (tests/cases/ring_node_hop_bit31.patch), which the check must catch, and CI
 runs the faults check with the bench's (runs/ring_hop.rst). The check runs
 on RTL alone: the gate-level runs use the locked bench, which has no frame
-at 128.
+at 128. The release run signoff_rel13b (runs/signoff_rel13b.rst), ``make
+signoff FLOW_RUN=r22 SIGNOFF_RUN_ARGS="-j 14 --release"`` from a clean
+checkout of 3b9a245, ended ``SIGNOFF PASS`` for both releases in both IR
+cases, with the faults check passing and every figure equal to
+signoff_rel13's; every own check passed, and make exited with status 0.
 
 Releases 1.3 and 2.2: BIST refusal kept through a ring reset
 ------------------------------------------------------------

@@ -70,3 +70,4 @@ signoff_eco3,sign-off of r22_eco3 (both IR cases; functional and shift recorded)
 signoff_g8_eco3,sign-off of g8_eco3 (both IR cases; functional and shift recorded),2.6,0.0,8.5,,0,7722
 signoff_rel13,release sign-off of r22_eco3 and g8_eco3 (both IR cases; clean checkout of 7071fa3; every own check passes; make status 0),3.3,0.0,2.6,,0,7693
 ring_hop,ring hop check (sources of 1.0; 1.3; 2.2) and the faults check with a ring node that ignores bit 31 of the count (caught on all six sign-off configurations),,,,,,
+signoff_rel13b,release sign-off of r22_eco3 and g8_eco3 with the ring hop fault (both IR cases; clean checkout of 3b9a245; faults 1 of 1; every own check passes; make status 0),3.3,0.0,2.6,,0,7693
