@@ -14,7 +14,7 @@ Ring hop check after releases 1.3 and 2.2
 Commit 0445592 adds a test and changes no design, so releases 1.3 and 2.2
 are those declared at 7071fa3. The locked bench sends ring frames at hop
 counts 0, 1, 2 and 255 only, so a ring node that compared bits 30:24 of the
-count with zero, instead of bits 31:24, passed it: 128 is the one count
+count with zero, instead of bits 31:24, passes it: 128 is the one count
 that tells the two apart. ``make ring-hop-check`` (tests/ring/ring_hop_tb.sv)
 sends a read and writes at every count from 0 to 255 on a release's sources
 and checks the forwarded words, STATUS and FIFO_FREE at the ports. Every

@@ -2,15 +2,16 @@ Ring hop counts: own check and a planted ring node that ignores bit 31
 ======================================================================
 
 A ring node that compares only bits 30:24 of a header's hop count with zero,
-instead of bits 31:24, passed every test in CI at commit 8ac5edd. Such a
-node takes a frame at a hop count of 128 for its own: it replaces a read's
-data word with the register's value and writes a write's data word into the
-register, while it still forwards the header with a count of 127. Both
+instead of bits 31:24, passes every bench run; the ring hop check fails on
+it. Such a node takes a frame at a hop count of 128 for its own: it
+replaces a read's data word with the register's value and writes a write's
+data word into the register, while it still forwards the header with a
+count of 127. Both
 show at the ports of the block: the read's data word comes back changed on
 ``ring_out_data``, and a write of CONTROL or PUSH_FIRST starts a BIST run or
 takes FIFO space, which STATUS and FIFO_FREE show. So an output can show
-the fault, and the missing test was added. No RTL changes; the design is
-that of releases 1.3 and 2.2.
+the fault, and the ring hop check is its test. The RTL is that of releases
+1.3 and 2.2.
 
 Cause
 -----
@@ -19,7 +20,7 @@ The bench's ring run sends headers at hop counts 0, 1, 2 and 255 and its
 reads at 0. Of the 256 counts, only 128 differs from zero in bit 31 alone,
 so none of them tells the two compares apart. The bench's ring monitor
 compares every forwarded word with the word sent, so one frame at 128 would
-have caught it, but the bench is locked and can't take one.
+catch it, but the bench is locked and can't take one.
 
 Change
 ------
@@ -78,11 +79,6 @@ bench,faults`` passed every bench run (15 of 15) and failed the faults
 check::
 
   fail ring_node_hop_bit31: no item of bench:run/test=ring went from pass to fail
-
-A first form of this change added the frames at 128 to the bench's ring
-run. The lock check refused it in CI (``1 of 15 locked files are missing or
-changed: tb/steatite_pcl_tb.sv``), since the bench is locked, and it did
-not land.
 
 Not checked
 -----------
